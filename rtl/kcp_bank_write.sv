@@ -51,10 +51,11 @@ module kcp_bank_write (
 );
 
   // Client timing in cycles, counted from the cycle G in which p0_grant is
-  // high. The bank write register loads at the end of G and the SRAM samples
-  // the access at the end of G + 1, the cycle in which chol_p0_wdone is high
-  // for a write. Read data returns with p0_rvalid in cycle G + READ_LATENCY.
-  localparam int READ_LATENCY = 4;
+  // high. The client stage loads at the end of G, the bank write register at
+  // the end of G + 1, and the SRAM samples the access at the end of G + 2, the
+  // cycle in which chol_p0_wdone is high for a write. Read data returns with
+  // p0_rvalid in cycle G + READ_LATENCY.
+  localparam int READ_LATENCY = 5;
 
   // -------------------------------------------------------------------------
   // Slot launch registers
@@ -150,42 +151,63 @@ module kcp_bank_write (
   // -------------------------------------------------------------------------
 
   // A client is granted a bank that no lane beat takes at the bank write
-  // register. One client is granted per cycle, the Cholesky unit first.
-  logic [7:0] occupied;
+  // register one cycle later, when the client stage reaches it. The lane beats
+  // of that cycle are the results at the lane pins now, so the grant does not
+  // wait for the north capture registers across the lane row. One client is
+  // granted per cycle, the Cholesky unit first.
+  logic [3:0][1:0] next_owner;
+  logic [7:0]      occupied;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      occupied[c]     = south_capture_valid[write_owner[c]];
-      occupied[c + 4] = north_capture_valid[write_owner[c]];
+      next_owner[c]   = 2'(c) - rot - 2'd2;
+      occupied[c]     = res_s_valid[next_owner[c]];
+      occupied[c + 4] = res_n_valid[next_owner[c]];
     end
   end
 
   assign chol_p0_grant = chol_p0_req && !occupied[chol_p0_bank];
   assign pkt_p0_grant  = pkt_p0_req && !occupied[pkt_p0_bank] && !chol_p0_grant;
 
-  // client access bus
+  // -------------------------------------------------------------------------
+  // Client stage, edge 1
+  // -------------------------------------------------------------------------
+
+  // The granted access is registered beside the clients, so that the bank
+  // write registers of both halves load it one cycle later without a path
+  // back through the arbiter.
   logic        aux_valid;
   logic        aux_write;
+  logic        aux_cholesky;
   logic [2:0]  aux_bank;
   logic [8:0]  aux_addr;
   logic [31:0] aux_wdata;
   logic [7:0]  aux_select;
 
-  always_comb begin
-    aux_valid = chol_p0_grant || pkt_p0_grant;
-    if (chol_p0_grant) begin
-      aux_write = chol_p0_we;
-      aux_bank  = chol_p0_bank;
-      aux_addr  = chol_p0_addr;
-      aux_wdata = chol_p0_wdata;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      aux_valid    <= 1'b0;
+      aux_select   <= '0;
     end else begin
-      aux_write = pkt_p0_we;
-      aux_bank  = pkt_p0_bank;
-      aux_addr  = pkt_p0_addr;
-      aux_wdata = pkt_p0_wdata;
+      aux_valid    <= chol_p0_grant || pkt_p0_grant;
+      for (int b = 0; b < 8; b++) begin
+        aux_select[b] <= chol_p0_grant ? chol_p0_bank == 3'(b) : pkt_p0_grant && pkt_p0_bank == 3'(b);
+      end
     end
-    for (int b = 0; b < 8; b++) begin
-      aux_select[b] = aux_valid && (aux_bank == 3'(b));
+  end
+
+  always_ff @(posedge clk) begin
+    aux_cholesky <= chol_p0_grant;
+    if (chol_p0_grant) begin
+      aux_write <= chol_p0_we;
+      aux_bank  <= chol_p0_bank;
+      aux_addr  <= chol_p0_addr;
+      aux_wdata <= chol_p0_wdata;
+    end else begin
+      aux_write <= pkt_p0_we;
+      aux_bank  <= pkt_p0_bank;
+      aux_addr  <= pkt_p0_addr;
+      aux_wdata <= pkt_p0_wdata;
     end
   end
 
@@ -293,7 +315,7 @@ module kcp_bank_write (
       chol_p0_wdone <= 1'b0;
     end else begin
       rdy_set       <= south_capture_last;
-      chol_p0_wdone <= chol_p0_grant && chol_p0_we;
+      chol_p0_wdone <= aux_valid && aux_cholesky && aux_write;
     end
   end
 
@@ -367,10 +389,13 @@ module kcp_bank_write (
     end
   end
 
-  // reader of each access in flight, loaded in step with the read flags
-  logic [READ_LATENCY-1:0] return_valid;
-  logic [READ_LATENCY-1:0] return_cholesky;
-  logic [READ_LATENCY-1:0] return_north;
+  // reader of each access in flight, loaded in step with the read flags from
+  // the client stage
+  localparam int RETURN_STAGES = READ_LATENCY - 1;
+
+  logic [RETURN_STAGES-1:0] return_valid;
+  logic [RETURN_STAGES-1:0] return_cholesky;
+  logic [RETURN_STAGES-1:0] return_north;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -378,15 +403,15 @@ module kcp_bank_write (
       return_cholesky <= '0;
       return_north    <= '0;
     end else begin
-      return_valid    <= {return_valid[READ_LATENCY-2:0], aux_valid && !aux_write};
-      return_cholesky <= {return_cholesky[READ_LATENCY-2:0], chol_p0_grant};
-      return_north    <= {return_north[READ_LATENCY-2:0], aux_bank[2]};
+      return_valid    <= {return_valid[RETURN_STAGES-2:0], aux_valid && !aux_write};
+      return_cholesky <= {return_cholesky[RETURN_STAGES-2:0], aux_cholesky};
+      return_north    <= {return_north[RETURN_STAGES-2:0], aux_bank[2]};
     end
   end
 
-  assign pkt_p0_rdata   = return_north[READ_LATENCY-1] ? north_return_data : south_return_data;
+  assign pkt_p0_rdata   = return_north[RETURN_STAGES-1] ? north_return_data : south_return_data;
   assign chol_p0_rdata  = pkt_p0_rdata;
-  assign pkt_p0_rvalid  = return_valid[READ_LATENCY-1] && !return_cholesky[READ_LATENCY-1];
-  assign chol_p0_rvalid = return_valid[READ_LATENCY-1] && return_cholesky[READ_LATENCY-1];
+  assign pkt_p0_rvalid  = return_valid[RETURN_STAGES-1] && !return_cholesky[RETURN_STAGES-1];
+  assign chol_p0_rvalid = return_valid[RETURN_STAGES-1] && return_cholesky[RETURN_STAGES-1];
 
 endmodule

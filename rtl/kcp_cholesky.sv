@@ -550,23 +550,30 @@ module kcp_cholesky (
   // Tile completion
   // -------------------------------------------------------------------------
 
-  // A tile is complete when its sixteenth word is granted. The pulse is
-  // high in the next cycle, which ends at that word's SRAM write edge.
+  // A tile is complete when its sixteenth word is granted. The word reaches
+  // its SRAM write edge at the end of the second cycle after the grant, and
+  // the pulse is high in that cycle.
   logic [2:0][3:0] tile_count;
   logic [2:0]      tile_complete;
+  logic            tile_granted;
+  logic [7:0]      tile_granted_slot;
 
   assign finished = chol_rdy_set && tile_complete == 3'b111;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tile_count    <= '0;
-      tile_complete <= '0;
-      chol_rdy_set  <= 1'b0;
-      chol_rdy_slot <= 8'd0;
-      chol_done     <= 1'b0;
+      tile_count        <= '0;
+      tile_complete     <= '0;
+      tile_granted      <= 1'b0;
+      tile_granted_slot <= 8'd0;
+      chol_rdy_set      <= 1'b0;
+      chol_rdy_slot     <= 8'd0;
+      chol_done         <= 1'b0;
     end else begin
-      chol_rdy_set <= 1'b0;
-      chol_done    <= finished;
+      tile_granted      <= 1'b0;
+      chol_rdy_set      <= tile_granted;
+      chol_rdy_slot     <= tile_granted_slot;
+      chol_done         <= finished;
       if (state == IDLE && chol_start) begin
         tile_count    <= '0;
         tile_complete <= '0;
@@ -574,8 +581,8 @@ module kcp_cholesky (
         tile_count[request_tile] <= tile_count[request_tile] + 4'd1;
         if (tile_count[request_tile] == 4'd15) begin
           tile_complete[request_tile] <= 1'b1;
-          chol_rdy_set                <= 1'b1;
-          chol_rdy_slot               <= BASE_S_INVERSE + 8'(request_tile);
+          tile_granted                <= 1'b1;
+          tile_granted_slot           <= BASE_S_INVERSE + 8'(request_tile);
         end
       end
     end
