@@ -40,6 +40,13 @@ gatesyn ref --top "$top" --lib "$liberty" "${box_flags[@]}" -o "$dir/in/ref.v" \
 cp "$netlist" "$dir/in/net.v"
 cp -rL "$stages" "$dir/in/st"
 
+# A level that names its reset (EQUIV_RESET, such as "rst_n: 0") has the
+# proof start from that reset held for EQUIV_RESET_CYCLES cycles.
+reset_lines=""
+if [[ -n ${EQUIV_RESET:-} ]]; then
+    reset_lines="reset: {$EQUIV_RESET}"$'\n'"reset_cycles: ${EQUIV_RESET_CYCLES:-1}"
+fi
+
 cat > "$dir/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -52,6 +59,7 @@ golden_x: free
 coarse_cells: true
 clock: ['clk']
 constants: {$constants}
+$reset_lines
 hints: ['in/st']
 threads: ${THREADS:-4}
 budget_wall_s: 3600
