@@ -63,6 +63,7 @@ EXTRA_GDS     :=
 # content into each stamp
 LEVEL_INPUTS :=
 CTS_INPUTS   ?=
+GROUTE_INPUTS ?=
 
 FLOW_COMMON := flow/common/load.tcl $(FLOW_DIR)/settings.tcl
 PNR_WORDS   := "$(PNR_VERSION)" "$(PNR_DONT_USE)" $(TECH_LEF) $(CELL_LEF) $(SLOW_LIB) $(FAST_LIB) $(RCX_MAX)
@@ -142,15 +143,19 @@ FINAL_GDS := $(FINAL_DB:.odb=.gds)
 ROUTE_THREADS ?= 8
 export ROUTE_THREADS
 
-# Levels whose flow routes. The top's routing stages do not yet complete
-# (global route stops), so it is checked through placement until it routes.
-UNROUTED_LEVELS := kcp_top
-ROUTES := $(if $(filter $(LEVEL),$(UNROUTED_LEVELS)),,$(wildcard $(FLOW_DIR)/detail_route.tcl))
+# A level whose flow has a detailed routing stage is built and checked through it.
+ROUTES := $(wildcard $(FLOW_DIR)/detail_route.tcl)
 
 $(eval $(call layout_stage,4_1_clock_tree,$(CTS_DB),$(PLACED_DB),clock_tree.tcl,flow/common/clock_report.tcl $(CTS_INPUTS)))
-$(eval $(call layout_stage,5_1_global_route,$(GROUTE_DB),$(CTS_DB),global_route.tcl))
+$(eval $(call layout_stage,5_1_global_route,$(GROUTE_DB),$(CTS_DB),global_route.tcl,$(GROUTE_INPUTS)))
 $(eval $(call layout_stage,5_2_detail_route,$(ROUTE_DB),$(GROUTE_DB),detail_route.tcl))
-$(eval $(call layout_stage,6_1_fill,$(FINAL_DB),$(ROUTE_DB),fill.tcl))
+
+# A level with a timing ECO script repairs its last misses on the routed wires
+# before the fill.
+ECO_DB  := $(BUILD)/5_3_timing_eco.odb
+FILL_IN := $(if $(wildcard $(FLOW_DIR)/timing_eco.tcl),$(ECO_DB),$(ROUTE_DB))
+$(if $(wildcard $(FLOW_DIR)/timing_eco.tcl),$(eval $(call layout_stage,5_3_timing_eco,$(ECO_DB),$(ROUTE_DB),timing_eco.tcl)))
+$(eval $(call layout_stage,6_1_fill,$(FINAL_DB),$(FILL_IN),fill.tcl))
 
 .PHONY: cts groute route
 cts:    $(CTS_DB)
@@ -240,7 +245,7 @@ SCAN_OUTPUTS := scan_out
 
 $(STAMPS)/equiv.stamp: $(LAST_DB) $(SYNTH_NETLIST) FORCE
 	@scripts/stamp.sh $@ $(LAST_DB) $(RTL_FILES) tools/equiv.sh flow/common/drop_ports.tcl $(KIT_VIEWS) $(LEVEL_INPUTS) -- \
-	    "$(EQUIV_VERSION)" "$(SYNTH_VERSION)" $(SLOW_LIB) "$(EQUIV_BYPASS)"
+	    "$(EQUIV_VERSION)" "$(SYNTH_VERSION)" $(SLOW_LIB) "$(EQUIV_BYPASS)" "$(EQUIV_RESET)" "$(EQUIV_RESET_CYCLES)"
 
 $(EQUIV_DIR)/verdict.txt: $(STAMPS)/equiv.stamp
 	@mkdir -p $(EQUIV_DIR) $(LOGS)

@@ -17,10 +17,14 @@ lef_paths = lefs.split()
 cell_paths = cells.split()
 
 # Kit cells
-kit = pya.Layout()
+# Each file in a layout of its own, so that equal subcell names in different
+# files (the banks' and the lanes') do not merge.
+kits = []
 for path in cell_paths:
+    kit = pya.Layout()
     kit.read(path)
-kit_names = {kit.cell(index).name for index in range(kit.cells())}
+    kits.append(kit)
+kit_names = {cell.name for kit in kits for cell in kit.each_cell()}
 
 # Design
 options = pya.LoadLayoutOptions()
@@ -28,8 +32,8 @@ config = options.lefdef_config
 config.map_file = layer_map
 config.lef_files = lef_paths
 config.read_lef_with_def = False
-config.macro_resolution_mode = 0
-config.macro_layouts = [kit]
+config.macro_resolution_mode = 2
+config.macro_layouts = kits
 config.produce_cell_outlines = False
 
 layout = pya.Layout()
@@ -66,6 +70,9 @@ for number in (67, 68, 69, 70, 71, 72):
         top.shapes(drawing_layer).insert(shape)
         copied += 1
 
-layout.write(out_path)
+# No time stamps, so that the same DEF always streams to the same file
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(out_path, save)
 print(f"def_to_gds: {top.name} with {sum(1 for _ in top.each_inst())} instances, "
       f"{copied} pin shapes copied to drawing")

@@ -15,11 +15,12 @@ set reports $::env(REPORT_DIR)
 # The lane's share of the clock is 2.5 ns of insertion and 0.3 ns of skew at
 # ss. Most registers sit behind the 226 clock gates, 224 of them on one tile
 # word of 32 flops spread over up to 250 um, so the deepest branch is the pin
-# tree, a gate and a two-level tree below it, and all others are balanced to it.
-# The word gates are the strongest size and kept from being sized down, and
-# every level of the tree but the last gets wide wires: together that took
-# about 0.2 ns off the insertion. The builder spends skew on data paths unless it is
-# bounded, and its bound holds a reserve for routing.
+# tree, a gate and a tree below it, and all others are balanced to it. Clock
+# inverters make faster stages than buffers, and leaf clusters of 32 match the
+# words; both shortened that branch. The builder spends skew on data paths
+# unless it is bounded, and its bound holds a reserve for routing. Wide wires
+# stay on the builder's default half of the levels: on every level they
+# crowded the global routes and lengthened the routed tree.
 
 set clock_buffers {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
                    sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
@@ -27,9 +28,10 @@ set max_skew 0.25
 set max_slew 0.20
 
 # Word gates
-# A gate on one word drives its flops through a short tree of its own. The
-# two gates of the multiply-add pipelines drive 720 flops each through a deep
-# tree and are left to the builder, which places and sizes them early.
+# A gate on one word drives its flops through a short tree of its own, and the
+# builder would size it down to sdlclkp_1, the slowest stage of the branch. It
+# is held at sdlclkp_4. The two gates of the multiply-add pipelines drive 720
+# flops each through a deep tree and are left to the builder.
 set word_gates 0
 foreach gate [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*"] {
     set output [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]

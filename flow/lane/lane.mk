@@ -25,7 +25,7 @@ $(STAMPS)/views.stamp: $(FINAL_SPEF) $(VIEW_SDC) FORCE
 $(VIEW_DIR)/kcp_lane_%.lib: $(STAMPS)/views.stamp
 	@mkdir -p $(LOGS)
 	@echo "$* view of $(LEVEL)"
-	@CORNER=$* CORNER_LIB=$(KIT_DIR)/lib/sky130_fd_sc_hd__$*.lib SDC_FILES=$(VIEW_SDC) \
+	@CORNER=$* SDC_FILES=$(VIEW_SDC) \
 	    $(if $(filter ss_100C_1v60,$*),LEF_OUT=$(VIEW_LEF)) \
 	    $(call run_pnr,flow/lane/views.tcl,$(VIEW_DB),$@,$(LOGS)/views_$*.log)
 

@@ -76,7 +76,9 @@ proc clock_net_sinks {net} {
         }
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[regexp {__(clkbuf|clkinv|clkdlybuf\w+|buf|inv)_\d+$} $master]} {
+        if {[regexp {__diode_\d+$} $master]} {
+            continue
+        } elseif {[regexp {__(clkbuf|clkinv|clkdlybuf\w+|buf|inv)_\d+$} $master]} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                     lappend sinks {*}[clock_net_sinks [$output getNet]]
@@ -174,4 +176,146 @@ proc clock_level_line {corner kind times} {
     set latest    [tcl::mathfunc::max {*}[lmap item $times {lindex $item 2}]]
     format "%-8s %-24s %6d %15.3f %15.3f %15.3f %10.3f" $corner $kind [llength $times] \
         $insertion $earliest $latest [expr {$latest - $earliest}]
+}
+
+# ------------------------------------------------------------------------------
+# Balance of the taps
+# ------------------------------------------------------------------------------
+# Delay cells go between a tap and the net that fed it, one a round and tap,
+# until the tap's sinks arrive with the latest tap's within the tolerance. A
+# tap that is too late loses the delay cell next to it, and a cell that
+# overshoots is taken out again and a smaller one tried. The cells' delays
+# start from rough figures at ss and follow what each insertion gave.
+
+set delay_cells {
+    sky130_fd_sc_hd__clkdlybuf4s50_2 0.80
+    sky130_fd_sc_hd__clkdlybuf4s25_2 0.50
+    sky130_fd_sc_hd__clkdlybuf4s15_2 0.35
+    sky130_fd_sc_hd__clkbuf_2        0.20
+}
+set balance_tolerance 0.05
+set balance_rounds    30
+
+# Delay cell in front of a tap, made after the highest number so far
+proc insert_delay {tap cell} {
+    set block [ord::get_db_block]
+    set number 0
+    foreach inst [$block getInsts] {
+        if {[regexp {^clock_delay_(\d+)$} [$inst getName] -> found]} {
+            set number [expr {max($number, $found)}]
+        }
+    }
+    set name clock_delay_[incr number]
+    set input [$tap findITerm A]
+    set net [$input getNet]
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    lassign [$input getAvgXY] found x y
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    $tap setDoNotTouch 0
+    $input disconnect
+    [$delay findITerm A] connect $net
+    set delayed [odb::dbNet_create $block ${name}_out]
+    $delayed setSigType CLOCK
+    [$delay findITerm X] connect $delayed
+    $input connect $delayed
+    $tap setDoNotTouch 1
+    $delay setDoNotTouch 1
+    return $delay
+}
+
+# The delay cell that drives a tap, or NULL
+proc delay_of {tap} {
+    set net [[$tap findITerm A] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match clock_delay_* [[$iterm getInst] getName]]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+# Takes out the delay cell that drives a tap
+proc remove_delay {tap delay} {
+    set input [$tap findITerm A]
+    set delayed [$input getNet]
+    set net [[$delay findITerm A] getNet]
+    $tap setDoNotTouch 0
+    $delay setDoNotTouch 0
+    $input disconnect
+    [$delay findITerm A] disconnect
+    [$delay findITerm X] disconnect
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $delayed
+    $input connect $net
+    $tap setDoNotTouch 1
+}
+
+# Balances the taps on wires estimated from placement or global routes, and
+# writes each round to file. Returns the cells added and removed.
+proc balance_taps {clock taps estimate file} {
+    set report [open $file w]
+    set changes 0
+    set smallest [dict create]
+    set last [dict create]
+    estimate_parasitics -$estimate
+    set arrivals [dict create]
+    foreach tap $taps {
+        dict set arrivals $tap [tap_arrival $clock $tap ss]
+    }
+    for {set round 0} {$round < $::balance_rounds} {incr round} {
+        set target [tcl::mathfunc::max {*}[lmap tap $taps {
+            expr {[delay_of $tap] eq "NULL" ? [dict get $arrivals $tap] : 0.0}}]]
+        puts $report [format "round %2d  target %.3f  %s" $round $target \
+            [join [lmap tap $taps {format "%s %.3f" [$tap getName] [dict get $arrivals $tap]}] ", "]]
+        set before $arrivals
+        set changed {}
+        foreach tap $taps {
+            set gap [expr {$target - [dict get $arrivals $tap]}]
+            set delay [delay_of $tap]
+            if {$gap < -$::balance_tolerance && $delay ne "NULL"} {
+                set cell [[$delay getMaster] getName]
+                remove_delay $tap $delay
+                dict set smallest $tap [expr {[lsearch $::delay_cells $cell] + 2}]
+                dict unset last $tap
+                lappend changed $tap
+                continue
+            }
+            set first [expr {[dict exists $smallest $tap] ? [dict get $smallest $tap] : 0}]
+            foreach {cell step} [lrange $::delay_cells $first end] {
+                if {$step < $gap + $::balance_tolerance} {
+                    insert_delay $tap $cell
+                    dict set last $tap $cell
+                    lappend changed $tap
+                    break
+                }
+            }
+        }
+        if {![llength $changed]} {
+            break
+        }
+        incr changes [llength $changed]
+        estimate_parasitics -$estimate
+        foreach tap $taps {
+            dict set arrivals $tap [tap_arrival $clock $tap ss]
+        }
+
+        # What each new cell gave updates its figure.
+        foreach tap $changed {
+            if {[dict exists $last $tap]} {
+                set cell [dict get $last $tap]
+                set given [expr {[dict get $arrivals $tap] - [dict get $before $tap]}]
+                set at [expr {[lsearch $::delay_cells $cell] + 1}]
+                if {$given > 0.05} {
+                    lset ::delay_cells $at [expr {([lindex $::delay_cells $at] + $given) / 2}]
+                }
+                dict unset last $tap
+            }
+        }
+    }
+    puts $report [format "final     %s" \
+        [join [lmap tap $taps {format "%s %.3f" [$tap getName] [dict get $arrivals $tap]}] ", "]]
+    puts $report "changes $changes, delay figures $::delay_cells"
+    close $report
+    return $changes
 }

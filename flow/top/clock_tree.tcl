@@ -62,7 +62,7 @@ lappend crossings [expr {([microns [[[lindex $lanes 3] getBBox] xMax]] + $core_r
 # sinks lie about 4.8 mm of route from the clock pin, so the trunk is built
 # here from strong buffers. A root beside the pin feeds a spine along the
 # middle of the south band with one buffer below each crossing, about 0.77 mm
-# apart. Each spine buffer drives the next, a tap for the south band around
+# apart. Each spine buffer drives its neighbour, a tap for the south band around
 # it, the clock pin of the lane east of it and a branch buffer at the south
 # mouth of its crossing, which drives the branch up the crossing to a tap in
 # the north band. Trunk nets get double width and spacing on the clock layers.
@@ -95,18 +95,25 @@ proc output_of {inst} {
 
 set root [trunk_buffer clock_root [expr {$core_left + 4.0}] $core_bottom $clock_net]
 set trunk [list $root]
-set spine {}
-set north_taps {}
-set south_taps {}
-set input [output_of $root]
-foreach x $crossings index {0 1 2 3 4} {
+
+# The root feeds the spine buffer below channel 1, which feeds those of the
+# west corridor and of channel 2, and the spine runs on east from there. The
+# eastern taps, the latest, then sit one stage nearer the root.
+set spine_parents {1 root 1 2 3}
+set spine      [lrepeat 5 {}]
+set north_taps [lrepeat 5 {}]
+set south_taps [lrepeat 5 {}]
+foreach index {1 0 2 3 4} {
+    set parent [lindex $spine_parents $index]
+    set input [output_of [expr {$parent eq "root" ? $root : [lindex $spine $parent]}]]
+    set x [lindex $crossings $index]
     set spine_buffer [trunk_buffer clock_spine_$index $x $spine_y $input]
-    lappend spine $spine_buffer
+    lset spine $index $spine_buffer
     set input [output_of $spine_buffer]
     set branch [trunk_buffer clock_branch_$index [expr {$x - 12.0}] [expr {$row_bottom - 12.0}] $input]
     lappend trunk $branch
-    lappend north_taps [trunk_buffer clock_north_$index $x $north_y [output_of $branch]]
-    lappend south_taps [trunk_buffer clock_south_$index [expr {$x + 12.0}] $spine_y $input]
+    lset north_taps $index [trunk_buffer clock_north_$index $x $north_y [output_of $branch]]
+    lset south_taps $index [trunk_buffer clock_south_$index [expr {$x + 12.0}] $spine_y $input]
 }
 lappend trunk {*}$spine
 
@@ -229,9 +236,9 @@ set leaf_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_
 set leaf_skew    0.15
 
 clock_tree_synthesis -clk_nets $gated_nets -buf_list $leaf_buffers \
-    -root_buf sky130_fd_sc_hd__clkbuf_16 -max_skew $leaf_skew
+    -root_buf sky130_fd_sc_hd__clkbuf_16 -max_skew $leaf_skew -apply_ndr none
 clock_tree_synthesis -clk_nets $tap_nets -buf_list $leaf_buffers \
-    -root_buf sky130_fd_sc_hd__clkbuf_16 -max_skew $leaf_skew
+    -root_buf sky130_fd_sc_hd__clkbuf_16 -max_skew $leaf_skew -apply_ndr none
 report_cts -out_file $reports/4_1_cts.rpt
 
 set ::clock_tree_built 1
@@ -242,112 +249,11 @@ estimate_parasitics -placement
 # Balance
 # ------------------------------------------------------------------------------
 # Every tap is delayed until its sinks arrive with the latest tap's, and a lane
-# tap until the lane's own insertion brings its registers there too. Delay
-# cells go between the tap and the net that fed it, one a round and tap; a
-# cell that overshoots is taken out again and a smaller one tried. The cells'
-# delays start from rough figures at ss and follow what each insertion gave.
-
-set delay_cells {
-    sky130_fd_sc_hd__clkdlybuf4s50_2 0.80
-    sky130_fd_sc_hd__clkdlybuf4s25_2 0.50
-    sky130_fd_sc_hd__clkdlybuf4s15_2 0.35
-    sky130_fd_sc_hd__clkbuf_2        0.20
-}
-set balance_tolerance 0.05
-set ::delays_added 0
-
-# A delay cell at the tap, between the tap and the net that fed it
-proc insert_delay {tap cell} {
-    set block [ord::get_db_block]
-    set input [$tap findITerm A]
-    set net [$input getNet]
-    set name clock_delay_[incr ::delays_added]
-    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-    lassign [$input getAvgXY] found x y
-    $delay setLocation $x $y
-    $delay setPlacementStatus PLACED
-    $input disconnect
-    [$delay findITerm A] connect $net
-    set delayed [odb::dbNet_create $block ${name}_out]
-    $delayed setSigType CLOCK
-    [$delay findITerm X] connect $delayed
-    $input connect $delayed
-    return $delay
-}
-
-# Takes the delay cell in front of the tap out again
-proc remove_delay {tap delay} {
-    set input [$tap findITerm A]
-    set delayed [$input getNet]
-    set net [[$delay findITerm A] getNet]
-    $input disconnect
-    odb::dbInst_destroy $delay
-    odb::dbNet_destroy $delayed
-    $input connect $net
-}
-
-proc measure_taps {taps} {
-    set arrivals [dict create]
-    foreach tap $taps {
-        dict set arrivals $tap [tap_arrival clk $tap ss]
-    }
-    return $arrivals
-}
+# tap until the lane's own insertion brings its registers there too. Global
+# routing balances again on its own wires.
 
 set taps [concat $north_taps $south_taps $lane_taps]
-set balance [open $reports/4_1_clock_balance.rpt w]
-set arrivals [measure_taps $taps]
-set target [tcl::mathfunc::max {*}[dict values $arrivals]]
-set last_cell [dict create]
-set before [dict create]
-set smallest [dict create]
-for {set round 0} {$round < 30} {incr round} {
-    puts $balance [format "round %2d  target %.3f  %s" $round $target \
-        [join [lmap tap $taps {format "%s %.3f" [$tap getName] [dict get $arrivals $tap]}] ", "]]
-    set changed {}
-    foreach tap $taps {
-        set gap [expr {$target - [dict get $arrivals $tap]}]
-        if {$gap < -$balance_tolerance && [dict exists $last_cell $tap]} {
-            lassign [dict get $last_cell $tap] delay cell
-            remove_delay $tap $delay
-            dict unset last_cell $tap
-            dict set smallest $tap [expr {[lsearch $delay_cells $cell] + 2}]
-            lappend changed $tap
-            continue
-        }
-        set first [expr {[dict exists $smallest $tap] ? [dict get $smallest $tap] : 0}]
-        foreach {cell step} [lrange $delay_cells $first end] {
-            if {$step < $gap + $balance_tolerance} {
-                dict set last_cell $tap [list [insert_delay $tap $cell] $cell]
-                dict set before $tap [dict get $arrivals $tap]
-                lappend changed $tap
-                break
-            }
-        }
-    }
-    if {![llength $changed]} {
-        break
-    }
-    estimate_parasitics -placement
-    set arrivals [measure_taps $taps]
-
-    # What each new cell gave updates its figure.
-    foreach tap $changed {
-        if {[dict exists $last_cell $tap] && [dict exists $before $tap]} {
-            set cell [lindex [dict get $last_cell $tap] 1]
-            set given [expr {[dict get $arrivals $tap] - [dict get $before $tap]}]
-            set at [expr {[lsearch $delay_cells $cell] + 1}]
-            if {$given > 0.05} {
-                lset delay_cells $at [expr {([lindex $delay_cells $at] + $given) / 2}]
-            }
-            dict unset before $tap
-        }
-    }
-}
-puts $balance [format "final     target %.3f  %s" $target \
-    [join [lmap tap $taps {format "%s %.3f" [$tap getName] [dict get $arrivals $tap]}] ", "]]
-puts $balance "delay cells $::delays_added inserted, figures $delay_cells"
-close $balance
+balance_taps clk $taps placement $reports/4_1_clock_balance.rpt
 
 # Repair leaves the trunk, its taps and delays as they are.
 foreach inst [$block getInsts] {

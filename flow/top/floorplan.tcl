@@ -64,7 +64,10 @@ set row_height [microns [$site getHeight]]
 set edge_margin 10.0
 set strip       40.0
 set bank_gap    60.0
-set south_band  220.0
+# The south band holds most of the top's logic and all its east-west buses.
+# At 220 um the routes of the placed and clocked top could not finish, so it
+# is 280 um, which keeps the die under the 7 mm2 slot.
+set south_band  280.0
 set north_band  120.0
 set channel     [snap_down 40.0 $site_width]
 set corridor    [snap_up   80.0 $site_width]

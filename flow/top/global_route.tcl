@@ -3,6 +3,8 @@
 # ------------------------------------------------------------------------------
 
 source flow/common/load.tcl
+source flow/common/clock_report.tcl
+source flow/top/clock_levels.tcl
 set ::clock_tree_built 1
 load_stage
 source flow/top/settings.tcl
@@ -36,11 +38,43 @@ repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
 check_placement -verbose
 
 # ------------------------------------------------------------------------------
+# Clock balance on global routes
+# ------------------------------------------------------------------------------
+# Placement estimates miss the trunk's real wires by up to 0.6 ns from west to
+# east, so the taps are balanced again on the global routes.
+
+set block [ord::get_db_block]
+set taps {}
+foreach inst [$block getInsts] {
+    if {[regexp {^clock_(north|south|lane)_\d+$} [$inst getName]]} {
+        lappend taps $inst
+    }
+}
+global_route -start_incremental
+if {[balance_taps clk $taps global_routing $reports/5_1_clock_balance.rpt] > 0} {
+    detailed_placement
+    check_placement -verbose
+}
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_clock_levels clk {ss ff} $reports/5_1_clock_levels.rpt
+
+# ------------------------------------------------------------------------------
 # Timing on global routes
 # ------------------------------------------------------------------------------
 
+# The bank inputs and long nets reach the slew and load limits only on real
+# wires, which run longer than placement's estimates. Repair keeps a fifth of
+# each limit, and 0.1 ns of setup, for what extraction adds to the routes. Hold
+# repair puts small cells in front of bank inputs, so the electrical repair
+# runs again after it.
+set slew_margin 20
+set cap_margin  20
+
 estimate_parasitics -global_routing
-repair_timing -setup -hold -hold_margin 0.05
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -hold -setup_margin 0.10 -hold_margin 0.05
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 check_placement -verbose
 global_route -start_incremental

@@ -62,6 +62,8 @@ export EXTRA_LIBS_FF := $(SRAM_LIB) $(call lane_lib,ff_n40C_1v95)
 export EXTRA_LIBS_TT := $(SRAM_LIB) $(call lane_lib,tt_025C_1v80)
 
 LEVEL_INPUTS := $(TOP_VIEWS)
+CTS_INPUTS    := flow/top/clock_levels.tcl
+GROUTE_INPUTS := flow/common/clock_report.tcl flow/top/clock_levels.tcl
 
 # The GDS takes the lane's routed layout and the kit's bank layout as they
 # stand, at run time.
@@ -80,5 +82,12 @@ EXTRA_GDS := $(LANE_GDS) $(SRAM_KIT)/gds/$(SRAM).gds
 # the proof would fail.
 
 export EQUIV_BYPASS := scan_lockup_*
+
+# The clock tree copies each clock gate whose registers lie under several taps,
+# and the proof finds no relation between such copies and the RTL's one gate
+# from an unknown start. It starts instead from a reset held for the
+# specification's minimum of 8 cycles.
+export EQUIV_RESET        := rst_n: 0
+export EQUIV_RESET_CYCLES := 8
 
 endif

@@ -1,0 +1,124 @@
+# ------------------------------------------------------------------------------
+# timing_eco.tcl: timing and electrical repair on the routed top
+# ------------------------------------------------------------------------------
+
+source flow/common/load.tcl
+set ::clock_tree_built 1
+load_stage
+source flow/top/settings.tcl
+
+set_thread_count $::env(ROUTE_THREADS)
+set reports $::env(REPORT_DIR)
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Extracted parasitics
+# ------------------------------------------------------------------------------
+# Global routes read up to 0.5 ns worse than the extracted wires on the long
+# south-north nets and better on some local ones, so the last misses are found
+# and repaired on the routed wires, with each corner's own extraction.
+
+set scratch [file rootname $::env(OUT)]
+
+proc read_extraction {scratch} {
+    foreach {corner rules} [list ss $::env(RCX_MAX) ff $::env(RCX_MIN)] {
+        extract_parasitics -ext_model_file $rules
+        write_spef ${scratch}_$corner.spef
+    }
+    foreach corner {ss ff} {
+        read_spef -corner $corner ${scratch}_$corner.spef
+    }
+}
+
+proc timing_line {label} {
+    format "%-8s setup %8.3f ns (TNS %8.3f)  hold %8.3f ns  slew %4d  capacitance %4d" $label \
+        [worst_slack -max -scene ss] [total_negative_slack -max -scene ss] [worst_slack -min -scene ff] \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]
+}
+
+proc misses {} {
+    expr {[worst_slack -max -scene ss] < 0.0 || [worst_slack -min -scene ff] < 0.0
+          || [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0}
+}
+
+read_extraction $scratch
+set summary [open $reports/5_3_timing_eco.rpt w]
+puts $summary [timing_line routed]
+report_checks -path_delay max -scenes ss -group_path_count 5 -fields {slew capacitance fanout} \
+    > $reports/5_3_timing_eco_paths_before.rpt
+report_check_types -violators -max_slew -max_capacitance >> $reports/5_3_timing_eco_paths_before.rpt
+
+# ------------------------------------------------------------------------------
+# Repair rounds
+# ------------------------------------------------------------------------------
+# Nets are fingerprinted by their pins and the places of their cells before a
+# repair, so that every net the repair changes or moves loses its wires and is
+# routed again. The rest keep theirs. Hold repair puts small cells in front of
+# bank inputs, and their new wires can break the slew limit, so a round ends
+# with electrical repair and the next round starts from the new extraction.
+
+proc net_prints {block} {
+    set prints [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]
+        }
+        dict set prints [$net getName] [lsort $pins]
+    }
+    return $prints
+}
+
+proc route_changed {block before reports} {
+    set touched 0
+    dict for {name pins} [net_prints $block] {
+        if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+            continue
+        }
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr touched
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $reports/5_3_route_drc.rpt \
+        -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1
+    for {set round 0} {$round < 3} {incr round} {
+        if {[check_antennas -report_file $reports/5_3_antennas.rpt] == 0} {
+            break
+        }
+        repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+        check_placement -verbose
+        detailed_route -output_drc $reports/5_3_route_drc.rpt \
+            -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1
+    }
+    return $touched
+}
+
+set eco_rounds 3
+for {set round 1} {$round <= $eco_rounds && [misses]} {incr round} {
+    set before [net_prints $block]
+    global_route -start_incremental
+    repair_design -slew_margin 20 -cap_margin 20
+    repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05
+    repair_design -slew_margin 20 -cap_margin 20
+    detailed_placement
+    check_placement -verbose
+    set touched [route_changed $block $before $reports]
+    read_extraction $scratch
+    puts $summary "[timing_line "round $round"]  nets rerouted $touched"
+}
+close $summary
+
+report_checks -path_delay max -scenes ss -group_path_count 5 -fields {slew capacitance fanout} \
+    > $reports/5_3_timing_eco_paths.rpt
+report_checks -path_delay min -scenes ff -group_path_count 5 -fields {slew capacitance fanout} \
+    >> $reports/5_3_timing_eco_paths.rpt
+report_check_types -violators -max_slew -max_capacitance >> $reports/5_3_timing_eco_paths.rpt
+
+save_stage
