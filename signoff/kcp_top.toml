@@ -75,3 +75,26 @@ reason = "scan flops are swapped in after the floorplan, and the chains through 
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain leaves a lane for the top's flops"
+
+# Coverage
+# An exclusion takes every point on a line that holds its text, so the taken
+# arm beside an excluded one is left out with it.
+[[coverage.exclude]]
+module = "kcp_chol_registers"
+text   = ["if (int'(read_index[p]) < REGISTERS) begin"]
+reason = "every read index is a field of the fixed Cholesky program (specification, section 6.3), and no field names a register above 42, so an index past the 43 registers never occurs"
+
+[[coverage.exclude]]
+module = "kcp_cholesky"
+text   = ["default: begin"]
+reason = "the state register resets to IDLE and is loaded only with its five named states, so none of the three unused codes can occur"
+
+[[coverage.exclude]]
+module = "kcp_fetch"
+text   = ["REGION_S: begin"]
+reason = "no lane job takes S as an operand, because the Cholesky unit alone reads S (specification, sections 4.1 and 6.1), so no fetch names the S region"
+
+[[coverage.exclude]]
+module = "kcp_packet"
+text   = ["if (pending <= RESPONSE_ROOM - 3'd3) begin", "if (pending < RESPONSE_ROOM) begin"]
+reason = "the interface takes no input word while a response is leaving (interface, section 2.4), so the response queue is empty when a STATUS or READBACK header is decoded, and a STATUS response reserves only three of its four entries"
