@@ -283,7 +283,7 @@ check-items:
 	@echo $(CHECK_ITEMS)
 
 signoff-source:
-	$(SIGNOFF) --only lock,design,bench --out build/signoff/$(LEVEL).bench
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/$(LEVEL).bench
 
 # Negative slack fails unless signoff/pending holds a row LEVEL_placed_slack
 # or LEVEL_routed_slack.
@@ -348,3 +348,4 @@ clean-level:
 FORCE:
 
 -include checks/checks.mk
+-include checks/outline/outline.mk
