@@ -24,7 +24,7 @@ ROOT = Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT / 'model'))
 
 import kcp_model as km                       # noqa: E402
-from kcp_fp32 import to_bits                 # noqa: E402
+from kcp_fp32 import to_bits, to_float       # noqa: E402
 
 CASES = ROOT / 'tests' / 'cases'
 MAGIC = 0x4B43
@@ -189,6 +189,56 @@ def infinite_inputs(rng):
             'R': from_values('R', [[1.0]]), 'P': covariance(rng, 'P', 4, 1.0, 0.5)}
 
 
+def rounding_inputs():
+    """n = 24, m = 1, F = I, Q = 0, H picking state 0 and S = 1, so that the
+    update gives P(r, c) = fma(-v(r), v(c), P(r, c)) for v the first column
+    of P, in the first multiply-add of each element.
+
+    v(x) is 1 + 2^-23 for odd x and 1.5 + 2^-q(x) for even x, times a power of
+    two. Where r and c differ in parity, the addend's leading one lies 50 + q
+    bits below the product's and its only other bit lies just past the sum's
+    window. The exact result is then just below a tie and rounds down, while
+    dropping that bit gives a tie that rounds up. Where r and c are both 3
+    modulo 4 the product overflows to -inf, and the three multiply-adds that
+    follow have zero products and must keep that sign. Elsewhere the addend
+    is the rounded product, which leaves its rounding error.
+    """
+    shifts = [2, 5, 8, 12, 16, 19, 22]
+
+    def significand(x):
+        return 1.0 + 2.0 ** -23 if x % 2 else 1.5 + 2.0 ** -shifts[x // 2 % 7]
+
+    def scale(x):
+        return 66 if x % 4 == 3 else x % 5 - 2
+
+    values = [0.5] + [significand(x) * 2.0 ** scale(x) for x in range(1, 24)]
+    p = [[0.0] * 24 for _ in range(24)]
+    for x in range(24):
+        p[0][x] = p[x][0] = values[x]
+    for r in range(1, 24):
+        for c in range(r, 24):
+            if r % 4 == 3 and c % 4 == 3:
+                p[r][c] = 1.0
+            elif (r + c) % 2:
+                q = shifts[(r if r % 2 == 0 else c) // 2 % 7]
+                p[r][c] = (1.0 + 2.0 ** (q - 24)) * 2.0 ** (scale(r) + scale(c) - 23 - q)
+            else:
+                p[r][c] = to_float(to_bits(values[r] * values[c]))
+            p[c][r] = p[r][c]
+    identity = [[1.0 if r == c else 0.0 for c in range(24)] for r in range(24)]
+    return {'F': from_values('F', identity), 'Q': zeros('Q'), 'H': from_values('H', [[1.0]]),
+            'R': from_values('R', [[0.5]]), 'P': from_values('P', p)}
+
+
+def check_rounding(result, inputs):
+    """The step must reach phase 7 with K and U equal to the first column of P."""
+    first = [row[0] for row in inputs['P']]
+    if result['Pp'] != inputs['P']:
+        raise ValueError('rounding record: P\' differs from P')
+    if [row[0] for row in result['U']] != first or [row[0] for row in result['K']] != first:
+        raise ValueError('rounding record: K or U differs from the first column of P')
+
+
 def pivot_noise(value, m=1, off_diagonal=None):
     out = zeros('R')
     for r in range(m):
@@ -285,6 +335,8 @@ def small(rng):
     chain.step(24, 1, **inputs(rng, 24, 1))
     chain.step(1, 8, **inputs(rng, 1, 8))
     chain.step(6, 3, **inputs(rng, 6, 3))
+    rounding = rounding_inputs()
+    check_rounding(chain.step(24, 1, expect_nonfinite=True, **rounding), rounding)
     return chain
 
 
