@@ -275,7 +275,7 @@ FLOW_REPORT  := $(PLACED_REPORT)
 endif
 
 .PHONY: flow check-items signoff-source placed-slack routed-slack route-check signoff-early \
-        floorplan-check equiv signoff signoff-slack
+        floorplan-check equiv signoff signoff-level signoff-slack own-checks
 
 flow: $(FLOW_REPORT)
 
@@ -313,7 +313,7 @@ floorplan-check: $(PLACED_DB) $(KIT_VIEWS)
 equiv: $(EQUIV_DIR)/verdict.txt
 
 # Sign-off of one level: every check, or timing and electrical alone between layouts
-signoff: $(FINAL_GDS) $(FINAL_DEF) $(SYNTH_NETLIST)
+signoff-level: $(FINAL_GDS) $(FINAL_DEF) $(SYNTH_NETLIST)
 	$(SIGNOFF) --out build/signoff/$(LEVEL)
 
 signoff-slack: $(FINAL_DEF) $(SYNTH_NETLIST)
@@ -342,6 +342,37 @@ check:
 	echo "check: $$passed passed, $$failed failed"; \
 	test $$passed -gt 0 && test $$failed -eq 0
 
+# Sign-off of the block: each level from its RTL to GDS and the sign-off
+# command, the lane first, since the top reads its views and its signed-off
+# GDS, then the project's own checks of what the command does not measure.
+OWN_CHECKS := fourstate scan-shift latency flat-timing outline-check ir-drop toggle-coverage
+
+signoff:
+	@failed=0; \
+	for level in $(LEVELS); do \
+	    $(MAKE) --no-print-directory LEVEL=$$level gds views || failed=$$((failed + 1)); \
+	    if $(MAKE) --no-print-directory LEVEL=$$level signoff-level; then \
+	        echo "DONE sign-off of $$level"; \
+	    else \
+	        echo "FAIL sign-off of $$level"; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	$(MAKE) --no-print-directory own-checks || failed=$$((failed + 1)); \
+	echo "signoff: $$failed failed"; \
+	test $$failed -eq 0
+
+own-checks:
+	@passed=0; failed=0; \
+	for item in $(OWN_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$item; then \
+	        echo "PASS $$item"; passed=$$((passed + 1)); \
+	    else \
+	        echo "FAIL $$item"; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	echo "own checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
 clean-level:
 	rm -rf $(BUILD)
 
@@ -349,3 +380,5 @@ FORCE:
 
 -include checks/checks.mk
 -include checks/outline/outline.mk
+-include checks/flat_timing/flat_timing.mk
+-include checks/toggle/toggle.mk
