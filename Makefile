@@ -230,8 +230,15 @@ $(PLACED_IMAGE): $(PLACED_DB) flow/common/layout_image.tcl $(KIT_VIEWS)
 	@DEF=$(PLACED_DB:.odb=.def) IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_splash -threads $(THREADS) -log $(LOGS)/image.log flow/common/layout_image.tcl > /dev/null
 
+ROUTED_IMAGE := $(BUILD)/$(patsubst kcp_%,%,$(LEVEL))_routed.png
+
+$(ROUTED_IMAGE): $(FINAL_DB) flow/common/layout_image.tcl $(KIT_VIEWS)
+	@echo "picture of routed $(LEVEL)"
+	@DEF=$(FINAL_DEF) IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_splash -threads $(THREADS) -log $(LOGS)/image_routed.log flow/common/layout_image.tcl > /dev/null
+
 .PHONY: image
-image: $(PLACED_IMAGE)
+image: $(PLACED_IMAGE) $(ROUTED_IMAGE)
 
 # ------------------------------------------------------------------------------
 # Equivalence
