@@ -27,21 +27,24 @@ H·P'.
 The design has two levels. The lane is hardened once and placed four times.
 The following table lists the units with their level and planned size.
 
-===============================================================  ========  ===============
-Unit                                                             Level     Planned cells
-===============================================================  ========  ===============
-Lane: FMA columns, operand, accumulator and result tiles          kcp_lane  21,000 each
-Tile sequencer and operand fetch                                  kcp_top   7,000
-Read crossbar with transposer, bank read, write and address       kcp_top   5,000
-registers
-Cholesky and reciprocal unit                                      kcp_top   8,500
-Packet interface                                                  kcp_top   4,000
-Reset synchronizer, clock gate and SRAM wrappers                  kcp_top   500
-Eight banks, ``sky130_sram_2kbyte_1rw1r_32x512_8``                kcp_top   macros
-===============================================================  ========  ===============
+=====================================================================  ========  =============
+Unit                                                                   Level     Planned cells
+=====================================================================  ========  =============
+Lane: FMA columns, operand, accumulator and result tiles               kcp_lane  21,000 each
+Tile sequencer and operand fetch                                       kcp_top   7,000
+Read crossbar with transposer, bank read, write and address registers  kcp_top   5,000
+Cholesky and reciprocal unit                                           kcp_top   8,500
+Packet interface                                                       kcp_top   4,000
+Reset synchronizer, clock gate and SRAM wrappers                       kcp_top   500
+Eight banks, ``sky130_sram_2kbyte_1rw1r_32x512_8``                     kcp_top   macros
+=====================================================================  ========  =============
 
 The sizing parameter is ``COLUMNS``, the FMA columns per lane, from 1 to 3.
 It is 2.
+
+The RTL is frozen at commit 60906f8, whose last change registered the port 0
+client stage (section 7) that the first routed top called for. Later changes
+to the function come as ECOs on the frozen design's databases.
 
 2. Numerics
 ===========
@@ -141,17 +144,17 @@ tiles (i, j), (i, j+1), ... of one tile row, which share the left operand
 X(i, k). The right operand of column c is Y(k, j+c). Xᵀ marks a tile read
 transposed.
 
-=====  ===================  ==========================  ==========================  ========  =======  ======
-Phase  Result               X(i, k)                     Y(k, j+c)                   k steps   Init     Negate
-=====  ===================  ==========================  ==========================  ========  =======  ======
-1      A = F·P, all tiles   F(i, k)                     P(k, j+c), upper or Pᵀ      N         none     no
-2      P' = A·Fᵀ + Q, upper A(i, k)                     F(j+c, k)ᵀ                  N         Q(i,j+c) no
-3      U = P'·Hᵀ            P'(i, k), upper or P'ᵀ      H(j+c, k)ᵀ                  N         none     no
-4      S = H·U + R, upper   H(i, k)                     U(k, j+c)                   N         R(i,j+c) no
-5      S⁻¹                  Cholesky unit (section 6)
-6      K = U·S⁻¹            U(i, k)                     S⁻¹(k, j+c), upper or ᵀ     M         none     no
-7      P = P' − K·Uᵀ, upper K(i, k)                     U(j+c, k)ᵀ                  M         P'(i,j+c) yes
-=====  ===================  ==========================  ==========================  ========  =======  ======
+=====  ====================  =========================  =======================  =======  =========  ======
+Phase  Result                X(i, k)                    Y(k, j+c)                k steps  Init       Negate
+=====  ====================  =========================  =======================  =======  =========  ======
+1      A = F·P, all tiles    F(i, k)                    P(k, j+c), upper or Pᵀ   N        none       no
+2      P' = A·Fᵀ + Q, upper  A(i, k)                    F(j+c, k)ᵀ               N        Q(i,j+c)   no
+3      U = P'·Hᵀ             P'(i, k), upper or P'ᵀ     H(j+c, k)ᵀ               N        none       no
+4      S = H·U + R, upper    H(i, k)                    U(k, j+c)                N        R(i,j+c)   no
+5      S⁻¹                   Cholesky unit (section 6)
+6      K = U·S⁻¹             U(i, k)                    S⁻¹(k, j+c), upper or ᵀ  M        none       no
+7      P = P' − K·Uᵀ, upper  K(i, k)                    U(j+c, k)ᵀ               M        P'(i,j+c)  yes
+=====  ====================  =========================  =======================  =======  =========  ======
 
 For an upper result, row i starts at tile (i, i), whose job marks column 0 as
 diagonal, and runs to tile (i, N−1) (M−1 for S). Jobs of a row take
@@ -222,16 +225,16 @@ current P.
 The following table gives the lane work of one step at n = 24, m = 8 and
 ``COLUMNS`` = 2, with 64 cycles for each k step of a job.
 
-=====  ===============  ====  =======  ============
-Phase  Result tiles      Jobs  k steps  Lane cycles
-=====  ===============  ====  =======  ============
-1      36                18    6        6,912
-2      21                12    6        4,608
-3      12                6     6        2,304
-4      3                 2     6        768
-6      12                6     2        768
-7      21                12    2        1,536
-=====  ===============  ====  =======  ============
+=====  ============  ====  =======  ===========
+Phase  Result tiles  Jobs  k steps  Lane cycles
+=====  ============  ====  =======  ===========
+1      36            18    6        6,912
+2      21            12    6        4,608
+3      12            6     6        2,304
+4      3             2     6        768
+6      12            6     2        768
+7      21            12    2        1,536
+=====  ============  ====  =======  ===========
 
 The four lanes need 14,592 / 4 = 3,648 cycles before the inverse and
 2,304 / 4 = 576 after it. The inverse is allowed 700 cycles from the last S
@@ -326,7 +329,13 @@ Bank read to lane operand register therefore takes four cycles. The write
 path uses the lane's result register (edge 0), a capture register at the
 lane's pins (edge 1), a bank write register at the bank (edge 2) and the
 SRAM's write at edge 3, which is within the four-cycle limit. Address stages
-come before edge 0 and are outside the count. The SRAM drives dout1 after the
+come before edge 0 and are outside the count. Port 0 clients (the packet
+interface and the Cholesky unit) are outside the limit: a granted access is
+registered in a client stage beside them, so a client write reaches the
+SRAM at the end of the second cycle after its grant and read data returns in
+the fifth. The grant looks at the lane results at the lane pins, one cycle
+ahead of the bank write register, so that no path crosses the lane row
+twice in one cycle. The SRAM drives dout1 after the
 falling edge, so the bank read register sits at the pins.
 
 8. Clock, reset and test
@@ -349,10 +358,32 @@ lockup latch where a chain crosses a level. Clock gates are
 ``scan_en``. They gate the FMA columns, the operand and accumulator tiles,
 the crossbar halves and the Cholesky unit.
 
+The limits that span both levels are shared out as the following table
+gives. Each level is signed off against its share, and the project's flat
+timing, clock and summed drop checks judge the whole.
+
+===========================  ==============  ========  ==============
+Figure                       Lane            Top       Whole block
+===========================  ==============  ========  ==============
+Static drop per rail         1%              2%        3%
+Clock insertion at ss        at most 2.5 ns  the rest  at most 6.8 ns
+Clock skew at ss             at most 0.3 ns  the rest  at most 0.8 ns
+Lane port paths, in and out  7.0 ns          3.0 ns    10 ns
+===========================  ==============  ========  ==============
+
+The top drives each lane's clock pin early by the lane's own insertion from
+its timing view, so that lane and top registers see one edge. A path
+through a lane port gives 3.0 ns to the top, which the lane's constraints
+state as its input and output delays, counted from the mean clock arrival at
+the lane's port registers.
+Every lane output leaves a register, and every lane input enters one, except
+``res_s_valid`` and ``res_n_valid``, which also feed the port 0 grant of the
+top (section 7) within the same 3.0 ns output budget.
+
 9. Floorplan
 ============
 
-The die is a rectangle of 3,169.4 x 2,124.3 um (6.73 mm², 1.49:1), under
+The die is a rectangle of 3,169.4 x 2,184.16 um (6.92 mm², 1.45:1), under
 the 7 mm² slot. It is built from the lane's outline and the row heights
 below. The lane's width is set so that four lanes, three 40 um channels and
 two end corridors of 80 um fill the bank rows' width:
@@ -360,19 +391,26 @@ two end corridors of 80 um fill the bank rows' width:
 60% utilization: the placed lane (24,497 cells, 352,320 um² of cells after
 the scan swap) needs a core of 707.0 x 829.6 um, so the lane is
 717.5 x 840.5 um. The plan's 3,150 x 2,100 um die held a lane 700 um tall,
-which would have had to be 896 um wide. The die is a stack of five rows,
-listed here from south to north.
+which would have had to be 896 um wide. The south band was first 220 um
+tall, but global routing of the clocked top could not finish in it (run T3),
+since it holds most of the top's logic and every east-west bus, so it is
+280 um. The die is a stack of five rows, listed here from south to north.
 
 ============  ===================================================================  ===========
 Row           Content                                                              Height (um)
 ============  ===================================================================  ===========
 South banks   B0 to B3, R0, 60 um apart, 40 um from the core edge                   416.5
-South band    packet interface at the west end, sequencer, fetch, Cholesky          220
+South band    packet interface at the west end, sequencer, fetch, Cholesky          280
               unit, south crossbar half, bank and port registers
 Lanes         L0 to L3, R0, plain channels of at most 40 um                         840.5
 North band    north crossbar half, north bank and port registers                    120
 North banks   B4 to B7, MX, 60 um apart, 40 um from the core edge                   416.5
 ============  ===================================================================  ===========
+
+The table gives nominal heights. A 40 um strip of port 0 registers beyond
+each bank row and a 10 um margin around the core add 100 um, and raising each
+bank's top edge to the SRAM's 6.9 um routing grid and rounding to whole rows
+of 2.72 um add the last 10.66 um of the die's 2,184.16 um.
 
 R0 in the south row and MX in the north row turn each bank's port 1 edge
 toward its band. The port 0 data pins face a 40 um strip at the core edge
@@ -389,5 +427,7 @@ wires each), the destination, position and valid of each lane's north operand
 half (8 each), the port 0 request bus for loads, readback and the Cholesky
 unit (32 data, 9 address, 4 bank selects, 1 write), the port 0 read data of
 the north banks (32), and clock, reset, rotation and scan wires (about 10),
-about 160 wires in all against about 310 usable tracks. The load and
-readback buses use the west corridor.
+about 160 wires in all against about 310 usable tracks. The north banks'
+port 0 read data returns through the west corridor. The port 0 request bus
+leaves the client stage in the south band and crosses where placement puts
+it.

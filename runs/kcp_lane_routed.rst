@@ -1,5 +1,5 @@
 .. ---------------------------------------------------------------------------
-.. kcp_lane_routed.rst : lane routing, antennas, npc spacing and sign-off
+.. kcp_lane_routed.rst : runs L3 and L4, lane routing and sign-off
 .. ---------------------------------------------------------------------------
 
 ===================================
@@ -124,3 +124,21 @@ of the bench. The record check has no row for the lane in the run table,
 which only a run with ``--record`` writes. No whole sign-off run has been
 made since the pending rows for DRC and LVS were removed, and metal density
 was not checked.
+
+6. Run L4
+=========
+
+Run L4 signed off the same layout on commit 70c9841, whose ``small`` run
+adds a rounding and overflow case to the testbench. The mutant check then
+caught 28 of 30 drawn mutants (93.3%) and 17 of 20 in control logic. The
+survivors change no result at the ports: the sign of an exact zero sum whose
+operands cancel, the reset terms of two clock-gate enables whose registers
+have no reset, and the lane's busy status, which the step end also waits for
+through its tile counts. A first run with ``--record`` wrote the lane's row of
+``runs/signoff.csv``, and a second run without it gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS kcp_lane: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+
+The whole run took 8 minutes at six jobs. Metal density was not checked.

@@ -27,8 +27,17 @@ T1     kcp_top   9b1a6eb  placed        +0.326    0           +0.149    6.4%    
 B1     kcp_top   2d20b6c  RTL bench     n/a       n/a         n/a       n/a       n/a         5,089 cycles a step         kcp_top_bench.rst
 L3     kcp_lane  69b0243  routed        +0.675    0           +0.072    0         see record  717.5 x 840.5 um            kcp_lane_routed.rst
 T2     kcp_top   c601909  placed        -1.380    -16.763     +0.154    n/a       n/a         3,169.4 x 2,124.3 um        (CI trial; routed lane views)
+T3     kcp_top   e797b58  routed        -0.117    -0.117      +0.050    0         0           3,169.4 x 2,184.16 um       kcp_top_routed.rst
+T4     kcp_top   d06312a  sign-off      +0.103    0           +0.115    0         7           3,169.4 x 2,184.16 um       kcp_top_signoff.rst
+L4     kcp_lane  70c9841  sign-off      +0.764    0           +0.078    0         0           717.5 x 840.5 um            kcp_lane_routed.rst (PASS)
+T5     kcp_top   b73dbe6  sign-off      +0.117    0           +0.116    0         0           3,169.4 x 2,184.16 um       kcp_top_signoff.rst
 =====  ========  =======  ============  ========  ==========  ========  ========  ==========  ==========================  ====================================
 
-Hold is the worst placed hold slack at ff_n40C_1v95. Overflow for T1 is the
-share of the die above capacity in the global-route estimate at placement;
-no route has been run yet.
+Hold is the worst hold slack at ff_n40C_1v95, placed or from sign-off. For
+routed runs WNS, TNS and hold are sign-off's figures (T3: sign-off setup, and
+the flow's TNS and hold), DRC counts the kit's rule deck for sign-off runs and
+the router's checker for T3, and overflow is the gcell edges short of free
+tracks at global route. Overflow for T1 is the share of the die above
+capacity in the global-route estimate at placement. T3 ran on e797b58 with
+the routing scripts that landed in d06312a, L4 on the lane layout of L3, and
+T5 on the padding of its commit.
