@@ -72,6 +72,7 @@ clock pin slew at the typical corner:
 
    fail slew/func/tt_025C_1v80: 340.43 ps (at most 150), u_bank_write.south_return_data[3]$_DFF_P_/CLK;
    46 of 6351 pins over
+   SIGNOFF FAIL kcp_top (not signed off): 29 passed; failed: clocks; not applicable: frozen, rebuilt, faults, record
 
 The register named there was placed in the port 0 strip south of bank B0 and
 was moved 427 um north, past the bank, by the legalization that follows the
@@ -105,17 +106,18 @@ Figure                                   T4                  T5
 =======================================  ==================  ==================
 Setup, func, ss (sign-off)               +0.103 ns           +0.117 ns
 Hold, func, ff (sign-off)                +0.115 ns           +0.116 ns
-Flat setup at ss, hold at ff             +0.090, +0.087 ns   +0.050, +0.488 ns
+Flat setup at ss, hold at ff             +0.090, +0.087 ns   +0.050, +0.094 ns
 Router violations, antenna, unrouted     0, 0, 0             0, 0, 0
 DRC                                      7 (npc.2)           0
 Clock pin slew at tt, worst              147 ps              340 ps (46 pins)
 Flat clock insertion at ss, late         6.591 ns            7.200 ns
 Flat clock skew at ss                    0.656 ns            0.619 ns
-Static drop, worst rail                  0.070%              see runs.rst
+Static drop, worst rail                  0.070%              0.070%
 Cell area                                383,430 um²         390,410 um²
 Power (workload, typical)                221.4 mW            223.2 mW
 =======================================  ==================  ==================
 
-The hold figure of the flat check at ss is +0.488 ns; at ff it is within the
-figure of sign-off. Nothing else was left unchecked by the whole runs. The
-flat checks of T4 were run on the database of that run before T5 replaced it.
+The flat hold figure is +0.094 ns at ff (+0.488 ns at ss). With the lane's
+0.012%, the summed static drop of T5 is 0.082% on VPWR and 0.074% on VGND
+(``make ir-drop``). The flat checks of T4 were run on the database of that
+run before T5 replaced it. Metal density was not checked by the whole runs.
