@@ -22,10 +22,19 @@ The input and output delays of the streams are budgets counted from the mean
 clock arrival at the block's port registers, not from the ``clk`` pin. The
 SoC must therefore clock the sensor DMA and the CPU's DMA so that their
 stream registers see the same edge as the block's port registers, within the
-skew that the SoC's tree allows. The block's measured port-register arrival at
-each corner is given in the run records once the clock tree is built. If the
-DMA clocks arrive at the pin's time instead, the output paths lose the
-block's insertion delay and the 5.0 ns output budget does not hold.
+skew that the SoC's tree allows. If the DMA clocks arrive at the pin's time
+instead, the output paths lose the block's insertion delay and the 5.0 ns
+output budget does not hold. The following table gives the mean clock
+arrival at the port registers that sign-off measured on the routed block
+(run T5), with the skew across those registers at ss.
+
+==============  ==================  ==================
+Corner          Mean arrival        Port register skew
+==============  ==================  ==================
+ss_100C_1v60    6.45 ns             0.37 ns
+tt_025C_1v80    3.55 ns
+ff_n40C_1v95    2.32 ns
+==============  ==================  ==================
 
 2. Ports and budgets
 ====================
@@ -60,4 +69,4 @@ zero padding and starts steps; see the interface document.
 
 The block is fed at met5 supply pins on its west and east edges. The
 specification's static drop limit of 3% per rail is shared as 1% inside a
-lane and 2% in the top.
+lane and 2% in the top (specification, section 8).
