@@ -93,7 +93,12 @@ crossbar and Cholesky gate copies sit at the leaf level of the tap's tree, and
 the trees behind them add four more levels, so every other tap is delayed to
 it. Leaf clusters of 32 registers, as in the lane, took the placed insertion
 from 6.45 to 5.90 ns, but that layout's detailed routes did not converge in
-its timing ECO, and it was not taken further.
+its timing ECO, and it was not taken further. Feeding the west corridor's
+spine buffer from the root, so that the channel 1 buffer's net no longer runs
+back west, took the flat insertion to 6.977 ns (6.645 ns midway) with routed
+setup +0.048 ns, but its timing ECO ended with four slew misses after its
+three rounds, and it did not land either. Both trials ran in a build folder of
+their own, on the scripts of T5 with that one change.
 
 5. Results
 ==========
