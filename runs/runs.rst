@@ -31,6 +31,8 @@ T3     kcp_top   e797b58  routed        -0.117    -0.117      +0.050    0       
 T4     kcp_top   d06312a  sign-off      +0.103    0           +0.115    0         7           3,169.4 x 2,184.16 um       kcp_top_signoff.rst
 L4     kcp_lane  70c9841  sign-off      +0.764    0           +0.078    0         0           717.5 x 840.5 um            kcp_lane_routed.rst (PASS)
 T5     kcp_top   b73dbe6  sign-off      +0.117    0           +0.116    0         0           3,169.4 x 2,184.16 um       kcp_top_signoff.rst
+T5a    kcp_top   b73dbe6  ECO trial     n/a       n/a         n/a       0         n/a         3,169.4 x 2,184.16 um       kcp_top_signoff.rst (not landed)
+T5b    kcp_top   b73dbe6  routed trial  +0.048    0           +0.038    0         0           3,169.4 x 2,184.16 um       kcp_top_signoff.rst (not landed)
 =====  ========  =======  ============  ========  ==========  ========  ========  ==========  ==========================  ====================================
 
 Hold is the worst hold slack at ff_n40C_1v95, placed or from sign-off. For
@@ -40,4 +42,8 @@ the router's checker for T3, and overflow is the gcell edges short of free
 tracks at global route. Overflow for T1 is the share of the die above
 capacity in the global-route estimate at placement. T3 ran on e797b58 with
 the routing scripts that landed in d06312a, L4 on the lane layout of L3, and
-T5 on the padding of its commit.
+T5 on the padding of its commit. T5a (leaf clusters of 32) and T5b (the
+west corridor's spine buffer fed from the root) changed one line of the clock
+tree script each and ran in a build folder of their own; their WNS and hold
+are the flow's, T5a's timing ECO did not converge and T5b's ended with four
+slew misses.
