@@ -56,7 +56,8 @@
       "+test=malformed",
       "+test=small",
       "+test=config",
-      "+test=limits +watchdog=200000"
+      "+test=limits +watchdog=200000",
+      "+test=floor +watchdog=200000"
     ],
     "instance": "dut.u_lane0"
   },

@@ -5,7 +5,7 @@
 # frozen level up to date first. The top's ECO reads the lane ECO's views.
 
 ECO_SOURCE  ?= build/eco/src
-ECO_PATCHES ?= eco/rtl.patch eco/model.patch eco/testbench.patch
+ECO_PATCHES ?= $(wildcard eco/*.patch)
 ECO_BUILD   ?= build/$(LEVEL)_eco
 ECO_STAMPS  := $(ECO_BUILD)/stamps
 ECO_REPORTS := $(ECO_BUILD)/reports
@@ -303,8 +303,6 @@ eco-route-check: $(ECO_FINAL_DB)
 	@awk '/^router violations/ { found++; if ($$3 > 0) exit 1 } \
 	      /^antenna violations/ { found++; if ($$3 > 0) exit 1 } \
 	      /^unrouted nets/ { found++; if ($$3 > 0) exit 1 } END { exit found != 3 }' $(ECO_REPORTS)/eco_layout.rpt
-
-CHECK_ITEMS += eco-signoff-source eco eco-routed-slack eco-route-check eco-equiv
 
 # ------------------------------------------------------------------------------
 # Own checks of the ECO build

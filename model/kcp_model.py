@@ -15,17 +15,25 @@ a diagonal tile is read as stored.
         tile_words = km.tile(new_p, 0, 1)  # 16 words, row-major
 
 step() returns a dict with 'P', 'pivot_error', 'A' (24x24), 'Pp' (P',
-24x24), 'U' (24x8), 'S' (8x8), 'Sinv' (8x8), 'K' (24x8) and 'jobs' (the
-job list of the step). Elements of tiles that the step does not write are
-None. After a pivot error 'P' is the input P, and 'Sinv' and 'K' are None.
-In 'P', tiles at or beyond ceil(n/4) are copied from the input P.
+24x24), 'U' (24x8), 'S' (8x8), 'Sinv' (8x8), 'K' (24x8), 'unclamped' (the
+new P before the diagonal floor, 24x24) and 'jobs' (the job list of the
+step). Elements of tiles that the step does not write are None. After a
+pivot error 'P' and 'unclamped' are the input P, and 'Sinv' and 'K' are
+None. In 'P', tiles at or beyond ceil(n/4) are copied from the input P.
+
+The floor argument of step() is the lanes' FLOOR register. LaneConfig holds
+the lane configuration registers as LANE_CONFIG packets leave them:
+
+    lanes = km.LaneConfig()
+    lanes.packet([0x70000001, 0x3F800000])        # FLOOR = 1.0
+    result = km.step(F, P, Q, H, R, n=24, m=8, floor=lanes.floor)
 
 to_bits_matrix() and to_float_matrix() convert whole matrices, and
 to_bits_list() and to_float_list() convert lists of words.
 """
 
-from kcp_fp32 import (fma, negate, to_bits, to_float, to_bits_list,
-                      to_float_list, POS_ZERO, ONE, HALF)
+from kcp_fp32 import (fma, negate, is_nan, to_bits, to_float, to_bits_list,
+                      to_float_list, POS_ZERO, ONE, HALF, SIGN)
 
 # ---------------------------------------------------------------------------
 # Sizes
@@ -102,7 +110,8 @@ def ceil_tiles(count):
 class Job:
     """One job of the step: up to COLUMNS result tiles of one tile row."""
 
-    def __init__(self, phase, row, column, count, ksteps, init, negate, diagonal):
+    def __init__(self, phase, row, column, count, ksteps, init, negate, diagonal,
+                 floor=False):
         self.phase = phase
         self.row = row
         self.column = column
@@ -111,6 +120,7 @@ class Job:
         self.init = init
         self.negate = negate
         self.diagonal = diagonal
+        self.floor = floor
 
     def tiles(self):
         return [(self.row, self.column + c) for c in range(self.count)]
@@ -145,8 +155,9 @@ def job_list(n, m, columns=2):
             j = i if upper else 0
             while j < cols:
                 count = min(columns, cols - j)
+                diagonal = upper and j == i
                 jobs.append(Job(phase, i, j, count, ksteps, init, neg,
-                                upper and j == i))
+                                diagonal, diagonal and neg))
                 j += count
     return jobs
 
@@ -285,11 +296,82 @@ def cholesky_inverse(s8, m):
 
 
 # ---------------------------------------------------------------------------
+# Lane configuration and diagonal floor
+# ---------------------------------------------------------------------------
+
+CHECK = 0
+FLOOR = 1
+LANE_CONFIG = 0x7
+FLOOR_RESET = 0xFF800000
+
+
+def held_floor(word):
+    """FLOOR as the register holds a written word: a subnormal becomes a
+    zero of its sign, like every subnormal input of the engine."""
+    if (word >> 23) & 0xFF == 0:
+        return word & SIGN
+    return word
+
+
+def floor_enabled(floor):
+    """Only a finite floor with sign bit 0 clamps. +infinity, NaN and every
+    word with sign bit 1 clamp nothing."""
+    return floor >> 31 == 0 and (floor >> 23) & 0xFF != 0xFF
+
+
+def compare_key(bits):
+    # IEEE 754 order of a non-NaN pattern, with -0 equal to +0
+    magnitude = bits & 0x7FFFFFFF
+    return -magnitude if bits >> 31 else magnitude
+
+
+def clamp(x, floor):
+    """x, or the floor where x is below it; a NaN x is kept."""
+    floor = held_floor(floor)
+    if not floor_enabled(floor) or is_nan(x):
+        return x
+    return floor if compare_key(x) < compare_key(floor) else x
+
+
+def clamp_diagonal(words, floor):
+    """A diagonal tile with its four elements (r, r) clamped."""
+    out = list(words)
+    for r in range(4):
+        out[5 * r] = clamp(out[5 * r], floor)
+    return out
+
+
+class LaneConfig:
+    """The configuration registers that every lane holds alike."""
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.check = 0
+        self.floor = FLOOR_RESET
+
+    def write(self, register, word):
+        if register == CHECK:
+            self.check = word & 1
+        elif register == FLOOR:
+            self.floor = held_floor(word & 0xFFFFFFFF)
+
+    def packet(self, words):
+        """A LANE_CONFIG packet; words beyond the payload word are dropped,
+        and a packet without one writes nothing."""
+        header = words[0]
+        if header >> 28 != LANE_CONFIG or len(words) < 2:
+            return
+        self.write(header & 7, words[1])
+
+
+# ---------------------------------------------------------------------------
 # Step
 # ---------------------------------------------------------------------------
 
 
-def step(F, P, Q, H, R, n, m, columns=2):
+def step(F, P, Q, H, R, n, m, columns=2, floor=FLOOR_RESET):
     """One predict and update step, in the hardware's order."""
     if not (1 <= n <= STATES and 1 <= m <= MEASUREMENTS):
         raise ValueError('n must be 1..24 and m 1..8')
@@ -303,7 +385,7 @@ def step(F, P, Q, H, R, n, m, columns=2):
     S = empty(MEASUREMENTS, MEASUREMENTS)
     result = {'P': [list(row) for row in P], 'pivot_error': False,
               'A': A, 'Pp': Pp, 'U': U, 'S': S, 'Sinv': None, 'K': None,
-              'jobs': jobs}
+              'unclamped': [list(row) for row in P], 'jobs': jobs}
 
     # phase 1: A = F P
     for i in range(big):
@@ -364,5 +446,8 @@ def step(F, P, Q, H, R, n, m, columns=2):
             ys = [transpose(tile(U, j, k)) for k in range(small)]
             words = tile_product(xs, ys, tile(Pp, i, j), negated=True,
                                  diagonal=i == j)
+            put_symmetric(result['unclamped'], i, j, words)
+            if i == j:
+                words = clamp_diagonal(words, floor)
             put_symmetric(new_p, i, j, words)
     return result

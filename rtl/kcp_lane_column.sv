@@ -38,6 +38,7 @@ module kcp_lane_column (
   input  logic [1:0]  result_column,
   output logic [31:0] south_result,
   output logic [31:0] north_result,
+  output logic [3:0][31:0] diagonal_result,
 
   output logic        busy,
   output logic        write_valid,
@@ -231,6 +232,11 @@ module kcp_lane_column (
   // Element (2x, p) goes south and (2x + 1, p) north.
   assign south_result = result_words[{result_half, 1'b0, result_column}];
   assign north_result = result_words[{result_half, 1'b1, result_column}];
+
+  // Diagonal elements (r, r) for the floor
+  for (genvar r = 0; r < 4; r++) begin : g_diagonal
+    assign diagonal_result[r] = result_words[5 * r];
+  end
 
   assign gate_enable = {pipe_enable, result_enable, accumulator_enable, initial_enable, y_enable};
 

@@ -33,6 +33,16 @@ ir_drop_pct = 1.0
 top_layer = "met4"
 top_supply_layer = "met4"
 
+[power]
+workload = "test=workload"
+mode = "func"
+corner = "tt_025C_1v80"
+from_ns = 0.0
+
+[[goal]]
+figure = "power_mw"
+max = 19.0
+
 [[goal]]
 figure = "die_area_um2"
 max = 603100

@@ -41,12 +41,6 @@ output_ns = [-0.20, 3.00]
 driver    = "sky130_fd_sc_hd__buf_2"
 load_ff   = 15
 
-# Structure
-[[allow]]
-what   = "unread_input"
-names  = ["cmd_data[16]", "cmd_data[17]", "cmd_data[18]", "cmd_data[19]", "cmd_data[20]", "cmd_data[21]", "cmd_data[22]", "cmd_data[23]", "cmd_data[24]", "cmd_data[25]", "cmd_data[26]", "cmd_data[27]", "cmd_data[28]", "cmd_data[29]", "cmd_data[30]", "cmd_data[31]"]
-reason = "bits 31:16 of a command word are reserved in a job descriptor, and no configuration register uses them"
-
 # Scan
 [[inserted]]
 hold   = { scan_en = 0 }

@@ -52,6 +52,10 @@ top_supply_layer = "met5"
 
 [power]
 macro_mw.sky130_sram_2kbyte_1rw1r_32x512_8 = 5.0
+workload = "test=workload"
+mode = "func"
+corner = "tt_025C_1v80"
+from_ns = 0.0
 
 [[goal]]
 figure = "bench_step_cycles"
@@ -60,3 +64,12 @@ max = 5500
 [[goal]]
 figure = "die_area_um2"
 max = 6923000
+
+[[goal]]
+figure = "power_mw"
+max = 205.0
+
+[[goal]]
+figure = "own_cells_power_mw"
+value = "clock_power_mw + sequential_power_mw + combinational_power_mw"
+max = 45.0

@@ -47,6 +47,9 @@ module kcp_top_tb;
   localparam int MAX_RECORDS  = 12;
   localparam int CASE_WORDS   = 1 + MAX_RECORDS * RECORD_WORDS;
   localparam logic [15:0] CASE_MAGIC = 16'h4B43;
+  localparam logic [15:0] FLOOR_MAGIC = 16'h464C;
+  localparam logic [31:0] FLOOR_RESET = 32'hFF800000;
+  localparam logic [31:0] DECOY_FLOOR = 32'h7F7FFFFF;
 
   // limits in clock cycles
   localparam int RESET_EDGES   = 8;
@@ -146,8 +149,13 @@ module kcp_top_tb;
   bit          junk_headers  = 1'b0;
 
   // case data
+  string       case_folder   = "tests/cases";
   logic [31:0] case_words [CASE_WORDS];
   int          case_records  = 0;
+
+  // FLOOR of each case record, and the word last written
+  logic [31:0] floor_values [1 + MAX_RECORDS];
+  logic [31:0] floor_word    = FLOOR_RESET;
 
   // stream monitor
   int          since_release      = 0;
@@ -179,6 +187,8 @@ module kcp_top_tb;
   int          want_tag           = 0;
   int          offered_tag        = 0;
   int          reset_kind         = 0;
+  longint      reset_words        = 0;
+  int          reset_wait         = 0;
   real         reset_fraction     = 0.5;
 
   // ---------------------------------------------------------------------------
@@ -217,7 +227,7 @@ module kcp_top_tb;
     static task read_cases(input string name);
       string path;
 
-      path = {"tests/cases/", name, ".hex"};
+      path = {case_folder, "/", name, ".hex"};
       foreach (case_words[k])
         case_words[k] = 32'h0;
       $readmemh(path, case_words);
@@ -503,7 +513,8 @@ module kcp_top_tb;
 
     // Asserts rst_n at a fraction of a cycle, holds it for the minimum of 8
     // edges and releases it at another fraction. Kind 1 asserts at the next
-    // chance, 2 in an input beat in flight, 3 in an output beat.
+    // chance, 2 in an input beat in flight, 3 in an output beat, and 5
+    // reset_wait cycles after input word reset_words is taken.
     static task reset_pulse(input int kind, input real assert_fraction, input real release_fraction);
       request_reset(kind, assert_fraction);
       stall_hold = 1'b0;
@@ -908,8 +919,8 @@ module kcp_top_tb;
       clear_errors(FLAG_NONFINITE);
       check_status("NONFINITE cleared", 1'b0, 1'b1);
 
-      // free registers change nothing
-      for (int index = 1; index < 8; index++)
+      // free registers change nothing; register 1 is FLOOR
+      for (int index = 2; index < 8; index++)
         lane_config(index, 32'h0);
       config_step(0, 5'h10, "infinite result, free registers written");
       clear_errors(FLAG_NONFINITE);
@@ -931,6 +942,225 @@ module kcp_top_tb;
       reset_at(0.5, 0.5);
       nop();
       config_step(0, 5'h1F, "infinite result after reset");
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Diagonal floor
+    // -------------------------------------------------------------------------
+
+    static task read_floor_values(input string name);
+      string path;
+
+      path = {case_folder, "/", name, "_values.hex"};
+      foreach (floor_values[k])
+        floor_values[k] = 32'h0;
+      $readmemh(path, floor_values);
+      if (floor_values[0] !== {FLOOR_MAGIC, 16'(case_records)}) begin
+        fail($sformatf("%s holds no floor for each record of %s.hex", path, name));
+        finish_run();
+      end
+    endtask
+
+    static function logic [31:0] record_floor(int record);
+      return floor_values[1 + record];
+    endfunction
+
+    static task write_floor(input logic [31:0] value);
+      lane_config(1, value);
+      floor_word = value;
+    endtask
+
+    static task expect_floor(input int record);
+      if (record_floor(record) !== floor_word)
+        fail($sformatf("record %0d is for floor %08h, and %08h is in force", record, record_floor(record), floor_word));
+    endtask
+
+    // Runs one record, writing FLOOR first where the record's word differs
+    static task floor_step(input int record, input string what);
+      longint accept_edge;
+      int cycles;
+
+      if (record_floor(record) !== floor_word)
+        write_floor(record_floor(record));
+      phase = $sformatf("%s, record %0d, floor %08h", what, record, floor_word);
+      load_inputs(record, record_loads(record));
+      clear_irq();
+      start_step(record, accept_edge);
+      wait_step_end(accept_edge, cycles);
+      step_ended(record, cycles, 1'b0);
+      check_p(record, phase);
+      $display("%s: %0d cycles", phase, cycles);
+    endtask
+
+    // Diagonal of P from row first on, against one word
+    static task check_diagonal(input int record, input int first, input logic [31:0] want, input string what);
+      tile_t got;
+
+      for (int i = 0; i < (record_n(record) + 3) / 4; i++) begin
+        readback(i, i, got);
+        for (int r = 0; r < 4; r++)
+          if (4 * i + r >= first && got[5 * r] !== want)
+            fail($sformatf("%s: P(%0d,%0d) is %08h, expected %08h", what, 4 * i + r, 4 * i + r, got[5 * r], want));
+      end
+    endtask
+
+    static task test_floor();
+      logic [31:0] words [$];
+      longint accept_edge;
+      longint other_edge;
+      longint payload_edge;
+      int cycles;
+      tile_t below;
+
+      // comparison rules on a set diagonal
+      read_cases("floor");
+      read_floor_values("floor");
+      power_on_reset();
+      for (int record = 0; record < case_records; record++)
+        floor_step(record, "floor rules");
+
+      // written before, between and during steps
+      read_cases("floor_steps");
+      read_floor_values("floor_steps");
+      floor_step(0, "floor before a step");
+      floor_step(1, "floor between steps");
+
+      phase = "floor packet during a step";
+      expect_floor(2);
+      load_inputs(2, record_loads(2));
+      clear_irq();
+      start_step(2, accept_edge);
+      words = '{header(LANE_CONFIG, 28'h1), record_floor(3)};
+      send_packet(words);
+      payload_edge = s_last_edge;
+      wait_step_end(accept_edge, cycles);
+      if (payload_edge < irq_rise_edge)
+        fail("the floor packet was taken while the step ran");
+      step_ended(2, cycles, 1'b0);
+      check_p(2, phase);
+      floor_word = record_floor(3);
+      floor_step(3, "step after the floor packet");
+
+      // reset returns FLOOR to its reset value
+      floor_step(4, "floor before a reset");
+      reset_at(0.5, 0.5);
+      nop();
+      floor_word = FLOOR_RESET;
+      expect_floor(5);
+      floor_step(5, "step after reset");
+      floor_step(6, "floor written after reset");
+
+      // the non-finite check reads the element before the clamp
+      lane_config(0, 32'h1);
+      floor_step(7, "clamped infinite result, check on");
+      clear_errors(FLAG_NONFINITE);
+      lane_config(0, 32'h0);
+      floor_step(8, "subnormal floor");
+
+      // STEP_START with m = 0 starts no step, so the loaded tile stays
+      phase = "STEP_START with m = 0";
+      for (int k = 0; k < 16; k++)
+        below[k] = k % 5 == 0 ? 32'hC0000000 | (k << 16) : 32'h3E000000 | (k << 16);
+      below[5] = 32'hFF800000;
+      load_tile(MAT_P, 0, 0, below);
+      words = '{step_header(4, 0)};
+      field_error(words);
+      check_status(phase, 1'b0, 1'b1);
+      check_tile(0, 0, below, phase);
+      clear_errors(FLAG_FIELD);
+
+      floor_step(9, "NaN floor");
+      floor_step(10, "floor and a pivot error");
+      clear_errors(FLAG_PIVOT);
+      floor_step(11, "negative floor");
+
+      // floor packet behind a waiting STEP_START
+      // The packet waits for step 1, which starts first and keeps the old
+      // floor, so the packet is taken only after both steps have ended.
+      read_cases("floor_order");
+      read_floor_values("floor_order");
+      phase = "floor packet behind a waiting STEP_START";
+      write_floor(record_floor(0));
+      load_inputs(0, record_loads(0));
+      clear_irq();
+      start_step(0, accept_edge);
+      load_inputs(1, record_loads(1) & 5'h0F);
+      start_step(1, other_edge);
+      expect_floor(1);
+      words = '{header(LANE_CONFIG, 28'h1), record_floor(2)};
+      send_packet(words);
+      payload_edge = s_last_edge;
+      wait_step_end(accept_edge, cycles);
+      if (other_edge >= irq_rise_edge)
+        fail("the second STEP_START was taken after the first step ended, so it did not wait");
+      if (payload_edge < irq_rise_edge)
+        fail("the floor packet was taken while the first step ran");
+      exp_count++;
+      exp_copy = ~exp_copy;
+      step_ended(1, 0, 1'b0);
+      check_p(1, phase);
+      floor_word = record_floor(2);
+      floor_step(2, "step after the floor packet");
+
+      // STEP_START right behind the floor packet
+      phase = "STEP_START right after a floor packet";
+      load_inputs(3, record_loads(3));
+      clear_irq();
+      write_floor(record_floor(3));
+      start_step(3, accept_edge);
+      wait_step_end(accept_edge, cycles);
+      step_ended(3, cycles, 1'b0);
+      check_p(3, phase);
+
+      // two floor packets, of which the later one counts, and a CHECK
+      // packet after them that leaves FLOOR as it is
+      write_floor(DECOY_FLOOR);
+      write_floor(record_floor(4));
+      lane_config(0, 32'h0);
+      floor_step(4, "second of two floor packets, then CHECK");
+
+      // reset after the floor header, and in each cycle from the payload's
+      // acceptance to well past the write of FLOOR; the payload is lost or
+      // the floor cleared, so nothing is clamped
+      for (int delay = -1; delay < 8; delay++) begin
+        phase = delay < 0 ? "reset between floor header and payload"
+                          : $sformatf("reset %0d cycles after a floor payload", delay);
+        reset_words = s_words + (delay < 0 ? 1 : 2);
+        reset_wait = delay < 0 ? 0 : delay;
+        fork
+          write_floor(DECOY_FLOOR);
+          reset_pulse(5, 0.5, 0.5);
+        join
+        nop();
+        floor_word = FLOOR_RESET;
+        expect_floor(5);
+        floor_step(5, phase);
+      end
+
+      // reset while a step runs
+      phase = "reset in a step with a floor";
+      write_floor(DECOY_FLOOR);
+      load_inputs(5, record_loads(5));
+      clear_irq();
+      start_step(5, accept_edge);
+      check_status(phase, 1'b1, 1'b0);
+      reset_at(0.5, 0.5);
+      nop();
+      floor_word = FLOOR_RESET;
+      floor_step(5, "step after a reset in a step");
+
+      // padding diagonal holding the floor, read by the next step
+      floor_step(6, "floor on the padding diagonal");
+      floor_step(7, "floor off, padding read back");
+      floor_step(8, "NaN floor with sign bit 1");
+
+      // -inf and NaN at every diagonal position but the measured rows 0 and 1
+      floor_step(9, "-infinity on the diagonal");
+      check_diagonal(9, 2, record_floor(9), phase);
+      floor_step(10, "NaN on the diagonal");
+      check_diagonal(10, 2, 32'h7FC00000, phase);
+      floor_step(11, "-infinity on the diagonal, floor +0");
+      check_diagonal(11, 2, record_floor(11), phase);
     endtask
 
     // -------------------------------------------------------------------------
@@ -1649,8 +1879,11 @@ module kcp_top_tb;
         rst_n = 1'b1;
         reset_kind = 0;
       end
+      else if (reset_kind == 5 && s_words >= reset_words && reset_wait > 0) begin
+        reset_wait--;
+      end
       else if (reset_kind == 1 || (reset_kind == 2 && s_axis_tvalid && s_axis_tready === 1'b1) ||
-               (reset_kind == 3 && m_axis_tvalid === 1'b1)) begin
+               (reset_kind == 3 && m_axis_tvalid === 1'b1) || (reset_kind == 5 && s_words >= reset_words)) begin
         rst_n = 1'b0;
         checks_on = 1'b1;
         #0.001;
@@ -1673,6 +1906,8 @@ module kcp_top_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     trace = $test$plusargs("trace");
+    // +cases=FOLDER reads the case files of a patched copy of tests/
+    void'($value$plusargs("cases=%s", case_folder));
     fork
       begin
         #(0.1 * period_ns);
@@ -1694,6 +1929,7 @@ module kcp_top_tb;
       "small":        bench::test_small();
       "config":       bench::test_config();
       "limits":       bench::test_limits();
+      "floor":        bench::test_floor();
       default:        bench::fail($sformatf("unknown test %s", test_name));
     endcase
     bench::finish_run();
