@@ -50,7 +50,7 @@ module kcp_lane #(
 
   localparam int LATENCY     = 6;
   localparam int LAST_ISSUE  = 63;
-  localparam int GATES       = 32 + 97 * COLUMNS;
+  localparam int GATES       = 43 + 102 * COLUMNS;
 
   // -------------------------------------------------------------------------
   // Input registers
@@ -74,7 +74,41 @@ module kcp_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Command, operand and slot registers sit at the pins. The data registers
+  // load only with a beat, through gates that their valid pins open.
+  logic command_clk;
+  logic south_clk;
+  logic north_clk;
+  logic command_enable;
+  logic south_enable;
+  logic north_enable;
+
+  assign command_enable = cmd_valid | !reset_n;
+  assign south_enable   = opd_s_valid | !reset_n;
+  assign north_enable   = opd_n_valid | !reset_n;
+
+  kcp_clock_gate u_command_gate (
+    .clk         (clk),
+    .enable      (command_enable),
+    .test_enable (scan_en),
+    .gated_clk   (command_clk)
+  );
+
+  kcp_clock_gate u_south_gate (
+    .clk         (clk),
+    .enable      (south_enable),
+    .test_enable (scan_en),
+    .gated_clk   (south_clk)
+  );
+
+  kcp_clock_gate u_north_gate (
+    .clk         (clk),
+    .enable      (north_enable),
+    .test_enable (scan_en),
+    .gated_clk   (north_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
     command_code <= cmd_code;
     command_data <= cmd_data;
   end
@@ -101,10 +135,13 @@ module kcp_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge south_clk) begin
     south_dest     <= opd_s_dest;
     south_position <= opd_s_pos;
     south_data     <= opd_s_data;
+  end
+
+  always_ff @(posedge north_clk) begin
     north_dest     <= opd_n_dest;
     north_position <= opd_n_pos;
     north_data     <= opd_n_data;
@@ -123,6 +160,41 @@ module kcp_lane #(
   assign scan_out = '0;
 
   // -------------------------------------------------------------------------
+  // Root clock gate
+  // -------------------------------------------------------------------------
+
+  // The control and status registers below run on the root-gated clock,
+  // which stops while none of them can change: no command or operand beat at
+  // the input registers, no issue or k step ready to start, no column
+  // pipeline busy and no result beat or status pulse. The gates of the operand
+  // sets, the result tiles and the column pipelines hang from the free clock,
+  // since their own enables are low in those cycles, and one gate stage less
+  // shortens the lane's insertion. The gate stays open three cycles after
+  // the last such cycle, for the status pulses that follow a drain, and three
+  // cycles after reset, for cmd_ready to rise.
+  logic       lane_clk;
+  logic       lane_activity;
+  logic [2:0] lane_hold;
+  logic       lane_enable;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      lane_hold <= '1;
+    end else begin
+      lane_hold <= {lane_hold[1:0], lane_activity};
+    end
+  end
+
+  assign lane_enable = lane_activity | (|lane_hold) | !reset_n;
+
+  kcp_clock_gate u_root_gate (
+    .clk         (clk),
+    .enable      (lane_enable),
+    .test_enable (scan_en),
+    .gated_clk   (lane_clk)
+  );
+
+  // -------------------------------------------------------------------------
   // Commands
   // -------------------------------------------------------------------------
 
@@ -134,9 +206,23 @@ module kcp_lane #(
   assign check_command = command_valid & command_code == 4'd8;
   assign floor_command = command_valid & command_code == 4'd9;
 
+  // Configuration gate
+  logic config_clk;
+
+  logic config_enable;
+
+  assign config_enable = check_command | floor_command | !reset_n;
+
+  kcp_clock_gate u_config_gate (
+    .clk         (lane_clk),
+    .enable      (config_enable),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
   logic check_enable;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge config_clk) begin
     if (!reset_n) begin
       check_enable <= 1'b0;
     end else if (check_command) begin
@@ -153,7 +239,7 @@ module kcp_lane #(
 
   assign floor_written = command_data[30:23] == 8'd0 ? {command_data[31], 31'd0} : command_data;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge config_clk) begin
     if (!reset_n) begin
       floor_value <= 32'hFF800000;
     end else if (floor_command) begin
@@ -173,8 +259,20 @@ module kcp_lane #(
   logic       queue_negate;
   logic       queue_diagonal;
   logic       job_start;
+  logic       queue_clk;
 
-  always_ff @(posedge clk) begin
+  logic queue_enable;
+
+  assign queue_enable = job_command | job_start | !reset_n;
+
+  kcp_clock_gate u_queue_gate (
+    .clk         (lane_clk),
+    .enable      (queue_enable),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
     if (!reset_n) begin
       queue_valid    <= 1'b0;
       queue_slot     <= '0;
@@ -196,7 +294,7 @@ module kcp_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     if (!reset_n) begin
       cmd_ready <= 1'b0;
     end else begin
@@ -216,7 +314,7 @@ module kcp_lane #(
 
   assign load_done = south_valid & south_last;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     if (!reset_n) begin
       load_set <= 1'b0;
     end else if (load_done) begin
@@ -225,7 +323,7 @@ module kcp_lane #(
   end
 
   for (genvar set = 0; set < 2; set++) begin : g_full
-    always_ff @(posedge clk) begin
+    always_ff @(posedge lane_clk) begin
       if (!reset_n) begin
         buffer_full[set] <= 1'b0;
       end else if (load_done && load_set == set[0]) begin
@@ -262,7 +360,7 @@ module kcp_lane #(
   assign kstep_start = (!issue_active | issue_end) & (more_ksteps | queue_valid) & buffer_full[next_set];
   assign job_start   = kstep_start & !more_ksteps;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     if (!reset_n) begin
       issue_active <= 1'b0;
       issue_index  <= '0;
@@ -292,7 +390,20 @@ module kcp_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic job_clk;
+
+  logic job_enable;
+
+  assign job_enable = job_start | !reset_n;
+
+  kcp_clock_gate u_job_gate (
+    .clk         (lane_clk),
+    .enable      (job_enable),
+    .test_enable (scan_en),
+    .gated_clk   (job_clk)
+  );
+
+  always_ff @(posedge job_clk) begin
     if (!reset_n) begin
       job_slot     <= '0;
       job_columns  <= '0;
@@ -308,7 +419,7 @@ module kcp_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     if (!reset_n) begin
       sts_free <= 1'b0;
     end else begin
@@ -348,7 +459,7 @@ module kcp_lane #(
   logic [COLUMNS-1:0] column_write;
   logic               write_valid;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     if (!reset_n) begin
       line_result <= '0;
     end else begin
@@ -359,7 +470,7 @@ module kcp_lane #(
   assign write_valid  = column_write[0];
   assign write_result = line_result[LATENCY];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     if (!reset_n) begin
       write_element <= '0;
     end else if (write_valid) begin
@@ -380,7 +491,20 @@ module kcp_lane #(
 
   assign finish_capture = issue_active & result_pass & element == 4'd0;
 
-  always_ff @(posedge clk) begin
+  logic finish_clk;
+
+  logic finish_enable;
+
+  assign finish_enable = finish_capture | !reset_n;
+
+  kcp_clock_gate u_finish_gate (
+    .clk         (lane_clk),
+    .enable      (finish_enable),
+    .test_enable (scan_en),
+    .gated_clk   (finish_clk)
+  );
+
+  always_ff @(posedge finish_clk) begin
     if (!reset_n) begin
       finish_slot     <= '0;
       finish_columns  <= '0;
@@ -412,7 +536,7 @@ module kcp_lane #(
   logic        x_north;
   logic [31:0] x_word;
   logic [31:0] x_operand;
-  logic [31:0] x_enable;
+  logic [33:0] x_enable;
 
   assign x_south = south_valid & south_dest == 3'd0;
   assign x_north = north_valid & north_dest == 3'd0;
@@ -445,7 +569,7 @@ module kcp_lane #(
   /* verilator lint_off UNUSEDSIGNAL */
   logic [COLUMNS-1:0][3:0][31:0] column_diagonal;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [COLUMNS-1:0][96:0]  column_enable;
+  logic [COLUMNS-1:0][101:0] column_enable;
   logic                      drain_active;
   logic [2:0]                drain_beat;
   logic [1:0]                drain_column;
@@ -460,7 +584,8 @@ module kcp_lane #(
     end
 
     kcp_lane_column u_column (
-      .clk            (clk),
+      .clk            (lane_clk),
+      .gate_clk       (clk),
       .rst_n          (reset_n),
       .check_enable   (rst_n),
       .test_enable    (scan_en),
@@ -506,7 +631,7 @@ module kcp_lane #(
   assign drain_tile_end = drain_beat == 3'd7;
   assign drain_job_end  = drain_active & drain_tile_end & drain_column == finish_columns;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     if (!reset_n) begin
       drain_active <= 1'b0;
       drain_beat   <= '0;
@@ -526,10 +651,8 @@ module kcp_lane #(
   end
 
   // Beat of this cycle
-  // Kept as nets of their own, so that the floor sits behind the frozen
-  // layout's column select and only the floor's own cells are added.
-  (* keep *) logic [31:0] beat_south;
-  (* keep *) logic [31:0] beat_north;
+  logic [31:0] beat_south;
+  logic [31:0] beat_north;
   logic [7:0]  beat_tile;
   logic        beat_nonfinite;
 
@@ -552,7 +675,7 @@ module kcp_lane #(
   // of a beat is diagonal. The four diagonal elements of column 0 are compared
   // with the floor straight from their result registers, side by side with the
   // column select, and a beat takes the flag of its element. Compared behind
-  // the select, the floor added 6 ns to the result path of the frozen layout.
+  // the select, the floor would add about 6 ns to the result path.
 
   // IEEE order against a floor of sign 0, with -0 equal to +0
   // The magnitudes are compared in four slices side by side, since a single
@@ -599,7 +722,7 @@ module kcp_lane #(
   // diagonal word is written at least one cycle before the first beat that
   // reads it and holds through the drain, and FLOOR changes only between
   // steps, so the flag of the previous cycle is that of the beat's element.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     diagonal_flag <= diagonal_below;
   end
 
@@ -615,7 +738,7 @@ module kcp_lane #(
 
   logic job_end;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     if (!reset_n) begin
       res_s_valid <= 1'b0;
       res_n_valid <= 1'b0;
@@ -633,14 +756,29 @@ module kcp_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Result outputs load only for a beat and hold between beats, so that the
+  // top's capture registers and the long nets to them stay still.
+  logic result_clk;
+
+  logic result_enable;
+
+  assign result_enable = drain_active | !reset_n;
+
+  kcp_clock_gate u_result_gate (
+    .clk         (lane_clk),
+    .enable      (result_enable),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
     res_s_addr <= {beat_tile, drain_beat[2]};
     res_n_addr <= {beat_tile, drain_beat[2]};
     res_s_data <= clamp_south ? floor_value : beat_south;
     res_n_data <= clamp_north ? floor_value : beat_north;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     if (!reset_n) begin
       sts_busy <= 1'b0;
     end else begin
@@ -648,13 +786,22 @@ module kcp_lane #(
     end
   end
 
+  // Activity that opens the root gate
+  logic start_ready;
+
+  assign start_ready   = (more_ksteps | queue_valid) & buffer_full[next_set];
+  assign lane_activity = command_valid | south_valid | north_valid | issue_active | start_ready
+                       | (|column_busy) | (|line_result) | drain_active | res_s_valid
+                       | job_end | sts_done | sts_error | sts_free;
+
   // -------------------------------------------------------------------------
   // Checks
   // -------------------------------------------------------------------------
 
   logic [GATES-1:0] gate_enable;
 
-  assign gate_enable = {column_enable, x_enable};
+  assign gate_enable = {column_enable, x_enable, lane_enable, config_enable, queue_enable, job_enable,
+                        finish_enable, result_enable, command_enable, south_enable, north_enable};
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

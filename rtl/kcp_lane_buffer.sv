@@ -19,7 +19,7 @@ module kcp_lane_buffer (
   input  logic [3:0]  read_position,
   output logic [31:0] read_word,
 
-  output logic [31:0] gate_enable
+  output logic [33:0] gate_enable
 );
 
   // Word data
@@ -33,9 +33,22 @@ module kcp_lane_buffer (
   end
 
   // Word registers
+  // Each set has a gate above its word gates, so that the word gates' clock
+  // pins and the tree to them run only while that set loads.
   logic [1:0][15:0][31:0] words;
 
   for (genvar set = 0; set < 2; set++) begin : g_set
+    logic set_clk;
+
+    assign gate_enable[32 + set] = ((|write_south | |write_north) & load_set == set[0]) | !rst_n;
+
+    kcp_clock_gate u_set_gate (
+      .clk         (clk),
+      .enable      (gate_enable[32 + set]),
+      .test_enable (test_enable),
+      .gated_clk   (set_clk)
+    );
+
     for (genvar w = 0; w < 16; w++) begin : g_word
       logic        word_clk;
       logic [31:0] word;
@@ -43,7 +56,7 @@ module kcp_lane_buffer (
       assign gate_enable[16 * set + w] = ((write_south[w] | write_north[w]) & load_set == set[0]) | !rst_n;
 
       kcp_clock_gate u_gate (
-        .clk         (clk),
+        .clk         (set_clk),
         .enable      (gate_enable[16 * set + w]),
         .test_enable (test_enable),
         .gated_clk   (word_clk)

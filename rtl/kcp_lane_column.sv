@@ -4,6 +4,7 @@
 
 module kcp_lane_column (
   input  logic        clk,
+  input  logic        gate_clk,
   input  logic        rst_n,
   input  logic        check_enable,
   input  logic        test_enable,
@@ -42,7 +43,7 @@ module kcp_lane_column (
 
   output logic        busy,
   output logic        write_valid,
-  output logic [96:0] gate_enable
+  output logic [101:0] gate_enable
 );
 
   localparam int LATENCY = 6;
@@ -53,11 +54,11 @@ module kcp_lane_column (
 
   logic [31:0] y_word;
   logic [31:0] initial_word;
-  logic [31:0] y_enable;
-  logic [31:0] initial_enable;
+  logic [33:0] y_enable;
+  logic [33:0] initial_enable;
 
   kcp_lane_buffer u_y (
-    .clk           (clk),
+    .clk           (gate_clk),
     .rst_n         (rst_n),
     .test_enable   (test_enable),
     .load_set      (load_set),
@@ -72,7 +73,7 @@ module kcp_lane_column (
   );
 
   kcp_lane_buffer u_initial (
-    .clk           (clk),
+    .clk           (gate_clk),
     .rst_n         (rst_n),
     .test_enable   (test_enable),
     .load_set      (load_set),
@@ -112,7 +113,7 @@ module kcp_lane_column (
   assign pipe_enable = issue | busy | !rst_n;
 
   kcp_clock_gate u_pipe_gate (
-    .clk         (clk),
+    .clk         (gate_clk),
     .enable      (pipe_enable),
     .test_enable (test_enable),
     .gated_clk   (pipe_clk)
@@ -178,7 +179,7 @@ module kcp_lane_column (
   logic [15:0] accumulator_write;
   logic [15:0] result_write;
   logic [15:0] accumulator_enable;
-  logic [15:0] result_enable;
+  logic [16:0] result_enable;
 
   // On a mirrored tile a lower element takes the value of its upper partner,
   // and its own result is dropped.
@@ -205,8 +206,12 @@ module kcp_lane_column (
 
   logic [15:0][31:0] result_words;
 
-  kcp_lane_tile u_accumulator (
-    .clk         (clk),
+  // The accumulator is written in every cycle of a k step, so it has no tile
+  // gate above its word gates.
+  kcp_lane_tile #(
+    .TILE_GATE (1'b0)
+  ) u_accumulator (
+    .clk         (gate_clk),
     .rst_n       (rst_n),
     .test_enable (test_enable),
     .write       (accumulator_write),
@@ -216,7 +221,7 @@ module kcp_lane_column (
   );
 
   kcp_lane_tile u_result (
-    .clk         (clk),
+    .clk         (gate_clk),
     .rst_n       (rst_n),
     .test_enable (test_enable),
     .write       (result_write),
