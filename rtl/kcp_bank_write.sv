@@ -5,6 +5,7 @@
 module kcp_bank_write (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic [1:0]       rot,
 
   // lane results
@@ -97,9 +98,27 @@ module kcp_bank_write (
     end
   end
 
-  always_ff @(posedge clk) begin
-    south_capture_addr <= res_s_addr;
-    south_capture_data <= res_s_data;
+  // The lanes hold their result outputs between beats, so a capture
+  // register loads only with a valid beat.
+  for (genvar l = 0; l < 4; l++) begin : south_capture
+    logic        capture_clk;
+    logic [8:0]  addr;
+    logic [31:0] data;
+
+    kcp_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (res_s_valid[l] || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
+      addr <= res_s_addr[l];
+      data <= res_s_data[l];
+    end
+
+    assign south_capture_addr[l] = addr;
+    assign south_capture_data[l] = data;
   end
 
   always_ff @(posedge clk) begin
@@ -110,9 +129,25 @@ module kcp_bank_write (
     end
   end
 
-  always_ff @(posedge clk) begin
-    north_capture_addr <= res_n_addr;
-    north_capture_data <= res_n_data;
+  for (genvar l = 0; l < 4; l++) begin : north_capture
+    logic        capture_clk;
+    logic [8:0]  addr;
+    logic [31:0] data;
+
+    kcp_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (res_n_valid[l] || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
+      addr <= res_n_addr[l];
+      data <= res_n_data[l];
+    end
+
+    assign north_capture_addr[l] = addr;
+    assign north_capture_data[l] = data;
   end
 
   // -------------------------------------------------------------------------
@@ -239,16 +274,31 @@ module kcp_bank_write (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < 4; c++) begin
+  // Address and data load only in a cycle that selects the bank.
+  for (genvar c = 0; c < 4; c++) begin : south_write
+    logic        write_clk;
+    logic [8:0]  addr;
+    logic [31:0] data;
+
+    kcp_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (south_lane_write[c] || aux_select[c] || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
       if (south_lane_write[c]) begin
-        south_addr0[c] <= south_capture_addr[write_owner[c]];
-        south_din0[c]  <= south_capture_data[write_owner[c]];
+        addr <= south_capture_addr[write_owner[c]];
+        data <= south_capture_data[write_owner[c]];
       end else begin
-        south_addr0[c] <= aux_addr;
-        south_din0[c]  <= aux_wdata;
+        addr <= aux_addr;
+        data <= aux_wdata;
       end
     end
+
+    assign south_addr0[c] = addr;
+    assign south_din0[c]  = data;
   end
 
   // -------------------------------------------------------------------------
@@ -279,16 +329,30 @@ module kcp_bank_write (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < 4; c++) begin
+  for (genvar c = 0; c < 4; c++) begin : north_write
+    logic        write_clk;
+    logic [8:0]  addr;
+    logic [31:0] data;
+
+    kcp_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (north_lane_write[c] || aux_select[c + 4] || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
       if (north_lane_write[c]) begin
-        north_addr0[c] <= north_capture_addr[north_write_owner[c]];
-        north_din0[c]  <= north_capture_data[north_write_owner[c]];
+        addr <= north_capture_addr[north_write_owner[c]];
+        data <= north_capture_data[north_write_owner[c]];
       end else begin
-        north_addr0[c] <= aux_addr;
-        north_din0[c]  <= aux_wdata;
+        addr <= aux_addr;
+        data <= aux_wdata;
       end
     end
+
+    assign north_addr0[c] = addr;
+    assign north_din0[c]  = data;
   end
 
   assign bank_csb0  = {north_csb0, south_csb0};
@@ -329,19 +393,6 @@ module kcp_bank_write (
   // Client reads
   // -------------------------------------------------------------------------
 
-  // Read registers at dout0, loaded every cycle so that nothing lies between
-  // the half-cycle output and the register.
-  logic [3:0][31:0] south_read_data;
-  logic [3:0][31:0] north_read_data;
-
-  always_ff @(posedge clk) begin
-    south_read_data <= bank_dout0[3:0];
-  end
-
-  always_ff @(posedge clk) begin
-    north_read_data <= bank_dout0[7:4];
-  end
-
   // Bank read flags, loaded with the bank write register (index 0), at the
   // SRAM edge (1) and with the read register (2).
   logic [2:0][3:0] south_read_flag;
@@ -365,6 +416,47 @@ module kcp_bank_write (
       north_read_flag[1] <= north_read_flag[0];
       north_read_flag[2] <= north_read_flag[1];
     end
+  end
+
+  // Read registers at dout0. Each loads after an SRAM edge at which its bank
+  // was read, with nothing between the half-cycle output and the register.
+  logic [3:0][31:0] south_read_data;
+  logic [3:0][31:0] north_read_data;
+
+  for (genvar c = 0; c < 4; c++) begin : south_read
+    logic        read_clk;
+    logic [31:0] data;
+
+    kcp_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (south_read_flag[1][c] || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
+      data <= bank_dout0[c];
+    end
+
+    assign south_read_data[c] = data;
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : north_read
+    logic        read_clk;
+    logic [31:0] data;
+
+    kcp_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (north_read_flag[1][c] || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
+      data <= bank_dout0[c + 4];
+    end
+
+    assign north_read_data[c] = data;
   end
 
   // return registers, one per half

@@ -175,53 +175,6 @@ module kcp_crossbar (
   end
 
   // -------------------------------------------------------------------------
-  // Clock gates of the two halves
-  // -------------------------------------------------------------------------
-
-  // Bit 0 marks a read sampled at the last SRAM edge and opens the gate for
-  // the bank read registers. Bits 1 and 2 open it for the crossbar and launch
-  // registers.
-  logic [2:0] south_active;
-  logic [2:0] north_active;
-  logic       south_enable;
-  logic       north_enable;
-  logic       south_clk;
-  logic       north_clk;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      south_active <= '0;
-    end else begin
-      south_active <= {south_active[1:0], ~&south_csb1};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      north_active <= '0;
-    end else begin
-      north_active <= {north_active[1:0], ~&north_csb1};
-    end
-  end
-
-  assign south_enable = |south_active | !rst_n;
-  assign north_enable = |north_active | !rst_n;
-
-  kcp_clock_gate u_south_gate (
-    .clk         (clk),
-    .enable      (south_enable),
-    .test_enable (scan_en),
-    .gated_clk   (south_clk)
-  );
-
-  kcp_clock_gate u_north_gate (
-    .clk         (clk),
-    .enable      (north_enable),
-    .test_enable (scan_en),
-    .gated_clk   (north_clk)
-  );
-
-  // -------------------------------------------------------------------------
   // Pair of each lane at the crossbar and launch registers
   // -------------------------------------------------------------------------
 
@@ -235,61 +188,6 @@ module kcp_crossbar (
       north_select_pair[l] = 2'(l) + north_rotation + 2'd2;
       launch_pair[l]       = 2'(l) + rotation + 2'd1;
     end
-  end
-
-  // -------------------------------------------------------------------------
-  // South half
-  // -------------------------------------------------------------------------
-
-  // bank read registers at dout1
-  logic [3:0][31:0] south_bank_data;
-
-  always_ff @(posedge south_clk) begin
-    south_bank_data <= bank_dout1[3:0];
-  end
-
-  // crossbar registers
-  logic [3:0][31:0] south_select_data;
-
-  always_ff @(posedge south_clk) begin
-    for (int l = 0; l < 4; l++) begin
-      south_select_data[l] <= south_bank_data[select_pair[l]];
-    end
-  end
-
-  // launch registers
-  logic [3:0][1:0] south_row;
-  logic [3:0][3:0] south_pos;
-
-  always_comb begin
-    for (int l = 0; l < 4; l++) begin
-      south_row[l] = {tag[4][l].word_index, 1'b0};
-      if (tag[4][l].transpose) begin
-        south_pos[l] = {launch_pair[l], south_row[l]};
-      end else begin
-        south_pos[l] = {south_row[l], launch_pair[l]};
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      opd_s_valid <= '0;
-      opd_s_last  <= '0;
-      opd_s_dest  <= '0;
-      opd_s_pos   <= '0;
-    end else begin
-      for (int l = 0; l < 4; l++) begin
-        opd_s_valid[l] <= tag[4][l].valid;
-        opd_s_last[l]  <= tag[4][l].valid && tag[4][l].last;
-        opd_s_dest[l]  <= tag[4][l].dest;
-        opd_s_pos[l]   <= south_pos[l];
-      end
-    end
-  end
-
-  always_ff @(posedge south_clk) begin
-    opd_s_data <= south_select_data;
   end
 
   // -------------------------------------------------------------------------
@@ -328,23 +226,167 @@ module kcp_crossbar (
   end
 
   // -------------------------------------------------------------------------
+  // Clock gates
+  // -------------------------------------------------------------------------
+
+  // A bank read register loads only after an SRAM edge at which its bank was
+  // read, and a lane's crossbar and launch registers only for a valid tag of
+  // that lane, so that operand data holds still between beats. Every enable
+  // is forced on in reset.
+  logic [7:0] bank_read;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_read <= '0;
+    end else begin
+      bank_read <= ~{north_csb1, south_csb1};
+    end
+  end
+
+  logic [7:0] bank_clk;
+  logic [3:0] south_select_clk;
+  logic [3:0] south_launch_clk;
+  logic [3:0] north_select_clk;
+  logic [3:0] north_launch_clk;
+
+  for (genvar b = 0; b < 8; b++) begin : bank_gate
+    kcp_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (bank_read[b] || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (bank_clk[b])
+    );
+  end
+
+  for (genvar l = 0; l < 4; l++) begin : lane_gate
+    kcp_clock_gate u_south_select_gate (
+      .clk         (clk),
+      .enable      (tag[3][l].valid || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (south_select_clk[l])
+    );
+
+    kcp_clock_gate u_south_launch_gate (
+      .clk         (clk),
+      .enable      (tag[4][l].valid || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (south_launch_clk[l])
+    );
+
+    kcp_clock_gate u_north_select_gate (
+      .clk         (clk),
+      .enable      (tag[3][l].valid || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (north_select_clk[l])
+    );
+
+    kcp_clock_gate u_north_launch_gate (
+      .clk         (clk),
+      .enable      (north_tag_valid[l] || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (north_launch_clk[l])
+    );
+  end
+
+  // -------------------------------------------------------------------------
+  // South half
+  // -------------------------------------------------------------------------
+
+  // bank read registers at dout1
+  logic [3:0][31:0] south_bank_data;
+
+  for (genvar c = 0; c < 4; c++) begin : south_bank
+    logic [31:0] data;
+
+    always_ff @(posedge bank_clk[c]) begin
+      data <= bank_dout1[c];
+    end
+
+    assign south_bank_data[c] = data;
+  end
+
+  // crossbar registers
+  logic [3:0][31:0] south_select_data;
+
+  for (genvar l = 0; l < 4; l++) begin : south_select
+    logic [31:0] data;
+
+    always_ff @(posedge south_select_clk[l]) begin
+      data <= south_bank_data[select_pair[l]];
+    end
+
+    assign south_select_data[l] = data;
+  end
+
+  // launch registers
+  logic [3:0][1:0] south_row;
+  logic [3:0][3:0] south_pos;
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      south_row[l] = {tag[4][l].word_index, 1'b0};
+      if (tag[4][l].transpose) begin
+        south_pos[l] = {launch_pair[l], south_row[l]};
+      end else begin
+        south_pos[l] = {south_row[l], launch_pair[l]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      opd_s_valid <= '0;
+      opd_s_last  <= '0;
+      opd_s_dest  <= '0;
+      opd_s_pos   <= '0;
+    end else begin
+      for (int l = 0; l < 4; l++) begin
+        opd_s_valid[l] <= tag[4][l].valid;
+        opd_s_last[l]  <= tag[4][l].valid && tag[4][l].last;
+        opd_s_dest[l]  <= tag[4][l].dest;
+        opd_s_pos[l]   <= south_pos[l];
+      end
+    end
+  end
+
+  for (genvar l = 0; l < 4; l++) begin : south_launch
+    logic [31:0] data;
+
+    always_ff @(posedge south_launch_clk[l]) begin
+      data <= south_select_data[l];
+    end
+
+    assign opd_s_data[l] = data;
+  end
+
+  // -------------------------------------------------------------------------
   // North half
   // -------------------------------------------------------------------------
 
   // bank read registers at dout1
   logic [3:0][31:0] north_bank_data;
 
-  always_ff @(posedge north_clk) begin
-    north_bank_data <= bank_dout1[7:4];
+  for (genvar c = 0; c < 4; c++) begin : north_bank
+    logic [31:0] data;
+
+    always_ff @(posedge bank_clk[c + 4]) begin
+      data <= bank_dout1[c + 4];
+    end
+
+    assign north_bank_data[c] = data;
   end
 
   // crossbar registers
   logic [3:0][31:0] north_select_data;
 
-  always_ff @(posedge north_clk) begin
-    for (int l = 0; l < 4; l++) begin
-      north_select_data[l] <= north_bank_data[north_select_pair[l]];
+  for (genvar l = 0; l < 4; l++) begin : north_select
+    logic [31:0] data;
+
+    always_ff @(posedge north_select_clk[l]) begin
+      data <= north_bank_data[north_select_pair[l]];
     end
+
+    assign north_select_data[l] = data;
   end
 
   // launch registers
@@ -360,8 +402,14 @@ module kcp_crossbar (
     end
   end
 
-  always_ff @(posedge north_clk) begin
-    opd_n_data <= north_select_data;
+  for (genvar l = 0; l < 4; l++) begin : north_launch
+    logic [31:0] data;
+
+    always_ff @(posedge north_launch_clk[l]) begin
+      data <= north_select_data[l];
+    end
+
+    assign opd_n_data[l] = data;
   end
 
 endmodule

@@ -5,6 +5,7 @@
 module kcp_fetch (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         job_push,
   input  logic [2:0]   job_phase,
@@ -75,13 +76,36 @@ module kcp_fetch (
   localparam logic [2:0] DEST_INIT  = 3'd4;
 
   // -------------------------------------------------------------------------
+  // Clock gate
+  // -------------------------------------------------------------------------
+
+  // Every register of the engine holds while it has no job, no tile in
+  // flight and no returned buffer to count.
+  logic       active_valid;
+  logic       waiting_valid;
+  logic       coordinate_valid;
+  logic       slot_valid;
+  logic       slot_checked;
+  logic       engine_enable;
+  logic       engine_clk;
+
+  assign engine_enable = job_push || active_valid || waiting_valid || coordinate_valid
+                      || slot_valid || slot_checked || rd_valid || lane_free || !rst_n;
+
+  kcp_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (engine_enable),
+    .test_enable (scan_en),
+    .gated_clk   (engine_clk)
+  );
+
+  // -------------------------------------------------------------------------
   // Jobs
   // -------------------------------------------------------------------------
 
   // The active job is walked by the tile cursor, and a second job waits
   // behind it. Both are plain registers so that the cursor decode starts
   // from flops.
-  logic       active_valid;
   logic [2:0] active_phase;
   logic [2:0] active_row;
   logic [2:0] active_column;
@@ -89,7 +113,6 @@ module kcp_fetch (
   logic [2:0] active_ksteps;
   logic       active_init;
 
-  logic       waiting_valid;
   logic [2:0] waiting_phase;
   logic [2:0] waiting_row;
   logic [2:0] waiting_column;
@@ -104,7 +127,7 @@ module kcp_fetch (
   assign active_load         = !active_valid || job_done;
   assign active_from_waiting = waiting_valid;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (!rst_n) begin
       active_valid  <= 1'b0;
       waiting_valid <= 1'b0;
@@ -120,7 +143,7 @@ module kcp_fetch (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (active_load) begin
       if (active_from_waiting) begin
         active_phase  <= waiting_phase;
@@ -140,7 +163,7 @@ module kcp_fetch (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (job_push && (waiting_valid || !active_load)) begin
       waiting_phase  <= job_phase;
       waiting_row    <= job_row;
@@ -180,7 +203,7 @@ module kcp_fetch (
   assign part_last  = column_end && (cursor_kind == KIND_INIT || (cursor_kind == KIND_Y && !with_init));
   assign job_done   = coordinate_load && part_last && cursor_final_kstep;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (!rst_n) begin
       cursor_kind        <= KIND_X;
       cursor_lane_column <= 2'd0;
@@ -395,7 +418,6 @@ module kcp_fetch (
   end
 
   // coordinate stage
-  logic       coordinate_valid;
   logic       coordinate_advance;
   logic [7:0] coordinate_base;
   logic [5:0] coordinate_row_term;
@@ -408,7 +430,7 @@ module kcp_fetch (
 
   assign coordinate_load = active_valid && (!coordinate_valid || coordinate_advance);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (!rst_n) begin
       coordinate_valid <= 1'b0;
     end else if (coordinate_load) begin
@@ -418,7 +440,7 @@ module kcp_fetch (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (coordinate_load) begin
       coordinate_base      <= region_base;
       coordinate_row_term  <= row_term;
@@ -441,7 +463,6 @@ module kcp_fetch (
   // Tile slot
   // -------------------------------------------------------------------------
 
-  logic       slot_valid;
   logic       slot_advance;
   logic       slot_load;
   logic [7:0] slot_number;
@@ -454,7 +475,7 @@ module kcp_fetch (
   assign slot_load          = coordinate_valid && (!slot_valid || slot_advance);
   assign coordinate_advance = slot_load;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (!rst_n) begin
       slot_valid <= 1'b0;
     end else if (slot_load) begin
@@ -464,7 +485,7 @@ module kcp_fetch (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (!rst_n) begin
       slot_number <= 8'd0;
     end else if (slot_load) begin
@@ -472,7 +493,7 @@ module kcp_fetch (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (slot_load) begin
       slot_waits     <= coordinate_waits;
       slot_transpose <= coordinate_transpose;
@@ -490,9 +511,8 @@ module kcp_fetch (
   // cycle after the slot stage loads. Bits only rise within a step, so a
   // value that is one cycle old can delay a tile but never pass a stale one.
   logic slot_ready;
-  logic slot_checked;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (!rst_n) begin
       slot_ready   <= 1'b0;
       slot_checked <= 1'b0;
@@ -509,7 +529,7 @@ module kcp_fetch (
   logic [1:0] credits;
   logic       credit_take;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (!rst_n) begin
       credits <= 2'd2;
     end else begin
@@ -534,7 +554,7 @@ module kcp_fetch (
   assign slot_advance = tile_start;
   assign credit_take  = tile_start && slot_first;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (!rst_n) begin
       rd_valid <= 1'b0;
       rd_last  <= 1'b0;
@@ -552,7 +572,7 @@ module kcp_fetch (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (!rst_n) begin
       tile_slot    <= 8'd0;
       tile_last    <= 1'b0;

@@ -5,6 +5,7 @@
 module kcp_packet (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic [31:0] s_axis_tdata,
   input  logic        s_axis_tvalid,
@@ -107,6 +108,7 @@ module kcp_packet (
   kcp_packet_input u_input (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .s_axis_tdata   (s_axis_tdata),
     .s_axis_tvalid  (s_axis_tvalid),
     .s_axis_tlast   (s_axis_tlast),
@@ -125,6 +127,7 @@ module kcp_packet (
   kcp_packet_output u_output (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .push          (push),
     .push_data     (push_data),
     .push_last     (push_last),

@@ -5,6 +5,7 @@
 module kcp_packet_input (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [31:0] s_axis_tdata,
   input  logic        s_axis_tvalid,
   input  logic        s_axis_tlast,
@@ -96,35 +97,80 @@ module kcp_packet_input (
   end
 
   // Queue entries
-  // Entry 0 is the head, so the decoder reads a register and not a mux.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      entry_last   <= '0;
-      entry_header <= '0;
-      entry_held   <= '0;
-    end else begin
-      for (int k = 0; k < DEPTH; k++) begin
-        if (accept && write_index == 3'(k)) begin
-          entry_last[k]   <= s_axis_tlast;
-          entry_header[k] <= header_word;
-          entry_held[k]   <= hold_word;
-        end else if (pop && k < DEPTH - 1) begin
-          entry_last[k]   <= entry_last[k + 1];
-          entry_header[k] <= entry_header[k + 1];
-          entry_held[k]   <= entry_held[k + 1];
-        end
-      end
-    end
-  end
+  // Entry 0 is the head, so the decoder reads a register and not a mux. The
+  // entries behind it can change only while the queue holds a word.
+  logic queue_clk;
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < DEPTH; k++) begin
-      if (accept && write_index == 3'(k)) begin
-        entry_data[k] <= s_axis_tdata;
-      end else if (pop && k < DEPTH - 1) begin
-        entry_data[k] <= entry_data[k + 1];
+  kcp_clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (count != 3'd0 || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  for (genvar k = 0; k < DEPTH; k++) begin : entry
+    logic        entry_clk;
+    logic        write;
+    logic        shift;
+    logic        next_last;
+    logic        next_header;
+    logic        next_held;
+    logic [31:0] next_data;
+    logic        last;
+    logic        header;
+    logic        held;
+    logic [31:0] data;
+
+    if (k == 0) begin : head
+      assign entry_clk = clk;
+    end else begin : tail
+      assign entry_clk = queue_clk;
+    end
+
+    if (k < DEPTH - 1) begin : inner
+      assign shift       = pop;
+      assign next_last   = entry_last[k + 1];
+      assign next_header = entry_header[k + 1];
+      assign next_held   = entry_held[k + 1];
+      assign next_data   = entry_data[k + 1];
+    end else begin : back
+      assign shift       = 1'b0;
+      assign next_last   = 1'b0;
+      assign next_header = 1'b0;
+      assign next_held   = 1'b0;
+      assign next_data   = '0;
+    end
+
+    assign write = accept && write_index == 3'(k);
+
+    always_ff @(posedge entry_clk) begin
+      if (!rst_n) begin
+        last   <= 1'b0;
+        header <= 1'b0;
+        held   <= 1'b0;
+      end else if (write) begin
+        last   <= s_axis_tlast;
+        header <= header_word;
+        held   <= hold_word;
+      end else if (shift) begin
+        last   <= next_last;
+        header <= next_header;
+        held   <= next_held;
       end
     end
+
+    always_ff @(posedge entry_clk) begin
+      if (write) begin
+        data <= s_axis_tdata;
+      end else if (shift) begin
+        data <= next_data;
+      end
+    end
+
+    assign entry_last[k]   = last;
+    assign entry_header[k] = header;
+    assign entry_held[k]   = held;
+    assign entry_data[k]   = data;
   end
 
   assign head_valid  = (count != 3'd0);

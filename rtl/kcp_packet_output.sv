@@ -5,6 +5,7 @@
 module kcp_packet_output (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        push,
   input  logic [31:0] push_data,
   input  logic        push_last,
@@ -43,7 +44,17 @@ module kcp_packet_output (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The queue changes only with a push or while it offers a word.
+  logic queue_clk;
+
+  kcp_clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (push || entry_valid[0] || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
     if (!rst_n) begin
       entry_valid <= '0;
       entry_last  <= '0;
@@ -59,7 +70,7 @@ module kcp_packet_output (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge queue_clk) begin
     for (int k = 0; k < DEPTH; k++) begin
       if (write_select[k]) begin
         entry_data[k] <= push_data;

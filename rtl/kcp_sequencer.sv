@@ -5,6 +5,7 @@
 module kcp_sequencer (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic             step_start,
   input  logic [4:0]       step_n,
@@ -438,7 +439,17 @@ module kcp_sequencer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // A bit changes only at a step start or a tile write.
+  logic ready_clk;
+
+  kcp_clock_gate u_ready_gate (
+    .clk         (clk),
+    .enable      (step_start || tile_written != 4'd0 || chol_written || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (ready_clk)
+  );
+
+  always_ff @(posedge ready_clk) begin
     if (!rst_n || step_start) begin
       ready_bits <= '0;
     end else begin
@@ -462,6 +473,7 @@ module kcp_sequencer (
     kcp_fetch u_fetch (
       .clk           (clk),
       .rst_n         (rst_n),
+      .scan_en       (scan_en),
       .job_push      (job_valid[lane]),
       .job_phase     (issued_phase),
       .job_row       (issued_row),

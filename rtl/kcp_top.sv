@@ -170,16 +170,30 @@ module kcp_top (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int l = 0; l < 4; l++) begin
+  for (genvar l = 0; l < 4; l++) begin : command
+    logic        command_clk;
+    logic [3:0]  code;
+    logic [31:0] data;
+
+    kcp_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (cfg_valid || job_valid[l] || !sync_rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (command_clk)
+    );
+
+    always_ff @(posedge command_clk) begin
       if (cfg_valid) begin
-        cmd_code[l] <= {1'b1, cfg_reg};
-        cmd_data[l] <= cfg_data;
+        code <= {1'b1, cfg_reg};
+        data <= cfg_data;
       end else if (job_valid[l]) begin
-        cmd_code[l] <= 4'd1;
-        cmd_data[l] <= job_data[l];
+        code <= 4'd1;
+        data <= job_data[l];
       end
     end
+
+    assign cmd_code[l] = code;
+    assign cmd_data[l] = data;
   end
 
   always_ff @(posedge clk) begin
@@ -217,6 +231,7 @@ module kcp_top (
   kcp_packet u_packet (
     .clk              (clk),
     .rst_n            (sync_rst_n),
+    .scan_en          (scan_en),
     .s_axis_tdata     (s_axis_tdata),
     .s_axis_tvalid    (s_axis_tvalid),
     .s_axis_tlast     (s_axis_tlast),
@@ -255,6 +270,7 @@ module kcp_top (
   kcp_sequencer u_sequencer (
     .clk              (clk),
     .rst_n            (sync_rst_n),
+    .scan_en          (scan_en),
     .step_start       (step_start),
     .step_n           (step_n),
     .step_m           (step_m),
@@ -346,6 +362,7 @@ module kcp_top (
   kcp_bank_write u_bank_write (
     .clk            (clk),
     .rst_n          (sync_rst_n),
+    .scan_en        (scan_en),
     .rot            (rot),
     .res_s_valid    (res_s_valid),
     .res_s_last     (res_s_last),

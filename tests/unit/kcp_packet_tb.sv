@@ -91,6 +91,7 @@ module kcp_packet_tb;
   kcp_packet dut (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (1'b0),
     .s_axis_tdata     (s_axis_tdata),
     .s_axis_tvalid    (s_axis_tvalid),
     .s_axis_tlast     (s_axis_tlast),

@@ -231,6 +231,7 @@ module kcp_sequencer_tb;
   kcp_sequencer dut (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (1'b0),
     .step_start       (step_start),
     .step_n           (step_n),
     .step_m           (step_m),
