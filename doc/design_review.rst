@@ -73,24 +73,24 @@ R3-2   moderate  Nothing in the specification shared drop,      Shares stated in
                  would each pass and sum to 3.5%
 R3-3   minor     The floorplan table's rows sum to 2,073.5 um,  Strips, margins and grid rounding stated under  Outline check                           fixed in the
                  not the die's 2,184.16 um                      the table (specification 9)                                                             specification
-R4-1   moderate  A +infinity floor wrote +infinity to every     The floor clamps only when it is finite with    ECO bench, floor run, +infinity floor   passes, run E7
+R4-1   moderate  A +infinity floor wrote +infinity to every     The floor clamps only when it is finite with    Testbench run floor, +infinity floor    passes, run E7
                  final diagonal and padding diagonal with       sign bit 0, so a +infinity floor clamps         case
                  nothing flagged, and the next step's 0 ·       nothing (interface 8.1)
                  +infinity made all of P NaN
-R4-2   minor     CHECK on, floor 1.0 and a −infinity diagonal:  The check tests each element before the floor,  ECO bench, floor run, clamped           passes, run E7
+R4-2   minor     CHECK on, floor 1.0 and a −infinity diagonal:  The check tests each element before the floor,  Testbench run floor, clamped            passes, run E7
                  1.0 is written yet sts_error pulses, against   and both definitions say so (interface 5, 7.5)  −infinity case with CHECK on
                  the NONFINITE and CHECK definitions
-R4-3   minor     Lane configuration registers reset to zero,    FLOOR resets to 0xFF800000, which clamps        ECO bench, floor run, reset after       passes, run E7
+R4-3   minor     Lane configuration registers reset to zero,    FLOOR resets to 0xFF800000, which clamps        Testbench run floor, reset after        passes, run E7
                  which as FLOOR is an enabled +0, so a          nothing (interface 3, 7.5)                      floor case
                  negative diagonal became +0 after reset
-R4-4   minor     'A negative x is always replaced' and 'a +0    Negative means sign bit 1 with a nonzero        ECO bench, floor run, signed zero case  passes, run E7
+R4-4   minor     'A negative x is always replaced' and 'a +0    Negative means sign bit 1 with a nonzero        Testbench run floor, signed zero case   passes, run E7
                  floor keeps −0' disagreed on x = −0            magnitude, and a +0 floor keeps −0 (interface
                                                                 8.4)
-R4-5   minor     A new JOB bit 16 from the sequencer forced a   The lane clamps jobs with negate and diagonal   ECO bench, floor run, excluded results  passes, run E7
+R4-5   minor     A new JOB bit 16 from the sequencer forced a   The lane clamps jobs with negate and diagonal   Testbench run floor, excluded results   passes, run E7
                  functional top ECO, though negate and          set, bits [31:16] stay reserved, and the top's  case
                  diagonal already mark the final P's diagonal   RTL is unchanged (specification 10.1)
                  tiles
-R4-6   minor     With a floor above zero and n = 22, READBACK   The padding diagonal of P holds the floor,      ECO bench, floor run, padding case at   passes, run E7
+R4-6   minor     With a floor above zero and n = 22, READBACK   The padding diagonal of P holds the floor,      Testbench run floor, padding case at    passes, run E7
                  of P tile (5, 5) returns the floor at (2, 2)   which reaches no other result because the       n = 21, 22 and 23
                  and (3, 3), against 'the padding of every      padding of F is zero (interface 2.2, 8.3)
                  result stays zero'
@@ -98,13 +98,13 @@ R4-7   moderate  The 2% had no stated count, and an estimated   Moved plus resiz
                  480 added lane cells sat at the 489 that it    ones do not, one comparator serves both         level, goal of cells moved plus
                  allows, each added cell moving its neighbours  halves, and the added logic goes beside the     resized at most 2%
                                                                 writeback path (specification 10.1, 10.3)
-R4-8   minor     STEP_START(2), then a floor packet, during     The floor applies from the first step whose     ECO bench, floor run, floor behind      passes, run E7
+R4-8   minor     STEP_START(2), then a floor packet, during     The floor applies from the first step whose     Testbench run floor, floor behind       passes, run E7
                  step 1: the floor first applies in step 3,     STEP_START follows it in packet order           STEP_START case
                  not in 'the next step'                         (interface 6, 8.2)
 R4-9   moderate  Compare and replace share the writeback cycle  No stage is added, and the path must close in   ECO lane sign-off, setup at ss          met in run E7
                  with the column select, with no setup budget   the writeback cycle at the lane's setup target
                  at res_s_data and res_n_data                   (specification 10.1)
-R4-10  moderate  FLOOR behind a clock gate would keep its       FLOOR is held in enable flops outside every     ECO bench, floor run, reset cases       passes, run E7
+R4-10  moderate  FLOOR behind a clock gate would keep its       FLOOR is held in enable flops outside every     Testbench run floor, reset cases        passes, run E7
                  value through reset unless the gate's enable   clock gate and reset by the lane's reset
                  were forced on                                 register (specification 10.1)
 R4-11  moderate  About 50 new flops change the lane chain       The new flops are scan flops on the lane's      Scan shift simulation of the ECO lane   passes, ECO scan
@@ -117,22 +117,22 @@ R4-12  moderate  New sinks change the lane's insertion, by      The top's tree i
 R4-13  moderate  The top's paths to cmd_data[31:16] ended at    The ECO lane registers the pins and no longer   ECO top sign-off, setup and hold, and   met in run ET1
                  unread lane pins and were not timed, and they  lists them as unread, and the paths get the     the flat timing check
                  now reach lane registers at L3                 top's 3.0 ns share (specification 10.2)
-R4-14  minor     The ECO lane registers bits [31:16] of every   The sequencer zero-extends its 16-bit job       ECO bench, floor run, assertion on JOB  open
+R4-14  minor     The ECO lane registers bits [31:16] of every   The sequencer zero-extends its 16-bit job       Testbench run floor, assertion on JOB   open
                  command, and nothing checked that the frozen   word, and the lane ignores bits [31:16] of a    bits [31:16] at every lane
                  top sends them as zero on a JOB                JOB (interface 7.2)
-R4-15  minor     x taken from drain_beat at another stage than  x and p come from the same beat, and only       ECO bench, floor run, diagonal          passes, run E7
+R4-15  minor     x taken from drain_beat at another stage than  x and p come from the same beat, and only       Testbench run floor, diagonal           passes, run E7
                  the slot p would clamp off-diagonal elements   column 0 is clamped (specification 10.1)        position case
-R4-16  minor     FLOOR cannot be read back, so an unflushed     A subnormal floor is held as zero of its sign   ECO bench, floor run, subnormal floor   passes, run E7
+R4-16  minor     FLOOR cannot be read back, so an unflushed     A subnormal floor is held as zero of its sign   Testbench run floor, subnormal floor    passes, run E7
                  subnormal floor would show only as a written   (specification 2.2)                             case (0x00000001 and 0x80000001)
                  0x00000001
-R4-17  moderate  Reset during a floor write, between a floor    The lanes' reset wins, FLOOR is 0xFF800000      ECO bench, floor run, reset cases       passes, run E7
+R4-17  moderate  Reset during a floor write, between a floor    The lanes' reset wins, FLOOR is 0xFF800000      Testbench run floor, reset cases        passes, run E7
                  packet and the next step, or mid-step had no   after every reset, and the host sends it again  during the floor write, before the
                  stated outcome, and the host had no duty to    (interface 3, 6)                                next step and mid-step
                  resend
-R4-18  minor     Nothing said that loaded P, P', S, K, phase 7  The results that are never clamped are listed   ECO bench, floor run, excluded results  passes, run E7
+R4-18  minor     Nothing said that loaded P, P', S, K, phase 7  The results that are never clamped are listed   Testbench run floor, excluded results   passes, run E7
                  column 1 and off-diagonal elements are not     (interface 8.3)                                 case
                  clamped
-R4-19  minor     The reference model had no floor, so ECO       The model applies FLOOR as interface 8 states   ECO bench, floor run, every case        passes, run E7
+R4-19  minor     The reference model had no floor, so ECO       The model applies FLOOR as interface 8 states   Testbench run floor, every case         passes, run E7
                  results had no bit-exact reference                                                             against the model
 =====  ========  =============================================  ==============================================  ======================================  ==================
 
@@ -182,7 +182,7 @@ yet: where FLOOR is placed and how its value reaches both result registers,
 whether fill, tap and clock tree cells are in the base of the 2%, and a
 proof that the ECO lane with a floor that does not clamp is equal to the
 frozen lane. Until such a proof exists, the claim that such a floor gives
-the frozen design's results rests on the ECO bench's floor runs.
+the frozen design's results rests on the floor runs of E7 and ET1.
 
 The states of the R4 rows name the lane ECO's run E7 and the top ECO's run
 ET1, whose benches ran the floor run, and the project's scan shift and flat
@@ -194,3 +194,13 @@ signed-off layout but the fill cells, taps and tree cells included, as the
 stage's report counts it (27,393 at the lane, 37,011 at the top).
 R4-14 stays open: no check of the bench looks at JOB bits [31:16] at the
 lanes.
+
+At commit efe9297 of release 1.1 the RTL, the reference model and the
+testbench are, file for file, the sources that the ECO build patched into
+its copy at commit 1a24c07, so the testbench's floor run is the one that E7
+and ET1 ran. It has not been run on a release 1.1 layout, and the states
+above stay those of release 1.0. Release 1.1 also adds the clock gating and operand
+isolation of the specification, section 8.3, which has not been through
+the review. Its configuration gate clocks FLOOR, which the fix of R4-10
+held outside every clock gate, so FLOOR's reset in release 1.1 rests on the
+gate's enable being high while the lane's reset is asserted.

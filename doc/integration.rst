@@ -10,10 +10,13 @@ Azores-KCP is delivered as one hard block, ``kcp_top``, of 3,169.4 x
 2,184.16 um. It holds four placed copies of the hardened lane ``kcp_lane``
 and eight SRAM banks, and it has one clock and two modes, ``func`` at 10 ns
 and ``shift`` at 40 ns. These notes state what the SoC must provide at the
-block's boundary and what the hand-off set holds. Figures are those of the
-frozen build, whose top is run T6 (layout inputs of commit 9fcd75b) and
+block's boundary and what the hand-off set holds. Figures are those of
+release 1.0, whose top is run T6 (layout inputs of commit 9fcd75b) and
 whose lane is run L5 (the layout of run L4, inputs of commit d06312a),
-unless a table names another source. Both levels sign off in runs L5 and T6.
+unless a table names another source. Both levels of release 1.0 sign off in
+runs L5 and T6. Release 1.1 takes the diagonal floor into the RTL and adds
+clock gating and operand isolation (specification, section 8.3), and no
+figure here is of release 1.1.
 
 1. Clock
 ========
@@ -22,9 +25,39 @@ unless a table names another source. Both levels sign off in runs L5 and T6.
 It is the only clock. The block's own tree reaches every register and SRAM
 clock pin, and it drives each lane's clock pin early by the lane's own
 insertion, so that lane and top registers see one edge. The specification
-caps insertion at 6.8 ns and skew at 0.8 ns over both levels at ss. The flat
-clock check measures 6.09 ns of insertion with the late derate and 0.45 ns
-of skew (run T6).
+caps insertion at 6.8 ns and skew at 0.8 ns over both levels at ss.
+
+Two skew figures are reported, and they count different sinks. The
+project's flat clock check (``make flat-timing``) times both levels flat and
+takes the spread of the midway arrivals, between early and late, over every
+flop, latch and macro clock pin of both levels (41,943 sinks in run T6). The
+sign-off command's ``clock_skew_ns`` of a level counts that level's own
+sinks alone. At the top these are its 6,335 registers and its 16 scan
+lockup latches, without the lanes' registers and the banks' clock pins.
+In run T6 the earliest of them is a lockup latch (``scan_lockup_14``, at
+4.956 ns at ss) and the latest a register at 5.760 ns, which gives
+0.804 ns. Without the latches the same sinks give 0.571 ns.
+
+The specification's limit binds the flat figure, because it is a limit on
+skew across both levels at the sinks that exchange data. The top-only
+figure leaves out the lanes' registers, which exchange data with the top
+through every lane port. The lockup latches carry only scan data, in shift
+at 25 MHz, where each is open while the clock is low. The following table
+gives the figures at ss.
+
+=====================  ==============  ===========  ===============  ==================
+Build                  Flat insertion  Flat skew    Sign-off skew,   Sign-off skew, top
+                       (late)          (midway)     top              without latches
+=====================  ==============  ===========  ===============  ==================
+Release 1.0 (L5, T6)   6.088 ns        0.452 ns     0.804 ns         0.571 ns
+Release 1.1            not yet run     not yet run  not yet run      not yet run
+=====================  ==============  ===========  ===============  ==================
+
+The flat figures are those of the flat check on the layouts of runs L5 and
+T6. The sign-off figure is ``clock_skew_ns`` of run T6, and the figure
+without latches is taken from the clock arrivals at ss that the same run
+lists for each sink. The lane's own sign-off figure was 0.245 ns in run L5,
+within the lane's share of 0.3 ns.
 
 1.1 Clock arrival at the port registers
 ---------------------------------------
@@ -59,8 +92,9 @@ ff_n40C_1v95   1.959          1.994 to 2.006    1.920 to 2.022    1.954
 The stream registers lie within 50 ps of one another at every corner and
 within 40 ps of the origin. Sign-off's origin is the figure of its own report
 of run T6, which extracts the parasitics afresh. Its extraction gives the
-top's tree 136 ps less delay at ss than the flow's, from which the hand-off
-parasitics come (section 8).
+top's tree 136 ps less delay at ss than the flow's, with which this table,
+the port slacks of section 2 and the top's timing views are computed
+(section 8).
 
 2. Ports and budgets
 ====================
@@ -135,7 +169,7 @@ The lane's ports lie on its south edge, except the north operand and result
 halves (``opd_n_*``, ``res_n_*``), which lie on its north edge, all on
 met2. ``clk`` is on the south edge, 359.03 um from the lane's west edge. Of
 a lane port path the specification gives 7.0 ns to the lane and 3.0 ns to
-the top (section 8), and every lane port has a register of the top at the
+the top (section 8.5), and every lane port has a register of the top at the
 pin and one of the lane just inside it. The following table gives the
 lane's budgets, counted from the mean clock arrival at the lane's
 registers. The inputs are ``rst_n``, ``slot``, ``cmd_valid``, ``cmd_code``,
@@ -164,7 +198,7 @@ Outputs   −0.20 to 3.00  maximum: the top needs about 1.0 ns at ss (wire and t
 
 Every lane output leaves a register and every input enters one, except
 ``res_s_valid`` and ``res_n_valid``, which also feed the top's port 0 grant
-within the same 3.0 ns (specification, section 8). One abstract and one set
+within the same 3.0 ns (specification, section 8.5). One abstract and one set
 of budgets serve all four lane positions. On the lane's own layout (run L4)
 the worst port setup slack at ss is 3.556 ns and the worst port hold slack
 at ff is 0.072 ns, both at the result outputs, with the flow's parasitics.
@@ -190,8 +224,8 @@ text of the source constraints with their reasons.
 and with the source constraints on the routed database. It fails if the
 worst setup or hold slack of any port, or the level's worst slacks, differ
 by more than 1 ps, if the endpoint counts differ, or if a file sources
-anything or looks the arrival up. On the frozen build the 12 files agree
-with a largest difference of 0.000 ps. ``make handoff-bad`` shows the check
+anything or looks the arrival up. On the layouts of release 1.0 the 12 files
+agree with a largest difference of 0.000 ps. ``make handoff-bad`` shows the check
 failing on a file with one input delay 2 ps off and on the lane's source
 constraints, which still source that procedure.
 
@@ -245,7 +279,7 @@ rail, 1.6 um wide at a 50 um pitch, which the top's met5 joins. The banks'
 vccd1 and vssd1 are on VPWR and VGND.
 
 The specification's static drop limit of 3% per rail is shared between the
-levels (specification, section 8), since their drops add. The following
+levels (specification, section 8.5), since their drops add. The following
 table gives each share and the drop measured by sign-off, at the power of
 the testbench's workload at the typical corner with each bank counted as
 5 mW. ``make ir-drop`` sums the two levels and fails above 3%.
@@ -282,15 +316,17 @@ their clock pins are not counted in the budget origin.
 6. Hand-off set
 ===============
 
-``make handoff`` writes the hand-off set of the frozen build to
-``build/handoff/frozen`` and that of the ECO build to ``build/handoff/eco``
-(``make handoff-frozen``, ``make handoff-eco``). A set is copied from, or
-written on, the routed databases of its builds as they stand, and never
-rebuilds a level. The frozen set reads ``build/kcp_lane`` and
-``build/kcp_top``, the ECO set ``build/kcp_lane_eco`` and
-``build/kcp_top_eco`` with the same file names. A missing build or view
-fails the set, and every missing file is named. The following table lists
-the files of each level (LEVEL is ``kcp_lane`` or ``kcp_top``).
+``make handoff`` writes the hand-off set to ``build/handoff/views``. The
+set is copied from, or written on, the routed databases in
+``build/kcp_lane`` and ``build/kcp_top`` as they stand, and it never
+rebuilds a level. Its parasitics are the extraction of each level's whole
+sign-off run, from ``build/signoff/kcp_lane`` and ``build/signoff/kcp_top``.
+A missing build, view or sign-off run fails the set, and every missing file
+is named. So does a sign-off run that left a check out (a run with
+``--only``, which also writes parasitics) or that judged another DEF or GDS
+than the build now holds. Release 1.0, with its ECO build, is handed off by
+this target at its own commit, 1a24c07. The following table lists the files
+of each level (LEVEL is ``kcp_lane`` or ``kcp_top``).
 
 =============================  ==============================================  ============================================
 File                           Content                                         Made from
@@ -305,8 +341,8 @@ LEVEL_pg.v                     routed netlist with supply connections          w
 LEVEL_CORNER.lib               timing view of one corner                       lane: the lane flow's view; top: written
                                                                                from the final database with that corner's
                                                                                parasitics, one corner a session
-LEVEL_CORNER.spef              parasitics, ss with the kit's maximum rules,    the flow's extraction
-                               ff with its minimum and tt with its nominal
+LEVEL_CORNER.spef              parasitics, ss with the kit's maximum rules,    the extraction of the level's whole
+                               ff with its minimum and tt with its nominal     sign-off run
 LEVEL_MODE_CORNER.sdc          stand-alone constraints (section 2.3)           the sign-off constraints, resolved on the
                                                                                final database
 reports/sdc_check.rpt          comparison of section 2.3                       ``make handoff``
@@ -321,28 +357,32 @@ top's insertion appears in them (at ss, ``s_axis_tlast`` has a setup of about
 −3.5 ns and a hold of about 4.8 ns). Their area is the placed cell and macro
 area, and the abstracts give the outline.
 
+The timing views, the port slacks of section 2, the comparison of section
+2.3 and the port arrival of section 1.1 are still computed with the flow's
+own extraction of the build (section 8), while the SPEF files of the set are
+sign-off's.
+
 The MANIFEST also names the commit of each build's inputs. Every stage of the
 flow records the content hash of its inputs, and the manifest gives the
 commits whose files match them all, and any input under ``build/`` that has
-changed since a stage read it. It gives the verdict of each build's sign-off
-report and whether that report judged the same DEF and GDS. It checks that
-the top's GDS holds the lane with the outline and instance count of the
-lane's own GDS and eight banks, and that each SPEF names its level, with
-total capacitance in the order ff, tt, ss. ``make handoff-bad`` also shows
-these checks failing on a set whose lane SPEF files of ss and ff are swapped
-and on one whose lane GDS is the top's. Each set holds 34 files besides the
-MANIFEST: the frozen set of runs L5 and T6 is 758 MB and the ECO set of runs
-E7 and ET1 773 MB, and each MANIFEST reads a passing sign-off report for both
-of its levels.
+changed since a stage read it. It gives the verdict of each level's sign-off
+run. It checks that the top's GDS holds the lane with the outline and
+instance count of the lane's own GDS and eight banks, and that each SPEF
+names its level, with total capacitance in the order ff, tt, ss.
+``make handoff-bad`` shows these checks failing on a set whose lane SPEF
+files of ss and ff are swapped, on one whose lane GDS is the top's and on a
+lane sign-off report that lists a check as not run. The set holds 34 files
+besides the MANIFEST. The set of release 1.0 (runs L5 and T6), which held
+the flow's SPEF files, was 758 MB. The present target has not been run on
+any build yet.
 
-7. ECO build
-============
+7. Diagonal floor
+=================
 
-The ECO build adds a floor on the diagonal of the updated covariance in each
-lane. The ports, pins, outline, packet classes and beat timing are those of
-the frozen design, and the top's RTL is unchanged, so sections 1 to 5 hold
-for both builds with the ECO set's own views, constraints and figures. The
-following table gives the floor packet.
+Each lane clamps the diagonal of the updated covariance to a floor, which
+the host writes in one lane configuration packet. The floor adds no port,
+pin or packet class and changes no beat timing. The following table gives
+the floor packet.
 
 ================  =============================================================
 Item              Value
@@ -360,36 +400,15 @@ Point of effect   the first STEP_START that follows the packet in the input
 
 A reset returns FLOOR to 0xFF800000, so the host must send the floor again
 after every reset, with CHECK. The interface specification, section 7.5,
-defines the register.
-
-The following table gives the figures of the ECO build that differ from the
-frozen design's or that the SoC must match, from the whole sign-off runs E7
-(lane) and ET1 (top) and from ``make own-checks-eco``.
-
-=======================================  ==================  ==================
-Figure                                   Frozen (L5, T6)     ECO (E7, ET1)
-=======================================  ==================  ==================
-Sign-off's budget origin, ss, tt, ff     5.399, 2.984,       5.399, 2.984,
-                                         1.954 ns            1.954 ns
-Clock insertion over both levels, ss     6.088 ns            6.152 ns
-Clock skew over both levels, ss          0.452 ns            0.514 ns
-Static drop, both levels, VPWR           0.082%              0.082%
-Power at the typical corner (workload)   lane 21.54 mW,      lane 22.23 mW,
-                                         top 226.98 mW       top 229.75 mW
-Lane scan chain lengths                  2,223 to 2,224      2,224 to 2,259
-=======================================  ==================  ==================
-
-The latest register over both levels in the ECO build is a FLOOR flop of
-lane 1 (6.152 ns), behind one of the leaves that the ECO added for its new
-registers. The budget origin does not move, so the stream budgets of
-section 2 and the DMA clocking of section 1.1 hold for both builds.
+defines the register. Release 1.0 delivered the floor as a separate ECO
+build, whose figures stand in the run record of the ECO (runs E7 and ET1).
 
 8. Open items
 =============
 
-Both levels sign off (runs L5 and T6). The following table lists every open
-item with its figure. The first is the one row of the pending list
-(``signoff/pending``), under its key.
+Both levels of release 1.0 sign off (runs L5 and T6). The following table
+lists every open item with its figure. The first is the one row of the
+pending list (``signoff/pending``), under its key.
 
 ================================  ==========================================================  =====================
 Item                              Figure                                                      Source
@@ -397,10 +416,14 @@ Item                              Figure                                        
 locked_cells                      the locked limits plan 42,000 cells for the lane and        ``signoff/pending``
                                   50,000 for the top, twice the requirements' figures, so
                                   their size bar is loose by two
-Hand-off parasitics               the SPEF files are the flow's extraction, not sign-off's;   MANIFEST, sign-off
-                                  at ss sign-off has 1,022 pF of wire against 1,040 pF at     report of run T5
-                                  the top and 264 pF against 294 pF at the lane, and a
-                                  budget origin 114 ps earlier at the top
+Workload power                    release 1.0 used 21.54 mW a lane, 226.98 mW for the block   specification 8.4,
+                                  and 56.46 mW in the top's own cells, against goals of       runs L5 and T6
+                                  19.0, 205.0 and 45.0 mW; release 1.1 has no figure yet
+Timing views and port figures     the top's timing views, the port slacks of section 2, the   section 6
+                                  comparison of section 2.3 and the port arrival of section
+                                  1.1 use the flow's extraction, whose top tree at ss is
+                                  136 ps slower than sign-off's (run T6), while the SPEF
+                                  files are sign-off's
 Reference register credit         the sign-off constraints' port slacks include the           section 2.3
                                   reconvergence credit of the register that the lookup
                                   names, and another choice of register moved the scan

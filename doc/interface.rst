@@ -13,9 +13,8 @@ interrupt (``irq``) reports step ends and errors. Everything here is seen at
 the ports of ``kcp_top`` or at the ports of a ``kcp_lane`` instance, and is
 stated fully enough to verify from.
 
-This document describes the frozen design. The ECO build adds the diagonal
-floor of section 8, and each section that the floor changes says so. Where a
-section does not name the ECO build, it holds for both builds.
+Each lane clamps the diagonal of the updated covariance to a floor that the
+host writes with a lane configuration packet (section 8).
 
 1. Top-level ports
 ==================
@@ -116,7 +115,7 @@ the padding of every result stays zero. The padding of R reaches only the
 padding of S, which the Cholesky unit replaces, so it may hold any finite
 value; a non-finite value there sets NONFINITE when the lanes' check is on.
 
-The ECO build makes one exception. After a step with a floor above zero, the
+The floor makes one exception. After a step with a floor above zero, the
 padding diagonal elements of P hold the floor (section 8.3). They reach no
 other result, because the padding of F is zero and a finite floor times zero
 is zero, so a host may read them back and load them again with the rest of P.
@@ -208,7 +207,7 @@ pulse leaves the state undefined.
 Reset returns every register to its reset value: no step runs, the event
 count, the handled event number and the error flags are zero, copy 0 of P is
 current, every matrix is marked as not loaded, buffer 0 of each is selected,
-CHECK is zero, FLOOR (ECO build) is 0xFF800000, which clamps nothing, and
+CHECK is zero, FLOOR is 0xFF800000, which clamps nothing, and
 ``irq`` is low. The SRAM contents are kept but are undefined from the host's
 point of view, except that a step started after reset reads only what the
 host has loaded since.
@@ -222,8 +221,8 @@ that no real command is lost when reset fell between packets.
 ``s_axis_tready`` rises no earlier than the third edge after ``rst_n`` rises.
 
 Reset keeps no lane configuration. After every reset the host must send
-CHECK again, and in the ECO build FLOOR as well, before the first STEP_START
-that needs them. A lane configuration packet that was in flight when
+CHECK and FLOOR again before the first STEP_START that needs them. A lane
+configuration packet that was in flight when
 ``rst_n`` fell is lost, whether or not it had reached the lanes, because the
 lanes' reset outlasts every command in flight (section 6).
 
@@ -340,8 +339,6 @@ Reset in any cycle of a floor write, from the   the lanes' reset wins, and FLOOR
 payload's acceptance to the write of FLOOR      reset whether or not the write was done
 ==============================================  =======================================================
 
-The rows that name FLOOR apply to the ECO build.
-
 7. Lane interface
 =================
 
@@ -412,9 +409,8 @@ Code    Name          Effect
 The lane holds the job it is computing and one queued job. A configuration
 command is only sent while no job is held, between steps.
 
-The frozen lane registers ``cmd_data[15:0]`` only, and code 8 (CHECK) is the
-only configuration code with an effect. The ECO lane registers all 32 bits,
-and code 9 writes FLOOR. Codes 10 to 15 have no effect in either build.
+The lane registers all 32 bits of ``cmd_data``. Code 8 writes CHECK and
+code 9 writes FLOOR, and codes 10 to 15 have no effect.
 
 The following table gives the fields of a JOB descriptor.
 
@@ -430,9 +426,9 @@ Bits     Field      Meaning
 [31:16]  reserved   zero
 =======  =========  ==================================================================
 
-The top drives the reserved bits as zero, and the lane ignores them in both
-builds. The ECO lane applies the floor to a job whose negate and diagonal
-bits are both set (section 8.3), so the descriptor needs no new field.
+The top drives the reserved bits as zero, and the lane ignores them. The
+lane applies the floor to a job whose negate and diagonal bits are both set
+(section 8.3), so the descriptor needs no field of its own for the floor.
 
 7.3 Operands
 ------------
@@ -461,6 +457,12 @@ when the lane has issued the last multiply-add of a k step, since its buffer
 can then be loaded again. The top must not send beats for more than two k
 steps ahead of the k step being computed.
 
+``opd_s_data`` and ``opd_n_data`` of a lane change only at an edge after
+which that lane's ``opd_s_valid`` and ``opd_n_valid`` are high, and hold
+their value between beats. The rule does not hold at the edges while the
+block's reset is asserted and at the first edge after it ends, since every
+clock gate is open in reset.
+
 7.4 Computation and results
 ---------------------------
 
@@ -488,19 +490,24 @@ the value of element (col, r).
 
 The result beat formed from the ``slot`` value sampled at edge e is driven at
 the lane's result outputs after edge e + 1. ``sts_done`` pulses in the cycle
-after the job's last beat leaves the output register.
+after the job's last beat leaves the output register. ``res_s_data`` and
+``res_s_addr`` change only at an edge after which ``res_s_valid`` is high,
+and ``res_n_data`` and ``res_n_addr`` only at an edge after which
+``res_n_valid`` is high. Between beats they hold their last value. The rule
+does not hold at the edges while the lane's reset is asserted and at the
+first edge after it ends, since every clock gate is open in reset.
 
-In the ECO lane, the elements (r, r) of column 0's tile of a job with negate
-and diagonal set pass through the floor of section 8 on their way to
-``res_s_data`` or ``res_n_data``. The floor changes no other element, and no
-beat's timing, address or valid.
+The elements (r, r) of column 0's tile of a job with negate and diagonal set
+pass through the floor of section 8 on their way to ``res_s_data`` or
+``res_n_data``. The floor changes no other element, and no beat's timing,
+address or valid.
 
 7.5 Configuration registers
 ---------------------------
 
-The following table lists the lane configuration registers. In the frozen
-lane registers 1 to 7 are free, and in the ECO lane registers 2 to 7 are. A
-write to a free register has no effect. No register can be read back.
+The following table lists the lane configuration registers. Registers 2 to
+7 are free, and a write to a free register has no effect. No register can be
+read back.
 
 ========  =======  ==========  ====================================================
 Register  Name     Reset       Description
@@ -508,21 +515,20 @@ Register  Name     Reset       Description
 0         CHECK    0           bit 0: pulse ``sts_error`` for each result beat in
                                which an element, as computed and before any floor,
                                is infinite or NaN
-1         FLOOR    0xFF800000  ECO build only: the diagonal floor, an IEEE 754
-                               binary32 word (section 8)
+1         FLOOR    0xFF800000  the diagonal floor, an IEEE 754 binary32 word
+                               (section 8)
 ========  =======  ==========  ====================================================
 
 A LANE_CONFIG packet writes its payload word to the register that its header
 names, in all four lanes, through their command ports.
 
-8. Diagonal floor (ECO build)
-=============================
+8. Diagonal floor
+=================
 
-The ECO build adds a floor on the diagonal of the updated covariance. Each
-lane compares the diagonal elements of a step's final P with the value held
-in its FLOOR register, and writes the floor in place of any element below it.
-The frozen design has no floor. The ports, the packet classes and the timing
-of every beat and response are the same in both builds.
+Each lane compares the diagonal elements of a step's final P with the value
+held in its FLOOR register, and writes the floor in place of any element
+below it. The floor adds no port or packet class, and it changes the timing
+of no beat or response.
 
 8.1 Floor packet and register
 -----------------------------
@@ -544,9 +550,9 @@ FLOOR holds 32 bits and resets to 0xFF800000 (−infinity). A subnormal payload
 is held as zero of the same sign, by the numerics rule for inputs (the
 specification's numerics section). Clamping is enabled only while FLOOR holds
 a finite number with sign bit 0, which is +0 or a positive normal number.
-With any other value nothing is clamped, and every result is bit for bit that
-of the frozen design. The following table gives the held value and its effect
-for every payload.
+With any other value nothing is clamped, and every result is bit for bit the
+one that the computation of section 7.4 gives before the floor. The
+following table gives the held value and its effect for every payload.
 
 =========================  ==================  ================================
 Payload                    Held as             Clamping
@@ -638,6 +644,5 @@ A clamp sets no error flag and raises no event, interrupt or status bit, and
 nothing counts it. The CHECK test reads each element before the floor
 (section 7.5), so a −infinity diagonal that the floor replaces still pulses
 ``sts_error`` and sets NONFINITE while CHECK is on. An infinite or NaN element
-that is kept is flagged as in the frozen design. The floor adds no cycle, so
-the result beats, ``sts_done``, the step's end and the cycles word of STATUS
-are those of the frozen design.
+that is kept is flagged like any other. The floor adds no cycle to the result
+beats, ``sts_done``, the step's end or the cycles word of STATUS.

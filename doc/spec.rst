@@ -42,12 +42,10 @@ Eight banks, ``sky130_sram_2kbyte_1rw1r_32x512_8``                     kcp_top  
 The sizing parameter is ``COLUMNS``, the FMA columns per lane, from 1 to 3.
 It is 2.
 
-The RTL is frozen at commit 60906f8, whose last change registered the port 0
-client stage (section 7) that the first routed top called for. Later changes
-to the function come as ECOs on the frozen design's databases. The first is
-the diagonal floor, whose build is the ECO build of section 10. The frozen
-design has no floor, and the rest of this document describes it unless a
-section names the ECO build.
+Each lane clamps the diagonal of the updated covariance to a floor that the
+host sets (sections 2.2 and 10). The floor is part of the RTL, and both
+levels are built from it. Release 1.0 had added it as an ECO on the layouts
+of a design whose RTL was frozen at commit 60906f8 (section 10.3).
 
 2. Numerics
 ===========
@@ -74,10 +72,10 @@ and in the Cholesky unit.
 The multiply-add has a latency of 6 cycles and accepts one operation every
 cycle.
 
-2.2 Diagonal floor (ECO build)
-------------------------------
+2.2 Diagonal floor
+------------------
 
-The ECO build adds one operation that is not a multiply-add. It compares the
+The lane has one operation that is not a multiply-add. It compares the
 diagonal elements of the final P with a floor F and selects one of the two,
 so it never rounds. The floor word is held with the subnormal rule of
 section 2.1 applied at the write, so a subnormal floor is held as zero of
@@ -369,22 +367,109 @@ falling edge, so the bank read register sits at the pins.
 8. Clock, reset and test
 ========================
 
+8.1 Clock and reset
+-------------------
+
 The block has one clock, ``clk``, and two modes: ``func`` at 10 ns and
 ``shift`` at 40 ns, with ``scan_en`` high in shift. ``rst_n`` is asynchronous
 and active low. A two-stage synchronizer in the top asserts the internal
 reset at once and releases it on ``clk``. Every other register resets
 synchronously, and each lane receives the reset through a register of the
-top. Every clock gate's enable is forced on while reset is asserted, so that
-registers behind a closed gate are reset too. The minimum reset length is 8
-cycles with the clock running (interface document, section 3).
+top. The minimum reset length is 8 cycles with the clock running (interface
+document, section 3).
+
+8.2 Scan
+--------
 
 Scan is full, with muxed-D scan flops swapped in after the floorplan and
-chains stitched by placement. Each lane has four chains; the top threads each
+chains stitched by placement. Each lane has four chains. The top threads each
 lane chain and part of its own registers into one of sixteen chains, with a
-lockup latch where a chain crosses a level. Clock gates are
-``sky130_fd_sc_hd__sdlclkp`` cells behind a wrapper, with the test enable on
-``scan_en``. They gate the FMA columns, the operand and accumulator tiles,
-the crossbar halves and the Cholesky unit.
+lockup latch where a chain crosses a level.
+
+8.3 Clock gating and operand isolation
+--------------------------------------
+
+Registers that hold their value for long stretches are clock gated, and
+wide data that no register loads is held still, so that the workload meets
+the power goals of section 8.4. Every clock gate is an instance of the clock-gate wrapper,
+which holds one ``sky130_fd_sc_hd__sdlclkp`` cell with its test enable on
+``scan_en``. A gate's enable is high in every cycle in which the reset of its
+unit is asserted, so that the registers behind a closed gate are reset too.
+Enables are driven by registers or by logic of registers, and they are timed
+like any other path.
+
+The lane's gates stand in two levels below the lane's clock pin. The
+following table lists them.
+
+=========================================  ==========  ==========================================
+Gate                                       Below       Drives
+=========================================  ==========  ==========================================
+Root                                       clock pin   the lane's control and status registers
+Command and operand input gates            clock pin   the command and operand data registers at
+                                                       the pins, opened by their valid pins
+Set gate, one per operand buffer set       clock pin   the word gates of that set
+Tile gate, one per result tile             clock pin   the word gates of that tile
+Word gates of the accumulator tiles        clock pin   one accumulator word each
+Pipeline gate, one per column              clock pin   the column's multiply-add pipeline
+Result output gate                         root        ``res_s_data``, ``res_s_addr``,
+                                                       ``res_n_data``, ``res_n_addr``
+Configuration gate                         root        CHECK and FLOOR
+Descriptor gates                           root        the queued, running and finishing job's
+                                                       descriptor registers
+=========================================  ==========  ==========================================
+
+The root gate is open while a command or operand beat is at the input
+registers, a k step is issuing or ready to start, a column pipeline is busy,
+results drain or a status pulse is out, and for three cycles after each
+such cycle and after reset. The accumulator has no tile gate, since it is
+written in every cycle of a k step.
+
+The result output gate opens only for result beats, and the configuration
+gate only on a configuration command.
+
+Each level has an idle stretch, in which the enable of every clock gate of
+that level is low. The following table gives the conditions, which must have
+held for the stated number of cycles before the idle cycle.
+
+=====  ======  ===================================================================
+Level  Cycles  Conditions
+=====  ======  ===================================================================
+Lane   16      ``sts_busy`` low at the lane's output, ``cmd_valid``,
+               ``opd_s_valid`` and ``opd_n_valid`` low at its input pins, and
+               ``rst_n`` high
+Top    64      no step running (a step runs from its accepted STEP_START to its
+               step-end event), no input-stream word taken, ``m_axis_tvalid``
+               low and the block's reset not asserted
+=====  ======  ===================================================================
+
+The top's rule covers every clock gate of the top outside the lanes. In an
+idle cycle of the top every lane is also idle by the lane's rule.
+
+Operand isolation holds the lane's result outputs and the operands that the
+top sends to each lane still between beats (interface document, sections
+7.3 and 7.4). Inside the top, a bank read register at ``dout1`` loads only
+after an edge at which its bank was read.
+
+8.4 Power
+---------
+
+The following table gives the power goals. Each is the average over the
+whole of the testbench's workload run, on the routed netlist with extracted
+parasitics, at tt_025C_1v80 in mode ``func``. The block's figure counts each
+lane at the power of its own workload run and each bank at its Liberty power
+plus 5.0 mW.
+
+=============================================  ================  =====================
+Figure                                         Goal              Release 1.0 (L5, T6)
+=============================================  ================  =====================
+Lane, one instance                             at most 19.0 mW   21.54 mW
+Block, four lanes and eight banks included     at most 205.0 mW  226.98 mW
+Top's own cells (clock, sequential and         at most 45.0 mW   56.46 mW
+combinational power, without lanes and banks)
+=============================================  ================  =====================
+
+8.5 Shares between the levels
+-----------------------------
 
 The limits that span both levels are shared out as the following table
 gives. Each level is signed off against its share, and the project's flat
@@ -394,19 +479,20 @@ timing, clock and summed drop checks judge the whole.
 Figure                       Lane            Top       Whole block
 ===========================  ==============  ========  ==============
 Static drop per rail         1%              2%        3%
-Clock insertion at ss        at most 2.5 ns  the rest  at most 6.8 ns
+Clock insertion at ss        at most 3.0 ns  the rest  at most 6.8 ns
 Clock skew at ss             at most 0.3 ns  the rest  at most 0.8 ns
 Lane port paths, in and out  7.0 ns          3.0 ns    10 ns
 ===========================  ==============  ========  ==============
 
-The top drives each lane's clock pin early by the lane's own insertion from
-its timing view, so that lane and top registers see one edge. A path
-through a lane port gives 3.0 ns to the top, which the lane's constraints
-state as its input and output delays, counted from the mean clock arrival at
-the lane's port registers.
-Every lane output leaves a register, and every lane input enters one, except
-``res_s_valid`` and ``res_n_valid``, which also feed the port 0 grant of the
-top (section 7) within the same 3.0 ns output budget.
+The lane's insertion share allows for the set or tile gate that stands
+above the word gates of most of the lane's registers. The top drives each lane's clock pin early by the lane's own
+insertion from its timing view, so that lane and top registers see one edge.
+A path through a lane port gives 3.0 ns to the top, which the lane's
+constraints state as its input and output delays, counted from the mean
+clock arrival at the lane's port registers. Every lane output leaves a
+register, and every lane input enters one, except ``res_s_valid`` and
+``res_n_valid``, which also feed the port 0 grant of the top (section 7)
+within the same 3.0 ns output budget.
 
 9. Floorplan
 ============
@@ -460,28 +546,22 @@ port 0 read data returns through the west corridor. The port 0 request bus
 leaves the client stage in the south band and crosses where placement puts
 it.
 
-10. ECO build
-=============
+10. Diagonal floor
+==================
 
-The floor ECO adds the diagonal floor of section 2.2 and of the interface
-document's section 8 to the frozen design. It is built on the frozen
-design's lane and top databases. The frozen RTL and scripts stay as they
-are, so the frozen design still builds and is judged by its own sign-off
-configurations without change. The lane's RTL change is a patch that the
-build applies to a copy, and the ECO is a script on the frozen routed
-databases. The netlists, GDS, lane abstracts, constraints and port budgets
-are handed over for both builds.
+Each lane applies the floor of section 2.2 and of the interface document's
+section 8 in its writeback path. The top carries the floor packet to the
+lanes and has no logic of its own for the floor.
 
-10.1 Lane changes
------------------
+10.1 Lane logic
+---------------
 
-The following table lists what the ECO lane adds to the frozen lane.
+The following table lists the lane logic that serves the floor.
 
 =========================  ====================================================
-Addition                   Behaviour
+Item                       Behaviour
 =========================  ====================================================
-Command data register      holds all 32 bits of ``cmd_data``, where the frozen
-                           lane held bits 15:0
+Command data register      holds all 32 bits of ``cmd_data``
 FLOOR register             written by command code 9, with a subnormal held as
                            zero (section 2.2), and reset to 0xFF800000
 Floor flag of a job        negate AND diagonal of the descriptor, carried with
@@ -496,7 +576,7 @@ Negate is set in phase 7 alone (section 4.1), so negate and diagonal
 together mark exactly the jobs whose column 0 tile is a diagonal tile of the
 final P. At N = 6, M = 2 and ``COLUMNS`` = 2 these are the six jobs that
 start the rows of phase 7, out of its twelve. The top's JOB descriptor
-therefore needs no new field, and bits [31:16] stay reserved.
+therefore needs no field for the floor, and bits [31:16] stay reserved.
 
 The clamp finds the diagonal elements from the beat itself. In the beat
 formed from the registered slot p, with x = 0 in the first four beats of a
@@ -523,68 +603,55 @@ same beat, and the clamp acts only while column 0 drains. The flag of the
 cycle before a beat is that of the beat's element, which two assertions of
 the lane check on every beat that takes a flag. No pipeline stage is added
 to the results, so the latencies of section 7, the cycle budget of section 5
-and the beat timing of the interface document are unchanged. A comparison
-placed behind the column select took the frozen layout's result path from
-+0.68 ns to -5.5 ns of setup at ss, and the registered flags leave it where
-it was (run record of the ECO, runs E1 to E7).
+and the beat timing of the interface document hold with the floor. Placed
+behind the column select, the comparison took the result path of the
+release 1.0 lane layout from +0.68 ns to −5.5 ns of setup at ss, while the
+registered flags left it where it was (run record of the ECO, runs E1 to
+E7).
 
-FLOOR is held in enable flops outside every clock gate and is reset by the
-lane's reset register, like CHECK, so its reset does not depend on the
-forced gate enable of section 8. The new flops (16 command data bits, 32 of
-FLOOR, the job's floor flag and the four comparison flags) are scan flops on
-the lane's four existing chains. The scan ports and the top's sixteen chains stay as
-they are, only the lane chains grow, and the scan shift simulation traces
-the chains of the ECO netlists.
+CHECK and FLOOR stand behind the configuration gate of section 8.3 and are
+reset by the lane's reset register, whose reset holds that gate open. Their
+flops and the floor's flags are scan flops on the lane's four chains, like
+every other lane register.
 
-10.2 What stays
+10.2 Top
+--------
+
+The packet interface passes the whole payload word of a LANE_CONFIG packet
+to every lane's ``cmd_data`` with code 8 plus the register, and the
+sequencer drives JOB bits [31:16] as zero. The lane registers
+``cmd_data[31:16]`` like the other bits, so the top's paths to these pins
+are held to the top's 3.0 ns share of section 8.5 at every lane, the far
+lane L3 included, and the lane's sign-off configuration lists no unread
+input.
+
+10.3 ECO method
 ---------------
 
-The top's RTL, including the packet interface and the sequencer, is
-unchanged. The packet interface already passes the whole payload word of a
-LANE_CONFIG packet to every lane's ``cmd_data`` with code 8 plus the
-register, and the sequencer drives JOB bits [31:16] as zero. The top's
-routed database is kept, with any repair within the limits of section 10.3,
-and is re-signed with the ECO lane's views. The die, the lane outline,
-every pin, the floorplan of section 9, the memory map and the shares of
-section 8 stay.
-
-The top's paths to ``cmd_data[31:16]`` of each lane ended at unread pins of
-the frozen lane and were not timed. In the ECO lane these pins enter the
-command data register like the other bits, so the top's paths to them are
-held to the top's 3.0 ns share of section 8 at every lane, the far lane L3
-included. The ECO lane's sign-off configuration no longer lists them as
-unread inputs.
-
-The lane's clock tree gains the new sinks, which can change the lane's
-insertion. The top's tree is not rebuilt, so it still drives each lane's
-clock pin early by the frozen lane's insertion, and a change appears as skew
-between lane and top registers. The ECO build is held to the insertion and
-skew limits of section 8, measured by the flat clock check on the ECO views.
-
-10.3 Limits
------------
-
-The ECO build is signed off at both levels to the frozen design's targets,
-each level with its own sign-off configuration whose start is the frozen
-routed database. The following table gives the limits that the ECO adds.
+Release 1.0 added the floor as an ECO on the signed-off layouts of both
+levels, and its stage scripts (``eco/eco.mk``, ``eco/eco_layout.tcl``,
+``eco/cone_plan.py`` and ``eco/same_pins.py``) are kept for a later change.
+Neither ``make check`` nor ``make signoff`` runs them, and ``eco/`` holds no
+patch. The stage starts from a level's routed database, applies the RTL
+change to a copy of the sources and leaves the outline and every pin as
+they are. The following table gives the limits that an ECO is held to at
+each level.
 
 ====================================  ===========================================
 Limit                                 Value at the lane and at the top
 ====================================  ===========================================
 Die outline and pins                  unchanged, in shape, edge and order
-Placed instances moved or resized     at most 2% of the frozen database's placed
+Placed instances moved or resized     at most 2% of the start database's placed
                                       instances, counted together
 Instances added                       not counted in the 2%
-Targets                               the frozen design's, none relaxed
+Targets                               those of the start database, none relaxed
 ====================================  ===========================================
 
-At the lane's 24,497 cells (run L4), 2% allows about 490 instances moved or
-resized. The ECO stage counts the 27,393 placed cells of the signed-off lane
-(fill aside), which allows 547, and the top's 37,011, which allow 740. Every
-added cell that is legalized into the lane's rows at 60% utilization can
-move its neighbours, and these count, so the stage locks every cell of the
-start and places the added logic in the free area around it. All four lane
-instances use the one ECO lane abstract. The ECO lane is signed off once,
-and the top's sign-off with the ECO views, the flat timing and clock checks
-and the summed drop check judge it in all four positions. The ECO build is
-done when it signs off at both levels.
+The base of the 2% is every placed cell of the start database but the fill
+cells, with taps and tree cells included. In release 1.0 this was 27,393
+cells at the lane, which allowed 547, and 37,011 at the top, which allowed
+740. Every added cell that is legalized into the lane's rows at 60%
+utilization can move its neighbours, and these count, so the stage locks
+every cell of the start and places the added logic in the free area around
+it. An ECO is signed off at both levels with a sign-off configuration of its
+own for each, whose start is the signed-off routed database.

@@ -30,7 +30,7 @@ T2     kcp_top   c601909  placed        -1.380    -16.763     +0.154    n/a     
 T3     kcp_top   e797b58  routed        -0.117    -0.117      +0.050    0         0           3,169.4 x 2,184.16 um       kcp_top_routed.rst
 T4     kcp_top   d06312a  sign-off      +0.103    0           +0.115    0         7           3,169.4 x 2,184.16 um       kcp_top_signoff.rst
 L4     kcp_lane  70c9841  sign-off      +0.764    0           +0.078    0         0           717.5 x 840.5 um            kcp_lane_routed.rst (PASS)
-T5     kcp_top   b73dbe6  sign-off      +0.117    0           +0.116    0         0           3,169.4 x 2,184.16 um       kcp_top_signoff.rst
+T5     kcp_top   b73dbe6  sign-off      +0.117    0           +0.116    2,079     0           3,169.4 x 2,184.16 um       kcp_top_signoff.rst
 T5a    kcp_top   b73dbe6  ECO trial     n/a       n/a         n/a       0         n/a         3,169.4 x 2,184.16 um       kcp_top_signoff.rst (not landed)
 T5b    kcp_top   b73dbe6  routed trial  +0.048    0           +0.038    0         0           3,169.4 x 2,184.16 um       kcp_top_signoff.rst (not landed)
 L5     kcp_lane  4f7acca  sign-off      +0.764    0           +0.078    0         0           717.5 x 840.5 um            kcp_lane_routed.rst (PASS)
@@ -52,15 +52,15 @@ ET1    top ECO   6671495  sign-off      +0.089    0           +0.106    n/a     
 Hold is the worst hold slack at ff_n40C_1v95, placed or from sign-off. For
 routed runs WNS, TNS and hold are sign-off's figures (T3: sign-off setup, and
 the flow's TNS and hold), DRC counts the kit's rule deck for sign-off runs and
-the router's checker for T3, and overflow is the gcell edges short of free
-tracks at global route. Overflow for T1 is the share of the die above
-capacity in the global-route estimate at placement. T3 ran on e797b58 with
-the routing scripts that landed in d06312a, L4 on the lane layout of L3, and
-T5 on the padding of its commit. T5a (leaf clusters of 32) and T5b (the
-west corridor's spine buffer fed from the root) changed one line of the clock
-tree script each and ran in a build folder of their own; their WNS and hold
-are the flow's, T5a's timing ECO did not converge and T5b's ended with four
-slew misses. L5 reran the lane's whole sign-off on its unchanged layout with
+the router's checker for T3, and overflow is the gcell edges still short of
+tracks after the last round of global route. Overflow for T1 is the share
+of the die above capacity in the global-route estimate at placement. T3 ran
+on e797b58 with the routing scripts that landed in d06312a, L4 on the lane
+layout of L3, and T5 on the padding of its commit. T5a (leaf clusters of
+32) and T5b (the west corridor's spine buffer fed from the root) changed
+one line of the clock tree script each and ran in a build folder of their
+own; their WNS and hold are the flow's, T5a's timing ECO did not converge
+and T5b's ended with four slew misses. L5 reran the lane's whole sign-off on its unchanged layout with
 the density rules and the lane testbench as an extra bench. T6a to T6d are
 trials on T5's placement toward T6, each with part of the scripts of 9fcd75b
 and the flow's WNS and hold (T6d: sign-off's slack check); the run record
@@ -68,3 +68,12 @@ says which part each lacked. E1 to E5 ran the lane's ECO stage on
 successive RTL patches and stage scripts before they landed in 80b5a79,
 with the flow's WNS, TNS and hold. E6 and E7 are whole sign-off runs of the
 ECO lane, and ET1 of the ECO top.
+
+T5's overflow read 0 in this table and is corrected to the 2,079 edges of
+its record (run record of T6, section 4), which counts them as T6's 2,284
+are counted. T6's global route log also reads no gcell edge short of free
+tracks, which is a different count. T3's 0 is that other count, since its
+record gives only the edges short of free tracks. T5's log is no longer at
+hand to confirm the 2,079, and T4's record gives no overflow figure against
+which its 0 could be checked. The lane's log of L4 reads no edge short of
+tracks in either count.

@@ -1,71 +1,52 @@
 # ------------------------------------------------------------------------------
-# handoff.mk: hand-off views of the frozen and ECO builds
+# handoff.mk: hand-off views of both levels
 # ------------------------------------------------------------------------------
-# Every file of a set is copied from, or written on, the routed databases of
-# that set's builds as they stand. Nothing here asks the flow to rebuild a
-# level, so a missing build or view fails the set.
+# Every file is copied from, or written on, the routed database of its level as
+# it stands, and the parasitics from the level's whole sign-off run. Nothing
+# here asks the flow to rebuild a level, so a missing build or view fails the
+# set.
 
 HANDOFF_ROOT    ?= build/handoff
 HANDOFF_LEVELS  := kcp_lane kcp_top
 HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80
 
-# Builds and sign-off runs of each set
-HANDOFF_BUILD_frozen_kcp_lane   ?= build/kcp_lane
-HANDOFF_BUILD_frozen_kcp_top    ?= build/kcp_top
-HANDOFF_BUILD_eco_kcp_lane      ?= build/kcp_lane_eco
-HANDOFF_BUILD_eco_kcp_top       ?= build/kcp_top_eco
-HANDOFF_SIGNOFF_frozen_kcp_lane ?= build/signoff/kcp_lane/report.json
-HANDOFF_SIGNOFF_frozen_kcp_top  ?= build/signoff/kcp_top/report.json
-HANDOFF_SIGNOFF_eco_kcp_lane    ?= build/signoff/kcp_lane_eco/report.json
-HANDOFF_SIGNOFF_eco_kcp_top     ?= build/signoff/kcp_top_eco/report.json
+# Builds and the folders of their whole sign-off runs
+HANDOFF_BUILD_kcp_lane   ?= build/kcp_lane
+HANDOFF_BUILD_kcp_top    ?= build/kcp_top
+HANDOFF_SIGNOFF_kcp_lane ?= build/signoff/kcp_lane
+HANDOFF_SIGNOFF_kcp_top  ?= build/signoff/kcp_top
 
-# The bank views are the top flow's run-time copies of the kit's, which depend
-# on the kit alone and serve every set.
+# The bank views are the top flow's run-time copies of the kit's.
 HANDOFF_BANK_LEF := build/kcp_top/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 HANDOFF_BANK_LIB := build/kcp_top/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 
-.PHONY: handoff handoff-frozen handoff-eco handoff-set handoff-port-arrival port-arrival \
-        handoff-bad handoff-bad-set
+HANDOFF_SET := views
+SET_DIR     := $(HANDOFF_ROOT)/$(HANDOFF_SET)
+SET_WORK    := $(HANDOFF_ROOT)/work
 
-handoff: handoff-frozen handoff-eco
+LANE_BUILD := $(HANDOFF_BUILD_kcp_lane)
+TOP_BUILD  := $(HANDOFF_BUILD_kcp_top)
 
-handoff-frozen handoff-eco: handoff-%:
-	@$(MAKE) --no-print-directory HANDOFF_SET=$* handoff-set
+.PHONY: handoff handoff-port-arrival port-arrival handoff-bad
 
-# Clock arrival at the top's port registers, by default of the frozen build
-PORT_ARRIVAL_SET ?= frozen
-
-port-arrival:
-	@$(MAKE) --no-print-directory HANDOFF_SET=$(PORT_ARRIVAL_SET) handoff-port-arrival
-
-# The hand-off checks on bad inputs, from the frozen set
-handoff-bad:
-	@$(MAKE) --no-print-directory HANDOFF_SET=frozen handoff-bad-set
-
-ifneq ($(HANDOFF_SET),)
-
-SET_DIR  := $(HANDOFF_ROOT)/$(HANDOFF_SET)
-SET_WORK := $(HANDOFF_ROOT)/work/$(HANDOFF_SET)
-
-LANE_BUILD := $(HANDOFF_BUILD_$(HANDOFF_SET)_kcp_lane)
-TOP_BUILD  := $(HANDOFF_BUILD_$(HANDOFF_SET)_kcp_top)
-ifeq ($(LANE_BUILD),)
-$(error hand-off set '$(HANDOFF_SET)' has no builds: name one of frozen, eco)
-endif
+port-arrival: handoff-port-arrival
 
 # ------------------------------------------------------------------------------
 # Inputs
 # ------------------------------------------------------------------------------
 
 handoff_layout = $(addprefix $(1)/,6_final.odb 6_final.gds 6_final.v 6_final_ss.spef 6_final_ff.spef 6_final_tt.spef)
-handoff_short  = $(firstword $(subst _, ,$(1)))
 
 HANDOFF_LANE_VIEWS := $(LANE_BUILD)/views/kcp_lane.lef \
                       $(foreach corner,$(HANDOFF_CORNERS),$(LANE_BUILD)/views/kcp_lane_$(corner).lib)
 
-HANDOFF_INPUTS_kcp_lane := $(call handoff_layout,$(LANE_BUILD)) $(HANDOFF_LANE_VIEWS)
-HANDOFF_INPUTS_kcp_top  := $(call handoff_layout,$(TOP_BUILD)) $(HANDOFF_LANE_VIEWS) \
+# Report and extraction of the level's whole sign-off run
+handoff_signoff = $(HANDOFF_SIGNOFF_$(1))/report.json \
+                  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SIGNOFF_$(1))/parasitics/$(corner).spef)
+
+HANDOFF_INPUTS_kcp_lane := $(call handoff_layout,$(LANE_BUILD)) $(HANDOFF_LANE_VIEWS) $(call handoff_signoff,kcp_lane)
+HANDOFF_INPUTS_kcp_top  := $(call handoff_layout,$(TOP_BUILD)) $(HANDOFF_LANE_VIEWS) $(call handoff_signoff,kcp_top) \
                            $(HANDOFF_BANK_LEF) $(HANDOFF_BANK_LIB)
 
 # Views that a session of each level reads besides the kit's
@@ -83,8 +64,8 @@ handoff_mode_sdc = $(HANDOFF_SDC_$(1)_$(2))
 # Every input present, or each missing one named
 # Usage: $(call handoff_require,FILES)
 handoff_require = missing=0; for file in $(1); do \
-    [ -f $$file ] || { echo "hand-off $(HANDOFF_SET): $$file is missing"; missing=1; }; done; \
-    test $$missing -eq 0 || { echo "hand-off $(HANDOFF_SET): a build is missing or incomplete"; false; }
+    [ -f $$file ] || { echo "hand-off: $$file is missing"; missing=1; }; done; \
+    test $$missing -eq 0 || { echo "hand-off: a build or sign-off run is missing or incomplete"; false; }
 
 # What a hand-off file was made from, for the manifest
 # Usage: $(call handoff_source,FILE,SOURCE)
@@ -107,6 +88,7 @@ define handoff_level
 $(SET_WORK)/$(1).stamp: $(KIT_VIEWS) FORCE
 	@mkdir -p $$(@D)
 	@$$(call handoff_require,$(HANDOFF_INPUTS_$(1)))
+	@python3 flow/common/handoff_manifest.py run $(HANDOFF_SIGNOFF_$(1)) $(2)
 	@scripts/stamp.sh $$@ $(HANDOFF_INPUTS_$(1)) -- $(PNR_WORDS)
 
 # Layout and routed netlist as the flow wrote them
@@ -132,12 +114,13 @@ $(SET_DIR)/$(1)/$(1)_pg.v $(if $(filter kcp_top,$(1)),$(SET_DIR)/$(1)/$(1).lef) 
 	$(if $(filter kcp_top,$(1)),@$$(call handoff_source,$(SET_DIR)/$(1)/$(1).lef,flow/common/handoff_views.tcl on $(2)/6_final.odb))
 endef
 
-# Usage: $(call handoff_corner,LEVEL,BUILD,CORNER)
+# Parasitics of one corner from the sign-off run
+# Usage: $(call handoff_corner,LEVEL,RUN,CORNER)
 define handoff_corner
 $(SET_DIR)/$(1)/$(1)_$(3).spef: $(SET_WORK)/$(1).stamp
 	@mkdir -p $$(@D)
-	cp $(2)/6_final_$(call handoff_short,$(3)).spef $$@
-	@$$(call handoff_source,$$@,copy of $(2)/6_final_$(call handoff_short,$(3)).spef)
+	cp $(2)/parasitics/$(3).spef $$@
+	@$$(call handoff_source,$$@,copy of $(2)/parasitics/$(3).spef from the whole sign-off run)
 endef
 
 # Usage: $(call handoff_mode,LEVEL,BUILD,MODE,CORNER)
@@ -188,11 +171,11 @@ $(SET_DIR)/kcp_top/kcp_top_$(1).lib: $(SET_WORK)/sdc/kcp_top_func_$(1)_views.sdc
 endef
 
 $(foreach level,$(HANDOFF_LEVELS), \
-    $(eval $(call handoff_level,$(level),$(HANDOFF_BUILD_$(HANDOFF_SET)_$(level)))) \
+    $(eval $(call handoff_level,$(level),$(HANDOFF_BUILD_$(level)))) \
     $(foreach corner,$(HANDOFF_CORNERS), \
-        $(eval $(call handoff_corner,$(level),$(HANDOFF_BUILD_$(HANDOFF_SET)_$(level)),$(corner))) \
+        $(eval $(call handoff_corner,$(level),$(HANDOFF_SIGNOFF_$(level)),$(corner))) \
         $(foreach mode,$(HANDOFF_MODES), \
-            $(eval $(call handoff_mode,$(level),$(HANDOFF_BUILD_$(HANDOFF_SET)_$(level)),$(mode),$(corner))))))
+            $(eval $(call handoff_mode,$(level),$(HANDOFF_BUILD_$(level)),$(mode),$(corner))))))
 
 $(eval $(call handoff_lane_view,$(LANE_BUILD)/views/kcp_lane.lef,kcp_lane.lef))
 $(foreach corner,$(HANDOFF_CORNERS), \
@@ -214,7 +197,7 @@ HANDOFF_SDC_CHECK := $(SET_DIR)/reports/sdc_check.rpt
 $(HANDOFF_SDC_CHECK): flow/common/compare_port_slacks.py \
         $(foreach session,$(HANDOFF_SESSIONS),$(SET_WORK)/slacks/$(session)_source.rpt $(SET_WORK)/slacks/$(session)_standalone.rpt)
 	@mkdir -p $(@D)
-	@echo "stand-alone constraints of $(HANDOFF_SET) against their source"
+	@echo "stand-alone constraints against their source"
 	@python3 flow/common/compare_port_slacks.py --out $(SET_WORK)/sdc_check.rpt \
 	    $(foreach session,$(HANDOFF_SESSIONS),--pair $(SET_WORK)/slacks/$(session)_source.rpt \
 	        $(SET_WORK)/slacks/$(session)_standalone.rpt $(SET_DIR)/$(call handoff_level_of,$(session))/$(session).sdc)
@@ -226,7 +209,8 @@ $(HANDOFF_SDC_CHECK): flow/common/compare_port_slacks.py \
 # ------------------------------------------------------------------------------
 # Each must fail: a stand-alone file with one input delay 2 ps off, the lane's
 # own port constraints, which still look the arrival up, a set whose lane
-# parasitics of ss and ff are swapped, and a set whose lane GDS is the top's.
+# parasitics of ss and ff are swapped, a set whose lane GDS is the top's, and
+# a lane sign-off run that left a check out.
 
 HANDOFF_BAD := $(SET_WORK)/bad
 
@@ -236,9 +220,9 @@ handoff_bad_set = rm -rf $(1) && mkdir -p $(1) && cp -rs $(abspath $(SET_DIR))/.
 
 # Usage: $(call handoff_bad_manifest,FOLDER)
 handoff_bad_manifest = python3 flow/common/handoff_manifest.py manifest --set bad --root $(1) --out $(1).manifest \
-    --sources $(SET_WORK)/sources $(foreach level,$(HANDOFF_LEVELS),--build $(level)=$(HANDOFF_BUILD_$(HANDOFF_SET)_$(level)))
+    --sources $(SET_WORK)/sources $(foreach level,$(HANDOFF_LEVELS),--build $(level)=$(HANDOFF_BUILD_$(level)))
 
-handoff-bad-set: $(SET_WORK)/slacks/kcp_lane_func_ss_100C_1v60_source.rpt $(SET_DIR)/MANIFEST
+handoff-bad: $(SET_WORK)/slacks/kcp_lane_func_ss_100C_1v60_source.rpt $(SET_DIR)/MANIFEST
 	@mkdir -p $(HANDOFF_BAD) $(SET_WORK)/logs
 	@awk '!done && /^set_input_delay/ && / -max / { for (i = 1; i < NF; i++) if ($$i == "-max") { $$(i + 1) += 0.002; done = 1; break } } { print }' \
 	    $(SET_DIR)/kcp_lane/kcp_lane_func_ss_100C_1v60.sdc > $(HANDOFF_BAD)/kcp_lane_func_ss_100C_1v60.sdc
@@ -253,6 +237,11 @@ handoff-bad-set: $(SET_WORK)/slacks/kcp_lane_func_ss_100C_1v60_source.rpt $(SET_
 	@$(call expect_failure,$(call handoff_bad_manifest,$(HANDOFF_BAD)/spef),$(HANDOFF_BAD)/spef.log,is not ordered ff < tt < ss)
 	@$(call handoff_bad_set,$(HANDOFF_BAD)/gds,kcp_top/kcp_top.gds,kcp_lane/kcp_lane.gds)
 	@$(call expect_failure,$(call handoff_bad_manifest,$(HANDOFF_BAD)/gds),$(HANDOFF_BAD)/gds.log,not kcp_lane)
+	@rm -rf $(HANDOFF_BAD)/run && mkdir -p $(HANDOFF_BAD)/run && \
+	    ln -s $(abspath $(HANDOFF_SIGNOFF_kcp_lane))/parasitics $(HANDOFF_BAD)/run/parasitics
+	@python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); r["not_run"] = ["slack"]; json.dump(r, open(sys.argv[2], "w"))' \
+	    $(HANDOFF_SIGNOFF_kcp_lane)/report.json $(HANDOFF_BAD)/run/report.json
+	@$(call expect_failure,python3 flow/common/handoff_manifest.py run $(HANDOFF_BAD)/run $(LANE_BUILD),$(HANDOFF_BAD)/run.log,not a whole run)
 
 # ------------------------------------------------------------------------------
 # Clock arrival at the top's port registers
@@ -294,15 +283,13 @@ HANDOFF_FILES := \
     $(HANDOFF_SDC_CHECK) $(HANDOFF_ARRIVAL)
 
 $(SET_DIR)/MANIFEST: $(HANDOFF_FILES) flow/common/handoff_manifest.py
-	@echo "manifest of $(HANDOFF_SET)"
+	@echo "manifest of $(SET_DIR)"
 	@python3 flow/common/handoff_manifest.py manifest --set $(HANDOFF_SET) --root $(SET_DIR) --out $@ \
 	    --sources $(SET_WORK)/sources \
-	    $(foreach level,$(HANDOFF_LEVELS),--build $(level)=$(HANDOFF_BUILD_$(HANDOFF_SET)_$(level)) \
-	        --signoff $(level)=$(HANDOFF_SIGNOFF_$(HANDOFF_SET)_$(level)))
+	    $(foreach level,$(HANDOFF_LEVELS),--build $(level)=$(HANDOFF_BUILD_$(level)) \
+	        --signoff $(level)=$(HANDOFF_SIGNOFF_$(level)))
 
-handoff-set: $(SET_DIR)/MANIFEST
-	@echo "hand-off set $(HANDOFF_SET) in $(SET_DIR):"
+handoff: $(SET_DIR)/MANIFEST
+	@echo "hand-off views in $(SET_DIR):"
 	@cd $(SET_DIR) && find . -type f | sort | xargs ls -l | awk '{ printf "%12d  %s\n", $$5, $$9 }'
 	@du -sh $(SET_DIR)
-
-endif

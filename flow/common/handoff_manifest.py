@@ -147,31 +147,39 @@ def source_text(record, span=True):
 
 
 # ------------------------------------------------------------------------------
-# Sign-off report of a build
+# Sign-off run of a build
 # ------------------------------------------------------------------------------
+# The set hands off the run's own extraction, so the run must be a whole one
+# and must have judged the build's layout as it stands. A run with --only also
+# writes parasitics, and its verdict can still read PASS or FAIL, so the test
+# is that no check was left out.
 
-def signoff_text(report, build):
-    path = Path(report)
-    if not path.is_file():
-        return f"none found at {report}"
+def signoff_run(folder, build):
+    report = Path(folder) / "report.json"
+    if not report.is_file():
+        raise Failure(f"no sign-off report at {report}")
     try:
-        data = json.loads(path.read_text())
+        data = json.loads(report.read_text())
         verdict = data["verdict"]
         inputs = data["inputs"]
+        left_out = data["not_run"]
     except (ValueError, KeyError) as error:
         raise Failure(f"{report}: unreadable sign-off report ({error})")
-    judged = []
+    if verdict in ("PARTIAL", "ERROR") or left_out:
+        raise Failure(f"{report}: not a whole run ({verdict}, not run: {', '.join(left_out) or 'none'})")
     for name in ("6_final.def", "6_final.gds"):
         layout = f"{build}/{name}"
         if layout not in inputs:
-            judged.append(f"{name} not read")
-        elif not Path(layout).is_file():
-            judged.append(f"{name} missing now")
-        elif inputs[layout] != digest(layout):
-            judged.append(f"{name} differs from the one judged")
-        else:
-            judged.append(f"{name} as judged")
-    return f"{report}: {verdict}, {', '.join(judged)}"
+            raise Failure(f"{report} did not judge {layout}")
+        if not Path(layout).is_file():
+            raise Failure(f"{layout}, which {report} judged, is missing")
+        if inputs[layout] != digest(layout):
+            raise Failure(f"{layout} differs from the one that {report} judged")
+    for corner, _ in SPEF_CORNERS:
+        spef = Path(folder) / "parasitics" / f"{corner}.spef"
+        if not spef.is_file():
+            raise Failure(f"the sign-off run in {folder} has no parasitics {spef.name}")
+    return f"{report}: {verdict}, whole run, 6_final.def and 6_final.gds as judged"
 
 
 # ------------------------------------------------------------------------------
@@ -321,7 +329,7 @@ def write_manifest(args):
             lines.append(f"{'':<10}   missing: {path}")
         problems += record["changed"] + record["missing"]
         if level in reports:
-            lines.append(f"{'':<10} sign-off report {signoff_text(reports[level], build)}")
+            lines.append(f"{'':<10} sign-off report {signoff_run(reports[level], build)}")
     lines += ["",
               "Layouts (outline in um)",
               *layouts,
@@ -355,13 +363,19 @@ def main():
     manifest.add_argument("--root", required=True)
     manifest.add_argument("--out", required=True)
     manifest.add_argument("--build", action="append", required=True, metavar="LEVEL=FOLDER")
-    manifest.add_argument("--signoff", action="append", metavar="LEVEL=REPORT")
+    manifest.add_argument("--signoff", action="append", metavar="LEVEL=FOLDER")
     manifest.add_argument("--sources", required=True, metavar="FOLDER")
+
+    run = commands.add_parser("run", help="check that a build's sign-off run is whole and judged its layout")
+    run.add_argument("folder")
+    run.add_argument("build")
 
     args = parser.parse_args()
     try:
         if args.command == "source":
             print(source_text(provenance(args.build), span=False))
+        elif args.command == "run":
+            print(signoff_run(args.folder, args.build))
         else:
             write_manifest(args)
     except Failure as error:
