@@ -311,7 +311,8 @@ proc north_mouth {crossing} {
 }
 
 # Instances whose names, without the escapes of the netlist, match the
-# pattern, by place: the bit index divided by the bits per place, plus offset
+# pattern, by place: the index that the pattern takes (a bit, or the place of
+# a gated register group) divided by the bits per place, plus offset
 proc registers_by_place {pattern bits offset} {
     set found [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
@@ -325,43 +326,43 @@ proc registers_by_place {pattern bits offset} {
 
 # Place, register pattern, bits per place, first place, places
 set region_groups {
-    band_edge   {^u_crossbar\.south_bank_data\[(\d+)\]}       32 0 4
-    band_edge   {^u_crossbar\.north_bank_data\[(\d+)\]}       32 4 4
+    band_edge   {^u_crossbar\.south_bank\[(\d+)\]\.data\[}      1 0 4
+    band_edge   {^u_crossbar\.north_bank\[(\d+)\]\.data\[}      1 4 4
     east_gap    {^u_crossbar\.south_addr1\[(\d+)\]}            9 0 4
     east_gap    {^u_crossbar\.south_csb1\[(\d+)\]}             1 0 4
     east_gap    {^u_crossbar\.north_addr1\[(\d+)\]}            9 4 4
     east_gap    {^u_crossbar\.north_csb1\[(\d+)\]}             1 4 4
-    edge_strip  {^u_bank_write\.south_din0\[(\d+)\]}          32 0 4
-    edge_strip  {^u_bank_write\.south_read_data\[(\d+)\]}     32 0 4
-    edge_strip  {^u_bank_write\.south_addr0\[(\d+)\]}          9 0 4
+    edge_strip  {^u_bank_write\.south_write\[(\d+)\]\.data\[}   1 0 4
+    edge_strip  {^u_bank_write\.south_read\[(\d+)\]\.data\[}    1 0 4
+    edge_strip  {^u_bank_write\.south_write\[(\d+)\]\.addr\[}   1 0 4
     edge_strip  {^u_bank_write\.south_csb0\[(\d+)\]}           1 0 4
     edge_strip  {^u_bank_write\.south_web0\[(\d+)\]}           1 0 4
-    edge_strip  {^u_bank_write\.north_din0\[(\d+)\]}          32 4 4
-    edge_strip  {^u_bank_write\.north_read_data\[(\d+)\]}     32 4 4
-    edge_strip  {^u_bank_write\.north_addr0\[(\d+)\]}          9 4 4
+    edge_strip  {^u_bank_write\.north_write\[(\d+)\]\.data\[}   1 4 4
+    edge_strip  {^u_bank_write\.north_read\[(\d+)\]\.data\[}    1 4 4
+    edge_strip  {^u_bank_write\.north_write\[(\d+)\]\.addr\[}   1 4 4
     edge_strip  {^u_bank_write\.north_csb0\[(\d+)\]}           1 4 4
     edge_strip  {^u_bank_write\.north_web0\[(\d+)\]}           1 4 4
-    north_front {^u_crossbar\.opd_n_data\[(\d+)\]}            32 0 4
+    north_front {^u_crossbar\.north_launch\[(\d+)\]\.data\[}    1 0 4
     north_front {^u_crossbar\.opd_n_valid\[(\d+)\]}            1 0 4
     north_front {^u_crossbar\.opd_n_dest\[(\d+)\]}             3 0 4
     north_front {^u_crossbar\.opd_n_pos\[(\d+)\]}              4 0 4
-    north_front {^u_crossbar\.north_select_data\[(\d+)\]}     32 0 4
+    north_front {^u_crossbar\.north_select\[(\d+)\]\.data\[}    1 0 4
     north_front {^u_bank_write\.north_capture_valid\[(\d+)\]}  1 0 4
-    north_front {^u_bank_write\.north_capture_addr\[(\d+)\]}   9 0 4
-    north_front {^u_bank_write\.north_capture_data\[(\d+)\]}  32 0 4
+    north_front {^u_bank_write\.north_capture\[(\d+)\]\.addr\[} 1 0 4
+    north_front {^u_bank_write\.north_capture\[(\d+)\]\.data\[} 1 0 4
     south_front {^cmd_valid\[(\d+)\]}                          1 0 4
-    south_front {^cmd_code\[(\d+)\]}                           4 0 4
-    south_front {^cmd_data\[(\d+)\]}                          32 0 4
+    south_front {^command\[(\d+)\]\.code\[}                     1 0 4
+    south_front {^command\[(\d+)\]\.data\[}                     1 0 4
     south_front {^lane_rst_n\[(\d+)\]}                         1 0 4
     south_front {^lane_(?:busy|fault|free|ready)\[(\d+)\]}     1 0 4
-    south_front {^u_crossbar\.opd_s_data\[(\d+)\]}            32 0 4
+    south_front {^u_crossbar\.south_launch\[(\d+)\]\.data\[}    1 0 4
     south_front {^u_crossbar\.opd_s_(?:valid|last)\[(\d+)\]}   1 0 4
     south_front {^u_crossbar\.opd_s_dest\[(\d+)\]}             3 0 4
     south_front {^u_crossbar\.opd_s_pos\[(\d+)\]}              4 0 4
-    south_front {^u_crossbar\.south_select_data\[(\d+)\]}     32 0 4
+    south_front {^u_crossbar\.south_select\[(\d+)\]\.data\[}    1 0 4
     south_front {^u_bank_write\.south_capture_(?:valid|last)\[(\d+)\]} 1 0 4
-    south_front {^u_bank_write\.south_capture_addr\[(\d+)\]}   9 0 4
-    south_front {^u_bank_write\.south_capture_data\[(\d+)\]}  32 0 4
+    south_front {^u_bank_write\.south_capture\[(\d+)\]\.addr\[} 1 0 4
+    south_front {^u_bank_write\.south_capture\[(\d+)\]\.data\[} 1 0 4
     tag_mouth     {^u_crossbar\.north_tag_valid\[(\d+)\]}      1 0 4
     tag_mouth     {^u_crossbar\.north_tag_dest\[(\d+)\]}       3 0 4
     tag_mouth     {^u_crossbar\.north_tag_pos\[(\d+)\]}        4 0 4

@@ -39,23 +39,23 @@ foreach blockage [$block getBlockages] {
 # falling edge, so each moves to the row just outside its own dout pin, where
 # detailed placement makes it legal. Left to the placer, some stay a few
 # hundred um away along their region, more wire than the SRAM's output may
-# drive. Register bits count 32 to a bank, north banks after south ones.
+# drive. Each half's register groups count banks from 0, north after south.
 
 set dbu [$block getDbUnitsPerMicron]
 set read_registers {
-    {^u_crossbar\.(south|north)_bank_data\[(\d+)\]}  dout1
-    {^u_bank_write\.(south|north)_read_data\[(\d+)\]} dout0
+    {^u_crossbar\.(south|north)_bank\[(\d+)\]\.data\[(\d+)\]}  dout1
+    {^u_bank_write\.(south|north)_read\[(\d+)\]\.data\[(\d+)\]} dout0
 }
 set moved 0
 foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
     foreach {pattern pin} $read_registers {
-        if {![regexp $pattern $name -> half bit]} {
+        if {![regexp $pattern $name -> half index bit]} {
             continue
         }
-        set bank [expr {$bit / 32 + ($half eq "north" ? 4 : 0)}]
+        set bank [expr {$index + ($half eq "north" ? 4 : 0)}]
         set macro [$block findInst u_bank$bank.u_macro]
-        set pin_box [[$macro findITerm $pin\[[expr {$bit % 32}]\]] getBBox]
+        set pin_box [[$macro findITerm $pin\[$bit\]] getBBox]
         set bank_box [$macro getBBox]
         set height [[$inst getMaster] getHeight]
         set x [expr {([$pin_box xMin] + [$pin_box xMax] - [[$inst getMaster] getWidth]) / 2}]
