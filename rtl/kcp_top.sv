@@ -31,6 +31,7 @@ module kcp_top (
   // -------------------------------------------------------------------------
 
   logic       sync_rst_n;
+  logic       core_rst_n;
   logic [3:0] lane_rst_n;
 
   kcp_reset_sync u_reset (
@@ -38,6 +39,19 @@ module kcp_top (
     .rst_n      (rst_n),
     .sync_rst_n (sync_rst_n)
   );
+
+  // Reset register of the top's units
+  // The synchronizer stays beside the stream pins, whose handshakes it clears
+  // at once through the packet interface, and this copy drives the reset of
+  // every other unit of the top from wherever the placer puts it. Like the
+  // lanes' registers, it is cleared with the synchronizer output.
+  always_ff @(posedge clk or negedge sync_rst_n) begin
+    if (!sync_rst_n) begin
+      core_rst_n <= 1'b0;
+    end else begin
+      core_rst_n <= 1'b1;
+    end
+  end
 
   // one reset register for each lane
   // Cleared with the synchronizer output rather than at an edge, so that a lane
@@ -163,7 +177,7 @@ module kcp_top (
   // Configuration goes to every lane and never meets a job, because the
   // packet interface sends it only between steps.
   always_ff @(posedge clk) begin
-    if (!sync_rst_n) begin
+    if (!core_rst_n) begin
       cmd_valid <= '0;
     end else begin
       cmd_valid <= job_valid | {4{cfg_valid}};
@@ -177,7 +191,7 @@ module kcp_top (
 
     kcp_clock_gate u_gate (
       .clk         (clk),
-      .enable      (cfg_valid || job_valid[l] || !sync_rst_n),
+      .enable      (cfg_valid || job_valid[l] || !core_rst_n),
       .test_enable (scan_en),
       .gated_clk   (command_clk)
     );
@@ -197,7 +211,7 @@ module kcp_top (
   end
 
   always_ff @(posedge clk) begin
-    if (sync_rst_n) begin
+    if (core_rst_n) begin
       assert (!(cfg_valid && (job_valid != '0)));
     end
   end
@@ -207,7 +221,7 @@ module kcp_top (
   // -------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    if (!sync_rst_n) begin
+    if (!core_rst_n) begin
       lane_ready <= '0;
       lane_busy  <= '0;
       lane_done  <= '0;
@@ -269,7 +283,7 @@ module kcp_top (
 
   kcp_sequencer u_sequencer (
     .clk              (clk),
-    .rst_n            (sync_rst_n),
+    .rst_n            (core_rst_n),
     .scan_en          (scan_en),
     .step_start       (step_start),
     .step_n           (step_n),
@@ -307,7 +321,7 @@ module kcp_top (
 
   kcp_cholesky u_cholesky (
     .clk              (clk),
-    .rst_n            (sync_rst_n),
+    .rst_n            (core_rst_n),
     .scan_en          (scan_en),
     .chol_start       (chol_start),
     .chol_m           (chol_m),
@@ -333,7 +347,7 @@ module kcp_top (
 
   kcp_crossbar u_crossbar (
     .clk          (clk),
-    .rst_n        (sync_rst_n),
+    .rst_n        (core_rst_n),
     .scan_en      (scan_en),
     .rd_valid     (rd_valid),
     .rd_addr      (rd_addr),
@@ -361,7 +375,7 @@ module kcp_top (
 
   kcp_bank_write u_bank_write (
     .clk            (clk),
-    .rst_n          (sync_rst_n),
+    .rst_n          (core_rst_n),
     .scan_en        (scan_en),
     .rot            (rot),
     .res_s_valid    (res_s_valid),
