@@ -428,8 +428,10 @@ The result output gate opens only for result beats, and the configuration
 gate only on a configuration command.
 
 Each level has an idle stretch, in which the enable of every clock gate of
-that level is low. The following table gives the conditions, which must have
-held for the stated number of cycles before the idle cycle.
+that level is low. The following table gives the conditions, which must hold
+in the idle cycle itself and must have held for the stated number of cycles
+before it. The input gates of the lane open in the cycle in which their valid
+pin is high, so that cycle is never idle.
 
 =====  ======  ===================================================================
 Level  Cycles  Conditions
@@ -438,8 +440,8 @@ Lane   16      ``sts_busy`` low at the lane's output, ``cmd_valid``,
                ``opd_s_valid`` and ``opd_n_valid`` low at its input pins, and
                ``rst_n`` high
 Top    64      no step running (a step runs from its accepted STEP_START to its
-               step-end event), no input-stream word taken, ``m_axis_tvalid``
-               low and the block's reset not asserted
+               step-end event), ``s_axis_tvalid`` and ``m_axis_tvalid`` low,
+               and the block's reset not asserted
 =====  ======  ===================================================================
 
 The top's rule covers every clock gate of the top outside the lanes. In an
