@@ -46,7 +46,11 @@ set core_left   [expr {ceil($edge_margin / $site_width) * $site_width}]
 set core_width  [expr {floor(($die_width - 2 * $core_left) / $site_width) * $site_width}]
 set core_bottom [expr {ceil($edge_margin / $row_height) * $row_height}]
 set core_area   [expr {($cell_area + $scan_area) / $utilization}]
-set rows        [expr {round($core_area / $core_width / $row_height)}]
+
+# The outline is held at the 305 rows that 60% gave at the RTL freeze of
+# release 1.0, since the top's floorplan and the die area goal rest on it.
+# The floor and the clock gates that came later fill it a little more.
+set rows        305
 set core_height [expr {$rows * $row_height}]
 set die_height  [expr {$core_height + 2 * $core_bottom}]
 
