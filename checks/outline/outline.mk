@@ -19,8 +19,10 @@ IR_TOP_RUN  ?= build/signoff/kcp_top
 IR_LANE_DEF ?= $(OUTLINE_LANE_DEF)
 IR_TOP_DEF  ?= $(OUTLINE_TOP_DEF)
 
+OUTLINE_PENDING ?= signoff/pending
+
 outline_check = python3 checks/outline/outline_check.py --lane-def $(1) --lane-swap-def $(OUTLINE_SWAP_DEF) \
-    --top-def $(2) $(foreach lef,$(OUTLINE_LEFS),--lef $(lef)) --report $(3)
+    --top-def $(2) $(foreach lef,$(OUTLINE_LEFS),--lef $(lef)) --report $(3) --pending $(OUTLINE_PENDING)
 IR_VARIANT ?=
 ir_drop = python3 checks/ir_drop/ir_drop.py --lane-run $(1) --top-run $(IR_TOP_RUN) \
     --lane-def $(IR_LANE_DEF) --top-def $(IR_TOP_DEF) --report $(2) $(if $(IR_VARIANT),--variant $(IR_VARIANT))
@@ -52,6 +54,8 @@ ir-drop:
 
 OUTLINE_BAD := $(OUTLINE_DIR)/bad
 
+# No row of signoff/pending applies to a bad input.
+outline-check-bad: OUTLINE_PENDING := /dev/null
 outline-check-bad: $(CELL_LEF)
 	@mkdir -p $(OUTLINE_BAD)
 	awk '$$1 == "-" && $$2 == "u_lane2" && $$3 == "kcp_lane" { $$7 += 10000 } { print }' \

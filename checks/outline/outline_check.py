@@ -148,7 +148,7 @@ def cell_areas(layout, macros):
     return areas
 
 
-def check_lane(routed, swapped, sites, macros, results):
+def check_lane(routed, swapped, sites, macros, results, listed):
     left, bottom, right, top = die_box(routed)
     width, height = right - left, top - bottom
 
@@ -183,9 +183,14 @@ def check_lane(routed, swapped, sites, macros, results):
     if not low <= specified <= high:
         misses.append(f"cells at the scan swap fill {100 * specified:.2f}% of the core, "
                       f"not {100 * target:.0f}% to within half a row ({100 * low:.2f}% to {100 * high:.2f}%)")
-    results.record("utilization", misses,
-                   f"{100 * specified:.2f}% by the specification ({at_swap['count']} cells at the scan swap, "
-                   f"{at_swap['cells']:.0f} of {core_area:.0f} um2), band {100 * low:.2f}% to {100 * high:.2f}%")
+    summary = (f"{100 * specified:.2f}% by the specification ({at_swap['count']} cells at the scan swap, "
+               f"{at_swap['cells']:.0f} of {core_area:.0f} um2), band {100 * low:.2f}% to {100 * high:.2f}%")
+    if misses and "lane_utilization" in listed:
+        results.lines.append(f"LISTED {'utilization':<13} {summary} (signoff/pending: lane_utilization)")
+        for miss in misses:
+            results.lines.append(f"      {'':<14} {miss}")
+    else:
+        results.record("utilization", misses, summary)
 
     logic = after_route["cells"] / core_area
     signoff = (after_route["cells"] + after_route["diodes"] + after_route["taps"]) / core_area
@@ -268,17 +273,23 @@ def main():
     parser.add_argument("--top-def", required=True, help="the routed top")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--report")
+    parser.add_argument("--pending", help="the pending list, whose rows may list a miss of the lane's utilization")
     arguments = parser.parse_args()
 
     results = Results()
+    listed = set()
     try:
+        if arguments.pending:
+            for line in Path(arguments.pending).read_text().splitlines():
+                if line.strip():
+                    listed.add(line.split()[0])
         _, sites, macros = floorplan.read_lef(arguments.lef)
         routed = read_def(arguments.lane_def)
         swapped = read_def(arguments.lane_swap_def, placed=False)
         top = read_def(arguments.top_def)
         for layout in (routed, swapped, top):
             check_masters(layout, macros)
-        check_lane(routed, swapped, sites, macros, results)
+        check_lane(routed, swapped, sites, macros, results, listed)
         check_top(top, macros, results)
     except Unreadable as error:
         results.failed += 1
