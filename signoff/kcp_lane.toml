@@ -53,8 +53,9 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 density = true
 
 # The lane's own testbench, which sees the lane's status outputs that the top
-# reads only through its tile counts
+# reads only through its tile counts, with the clock gate checks of idle
+# stretches, reset, held results and reserved JOB bits
 [[extra_bench]]
 top      = "kcp_lane_tb"
-files    = ["tests/unit/kcp_lane_tb.sv"]
+files    = ["tests/unit/kcp_power_checks.sv", "tests/unit/kcp_lane_tb.sv"]
 plusargs = ["+vectors=tests/cases/lane/lane_vectors.hex"]

@@ -102,3 +102,10 @@ reason = "the interface takes no input word while a response is leaving (interfa
 # The kit's metal density rules, read on the final GDS
 [decks]
 density = true
+
+# Clock gate enables in reset and idle stretches, held operands and reserved
+# JOB bits, over a short load, step and readback
+[[extra_bench]]
+top      = "kcp_top_power_tb"
+files    = ["tests/unit/kcp_power_checks.sv", "tests/unit/kcp_top_power_tb.sv"]
+plusargs = ["+case=tests/cases/top_power/top_power.hex"]

@@ -43,26 +43,67 @@ module kcp_lane_tb;
 
   always #5 clk = !clk;
 
+  always @(clk) begin
+    kcp_power_checks::clock = clk;
+  end
+
+  // Pin drive
+  // Every input reaches the lane one time unit after the edge, as it would
+  // from the top's registers. In Verilator a driver task that wakes at an
+  // edge makes its update visible to the registers of that same edge, so the
+  // lane's valid registers took a command one edge early while the command
+  // register, whose gate had been closed, missed it. The checks below read
+  // these pin copies for the same reason.
+  logic        rst_n_pin;
+  logic        cmd_valid_pin;
+  logic [3:0]  cmd_code_pin;
+  logic [31:0] cmd_data_pin;
+  logic        opd_s_valid_pin;
+  logic        opd_s_last_pin;
+  logic [2:0]  opd_s_dest_pin;
+  logic [3:0]  opd_s_pos_pin;
+  logic [31:0] opd_s_data_pin;
+  logic        opd_n_valid_pin;
+  logic [2:0]  opd_n_dest_pin;
+  logic [3:0]  opd_n_pos_pin;
+  logic [31:0] opd_n_data_pin;
+  logic [1:0]  slot_pin;
+
+  assign #1 rst_n_pin       = rst_n;
+  assign #1 cmd_valid_pin   = cmd_valid;
+  assign #1 cmd_code_pin    = cmd_code;
+  assign #1 cmd_data_pin    = cmd_data;
+  assign #1 opd_s_valid_pin = opd_s_valid;
+  assign #1 opd_s_last_pin  = opd_s_last;
+  assign #1 opd_s_dest_pin  = opd_s_dest;
+  assign #1 opd_s_pos_pin   = opd_s_pos;
+  assign #1 opd_s_data_pin  = opd_s_data;
+  assign #1 opd_n_valid_pin = opd_n_valid;
+  assign #1 opd_n_dest_pin  = opd_n_dest;
+  assign #1 opd_n_pos_pin   = opd_n_pos;
+  assign #1 opd_n_data_pin  = opd_n_data;
+  assign #1 slot_pin        = slot;
+
   kcp_lane dut (
     .clk         (clk),
-    .rst_n       (rst_n),
-    .cmd_valid   (cmd_valid),
+    .rst_n       (rst_n_pin),
+    .cmd_valid   (cmd_valid_pin),
     .cmd_ready   (cmd_ready),
-    .cmd_code    (cmd_code),
-    .cmd_data    (cmd_data),
+    .cmd_code    (cmd_code_pin),
+    .cmd_data    (cmd_data_pin),
     .sts_busy    (sts_busy),
     .sts_done    (sts_done),
     .sts_free    (sts_free),
     .sts_error   (sts_error),
-    .opd_s_valid (opd_s_valid),
-    .opd_s_last  (opd_s_last),
-    .opd_s_dest  (opd_s_dest),
-    .opd_s_pos   (opd_s_pos),
-    .opd_s_data  (opd_s_data),
-    .opd_n_valid (opd_n_valid),
-    .opd_n_dest  (opd_n_dest),
-    .opd_n_pos   (opd_n_pos),
-    .opd_n_data  (opd_n_data),
+    .opd_s_valid (opd_s_valid_pin),
+    .opd_s_last  (opd_s_last_pin),
+    .opd_s_dest  (opd_s_dest_pin),
+    .opd_s_pos   (opd_s_pos_pin),
+    .opd_s_data  (opd_s_data_pin),
+    .opd_n_valid (opd_n_valid_pin),
+    .opd_n_dest  (opd_n_dest_pin),
+    .opd_n_pos   (opd_n_pos_pin),
+    .opd_n_data  (opd_n_data_pin),
     .res_s_valid (res_s_valid),
     .res_s_last  (res_s_last),
     .res_s_addr  (res_s_addr),
@@ -70,7 +111,7 @@ module kcp_lane_tb;
     .res_n_valid (res_n_valid),
     .res_n_addr  (res_n_addr),
     .res_n_data  (res_n_data),
-    .slot        (slot),
+    .slot        (slot_pin),
     .scan_en     (1'b0),
     .scan_in     (4'd0),
     .scan_out    (scan_out)
@@ -86,6 +127,7 @@ module kcp_lane_tb;
   int job_count;
   int kstep_total;
   bit is_config    [RECORDS];
+  bit is_pause     [RECORDS];
   int config_reg   [RECORDS];
   int config_value [RECORDS];
   int descriptor   [RECORDS];
@@ -93,6 +135,8 @@ module kcp_lane_tb;
   int result_base  [RECORDS];
   int job_record   [RECORDS + 2];
   bit job_check    [RECORDS + 2];
+  int pause_cycles [RECORDS + 2];
+  int pause_end    [RECORDS + 2];
 
   function automatic int field(int value, int low, int width);
     return (value >> low) & ((1 << width) - 1);
@@ -107,6 +151,9 @@ module kcp_lane_tb;
       path = "tests/cases/lane/lane_vectors.hex";
     end
     $readmemh(path, vectors);
+    for (int job = 0; job < RECORDS + 2; job++) begin
+      pause_cycles[job] = 0;
+    end
     record_count = vectors[0];
     at           = 1;
     job_count    = 0;
@@ -114,7 +161,11 @@ module kcp_lane_tb;
     check        = 1'b0;
     for (int r = 0; r < record_count; r++) begin
       is_config[r] = vectors[at][31:28] == 4'd0;
-      if (is_config[r]) begin
+      is_pause[r]  = vectors[at][31:28] == 4'd2;
+      if (is_pause[r]) begin
+        pause_cycles[job_count] += int'(vectors[at + 1]);
+        at += 2;
+      end else if (is_config[r]) begin
         config_reg[r]   = int'(vectors[at][2:0]);
         config_value[r] = vectors[at + 1];
         if (config_reg[r] == 0) begin
@@ -190,14 +241,35 @@ module kcp_lane_tb;
     cmd_data  <= $urandom();
   endtask
 
+  // Pause before a job
+  // Both drivers wait here, so the lane sees no command and no operand from
+  // the end of the previous job to the end of the pause.
+  task automatic wait_pause(int job);
+    if (pause_cycles[job] != 0) begin
+      while (done_count < job || sts_busy) begin
+        @(posedge clk);
+      end
+      if (pause_end[job] == 0) begin
+        pause_end[job] = cycle + pause_cycles[job];
+      end
+      while (cycle < pause_end[job]) begin
+        @(posedge clk);
+      end
+    end
+  endtask
+
   task automatic drive_commands();
     for (int r = 0; r < record_count; r++) begin
+      if (is_pause[r]) begin
+        continue;
+      end
       if (is_config[r]) begin
         while (done_count < jobs_sent || sts_busy) begin
           @(posedge clk);
         end
         send_command(4'(8 + config_reg[r]), config_value[r]);
       end else begin
+        wait_pause(jobs_sent);
         @(posedge clk);
         while (!cmd_ready || cycle - last_command < 5) begin
           @(posedge clk);
@@ -318,6 +390,7 @@ module kcp_lane_tb;
       int r;
 
       r = job_record[job];
+      wait_pause(job);
       for (int kstep = 0; kstep < field(descriptor[r], 8, 3); kstep++) begin
         @(posedge clk);
         while (kstep_sent - free_count >= 2) begin
@@ -345,13 +418,13 @@ module kcp_lane_tb;
     slot_delayed[0] <= slot;
     slot_delayed[1] <= slot_delayed[0];
 
-    if (rst_n) begin
+    if (rst_n_pin) begin
       if (sts_free) begin
         free_count <= free_count + 1;
       end
 
       // cmd_ready falls at the second edge after the lane takes a job
-      if (cmd_valid && cmd_code == 4'd1) begin
+      if (cmd_valid_pin && cmd_code_pin == 4'd1) begin
         ready_check_cycle[jobs_taken] <= cycle;
         jobs_taken <= jobs_taken + 1;
       end
@@ -382,7 +455,7 @@ module kcp_lane_tb;
       // A job is held from the edge that takes it to its done pulse. The
       // check starts in the cycle where cmd_ready falls, one cycle after
       // the registered sts_busy can first rise.
-      if (cmd_valid && cmd_code == 4'd1) begin
+      if (cmd_valid_pin && cmd_code_pin == 4'd1) begin
         held_since.push_back(cycle);
       end
       if (held_since.size() > 0 && cycle >= held_since[0] + 3 && !sts_busy) begin
@@ -564,6 +637,7 @@ module kcp_lane_tb;
     for (int job = 0; job < job_count + 2; job++) begin
       job_ok[job] = 1'b1;
       ready_check_cycle[job] = -100;
+      pause_end[job] = 0;
     end
 
     // The lane's assertions hold from its first reset on, so a random start
@@ -605,6 +679,7 @@ module kcp_lane_tb;
     global_check(done_count == job_count + 1, "one done pulse after the reset");
     global_check(extra_beats == 0, "no beat or pulse outside a job after the reset");
     global_check(busy_misses == 0, $sformatf("sts_busy low in %0d cycles with a job held", busy_misses));
+    global_check(kcp_power_checks::verdict(0, 0) == 0, "clock gate, idle and result hold checks");
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin

@@ -10,6 +10,7 @@ that names the generator, then one hexadecimal word per line:
 
   record count
   config record: 0x0000000R (R = register), data word
+  pause record:  0x20000000, idle cycles before the next job
   job record:    0x10000000, descriptor, then per k step X and Y of each
                  column used, I of each column used in the first k step of
                  an init job, then the expected tile of each column used
@@ -21,6 +22,10 @@ from fractions import Fraction
 
 NAN = 0x7FC00000
 BIAS = 127
+
+# A lane is idle 16 cycles after its last activity, so a pause of 80 cycles
+# leaves more than 60 idle cycles for the clock gate checks.
+PAUSE = 80
 
 
 # -----------------------------------------------------------------------------
@@ -148,11 +153,19 @@ def make_job(rng, columns, slot, ksteps, init, negate=0, diagonal=0, **kwargs):
     return words
 
 
+def with_reserved(words, bits):
+    """The same job with reserved descriptor bits set, and the same results."""
+    copy = list(words)
+    copy[1] |= bits
+    return copy
+
+
 def make_records(columns, seed):
     rng = random.Random(seed)
     wide = columns
     records = [
         make_job(rng, wide, 10, 1, 0),
+        [0x20000000, PAUSE],
         make_job(rng, 1, 20, 1, 1),
         make_job(rng, wide, 30, 6, 1, negate=1),
         make_job(rng, wide, 40, 2, 1, diagonal=1),
@@ -177,6 +190,21 @@ def make_records(columns, seed):
     records.append([0x00000005, 0xFFFFFFFF])
     records.append(make_job(rng, wide, 256 - wide, 3, 1, low=100, high=150,
                             specials=0.05))
+
+    # reserved descriptor bits, each job first with them clear
+    pairs = [
+        (make_job(rng, wide, 60, 2, 1), 0xFFFF0000),
+        (make_job(rng, 1, 70, 1, 0), 0x00010000),
+        (make_job(rng, wide, 80, 3, 1, negate=1, diagonal=1), 0x80000000),
+        (make_job(rng, wide, 90, 1, 0, diagonal=1), 0xA5A50000),
+    ]
+    for job, bits in pairs:
+        records.append([0x20000000, PAUSE])
+        records.append(job)
+        records.append(with_reserved(job, bits))
+    records.append([0x20000000, PAUSE])
+    records.append(with_reserved(make_job(rng, wide, 120, 2, 0, negate=1),
+                                 rng.getrandbits(16) << 16))
     return records
 
 

@@ -1,0 +1,289 @@
+// ---------------------------------------------------------------------------
+// kcp_top_power_tb.sv : top clock gate, idle and operand hold test
+// ---------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module kcp_top_power_tb;
+
+  localparam int WORDS      = 1024;
+  localparam int TIME_LIMIT = 20000;
+  localparam int TOP_QUIET  = 64;
+
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b1;
+  logic [31:0] s_axis_tdata = '0;
+  logic        s_axis_tvalid = 1'b0;
+  logic        s_axis_tlast = 1'b0;
+  logic        s_axis_tready;
+  logic [31:0] m_axis_tdata;
+  logic        m_axis_tvalid;
+  logic        m_axis_tlast;
+  logic        m_axis_tready = 1'b1;
+  logic        irq;
+  logic [15:0] scan_out;
+
+  always #5 clk = !clk;
+
+  always @(clk) begin
+    kcp_power_checks::clock = clk;
+  end
+
+  kcp_top dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tready (s_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tready (m_axis_tready),
+    .irq           (irq),
+    .scan_en       (1'b0),
+    .scan_in       (16'd0),
+    .scan_out      (scan_out)
+  );
+
+  // -------------------------------------------------------------------------
+  // Top idle and reset windows
+  // -------------------------------------------------------------------------
+
+  int         cycle = 0;
+  int         failed = 0;
+  bit         start_sent = 1'b0;
+  bit         step_running = 1'b0;
+  int         quiet = 0;
+  logic [1:0] reset_history = '0;
+  int         idle_cycles = 0;
+  int         stretch = 0;
+  int         long_stretches = 0;
+
+  task automatic fail(string text);
+    failed++;
+    $display("FAIL: %s at cycle %0d", text, cycle);
+  endtask
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // A cycle is idle when it and the 64 cycles before it had no step running,
+  // s_axis_tvalid and m_axis_tvalid low and no reset. A step runs from the
+  // cycle after its STEP_START word is taken up to its irq. Gates of the top
+  // see the synchronizer's reset for two edges after rst_n rises, so the
+  // reset window of every gate is the two cycles after each cycle with
+  // rst_n low. Sampled at the falling edge, where the stream pins are
+  // settled.
+  always @(negedge clk) begin
+    bit active;
+
+    active = s_axis_tvalid !== 1'b0 || m_axis_tvalid !== 1'b0 || step_running
+             || rst_n !== 1'b1 || reset_history != 2'b00;
+    kcp_power_checks::top_reset = reset_history != 2'b00;
+    kcp_power_checks::top_idle  = !active && quiet >= TOP_QUIET;
+    quiet = active ? 0 : quiet + 1;
+
+    if (kcp_power_checks::top_idle) begin
+      idle_cycles++;
+      stretch++;
+      if (stretch == 200) begin
+        long_stretches++;
+      end
+    end else begin
+      stretch = 0;
+    end
+
+    if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1 && start_sent) begin
+      step_running = 1'b1;
+      start_sent   = 1'b0;
+    end else if (irq === 1'b1) begin
+      step_running = 1'b0;
+    end
+
+    reset_history = {reset_history[0], rst_n !== 1'b1};
+  end
+
+  // -------------------------------------------------------------------------
+  // Streams
+  // -------------------------------------------------------------------------
+
+  // Inputs change 1 ns after an edge, so that an enable that follows an
+  // input through logic shows as a change between edges. Outputs are
+  // sampled at the falling edge before the edge that transfers them.
+  task automatic send(logic [31:0] data, logic last);
+    logic ready;
+
+    s_axis_tdata  = data;
+    s_axis_tlast  = last;
+    s_axis_tvalid = 1'b1;
+    do begin
+      @(negedge clk);
+      ready = s_axis_tready;
+      @(posedge clk);
+    end while (ready !== 1'b1);
+    #1;
+    s_axis_tvalid = 1'b0;
+    s_axis_tdata  = '0;
+    s_axis_tlast  = 1'b0;
+  endtask
+
+  task automatic receive(output logic [31:0] data, output logic last);
+    int waited;
+
+    logic valid;
+
+    waited = 0;
+    do begin
+      @(negedge clk);
+      valid = m_axis_tvalid;
+      data  = m_axis_tdata;
+      last  = m_axis_tlast;
+      @(posedge clk);
+      waited++;
+    end while (valid !== 1'b1 && waited < 2000);
+    #1;
+    if (valid !== 1'b1) begin
+      fail("no response word");
+    end
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+    #1;
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Case
+  // -------------------------------------------------------------------------
+
+  logic [31:0] words [WORDS];
+  int          load_count;
+  int          load_at;
+  logic [31:0] start_header;
+  int          readback_count;
+  int          readback_at;
+
+  task automatic load_case();
+    string path;
+
+    if (!$value$plusargs("case=%s", path)) begin
+      path = "tests/cases/top_power/top_power.hex";
+    end
+    $readmemh(path, words);
+    load_count     = int'(words[0]);
+    load_at        = 1;
+    start_header   = words[load_at + 17 * load_count];
+    readback_count = int'(words[load_at + 17 * load_count + 1]);
+    readback_at    = load_at + 17 * load_count + 2;
+  endtask
+
+  task automatic load_tile(int index);
+    for (int w = 0; w < 17; w++) begin
+      send(words[load_at + 17 * index + w], w == 16);
+    end
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Sequence
+  // -------------------------------------------------------------------------
+
+  initial begin
+    logic [31:0] data;
+    logic        last;
+    logic [31:0] status;
+    int          waited;
+
+    kcp_power_checks::top_bench    = 1'b1;
+    kcp_power_checks::input_timing = 1'b1;
+    load_case();
+
+    // reset of 10 edges, then the first packet
+    #1;
+    rst_n = 1'b0;
+    kcp_power_checks::reset_change = $time;
+    wait_cycles(10);
+    rst_n = 1'b1;
+    kcp_power_checks::reset_change = $time;
+    wait_cycles(4);
+    send(32'h0000_0000, 1'b1);
+
+    // check enable in every lane, then the step's tiles
+    send(32'h7000_0000, 1'b0);
+    send(32'h0000_0001, 1'b1);
+    for (int t = 0; t < load_count; t++) begin
+      load_tile(t);
+    end
+
+    start_sent = 1'b1;
+    send(start_header, 1'b1);
+    waited = 0;
+    while (irq !== 1'b1 && waited < 10000) begin
+      @(posedge clk);
+      waited++;
+    end
+    #1;
+    if (irq !== 1'b1) begin
+      fail("the step did not end");
+    end
+
+    // status, then clear the step-end event
+    send(32'h5000_0000, 1'b1);
+    receive(data, last);
+    receive(status, last);
+    receive(data, last);
+    if (status[13:8] != 6'd0 || status[1] != 1'b0 || !last) begin
+      fail($sformatf("status %h after the step", status));
+    end
+    $display("step of %0d cycles", data[15:0]);
+    send({24'h6000_00, status[31:24]}, 1'b1);
+
+    // readback against the model
+    for (int b = 0; b < readback_count; b++) begin
+      logic [31:0] head;
+
+      head = words[readback_at + 17 * b];
+      send(head, 1'b1);
+      receive(data, last);
+      if (data !== head) begin
+        fail($sformatf("response header %h, expected %h", data, head));
+      end
+      for (int w = 0; w < 16; w++) begin
+        receive(data, last);
+        if (data !== words[readback_at + 17 * b + 1 + w] || last !== (w == 15)) begin
+          fail($sformatf("P tile %h word %0d is %h, expected %h", head, w, data,
+                         words[readback_at + 17 * b + 1 + w]));
+        end
+      end
+    end
+
+    // idle stretch, then a load of the next step's F
+    wait_cycles(300);
+    load_tile(0);
+    wait_cycles(100);
+    if (irq !== 1'b0) begin
+      fail("irq high after the load");
+    end
+
+    if (kcp_power_checks::verdict(idle_cycles, long_stretches) != 0) begin
+      fail("clock gate, idle and operand hold checks");
+    end
+    if (failed != 0) begin
+      $display("BENCH FAIL");
+      $error("top power test failed");
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    wait (cycle >= TIME_LIMIT);
+    $display("watchdog: no verdict after %0d cycles", cycle);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
