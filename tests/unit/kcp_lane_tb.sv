@@ -137,6 +137,8 @@ module kcp_lane_tb;
   bit job_check    [RECORDS + 2];
   int pause_cycles [RECORDS + 2];
   int pause_end    [RECORDS + 2];
+  int early_cycles [RECORDS + 2];
+  int early_end    [RECORDS + 2];
 
   function automatic int field(int value, int low, int width);
     return (value >> low) & ((1 << width) - 1);
@@ -153,6 +155,7 @@ module kcp_lane_tb;
     $readmemh(path, vectors);
     for (int job = 0; job < RECORDS + 2; job++) begin
       pause_cycles[job] = 0;
+      early_cycles[job] = 0;
     end
     record_count = vectors[0];
     at           = 1;
@@ -161,9 +164,13 @@ module kcp_lane_tb;
     check        = 1'b0;
     for (int r = 0; r < record_count; r++) begin
       is_config[r] = vectors[at][31:28] == 4'd0;
-      is_pause[r]  = vectors[at][31:28] == 4'd2;
+      is_pause[r]  = vectors[at][31:28] inside {4'd2, 4'd3};
       if (is_pause[r]) begin
-        pause_cycles[job_count] += int'(vectors[at + 1]);
+        if (vectors[at][31:28] == 4'd3) begin
+          early_cycles[job_count] = int'(vectors[at + 1]);
+        end else begin
+          pause_cycles[job_count] += int'(vectors[at + 1]);
+        end
         at += 2;
       end else if (is_config[r]) begin
         config_reg[r]   = int'(vectors[at][2:0]);
@@ -270,6 +277,9 @@ module kcp_lane_tb;
         send_command(4'(8 + config_reg[r]), config_value[r]);
       end else begin
         wait_pause(jobs_sent);
+        while (early_cycles[jobs_sent] != 0 && (early_end[jobs_sent] == 0 || cycle < early_end[jobs_sent])) begin
+          @(posedge clk);
+        end
         @(posedge clk);
         while (!cmd_ready || cycle - last_command < 5) begin
           @(posedge clk);
@@ -392,12 +402,26 @@ module kcp_lane_tb;
       r = job_record[job];
       wait_pause(job);
       for (int kstep = 0; kstep < field(descriptor[r], 8, 3); kstep++) begin
+        bit early;
+
+        early = kstep == 0 && early_cycles[job] != 0;
         @(posedge clk);
         while (kstep_sent - free_count >= 2) begin
           @(posedge clk);
         end
+        // An early job's first k step waits in its buffer, with the lane
+        // idle, until the command driver sends the JOB.
+        while (early && (done_count < job || sts_busy)) begin
+          @(posedge clk);
+        end
         send_kstep(r, kstep);
         kstep_sent++;
+        if (early) begin
+          early_end[job] = cycle + early_cycles[job];
+          while (jobs_sent <= job) begin
+            @(posedge clk);
+          end
+        end
       end
     end
   endtask
@@ -638,6 +662,7 @@ module kcp_lane_tb;
       job_ok[job] = 1'b1;
       ready_check_cycle[job] = -100;
       pause_end[job] = 0;
+      early_end[job] = 0;
     end
 
     // The lane's assertions hold from its first reset on, so a random start

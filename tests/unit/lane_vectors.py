@@ -11,6 +11,8 @@ that names the generator, then one hexadecimal word per line:
   record count
   config record: 0x0000000R (R = register), data word
   pause record:  0x20000000, idle cycles before the next job
+  early record:  0x30000000, idle cycles between the next job's first k
+                 step of operands, which goes out first, and its JOB
   job record:    0x10000000, descriptor, then per k step X and Y of each
                  column used, I of each column used in the first k step of
                  an init job, then the expected tile of each column used
@@ -26,6 +28,10 @@ BIAS = 127
 # A lane is idle 16 cycles after its last activity, so a pause of 80 cycles
 # leaves more than 60 idle cycles for the clock gate checks.
 PAUSE = 80
+
+# Operands that wait in a full buffer for their JOB must leave the lane idle,
+# so the quiet after them is long enough for 16 cycles of idle checks.
+EARLY_QUIET = 40
 
 
 # -----------------------------------------------------------------------------
@@ -133,11 +139,30 @@ def random_tile(rng, **kwargs):
     return [random_word(rng, **kwargs) for _ in range(16)]
 
 
-def make_job(rng, columns, slot, ksteps, init, negate=0, diagonal=0, **kwargs):
-    x_tiles = [random_tile(rng, **kwargs) for _ in range(ksteps)]
-    y_tiles = [[random_tile(rng, **kwargs) for _ in range(columns)]
-               for _ in range(ksteps)]
-    initial = [random_tile(rng, **kwargs) for _ in range(columns)] if init else None
+def signed_zero(rng):
+    return rng.choice([0x80000000, 0x80000000, 0x807FFFFF, 0x00000000])
+
+
+def mostly_positive(rng):
+    return random_word(rng) & (0xFFFFFFFF if rng.random() < 0.1 else 0x7FFFFFFF)
+
+
+def either_zero(rng):
+    return rng.choice([0x00000000, 0x80000000, 0x00000001, 0x80000001])
+
+
+def make_job(rng, columns, slot, ksteps, init, negate=0, diagonal=0, draw=None, **kwargs):
+    """A job from random tiles, or from the word functions that draw gives for X, Y and I."""
+    draw = draw or {}
+
+    def tile(kind):
+        if kind in draw:
+            return [draw[kind](rng) for _ in range(16)]
+        return random_tile(rng, **kwargs)
+
+    x_tiles = [tile("x") for _ in range(ksteps)]
+    y_tiles = [[tile("y") for _ in range(columns)] for _ in range(ksteps)]
+    initial = [tile("i") for _ in range(columns)] if init else None
     descriptor = (slot | (ksteps << 8) | ((columns - 1) << 11) | (init << 13)
                   | (negate << 14) | (diagonal << 15))
     words = [0x10000000, descriptor]
@@ -205,6 +230,14 @@ def make_records(columns, seed):
     records.append([0x20000000, PAUSE])
     records.append(with_reserved(make_job(rng, wide, 120, 2, 0, negate=1),
                                  rng.getrandbits(16) << 16))
+
+    # zero products on zero accumulators of both signs, in every column
+    records.append(make_job(rng, wide, 130, 1, 1,
+                            draw={"x": signed_zero, "y": mostly_positive, "i": either_zero}))
+
+    # the first k step's operands ahead of their JOB
+    records.append([0x30000000, EARLY_QUIET])
+    records.append(make_job(rng, wide, 140, 2, 1))
     return records
 
 
