@@ -134,6 +134,81 @@ R4-18  minor     Nothing said that loaded P, P', S, K, phase 7  The results that
                  clamped
 R4-19  minor     The reference model had no floor, so ECO       The model applies FLOOR as interface 8 states   Testbench run floor, every case         passes, run E7
                  results had no bit-exact reference                                                             against the model
+R5-1   serious   After an idle stretch a JOB reaches the lane.  cmd_valid, opd_s_valid and opd_n_valid are      Lane testbench, a JOB and an operand    open
+                 A cmd_valid register behind the root misses    registered on the lane's ungated clock, and     beat as the first input after an idle
+                 the edge at which the input gate loads the     section 8.3 lists every register that stands    stretch, each taken exactly once
+                 data, and the job is lost, so the step never   behind no gate
+                 ends. Behind the input gate it stays 1 after
+                 the beat, and the job is taken in every cycle
+R5-2   serious   Interface 5 ends a step with a pivot error at  A step with a pivot error ends as every step    Testbench run pivots, with a            open
+                 once, while each lane's phase 6 job runs on    does, once its last result word is written and  STEP_START behind the failing step,
+                 for about 150 cycles. 64 cycles later the      every lane is idle, and interface 2.5 and 5     and the top's idle-stretch checks
+                 top's rule calls a cycle idle in which lanes,  and specification 4.4 say so alike
+                 fetch engines and bank writes are busy. A
+                 STEP_START behind it starts at once, and the
+                 old jobs' K writes set the new step's K ready
+                 bits before its own phase 6 writes K
+R5-3   moderate  In the top's idle stretch s_axis_tready is     The packet input gate is opened by              Top testbench, a TILE_LOAD whose        open
+                 high and the gated packet input registers      s_axis_tvalid, as the lane's input gates are    payload resumes after a gap of 64
+                 have their enable low. An enable driven by     by their valid pins, and its enable is timed    cycles, and a NOP at the first edge
+                 registers alone (section 8.3) opens one edge   with the 4.0 ns input delay. The packet         that s_axis_tready allows after reset
+                 after the next word transfers, so that word    interface's gates stay open for three cycles
+                 is lost. s_axis_tready, rising no earlier      after the synchronizer releases, as the lane's
+                 than the third edge after rst_n rises, needs   root does
+                 a gate open before any word
+R5-4   moderate  Section 8.3 lists no gate of the top. The      Section 8.3 gets a table of the top's gates     Testbench run workload, steps 2 and     open
+                 ready bits must clear at every step start      and their enables, as the lane has. The ready   later against the model, and the top
+                 (specification 4.3), but gated on result       bits' gate opens at step start and at the last  power bench
+                 writes alone, as the workload power record     write of each tile
+                 takes them (enable 0.062), step 1's bits
+                 outlast STEP_START(2) and phase 2 of step 2
+                 reads step 1's A
+R5-5   moderate  The lane's reset register (specification       The reset registers of both levels are on the   Lane testbench, reset after an idle     open
+                 10.1) stands behind no listed gate. As a       ungated clock, and the reset term of every      stretch, and testbench run floor,
+                 control register behind the root, whose reset  enable is taken from their outputs              reset cases
+                 term comes from that register, an idle lane    (specification 8.1 and 8.3)
+                 never samples the falling rst_n pin, and
+                 FLOOR keeps its floor through reset against
+                 interface 3
+R5-6   moderate  A lane holding a phase 6 job through the       A second lane row of 256 cycles with            Lane testbench, idle-stretch checks     open
+                 inverse (493 cycles in the model) has          cmd_valid, opd_s_valid and opd_n_valid low and  with a job held and no operands
+                 sts_busy high, no input and, by section 8.3,   rst_n high, whatever sts_busy. It covers two k
+                 every enable low. The rule needs sts_busy      steps (128), the pipeline (6), a drain of
+                 low, so a root left open whenever sts_busy is  three columns (24), the done pulse and the
+                 high still passes                              root's three cycles
+R5-7   minor     The top's rule holds only between steps, so a  A row for the Cholesky unit, whose gates are    Top power bench, idle-stretch checks    open
+                 top whose units' gates stay open through       closed in every cycle of a step before its S    within a step
+                 every step passes it. The Cholesky unit's      ready bits are set and from 16 cycles after
+                 gate was open on 0.077 of the workload's       its last S⁻¹ word
+                 cycles in T6, and most of its idle cycles lie
+                 inside steps
+R5-8   moderate  Each level is signed off against its share,    The top's share is stated at the lane clock     Top sign-off clock figures and the      open
+                 which leaves the top 6.8 − 3.0 = 3.8 ns of     pins (at most 3.8 ns, and 0.5 ns of spread      flat clock check
+                 insertion and 0.5 ns of skew. The top's own    once each lane's view insertion is added), and
+                 sinks arrive with the lanes' (6.088 ns in T6)  its own sinks are held to 6.8 ns. T6's lane
+                 and spread 0.571 ns, 0.804 ns with the lockup  pins at about 3.58 ns (6.021 − 2.44) leave
+                 latches (integration notes, section 1), so no  0.22 ns to a lane at 3.0 ns
+                 top meets it
+R5-9   moderate  By the workload power record (section 6) the   None in the documents. Section 8.3 names a      Lane workload power on the routed lane  open
+                 listed lane gates take E7's 22.23 mW to an     further measure for the pipeline, or section
+                 estimated 19.82 mW, 0.82 mW above the lane's   8.4 states that the planned gates are
+                 19.0 mW goal. The FMA pipeline, clocked on     estimated to miss the lane goal
+                 0.696 of the cycles behind its gate, is the
+                 largest part that none of them reaches
+R5-10  minor     Four lanes at 19.0 mW, the top's cells at      The goals add up, for example with the top's    Top power bench, block figure           open
+                 45.0 mW and eight banks at 10.545 mW give      cells at 44.6 mW, or section 8.4 states that
+                 205.36 mW, above the block's 205.0 mW. The     the block goal binds, and the release 1.0
+                 release 1.0 column gives the lane without the  column gives E7
+                 floor (L5, 21.54 mW), though the release 1.0
+                 lane with it drew 22.23 mW (E7)
+R5-11  minor     Interface 3 counts the synchronizer (2), the   Interface 3 lists all six stages and the        Testbench run random_reset at 8         open
+                 lanes' reset register (1), the latch (1) and   margin of one edge. Specification 8.1 states    cycles, and lane testbench, reset
+                 a clearing edge (1). The top's unit reset      the unit reset register, the units that it      cases
+                 register and the lane's own reset register     drives, its release one edge after the
+                 add two, up to 7 of the 8 edges, and           synchronizer and which of the two interface
+                 specification 8.1 names neither. The block's   7.3 means
+                 reset of interface 7.3 now has two release
+                 edges
 =====  ========  =============================================  ==============================================  ======================================  ==================
 
 2. Changes after review
@@ -199,8 +274,18 @@ At commit efe9297 of release 1.1 the RTL, the reference model and the
 testbench are, file for file, the sources that the ECO build patched into
 its copy at commit 1a24c07, so the testbench's floor run is the one that E7
 and ET1 ran. It has not been run on a release 1.1 layout, and the states
-above stay those of release 1.0. Release 1.1 also adds the clock gating and operand
-isolation of the specification, section 8.3, which has not been through
-the review. Its configuration gate clocks FLOOR, which the fix of R4-10
-held outside every clock gate, so FLOOR's reset in release 1.1 rests on the
-gate's enable being high while the lane's reset is asserted.
+above stay those of release 1.0. Release 1.1 also adds the clock gating
+and operand isolation of the specification, section 8.3. Its configuration
+gate clocks FLOOR, which the fix of R4-10 held outside every clock gate, so
+FLOOR's reset in release 1.1 rests on the gate's enable being high while the
+lane's reset is asserted.
+
+The clock gating and operand isolation of release 1.1 went through the same
+review, with the requirements and the plan as they then stood, and gave
+findings R5-1 to R5-11. The review itself ran nothing, and its power and
+clock figures are the estimates of the workload power record and those of
+runs L5 and T6. It found no fault in the end of the status pulses behind the
+root, the fall and rise of ``cmd_ready``, the gates below the root, the
+buffer select for beats of two k steps in adjacent cycles, the result output
+gate, scan shift with the test enable on ``scan_en``, or the lane's
+insertion share of 3.0 ns against the 6.8 ns limit.

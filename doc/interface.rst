@@ -200,9 +200,11 @@ offered at an edge that samples the block in reset, including a beat that is
 in flight when ``rst_n`` falls.
 
 ``rst_n`` must be held low for at least 8 rising edges of ``clk``, with the
-clock running. This covers the synchronizer (2), the lanes' reset register
-(1), the clock-gate latch (1) and one clearing edge, with margin. A shorter
-pulse leaves the state undefined.
+clock running. This covers the synchronizer (2), the reset register of the
+top's units and the lanes' reset registers, which load together (1), each
+lane's own reset register (1), the clock-gate latch (1) and one clearing
+edge (1), with one edge of margin. A shorter pulse leaves the state
+undefined.
 
 Reset returns every register to its reset value: no step runs, the event
 count, the handled event number and the error flags are zero, copy 0 of P is

@@ -374,9 +374,11 @@ The block has one clock, ``clk``, and two modes: ``func`` at 10 ns and
 ``shift`` at 40 ns, with ``scan_en`` high in shift. ``rst_n`` is asynchronous
 and active low. A two-stage synchronizer in the top asserts the internal
 reset at once and releases it on ``clk``. Every other register resets
-synchronously, and each lane receives the reset through a register of the
-top. The minimum reset length is 8 cycles with the clock running (interface
-document, section 3).
+synchronously. The packet interface takes the synchronizer output, every
+other unit of the top takes a reset register that the synchronizer clears at
+once and that releases one edge after it, and each lane receives the reset
+through a register of the top of its own. The minimum reset length is 8
+cycles with the clock running (interface document, section 3).
 
 8.2 Scan
 --------
@@ -404,6 +406,9 @@ following table lists them.
 =========================================  ==========  ==========================================
 Gate                                       Below       Drives
 =========================================  ==========  ==========================================
+Ungated                                    clock pin   the lane's reset register, the command,
+                                                       operand and slot valid registers at the
+                                                       pins and the root gate's hold register
 Root                                       clock pin   the lane's control and status registers
 Command and operand input gates            clock pin   the command and operand data registers at
                                                        the pins, opened by their valid pins
@@ -418,7 +423,8 @@ Descriptor gates                           root        the queued, running and f
                                                        descriptor registers
 =========================================  ==========  ==========================================
 
-The root gate is open while a command or operand beat is at the input
+Every reset term of a lane gate's enable comes from the lane's reset
+register. The root gate is open while a command or operand beat is at the input
 registers, a k step is issuing or ready to start, a column pipeline is busy,
 results drain or a status pulse is out, and for three cycles after each
 such cycle and after reset. The accumulator has no tile gate, since it is
@@ -426,6 +432,29 @@ written in every cycle of a k step.
 
 The result output gate opens only for result beats, and the configuration
 gate only on a configuration command.
+
+The following table lists the top's gates. Each enable is also high while
+the reset of its unit is asserted. The registers of the synchronizer, the
+top's unit reset register, the lanes' reset registers, the rotation
+counters, the read tags, the port 1 address stages and the head entry of the
+packet input queue, which takes the first word that arrives after a quiet
+stretch, run on the free clock.
+
+=========================================  ======================================================
+Gate                                       Opens in a cycle with
+=========================================  ======================================================
+Bank read register at ``dout1``, a bank    a read of that bank at the last SRAM edge
+Crossbar and launch registers, a lane      a valid read tag of that lane at that stage
+Capture registers, a lane and half         ``res_s_valid`` or ``res_n_valid`` of that lane
+Bank write registers, a bank               a lane write or a client access of that bank
+Read registers at ``dout0``, a bank        a client read of that bank at the SRAM edge
+Ready bits                                 a step start, or a tile's last word written
+Fetch engine, a lane                       a queued or running fetch of that lane
+Packet input queue, entries 1 to 3         a word held in the queue
+Packet output queue                        a word pushed or held
+Lane command registers, a lane             a JOB for that lane or a lane configuration
+Cholesky unit and its registers            its own enables, as in release 1.0
+=========================================  ======================================================
 
 Each level has an idle stretch, in which the enable of every clock gate of
 that level is low. The following table gives the conditions, which must hold
