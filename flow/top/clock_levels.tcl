@@ -268,7 +268,7 @@ proc remove_delay {tap delay} {
 
 # Balances the taps on wires estimated from placement or global routes, and
 # writes each round to file. Returns the cells added and removed.
-proc balance_taps {clock taps estimate file} {
+proc balance_taps {clock taps estimate file {fixed_target ""}} {
     set report [open $file w]
     set changes 0
     set smallest [dict create]
@@ -279,8 +279,12 @@ proc balance_taps {clock taps estimate file} {
         dict set arrivals $tap [tap_arrival $clock $tap ss]
     }
     for {set round 0} {$round < $::balance_rounds} {incr round} {
-        set target [tcl::mathfunc::max {*}[lmap tap $taps {
-            expr {[delay_of $tap] eq "NULL" ? [dict get $arrivals $tap] : 0.0}}]]
+        if {$fixed_target ne ""} {
+            set target $fixed_target
+        } else {
+            set target [tcl::mathfunc::max {*}[lmap tap $taps {
+                expr {[delay_of $tap] eq "NULL" ? [dict get $arrivals $tap] : 0.0}}]]
+        }
         puts $report [format "round %2d  target %.3f  %s" $round $target \
             [join [lmap tap $taps {format "%s %.3f" [$tap getName] [dict get $arrivals $tap]}] ", "]]
         set before $arrivals
@@ -333,4 +337,36 @@ proc balance_taps {clock taps estimate file} {
     puts $report "changes $changes, delay figures $::delay_cells"
     close $report
     return $changes
+}
+
+# Copies whose registers arrive more than copy_spread before the latest tap's
+# are balanced to that tap's arrival, which stays as it is. Returns the cells
+# added and removed.
+set copy_spread 0.25
+
+proc balance_early_copies {clock taps copies estimate file} {
+    estimate_parasitics -$estimate
+    set latest [lindex $taps 0]
+    set latest_time -1.0
+    foreach tap $taps {
+        set time [tap_arrival $clock $tap ss]
+        if {$time > $latest_time} {
+            set latest $tap
+            set latest_time $time
+        }
+    }
+    set early {}
+    foreach copy $copies {
+        if {[tap_arrival $clock $copy ss] < $latest_time - $::copy_spread} {
+            lappend early $copy
+        }
+    }
+    puts "clock_levels: [llength $early] of [llength $copies] copies more than $::copy_spread ns before [$latest getName]"
+    if {![llength $early]} {
+        set report [open $file w]
+        puts $report "no copy more than $::copy_spread ns before [$latest getName] at [format %.3f $latest_time]"
+        close $report
+        return 0
+    }
+    balance_taps $clock $early $estimate $file $latest_time
 }

@@ -173,12 +173,14 @@ proc tap_of {iterm} {
 # each gate hung at a leaf of its tap's tree with a tree of its own below,
 # four levels deeper, and every other tap was delayed to it. Every copy has
 # the gate's enable and test enable, so it gates exactly as the gate does.
-# The copies and the trees that feed them run on every cycle, so clusters
-# are as large as the clock pin slew allows: 24 registers within 150 um
-# (729 copies) drew 7.9 mW in T6, and 128 within 400 um (244 copies) 3.9 mW.
+# The copies and the trees that feed them run on every cycle, so a cluster
+# may hold up to 128 registers: 24 registers a copy (729 copies) drew 7.9 mW
+# in T6. A cluster spans at most 150 um, since a copy whose registers lie
+# spread along a bank drives them through two buffer levels where others need
+# one, and 400 um put 0.88 ns of skew between the bank port registers.
 set gate_cell    sky130_fd_sc_hd__sdlclkp_4
 set gate_cluster 128
-set gate_span    400.0
+set gate_span    150.0
 
 # Clusters of at most limit pins within span um, split across the longer side
 proc split_pins {pins limit span} {

@@ -289,6 +289,25 @@ proc mouth {crossing y1 y2} {
     set x2 [expr {min($::core_right, $x1 + $::mouth_width)}]
     list $x1 $y1 $x2 $y2
 }
+# The reset synchronizer drives the stream handshakes on the west edge as well
+# as registers all over the die, and the placer pulled it to the middle of
+# the south band, 1.8 mm from those outputs. It keeps a region at the west end
+# of the band, beside the stream pins.
+set reset_size 120.0
+proc reset_corner {index} {
+    set top [expr {$::lane_y - $::south_front_depth}]
+    list $::core_left [expr {$top - $::reset_size}] [expr {$::core_left + $::reset_size}] $top
+}
+
+# The reset register of the top's units drives registers all over the die,
+# so it keeps a region in the middle of the south band, from which its tree
+# reaches both ends.
+proc reset_middle {index} {
+    set top [expr {$::lane_y - $::south_front_depth}]
+    set middle [expr {($::core_left + $::core_right) / 2}]
+    list [expr {$middle - $::reset_size / 2}] [expr {$top - $::reset_size}] [expr {$middle + $::reset_size / 2}] $top
+}
+
 proc south_mouth {crossing} {
     mouth $crossing [expr {$::lane_y - $::mouth_depth}] $::lane_y
 }
@@ -369,6 +388,8 @@ set region_groups {
     address_mouth {^u_crossbar\.north_stage_valid\[(\d+)\]}    1 0 4
     address_mouth {^u_crossbar\.north_stage_addr\[(\d+)\]}     9 0 4
     north_mouth {^u_bank_write\.north_return_data\[(\d+)\]}   32 0 1
+    reset_corner {^u_reset\.stages\[(\d+)\]}                  2 0 1
+    reset_middle {^core_rst_n\$_DFF_PN(0)_}                     1 0 1
 }
 
 set regions [dict create]

@@ -57,6 +57,21 @@ legalize_begin
 if {[balance_taps clk $taps global_routing $reports/5_1_clock_balance.rpt] > 0} {
     legalize "balance" $reports/5_1_sink_moves.rpt 0
 }
+# A copy whose few registers lie close to it drives them through one buffer
+# where a copy of a spread group needs two, and repair sizes those buffers up,
+# so its registers arrive early: the port 0 read registers of bank 4 came
+# 0.55 ns before the taps' mean. Once the taps are balanced, such copies get
+# delay cells up to the latest tap.
+set copies {}
+foreach inst [$block getInsts] {
+    if {[regexp {__sdlclkp_} [[$inst getMaster] getName]]} {
+        lappend copies $inst
+    }
+}
+legalize_begin
+if {[balance_early_copies clk $taps $copies global_routing $reports/5_1_copy_balance.rpt] > 0} {
+    legalize "early copies" $reports/5_1_sink_moves.rpt 0
+}
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_clock_levels clk {ss ff} $reports/5_1_clock_levels.rpt

@@ -20,7 +20,7 @@ set_dont_touch [get_nets -of_objects [get_pins -hierarchical u_bank*/dout*]]
 # would swamp timing-driven placement, so it is held low for this step alone.
 set_case_analysis 0 [get_ports scan_en]
 
-global_placement -timing_driven -routability_driven -density 0.70
+global_placement -timing_driven -routability_driven -density 0.65
 
 # The floorplan's density cap on the north band serves global placement alone.
 # Left in place it would stand over the band's taps and keep repair buffers
