@@ -88,15 +88,23 @@ proc route_changed {block before reports} {
         if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
             continue
         }
-        set net [$block findNet $name]
+        incr touched
+    }
+    # Every signal wire is routed anew on its guide. Rerouting only the
+    # changed nets left shorts on met5 over the lane row that ten minutes of
+    # the router could not clear, while a whole route closes in minutes.
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
-        incr touched
     }
     global_route -end_incremental
     detailed_route -output_drc $reports/5_3_route_drc.rpt \
-        -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1
+        -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1 \
+        -droute_time_limit $::eco_route_seconds {*}$::eco_route_options
     for {set round 0} {$round < 3} {incr round} {
         if {[check_antennas -report_file $reports/5_3_antennas.rpt] == 0} {
             break
@@ -104,27 +112,91 @@ proc route_changed {block before reports} {
         repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
         check_placement -verbose
         detailed_route -output_drc $reports/5_3_route_drc.rpt \
-            -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1
+            -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1 \
+            -droute_time_limit $::eco_route_seconds {*}$::eco_route_options
     }
     return $touched
 }
 
-set eco_rounds 3
+# Hold is repaired only where it fails. With any margin of zero or more the
+# router's repair also pads endpoints that meet hold narrowly, for coupling
+# and variation: on a routed top that met hold by 0.106 ns at ff it added
+# 255 buffers, whose rerouting ran ten minutes a round through the crowded
+# south band without converging. The constraints' 50 ps hold uncertainty
+# stays the margin.
+set hold_margin -0.001
+
+# The slew and load limits keep the global route's margin of a fifth.
+set electrical_margin 20
+
+# Router violations after a round
+proc route_violations {file} {
+    if {![file exists $file]} {
+        return 0
+    }
+    set drc [open $file]
+    set count [regexp -all -line {^\s*violation type} [read $drc]]
+    close $drc
+    return $count
+}
+
+# Each whole route moves slack by a few tenths of a ns either way, so the
+# stage keeps the best clean round: no slew or load miss first, then the best
+# setup slack. A round whose route leaves a router violation ends the rounds.
+proc round_score {} {
+    set score [worst_slack -max -scene ss]
+    if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
+        set score [expr {$score - 10.0}]
+    }
+    return $score
+}
+
+set eco_route_seconds 1200
+set eco_route_options {}
+
+set eco_rounds 5
+set clean ${scratch}_clean
+write_db $clean.odb
+write_def $clean.def
+set best_score [round_score]
+set kept 0
 file delete $reports/5_3_sink_moves.rpt
 for {set round 1} {$round <= $eco_rounds && [misses]} {incr round} {
     set before [net_prints $block]
     hold_nets_on_layers [late_long_nets 0.5 300] met3-met5
     global_route -start_incremental
     legalize_begin
-    repair_design -slew_margin 20 -cap_margin 20
-    repair_timing -setup -hold -setup_margin $setup_reserve -hold_margin 0.05
-    repair_design -slew_margin 20 -cap_margin 20
+    repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+    repair_timing -setup -hold -setup_margin $setup_reserve -hold_margin $hold_margin
+    repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
     legalize "round $round" $reports/5_3_sink_moves.rpt 0
+    file delete $reports/5_3_route_drc.rpt
     set touched [route_changed $block $before $reports]
+    set violations [route_violations $reports/5_3_route_drc.rpt]
+    if {$violations > 0} {
+        puts $summary [format "round %d  %d router violations after %d nets changed, not kept" \
+            $round $violations $touched]
+        break
+    }
     read_extraction $scratch
-    puts $summary "[timing_line "round $round"]  nets rerouted $touched"
+    puts $summary "[timing_line "round $round"]  nets changed $touched"
+    if {[round_score] > $best_score} {
+        set best_score [round_score]
+        set kept $round
+        write_db $clean.odb
+        write_def $clean.def
+    }
 }
+puts $summary [format "kept     %s" [expr {$kept ? "round $kept" : "the routed layout"}]]
 close $summary
+
+if {$kept != $round - 1 || [info exists violations] && $violations > 0} {
+    file copy -force $clean.odb $::env(OUT)
+    file copy -force $clean.def [file rootname $::env(OUT)].def
+    file delete $reports/5_3_route_drc.rpt
+    puts "timing_eco: the stage writes [expr {$kept ? "round $kept" : "the routed layout"}]"
+    exit
+}
 
 report_checks -path_delay max -scenes ss -group_path_count 5 -fields {slew capacitance fanout} \
     > $reports/5_3_timing_eco_paths.rpt
