@@ -117,7 +117,7 @@ R4-12  moderate  New sinks change the lane's insertion, by      The top's tree i
 R4-13  moderate  The top's paths to cmd_data[31:16] ended at    The ECO lane registers the pins and no longer   ECO top sign-off, setup and hold, and   met in run ET1
                  unread lane pins and were not timed, and they  lists them as unread, and the paths get the     the flat timing check
                  now reach lane registers at L3                 top's 3.0 ns share (specification 10.2)
-R4-14  minor     The ECO lane registers bits [31:16] of every   The sequencer zero-extends its 16-bit job       Testbench run floor, assertion on JOB   open
+R4-14  minor     The ECO lane registers bits [31:16] of every   The sequencer zero-extends its 16-bit job       Testbench run floor, assertion on JOB   met, L7 and T7
                  command, and nothing checked that the frozen   word, and the lane ignores bits [31:16] of a    bits [31:16] at every lane
                  top sends them as zero on a JOB                JOB (interface 7.2)
 R4-15  minor     x taken from drain_beat at another stage than  x and p come from the same beat, and only       Testbench run floor, diagonal           passes, run E7
@@ -134,7 +134,7 @@ R4-18  minor     Nothing said that loaded P, P', S, K, phase 7  The results that
                  clamped
 R4-19  minor     The reference model had no floor, so ECO       The model applies FLOOR as interface 8 states   Testbench run floor, every case         passes, run E7
                  results had no bit-exact reference                                                             against the model
-R5-1   serious   After an idle stretch a JOB reaches the lane.  cmd_valid, opd_s_valid and opd_n_valid are      Lane testbench, a JOB and an operand    open
+R5-1   serious   After an idle stretch a JOB reaches the lane.  cmd_valid, opd_s_valid and opd_n_valid are      Lane testbench, a JOB and an operand    met, run L7
                  A cmd_valid register behind the root misses    registered on the lane's ungated clock, and     beat as the first input after an idle
                  the edge at which the input gate loads the     section 8.3 lists every register that stands    stretch, each taken exactly once
                  data, and the job is lost, so the step never   behind no gate
@@ -148,7 +148,7 @@ R5-2   serious   Interface 5 ends a step with a pivot error at  A step with a pi
                  STEP_START behind it starts at once, and the
                  old jobs' K writes set the new step's K ready
                  bits before its own phase 6 writes K
-R5-3   moderate  In the top's idle stretch s_axis_tready is     The packet input gate is opened by              Top testbench, a TILE_LOAD whose        open
+R5-3   moderate  In the top's idle stretch s_axis_tready is     The packet input gate is opened by              Top testbench, a TILE_LOAD whose        met, run T7
                  high and the gated packet input registers      s_axis_tvalid, as the lane's input gates are    payload resumes after a gap of 64
                  have their enable low. An enable driven by     by their valid pins, and its enable is timed    cycles, and a NOP at the first edge
                  registers alone (section 8.3) opens one edge   with the 4.0 ns input delay. The packet         that s_axis_tready allows after reset
@@ -156,14 +156,14 @@ R5-3   moderate  In the top's idle stretch s_axis_tready is     The packet input
                  is lost. s_axis_tready, rising no earlier      after the synchronizer releases, as the lane's
                  than the third edge after rst_n rises, needs   root does
                  a gate open before any word
-R5-4   moderate  Section 8.3 lists no gate of the top. The      Section 8.3 gets a table of the top's gates     Testbench run workload, steps 2 and     open
+R5-4   moderate  Section 8.3 lists no gate of the top. The      Section 8.3 gets a table of the top's gates     Testbench run workload, steps 2 and     met, run T7
                  ready bits must clear at every step start      and their enables, as the lane has. The ready   later against the model, and the top
                  (specification 4.3), but gated on result       bits' gate opens at step start and at the last  power bench
                  writes alone, as the workload power record     write of each tile
                  takes them (enable 0.062), step 1's bits
                  outlast STEP_START(2) and phase 2 of step 2
                  reads step 1's A
-R5-5   moderate  The lane's reset register (specification       The reset registers of both levels are on the   Lane testbench, reset after an idle     open
+R5-5   moderate  The lane's reset register (specification       The reset registers of both levels are on the   Lane testbench, reset after an idle     met, run L7
                  10.1) stands behind no listed gate. As a       ungated clock, and the reset term of every      stretch, and testbench run floor,
                  control register behind the root, whose reset  enable is taken from their outputs              reset cases
                  term comes from that register, an idle lane    (specification 8.1 and 8.3)
@@ -182,26 +182,26 @@ R5-7   minor     The top's rule holds only between steps, so a  A row for the Ch
                  gate was open on 0.077 of the workload's       its last S⁻¹ word
                  cycles in T6, and most of its idle cycles lie
                  inside steps
-R5-8   moderate  Each level is signed off against its share,    The top's share is stated at the lane clock     Top sign-off clock figures and the      open
+R5-8   moderate  Each level is signed off against its share,    The top's share is stated at the lane clock     Top sign-off clock figures and the      met, flat check
                  which leaves the top 6.8 − 3.0 = 3.8 ns of     pins (at most 3.8 ns, and 0.5 ns of spread      flat clock check
                  insertion and 0.5 ns of skew. The top's own    once each lane's view insertion is added), and
                  sinks arrive with the lanes' (6.088 ns in T6)  its own sinks are held to 6.8 ns. T6's lane
                  and spread 0.571 ns, 0.804 ns with the lockup  pins at about 3.58 ns (6.021 − 2.44) leave
                  latches (integration notes, section 1), so no  0.22 ns to a lane at 3.0 ns
                  top meets it
-R5-9   moderate  By the workload power record (section 6) the   None in the documents. Section 8.3 names a      Lane workload power on the routed lane  open
+R5-9   moderate  By the workload power record (section 6) the   None in the documents. Section 8.3 names a      Lane workload power on the routed lane  met, run L7
                  listed lane gates take E7's 22.23 mW to an     further measure for the pipeline, or section
                  estimated 19.82 mW, 0.82 mW above the lane's   8.4 states that the planned gates are
                  19.0 mW goal. The FMA pipeline, clocked on     estimated to miss the lane goal
                  0.696 of the cycles behind its gate, is the
                  largest part that none of them reaches
-R5-10  minor     Four lanes at 19.0 mW, the top's cells at      The goals add up, for example with the top's    Top power bench, block figure           open
+R5-10  minor     Four lanes at 19.0 mW, the top's cells at      The goals add up, for example with the top's    Top power bench, block figure           met, run T7
                  45.0 mW and eight banks at 10.545 mW give      cells at 44.6 mW, or section 8.4 states that
                  205.36 mW, above the block's 205.0 mW. The     the block goal binds, and the release 1.0
                  release 1.0 column gives the lane without the  column gives E7
                  floor (L5, 21.54 mW), though the release 1.0
                  lane with it drew 22.23 mW (E7)
-R5-11  minor     Interface 3 counts the synchronizer (2), the   Interface 3 lists all six stages and the        Testbench run random_reset at 8         open
+R5-11  minor     Interface 3 counts the synchronizer (2), the   Interface 3 lists all six stages and the        Testbench run random_reset at 8         met, interface 3
                  lanes' reset register (1), the latch (1) and   margin of one edge. Specification 8.1 states    cycles, and lane testbench, reset
                  a clearing edge (1). The top's unit reset      the unit reset register, the units that it      cases
                  register and the lane's own reset register     drives, its release one edge after the
@@ -267,14 +267,16 @@ placed them, and the four comparison flags are registered beside column 0's
 result words (run E7). The base of the 2% is every placed cell of the
 signed-off layout but the fill cells, taps and tree cells included, as the
 stage's report counts it (27,393 at the lane, 37,011 at the top).
-R4-14 stays open: no check of the bench looks at JOB bits [31:16] at the
-lanes.
+R4-14 was open in release 1.0, since no check of the bench looked at JOB
+bits [31:16] at the lanes. The lane testbench and the top power bench of
+release 1.1 check them (runs L7 and T7).
 
 At commit efe9297 of release 1.1 the RTL, the reference model and the
 testbench are, file for file, the sources that the ECO build patched into
 its copy at commit 1a24c07, so the testbench's floor run is the one that E7
-and ET1 ran. It has not been run on a release 1.1 layout, and the states
-above stay those of release 1.0. Release 1.1 also adds the clock gating
+and ET1 ran. The whole sign-off runs L7 and T7 ran it again on the RTL and
+netlists of release 1.1, and it passed, while the states above name the
+runs of release 1.0. Release 1.1 also adds the clock gating
 and operand isolation of the specification, section 8.3. Its configuration
 gate clocks FLOOR, which the fix of R4-10 held outside every clock gate, so
 FLOOR's reset in release 1.1 rests on the gate's enable being high while the
@@ -288,4 +290,9 @@ runs L5 and T6. It found no fault in the end of the status pulses behind the
 root, the fall and rise of ``cmd_ready``, the gates below the root, the
 buffer select for beats of two k steps in adjacent cycles, the result output
 gate, scan shift with the test enable on ``scan_en``, or the lane's
-insertion share of 3.0 ns against the 6.8 ns limit.
+insertion share of 3.0 ns against the 6.8 ns limit. The states of the R5
+rows name the runs L7 and T7 of release 1.1 and the project's flat clock
+check on their layouts. Rows R5-2, R5-6 and R5-7 stay open: the step end
+after a pivot error, and idle-stretch rules that would also hold the gates
+shut while a lane holds a job or while the Cholesky unit waits inside a
+step, were not changed.

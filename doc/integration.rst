@@ -15,8 +15,11 @@ release 1.0, whose top is run T6 (layout inputs of commit 9fcd75b) and
 whose lane is run L5 (the layout of run L4, inputs of commit d06312a),
 unless a table names another source. Both levels of release 1.0 sign off in
 runs L5 and T6. Release 1.1 takes the diagonal floor into the RTL and adds
-clock gating and operand isolation (specification, section 8.3), and no
-figure here is of release 1.1.
+clock gating and operand isolation (specification, section 8.3). Only the
+clock table of section 1 and the open items give figures of release 1.1,
+from runs L7 and T7, and the port budgets, arrivals and hand-off figures
+of the other sections are still those of release 1.0 until ``make
+handoff`` is run on the layouts of release 1.1.
 
 1. Clock
 ========
@@ -50,14 +53,15 @@ Build                  Flat insertion  Flat skew    Sign-off skew,   Sign-off sk
                        (late)          (midway)     top              without latches
 =====================  ==============  ===========  ===============  ==================
 Release 1.0 (L5, T6)   6.088 ns        0.452 ns     0.804 ns         0.571 ns
-Release 1.1            not yet run     not yet run  not yet run      not yet run
+Release 1.1 (L7, T7)   6.565 ns        0.572 ns     0.778 ns         not read
 =====================  ==============  ===========  ===============  ==================
 
 The flat figures are those of the flat check on the layouts of runs L5 and
-T6. The sign-off figure is ``clock_skew_ns`` of run T6, and the figure
-without latches is taken from the clock arrivals at ss that the same run
-lists for each sink. The lane's own sign-off figure was 0.245 ns in run L5,
-within the lane's share of 0.3 ns.
+T6, and of L7 and T7. The sign-off figures are ``clock_skew_ns`` of runs T6
+and T7, and the figure without latches is taken from the clock arrivals at
+ss that T6 lists for each sink (it was not read for T7). The lane's own
+sign-off figure was 0.245 ns in runs L5 and L7, within the lane's share of
+0.3 ns.
 
 1.1 Clock arrival at the port registers
 ---------------------------------------
@@ -416,9 +420,13 @@ Item                              Figure                                        
 locked_cells                      the locked limits plan 42,000 cells for the lane and        ``signoff/pending``
                                   50,000 for the top, twice the requirements' figures, so
                                   their size bar is loose by two
-Workload power                    release 1.0 used 21.54 mW a lane, 226.98 mW for the block   specification 8.4,
-                                  and 56.46 mW in the top's own cells, against goals of       runs L5 and T6
-                                  19.0, 205.0 and 45.0 mW; release 1.1 has no figure yet
+Workload power                    release 1.1 draws 18.66 mW a lane, 201.81 mW for the block  specification 8.4,
+                                  and 42.79 mW in the top's own cells, within the goals of    runs L7 and T7
+                                  19.0, 205.0 and 45.0 mW
+Top slew and load                 5 slew and 2 load misses at ss in the top's sign-off,       ``signoff/pending``,
+                                  worst 1.642 ns against 1.5 ns                               run T7
+Lane utilization                  the lane's cells fill 60.99% of the outline held from       ``signoff/pending``
+                                  release 1.0, against 60%
 Timing views and port figures     the top's timing views, the port slacks of section 2, the   section 6
                                   comparison of section 2.3 and the port arrival of section
                                   1.1 use the flow's extraction, whose top tree at ss is

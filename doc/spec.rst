@@ -47,6 +47,11 @@ host sets (sections 2.2 and 10). The floor is part of the RTL, and both
 levels are built from it. Release 1.0 had added it as an ECO on the layouts
 of a design whose RTL was frozen at commit 60906f8 (section 10.3).
 
+The RTL of release 1.1 is frozen at commit 57a88ca, whose last change gave
+the top's units a reset register of their own for the timing of the stream
+handshakes (section 8.1). A later change of the RTL needs a reason from a
+report, a review or a failing test.
+
 2. Numerics
 ===========
 

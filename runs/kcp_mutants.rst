@@ -270,3 +270,35 @@ no test of the bench can see them:
 - The cycle word's saturated value of 65,535 cannot be reached, because a
   step waits for at most one running step. The run ``limits`` checks only
   that the counters saturating during an idle period change nothing.
+
+4. Release 1.1
+==============
+
+The whole sign-off runs L7 (lane) and T7 (top) drew their mutants from the
+RTL of release 1.1. The following table gives the rates, with every bench
+of the level and by the top-level testbench alone.
+
+=====  ==========================  ==========================  ====================
+Run    All, every bench            Control, every bench        Testbench alone
+=====  ==========================  ==========================  ====================
+L7     29 of 30 (96.7%)            20 of 20 (100%)             90.0%, 75.0%
+T7     27 of 30 (90.0%)            18 of 20 (90.0%)            83.3%, 90.0%
+=====  ==========================  ==========================  ====================
+
+The lane's survivors of release 1.0 that held a gate enable high (90, 91 and
+100 there) are killed by the clock gate checks of the lane testbench, which
+fail where an enable stays high in an idle stretch. A mutant that kept the
+root gate open while an operand buffer was full was killed once the
+testbench loaded a k step 40 quiet cycles before its JOB. The lane's one
+survivor is survivor 18 of section 3.1 again (column 1's ``zero_sign``),
+drawn as mutant 21. A miter of the multiply-add against that mutant, in a
+folder outside the repository, held from cycle 7 on under abc pdr and under
+k-induction at depth 9 with smtbmc and z3, and the same miter with the
+addend's sign dropped failed at step 7. The top's survivors are its
+release 1.0 survivors 6 and 19 (sections 3.2 and 3.4, drawn as 5 and 19),
+mutant 1 (the reset term of a lane's ``job_end``), and in the control draw
+mutants 94 (a lane's non-finite flag of the south half stuck at 0) and 106
+(a lane's ``next_set`` inverted in the root gate's activity term). These
+three arise in the lanes' RTL, which the top's draw takes with the top
+testbench alone, and were not analysed. No test was added for the top's
+survivors, so they stand as survivors.

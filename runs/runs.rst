@@ -47,6 +47,17 @@ E5     lane ECO  80b5a79  ECO trial     +0.676    0           +0.091    n/a     
 E6     lane ECO  a6c4224  sign-off      +0.765    0           +0.081    n/a       0           717.5 x 840.5 um            kcp_eco.rst (clocks failed)
 E7     lane ECO  6671495  sign-off      +0.765    0           +0.081    n/a       0           717.5 x 840.5 um            kcp_eco.rst (PASS)
 ET1    top ECO   6671495  sign-off      +0.089    0           +0.106    n/a       0           3,169.4 x 2,184.16 um       kcp_eco.rst (PASS)
+P1     kcp_top   efe9297  routed trial  +0.156    0           +0.103    679       0           3,169.4 x 2,184.16 um       kcp_top_power_flow.rst (1.0 RTL)
+L6a    kcp_lane  efe9297  routed trial  +0.833    0           +0.044    0         0           717.5 x 854.1 um            kcp_power_closure.rst (not landed)
+L6c    kcp_lane  efe9297  routed trial  +1.015    0           +0.062    0         0           717.5 x 854.1 um            kcp_power_closure.rst (not landed)
+L6     kcp_lane  f41d3c3  sign-off      +0.979    0           +0.061    0         0           717.5 x 840.5 um            kcp_power_closure.rst (PASS)
+T7a    kcp_top   b4513ac  routed trial  -1.195    -2.064      +0.118    0         0           3,169.4 x 2,184.16 um       kcp_power_closure.rst (not landed)
+T7c    kcp_top   b0bd8a7  global route  n/a       n/a         n/a       46        n/a         3,169.4 x 2,184.16 um       kcp_power_closure.rst (not landed)
+T7h    kcp_top   f41d3c3  routed trial  -0.043    -0.060      +0.056    0         21 shorts   3,169.4 x 2,184.16 um       kcp_power_closure.rst (not landed)
+T7i    kcp_top   f41d3c3  routed trial  -0.545    -9.156      +0.095    0         0           3,169.4 x 2,184.16 um       kcp_power_closure.rst (not landed)
+T7p    kcp_top   6967ae5  routed trial  -0.245    -1.137      +0.106    0         0           3,169.4 x 2,184.16 um       kcp_power_closure.rst (ECO stopped)
+L7     kcp_lane  6967ae5  sign-off      +0.979    0           +0.061    0         0           717.5 x 840.5 um            kcp_power_closure.rst (PASS)
+T7     kcp_top   2d9fe02  sign-off      +0.122    0           +0.096    0         0           3,169.4 x 2,184.16 um       kcp_power_closure.rst (electrical failed)
 =====  ========  =======  ============  ========  ==========  ========  ========  ==========  ==========================  ====================================
 
 Hold is the worst hold slack at ff_n40C_1v95, placed or from sign-off. For
@@ -68,6 +79,17 @@ says which part each lacked. E1 to E5 ran the lane's ECO stage on
 successive RTL patches and stage scripts before they landed in 80b5a79,
 with the flow's WNS, TNS and hold. E6 and E7 are whole sign-off runs of the
 ECO lane, and ET1 of the ECO top.
+
+P1 ran the clock gate clusters of 128 registers within 400 um on the RTL
+of efe9297, with the floor and without the gates of release 1.1. L6a and L6c are lane trials with the flow's figures, L6 and L7 whole
+sign-off runs of the same lane layout (L7 with the lane testbench's last
+cases). T7a to T7p are top trials with the flow's figures (T7i's and T7p's
+WNS are the routed ones before the timing ECO, T7c's global route stopped
+with 46 gcell edges short of free tracks), and T7 is the whole sign-off run
+of the routed top of trial T7q. L6a, L6c, T7h and T7i ran with the
+changes that their record names on top of the commit given, in build
+folders of their own. Overflow counts the gcell edges short of free
+tracks from L6 on. The run record gives every trial.
 
 T5's overflow read 0 in this table and is corrected to the 2,079 edges of
 its record (run record of T6, section 4), which counts them as T6's 2,284
