@@ -17,9 +17,10 @@ unless a table names another source. Both levels of release 1.0 sign off in
 runs L5 and T6. Release 1.1 takes the diagonal floor into the RTL and adds
 clock gating and operand isolation (specification, section 8.3). Only the
 clock table of section 1 and the open items give figures of release 1.1,
-from runs L7 and T7, and the port budgets, arrivals and hand-off figures
-of the other sections are still those of release 1.0 until ``make
-handoff`` is run on the layouts of release 1.1.
+from runs L7 and T7. ``make handoff`` was run on the layouts of release
+1.1, and its manifest records the top's sign-off verdict as FAIL (run T7),
+but the port budgets, arrivals and hand-off figures in the tables of the
+other sections are still those of release 1.0.
 
 1. Clock
 ========
