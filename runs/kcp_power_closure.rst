@@ -190,3 +190,7 @@ and each own check ran one at a time on the build of the session. The lane
 trials L6a to L6c ran in a build folder of their own, and their power came
 from ``--only power`` runs. Power is counted without glitches, as the
 sign-off's note on its activity says.
+
+A clean clone of commit 004b536 ran ``.ci/run`` with an empty HOME in 36.3
+minutes and ended ``check: 16 passed, 0 failed``. Its routed DEF files of
+both levels equal those of runs L7 and T7 byte for byte.
