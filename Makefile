@@ -65,6 +65,7 @@ LEVEL_INPUTS :=
 CTS_INPUTS   ?=
 GROUTE_INPUTS ?=
 ECO_INPUTS    ?=
+ELECTRICAL_INPUTS ?=
 ROUTE_INPUTS  ?=
 
 FLOW_COMMON := flow/common/load.tcl $(FLOW_DIR)/settings.tcl
@@ -157,6 +158,12 @@ $(eval $(call layout_stage,5_2_detail_route,$(ROUTE_DB),$(GROUTE_DB),detail_rout
 ECO_DB  := $(BUILD)/5_3_timing_eco.odb
 FILL_IN := $(if $(wildcard $(FLOW_DIR)/timing_eco.tcl),$(ECO_DB),$(ROUTE_DB))
 $(if $(wildcard $(FLOW_DIR)/timing_eco.tcl),$(eval $(call layout_stage,5_3_timing_eco,$(ECO_DB),$(ROUTE_DB),timing_eco.tcl,$(ECO_INPUTS))))
+
+# A level with an electrical ECO script then repairs the slew and load misses
+# that the timing ECO's last route left, routing only the nets it changed.
+ELECTRICAL_DB := $(BUILD)/5_4_electrical_eco.odb
+$(if $(wildcard $(FLOW_DIR)/electrical_eco.tcl),$(eval $(call layout_stage,5_4_electrical_eco,$(ELECTRICAL_DB),$(FILL_IN),electrical_eco.tcl,$(ELECTRICAL_INPUTS))))
+FILL_IN := $(if $(wildcard $(FLOW_DIR)/electrical_eco.tcl),$(ELECTRICAL_DB),$(FILL_IN))
 $(eval $(call layout_stage,6_1_fill,$(FINAL_DB),$(FILL_IN),fill.tcl))
 
 .PHONY: cts groute route

@@ -11,6 +11,7 @@ source tools/route_hooks.tcl
 set ::clock_tree_built 1
 load_stage
 source flow/top/settings.tcl
+source flow/top/eco_rounds.tcl
 
 set_thread_count $::env(ROUTE_THREADS)
 set reports $::env(REPORT_DIR)
@@ -24,22 +25,6 @@ set block [ord::get_db_block]
 # and repaired on the routed wires, with each corner's own extraction.
 
 set scratch [file rootname $::env(OUT)]
-
-proc read_extraction {scratch} {
-    foreach {corner rules} [list ss $::env(RCX_MAX) ff $::env(RCX_MIN)] {
-        extract_parasitics -ext_model_file $rules
-        write_spef ${scratch}_$corner.spef
-    }
-    foreach corner {ss ff} {
-        read_spef -corner $corner ${scratch}_$corner.spef
-    }
-}
-
-proc timing_line {label} {
-    format "%-8s setup %8.3f ns (TNS %8.3f)  hold %8.3f ns  slew %4d  capacitance %4d" $label \
-        [worst_slack -max -scene ss] [total_negative_slack -max -scene ss] [worst_slack -min -scene ff] \
-        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]
-}
 
 # The sign-off extraction read one path of a trial 61 ps slower than the
 # flow's, so a round repairs up to a reserve of 0.10 ns of setup.
@@ -60,36 +45,12 @@ report_check_types -violators -max_slew -max_capacitance >> $reports/5_3_timing_
 # ------------------------------------------------------------------------------
 # Repair rounds
 # ------------------------------------------------------------------------------
-# Nets are fingerprinted by their pins and the places of their cells before a
-# repair, so that every net the repair changes or moves loses its wires and is
-# routed again. The rest keep theirs. Hold repair puts small cells in front of
-# bank inputs, and their new wires can break the slew limit, so a round ends
-# with electrical repair and the next round starts from the new extraction.
-
-proc net_prints {block} {
-    set prints [dict create]
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set pins {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend pins [$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]
-        }
-        dict set prints [$net getName] [lsort $pins]
-    }
-    return $prints
-}
+# Hold repair puts small cells in front of bank inputs, and their new wires
+# can break the slew limit, so a round ends with electrical repair and the
+# next round starts from the new extraction.
 
 proc route_changed {block before reports} {
-    set touched 0
-    dict for {name pins} [net_prints $block] {
-        if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
-            continue
-        }
-        incr touched
-    }
+    set touched [llength [changed_nets $block $before]]
     # Every signal wire is routed anew on its guide. Rerouting only the
     # changed nets left shorts on met5 over the lane row that ten minutes of
     # the router could not clear, while a whole route closes in minutes.
@@ -102,19 +63,7 @@ proc route_changed {block before reports} {
         }
     }
     global_route -end_incremental
-    detailed_route -output_drc $reports/5_3_route_drc.rpt \
-        -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1 \
-        -droute_time_limit $::eco_route_seconds {*}$::eco_route_options
-    for {set round 0} {$round < 3} {incr round} {
-        if {[check_antennas -report_file $reports/5_3_antennas.rpt] == 0} {
-            break
-        }
-        repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
-        check_placement -verbose
-        detailed_route -output_drc $reports/5_3_route_drc.rpt \
-            -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1 \
-            -droute_time_limit $::eco_route_seconds {*}$::eco_route_options
-    }
+    route_with_antennas $reports/5_3_route_drc.rpt $reports/5_3_antennas.rpt
     return $touched
 }
 
@@ -129,17 +78,6 @@ set hold_margin -0.001
 # The slew and load limits keep the global route's margin of a fifth.
 set electrical_margin 20
 
-# Router violations after a round
-proc route_violations {file} {
-    if {![file exists $file]} {
-        return 0
-    }
-    set drc [open $file]
-    set count [regexp -all -line {^\s*violation type} [read $drc]]
-    close $drc
-    return $count
-}
-
 # Each whole route moves slack by a few tenths of a ns either way, so the
 # stage keeps the best clean round: no slew or load miss first, then the best
 # setup slack. A round whose route leaves a router violation ends the rounds.
@@ -150,9 +88,6 @@ proc round_score {} {
     }
     return $score
 }
-
-set eco_route_seconds 1200
-set eco_route_options {}
 
 set eco_rounds 5
 set clean ${scratch}_clean

@@ -66,7 +66,8 @@ CTS_INPUTS    := flow/top/clock_levels.tcl flow/top/legalize.tcl
 GROUTE_INPUTS := flow/common/clock_report.tcl flow/top/clock_levels.tcl flow/top/legalize.tcl \
                  flow/common/late_nets.tcl tools/route_hooks.tcl
 ROUTE_INPUTS  := $(GROUTE_INPUTS)
-ECO_INPUTS    := $(GROUTE_INPUTS)
+ECO_INPUTS    := $(GROUTE_INPUTS) flow/top/eco_rounds.tcl
+ELECTRICAL_INPUTS := flow/top/legalize.tcl flow/top/eco_rounds.tcl
 
 # The GDS takes the lane's routed layout and the kit's bank layout as they
 # stand, at run time.
