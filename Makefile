@@ -329,8 +329,11 @@ floorplan-check: $(PLACED_DB) $(KIT_VIEWS)
 equiv: $(EQUIV_DIR)/verdict.txt
 
 # Sign-off of one level: every check, or timing and electrical alone between layouts
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff-level: $(FINAL_GDS) $(FINAL_DEF) $(SYNTH_NETLIST)
-	$(SIGNOFF) --out build/signoff/$(LEVEL)
+	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/$(LEVEL)
 
 signoff-slack: $(FINAL_DEF) $(SYNTH_NETLIST)
 	$(SIGNOFF) --only slack,electrical --out build/signoff/$(LEVEL).slack
