@@ -164,6 +164,10 @@ module kcp_top_power_tb;
   logic [31:0] start_header;
   int          readback_count;
   int          readback_at;
+  int          check_count;
+  int          check_at;
+  logic [31:0] check_header;
+  logic [5:0]  check_flags;
 
   task automatic load_case();
     string path;
@@ -177,11 +181,31 @@ module kcp_top_power_tb;
     start_header   = words[load_at + 17 * load_count];
     readback_count = int'(words[load_at + 17 * load_count + 1]);
     readback_at    = load_at + 17 * load_count + 2;
+    check_count    = int'(words[readback_at + 17 * readback_count]);
+    check_at       = readback_at + 17 * readback_count + 1;
+    check_header   = words[check_at + 17 * check_count];
+    check_flags    = words[check_at + 17 * check_count + 1][5:0];
   endtask
 
-  task automatic load_tile(int index);
+  task automatic load_tile(int at, int index);
     for (int w = 0; w < 17; w++) begin
-      send(words[load_at + 17 * index + w], w == 16);
+      send(words[at + 17 * index + w], w == 16);
+    end
+  endtask
+
+  task automatic run_step(logic [31:0] head);
+    int waited;
+
+    start_sent = 1'b1;
+    send(head, 1'b1);
+    waited = 0;
+    while (irq !== 1'b1 && waited < 10000) begin
+      @(posedge clk);
+      waited++;
+    end
+    #1;
+    if (irq !== 1'b1) begin
+      fail("the step did not end");
     end
   endtask
 
@@ -193,7 +217,6 @@ module kcp_top_power_tb;
     logic [31:0] data;
     logic        last;
     logic [31:0] status;
-    int          waited;
 
     kcp_power_checks::top_bench    = 1'b1;
     kcp_power_checks::input_timing = 1'b1;
@@ -213,20 +236,9 @@ module kcp_top_power_tb;
     send(32'h7000_0000, 1'b0);
     send(32'h0000_0001, 1'b1);
     for (int t = 0; t < load_count; t++) begin
-      load_tile(t);
+      load_tile(load_at, t);
     end
-
-    start_sent = 1'b1;
-    send(start_header, 1'b1);
-    waited = 0;
-    while (irq !== 1'b1 && waited < 10000) begin
-      @(posedge clk);
-      waited++;
-    end
-    #1;
-    if (irq !== 1'b1) begin
-      fail("the step did not end");
-    end
+    run_step(start_header);
 
     // status, then clear the step-end event
     send(32'h5000_0000, 1'b1);
@@ -258,9 +270,24 @@ module kcp_top_power_tb;
       end
     end
 
+    // NONFINITE from one south element of S
+    for (int t = 0; t < check_count; t++) begin
+      load_tile(check_at, t);
+    end
+    run_step(check_header);
+    send(32'h5000_0000, 1'b1);
+    receive(data, last);
+    receive(status, last);
+    receive(data, last);
+    if (status[13:8] != check_flags) begin
+      fail($sformatf("error flags %h after the step with a non-finite S element, expected %h",
+                     status[13:8], check_flags));
+    end
+    send({24'h6000_00, status[31:24]}, 1'b1);
+
     // idle stretch, then a load of the next step's F
     wait_cycles(300);
-    load_tile(0);
+    load_tile(load_at, 0);
     wait_cycles(100);
     if (irq !== 1'b0) begin
       fail("irq high after the load");
