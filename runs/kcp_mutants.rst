@@ -271,11 +271,12 @@ no test of the bench can see them:
   step waits for at most one running step. The run ``limits`` checks only
   that the counters saturating during an idle period change nothing.
 
-4. Release 1.1
+6. Release 1.1
 ==============
 
 The whole sign-off runs L7 (lane) and T7 (top) drew their mutants from the
-RTL of release 1.1. The following table gives the rates, with every bench
+RTL of release 1.1, and the release runs L8 and T9 drew the same mutants
+with the benches of the release commit. The following table gives the rates, with every bench
 of the level and by the top-level testbench alone.
 
 =====  ==========================  ==========================  ====================
@@ -283,6 +284,8 @@ Run    All, every bench            Control, every bench        Testbench alone
 =====  ==========================  ==========================  ====================
 L7     29 of 30 (96.7%)            20 of 20 (100%)             90.0%, 75.0%
 T7     27 of 30 (90.0%)            18 of 20 (90.0%)            83.3%, 90.0%
+L8     29 of 30 (96.7%)            20 of 20 (100%)             90.0%, 75.0%
+T9     27 of 30 (90.0%)            19 of 20 (95.0%)            83.3%, 90.0%
 =====  ==========================  ==========================  ====================
 
 The lane's survivors of release 1.0 that held a gate enable high (90, 91 and
@@ -299,6 +302,174 @@ release 1.0 survivors 6 and 19 (sections 3.2 and 3.4, drawn as 5 and 19),
 mutant 1 (the reset term of a lane's ``job_end``), and in the control draw
 mutants 94 (a lane's non-finite flag of the south half stuck at 0) and 106
 (a lane's ``next_set`` inverted in the root gate's activity term). These
-three arise in the lanes' RTL, which the top's draw takes with the top
-testbench alone, and were not analysed. No test was added for the top's
-survivors, so they stand as survivors.
+three arise in the lanes' RTL, which the top's draw takes with the top's
+benches alone, and section 7 gives their analysis.
+
+7. Survivors 1, 94 and 106 of T7
+=================================
+
+Three survivors of T7 arise in the lanes' RTL and were left unanalysed in
+section 6. Each was read in the RTL and against the interface document.
+Mutant 94 changes an outcome that the interface document fixes, so it got a
+case in the top power bench. Mutants 1 and 106 change no output of the top,
+for the reasons given in sections 7.2 and 7.3. The mutation applies to the
+named lane instance only.
+
+The following table lists the three survivors, as the mutant check printed
+them, with the verdict of this section.
+
+====  =======  ========================  ==============================================================  ===========================
+Id    Draw     Place                     Mutation                                                        Verdict
+====  =======  ========================  ==============================================================  ===========================
+1     all      ``rtl/kcp_lane.sv:742``   ``reset_n`` of ``u_lane3`` stuck at 0 in the logic of           no test at the top's ports
+                                         ``job_end``                                                     can see it (7.2)
+94    control  ``rtl/kcp_lane.sv:671``   ``&beat_south[30:23]`` of ``u_lane2`` stuck at 0 in             killed by the power bench's
+                                         ``beat_nonfinite``                                              second step (7.1)
+106   control  ``rtl/kcp_lane.sv:792``   ``next_set`` of ``u_lane3`` inverted in ``start_ready``         no test at the top's ports
+                                                                                                         can see it (7.3)
+====  =======  ========================  ==============================================================  ===========================
+
+7.1 Non-finite test of the south half
+-------------------------------------
+
+Survivor 94 drops the south half from the non-finite test of lane 2. A beat
+whose only infinite or NaN element is on the south half then pulses no
+``sts_error``, and the NONFINITE flag (interface document, section 5) stays
+clear. Since the mutant survived both benches, no run of them checks the
+flag after a step whose only non-finite lane result leaves lane 2 on a south
+half.
+
+The top power bench now runs a second step after its readback, with n = 8
+and m = 5. It reloads H and R, and R holds +infinity at its padding diagonal
+element (6, 6). The padding of R reaches only the padding of S (interface
+document, section 2.2), so element (2, 2) of S tile (1, 1) is the only
+non-finite lane result of the step. It is in an even row and leaves on the
+south half of its beat, beside a zero on the north half. The generator
+checks with the model that the step has no pivot error and that no other
+lane result is infinite or NaN. The bench reads STATUS after the step and
+expects NONFINITE as the only error flag. The case file was written again
+with ``python3 tests/unit/top_power_case.py tests/cases/top_power/top_power.hex``,
+and its first 276 lines, which hold the first step, are unchanged.
+
+With these inputs the sequencer gives S tile (1, 1) to lane 2. The case
+does not check this itself. An infinite element in S tile (0, 1) of the
+same step, and in S tile (0, 0) of steps with m = 1 and m = 2, was tried
+first. The mutant passed those cases, so another lane computed those tiles.
+
+The kill was shown on a scratch copy of the RTL outside the repository. A
+parameter of ``kcp_lane`` selects the mutation, and only ``u_lane2`` gets
+it, so the other three lanes stay as in the RTL. The bench was built with
+the sign-off's Verilator options (without assertions) and run with its
+plusargs, and it was also run in the simulator with the same files. Both
+gave the following lines.
+
+.. code-block:: text
+
+   RTL:          step of 1465 cycles
+                 BENCH PASS
+   mutant 94:    FAIL: error flags 00 after the step with a non-finite S element, expected 02 at cycle 3587
+                 BENCH FAIL
+
+The same build with mutant 1 or mutant 106 on ``u_lane3`` passed, as
+sections 7.2 and 7.3 predict. The following table gives the power bench's
+run on the RTL before and after the change, in a build with the sign-off's
+options, from two runs of each.
+
+=================  ==============  ======  ==============
+Case               Simulated time  Cycles  Wall time
+=================  ==============  ======  ==============
+Before, one step   22 us           2,200   0.79 to 1.09 s
+After, two steps   40 us           4,000   1.76 to 2.00 s
+=================  ==============  ======  ==============
+
+The mutant check's run script limits each run of the bench to 14 s of
+processor time.
+
+7.2 Survivor 1, job end of a lane
+---------------------------------
+
+1. The mutant loads ``job_end`` of lane 3 with its reset value at every
+   edge, so ``job_end`` and ``sts_done``, which loads it, stay 0 after reset.
+   ``job_end`` feeds only ``sts_done`` and ``lane_activity``, the activity
+   term of the root clock gate, and ``sts_done`` feeds only the lane's port
+   and ``lane_activity``.
+2. The top captures ``sts_done`` of each lane in ``lane_done``, which goes
+   only to the sequencer. The sequencer does not use ``lane_done``, because
+   a step ends by counting result tiles at their bank write. The missing
+   pulse therefore reaches no output of the top.
+3. ``job_end`` is high only in cycle t + 1 after a cycle t with
+   ``drain_job_end``, and ``sts_done`` only in t + 2. ``res_s_valid`` loads
+   ``drain_active`` at the same edge as ``job_end``, so it is high in t + 1
+   too. The mutant removes activity only in cycle t + 2.
+4. ``lane_hold`` keeps the root gate open for three cycles after each active
+   cycle. The activity of t + 1 holds it open through t + 4 in both designs,
+   so the mutant closes the gate earlier only at the edge that ends t + 5,
+   and only where t + 3 to t + 5 have no activity and t + 2 has none besides
+   ``sts_done``.
+5. At that edge the RTL changes no register on the root clock. With no
+   command, operand beat, issue, startable k step, busy column, result line,
+   drain beat or status pulse in t + 3 to t + 5, each such register holds or
+   loads a function of registers that have not changed since the edge that
+   ends t + 3 (``cmd_ready`` from ``queue_valid``, ``sts_busy`` from
+   ``queue_valid`` and ``ksteps_left``, ``diagonal_flag`` from column 0's
+   diagonal results and FLOOR). The edges that end t + 3 and t + 4, which
+   both designs have, loaded those values already. Every gate below the root
+   gate has an enable that needs one of the events above.
+6. The designs therefore differ only in ``job_end``, ``sts_done``,
+   ``lane_hold`` and the root gate's enable of lane 3, and the outputs of the
+   top are equal in every cycle. The power bench probes the enable, and it
+   passed with the mutant. The lane unit testbench checks ``sts_done``, but
+   the top's draw runs only the top's benches.
+
+7.3 Survivor 106, k step start in the root gate's activity
+----------------------------------------------------------
+
+1. ``start_ready`` feeds only ``lane_activity``, which feeds only
+   ``lane_hold`` and the root gate's enable ``lane_enable``. The mutant takes
+   the full flag of the set after ``next_set`` in place of that of
+   ``next_set``.
+2. The lane loads its two operand sets alternately from set 0
+   (``load_set``), starts them alternately from set 0 (``next_set``) and
+   frees a set only at the end of its own issue. The top sends beats for at
+   most two k steps ahead of the one being computed (interface document,
+   section 7.3). With ``issue_active`` low every started set has been freed,
+   so the full sets are those loaded and not yet started, the oldest at
+   ``next_set``. Where exactly one set is full it is ``next_set``, and where
+   the other set is full both are.
+3. While ``issue_active`` is high it holds ``lane_activity`` high by itself.
+   With ``issue_active`` low, by 2, the two ``start_ready`` terms differ only
+   where exactly one set is full and a job is queued or k steps remain. The
+   RTL's term is then high and the mutant's low.
+4. Take the first cycle c after reset in which this holds. There
+   ``kstep_start`` is high. The condition became true through a register
+   that changed at the edge that ends c − 1: a full flag set by a last
+   operand beat (``south_valid`` high in c − 1), ``queue_valid`` set by a JOB
+   (``command_valid`` high in c − 1) or ``issue_active`` cleared at the end
+   of an issue (``issue_active`` high in c − 1). ``ksteps_left`` and
+   ``next_set`` change only at a k step start, after which ``issue_active``
+   is high. Each of these raised ``lane_activity`` in c − 1 in both designs,
+   so ``lane_hold`` opens the gate in c. The k step starts at the edge that
+   ends c, and ``issue_active`` is high from c + 1 for the 64 cycles of the
+   issue.
+5. The mutant's lower activity in c changes ``lane_hold`` only in c + 1 to
+   c + 3, where ``issue_active`` holds ``lane_enable`` high, and ``lane_hold``
+   is equal again from c + 4. The argument then repeats for the next such
+   cycle. ``lane_enable`` is therefore equal in every cycle, every register
+   other than ``lane_hold`` is equal, and no output of the lane or the top
+   changes. In reset and in scan shift the gate is open in both designs.
+
+7.4 Open items
+--------------
+
+Run T9 drew the same mutants with the new case and reports mutant 94 as
+caught, so the top's control draw rose from 18 to 19 of 20. Its survivors
+are 1, 5 and 19 in the draw of all and 106 in the control draw. Survivors
+1 and 106 stay as survivors of the check with the arguments above, which
+were worked through by reading the RTL. No proof of them was run.
+Survivor 106 is equivalent only under the operand rule of the interface
+document (section 7.3).
+
+The case reaches lane 2's south test only while the sequencer gives S tile
+(1, 1) of this step to lane 2. A change of the sequencer's lane order can
+make the case pass without reaching it, and nothing in the bench would show
+that.
