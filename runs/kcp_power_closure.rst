@@ -1,10 +1,10 @@
 .. ---------------------------------------------------------------------------
-.. kcp_power_closure.rst : runs L6, L7 and T7, the power of release 1.1
+.. kcp_power_closure.rst : runs L6 to T8, the power of release 1.1
 .. ---------------------------------------------------------------------------
 
-=======================================
-Runs L6, L7 and T7: release 1.1 power
-=======================================
+=============================================
+Runs L6, L7, T7 and T8: release 1.1 power
+=============================================
 
 Release 1.0 drew 22.23 mW in the lane with the floor (run E7) and 56.5 mW
 in the top's own cells (run T6) on the workload, against the goals of
@@ -130,46 +130,86 @@ flow) ended with round 8 at +0.234 ns and kept round 5 as well. No round
 ended without a slew or load miss in the flow's own count (3 to 33 a round),
 and T7's sign-off reads 5 slew and 2 load misses at ss (signoff/pending).
 
-The following table gives the routed top of T7q, which run T7 signed off,
-against T6 (flow figures at ss, sign-off figures where named).
+Slew and load. T7's misses lie on two nets. ``net3531`` joins a buf_1 to
+an a21oi_1 and its antenna diode over met4 and met5 (89.66 fF against
+81.49 fF, 1.642 ns of slew), and ``net2269`` joins an inv_2 to an inv_8
+730 um away on met5 (222.9 fF against 209.7 fF). A stage after the timing
+ECO, ``5_4_electrical_eco``, now repairs slew and load alone on the
+extracted wires, with the ECO's margin of 20%, and routes again only the
+nets that the repair changed or moved. Trial T8a ran it on T7's layout.
+The router closed the routes of 9 to 16 nets a round over the lane row,
+where the timing ECO's rounds of 37 to 168 nets had ended with met5 shorts,
+in 9, 3 and 5 minutes. The following table gives its rounds (flow figures
+at ss and ff).
 
-=========================================  ============  ============
-Figure                                     T6            T7
-=========================================  ============  ============
-Gate copies                                729           621
-Setup, ss (sign-off)                       +0.132 ns     +0.122 ns
-Hold, ff (sign-off)                        +0.106 ns     +0.096 ns
-Flat insertion at ss, late derate          6.088 ns      6.565 ns
-Flat skew at ss, midway                    0.452 ns      0.572 ns
-Clock pin slew at tt (sign-off)            122 ps        117 ps
-Repair buffers and inverters               6,864         8,146
-Slew and load misses at ss (sign-off)      0             5 and 2
-=========================================  ============  ============
+=========  ==========  =========  =====  =====  ============
+Round      Setup (ns)  Hold (ns)  Slew   Load   Nets changed
+=========  ==========  =========  =====  =====  ============
+T7 (in)    +0.243      +0.100     3      1      n/a
+1          -1.215      +0.100     7      3      16
+2          +0.241      +0.101     9      3      11
+3          +0.241      +0.101     0      0      9
+=========  ==========  =========  =====  =====  ============
+
+The three rounds added 13 buffers and resized 11 cells. Rounds 1 and 2
+ended with more misses than their repair had found. The global route of
+each round put antenna jumpers on 30 to 43 nets, more than the repair had
+changed, and the antenna repair added diodes, but the new misses were not
+traced to either. Round 1 also left one path 1.215 ns short, and it was
+gone after round 2. The stage repairs neither setup nor hold, so a round that ended
+with a timing miss and no electrical one would stand, to be caught by the
+routed slack check and the sign-off. Trial T8b instead routed every wire
+anew in each round, as the timing ECO does, at margins of 30% and then 40%.
+Its first round ended at -0.333 ns with 23 slew and 9 load misses, and it
+was stopped in its second. The stage takes 17 minutes, and the timing ECO's
+result is unchanged by the move of the rounds' shared procedures to
+``flow/top/eco_rounds.tcl``, byte for byte. Run T8 signed the layout off
+(``SIGNOFF PASS kcp_top``, 30 checks), and run T9 repeated it from a clean
+checkout (record of release 1.1's sign-off).
+
+The following table gives the routed top of T7q, which run T7 signed off,
+and that of T8a, which run T8 signed off, against T6 (flow figures at ss,
+sign-off figures where named). T8's flat figures are those of the own
+checks on T9's layout, which equals T8's.
+
+=========================================  ============  ============  ============
+Figure                                     T6            T7            T8
+=========================================  ============  ============  ============
+Gate copies                                729           621           621
+Setup, ss (sign-off)                       +0.132 ns     +0.122 ns     +0.122 ns
+Hold, ff (sign-off)                        +0.106 ns     +0.096 ns     +0.096 ns
+Flat insertion at ss, late derate          6.088 ns      6.565 ns      6.566 ns
+Flat skew at ss, midway                    0.452 ns      0.572 ns      0.572 ns
+Clock pin slew at tt (sign-off)            122 ps        117 ps        117 ps
+Repair buffers and inverters               6,864         8,146         8,159
+Slew and load misses at ss (sign-off)      0             5 and 2       0 and 0
+=========================================  ============  ============  ============
 
 3. Power before and after
 =========================
 
 The following table gives the workload power by part (mW), from the
-sign-off power reports of T6 and E7 and of T7 and L7. Each lane counts at
+sign-off power reports of T6 and E7 and of T9 and L8. Each lane counts at
 its own run's figure and each bank at its Liberty power plus 5.0 mW.
 
 ===========================================  ==========  ==========  ========
 Part                                         1.0         1.1         Saving
 ===========================================  ==========  ==========  ========
-Lane, one instance (E7, L7)                  22.23       18.66       3.57
+Lane, one instance (E7, L8)                  22.23       18.66       3.57
 Lane clock network                           5.38        3.63        1.75
 Lane registers                               8.61        7.42        1.19
 Lane logic                                   8.24        7.62        0.62
 Four lanes                                   88.93       74.66       14.27
 Eight banks                                  84.36       84.36       0
-Top clock network                            22.50       20.25       2.25
+Top clock network                            22.50       20.27       2.23
 Top registers                                16.35       9.00        7.35
 Top logic                                    17.61       13.53       4.08
-Top's own cells                              56.46       42.79       13.67
-Block                                        229.75      201.81      27.94
+Top's own cells                              56.46       42.80       13.66
+Block                                        229.75      201.82      27.93
 ===========================================  ==========  ==========  ========
 
-The 1.0 block figure is ET1's, with the floor lanes. In the top the register
+The 1.0 block figure is ET1's, with the floor lanes. The electrical ECO
+added 0.01 mW to the top against T7 (201.81 mW, own cells 42.79 mW). In the top the register
 gates and the held data did most: the registers fell by 7.35 mW and the
 logic by 4.08 mW, of which the repair buffers on the capture and crossbar
 nets, which no longer toggle every cycle, gave most. The clock network fell
@@ -184,13 +224,15 @@ P1 and P2).
 4. Not run or not checked
 =========================
 
-The top's electrical check fails, as given above. ``make signoff`` was not
-called once end to end from a clean checkout: the two whole sign-off runs
-and each own check ran one at a time on the build of the session. The lane
-trials L6a to L6c ran in a build folder of their own, and their power came
-from ``--only power`` runs. Power is counted without glitches, as the
-sign-off's note on its activity says.
+``make signoff`` was called once end to end from a clean checkout of the
+release commit, and its verdicts and time are in the record of release
+1.1's sign-off. Before that, L7, T7 and T8 ran one at a time on the build of
+the session. The lane trials L6a to L6c ran in a build folder of their own,
+and their power came from ``--only power`` runs. T8a and T8b ran in build
+folders of their own on copies of T7's build. Power is counted without
+glitches, as the sign-off's note on its activity says.
 
 A clean clone of commit 004b536 ran ``.ci/run`` with an empty HOME in 36.3
 minutes and ended ``check: 16 passed, 0 failed``. Its routed DEF files of
-both levels equal those of runs L7 and T7 byte for byte.
+both levels equal those of runs L7 and T7 byte for byte. The trial on the
+release commit is in the record of release 1.1's sign-off.

@@ -58,6 +58,11 @@ T7i    kcp_top   f41d3c3  routed trial  -0.545    -9.156      +0.095    0       
 T7p    kcp_top   6967ae5  routed trial  -0.245    -1.137      +0.106    0         0           3,169.4 x 2,184.16 um       kcp_power_closure.rst (ECO stopped)
 L7     kcp_lane  6967ae5  sign-off      +0.979    0           +0.061    0         0           717.5 x 840.5 um            kcp_power_closure.rst (PASS)
 T7     kcp_top   2d9fe02  sign-off      +0.122    0           +0.096    0         0           3,169.4 x 2,184.16 um       kcp_power_closure.rst (electrical failed)
+T8a    kcp_top   47d14cd  routed trial  +0.241    0           +0.101    0         0           3,169.4 x 2,184.16 um       kcp_power_closure.rst (landed)
+T8b    kcp_top   9fcaeac  routed trial  -0.333    -0.911      +0.097    0         0           3,169.4 x 2,184.16 um       kcp_power_closure.rst (stopped)
+T8     kcp_top   5e97d8d  sign-off      +0.122    0           +0.096    0         0           3,169.4 x 2,184.16 um       kcp_power_closure.rst (PASS)
+L8     kcp_lane  80ea2d8  sign-off      +0.979    0           +0.061    0         0           717.5 x 840.5 um            kcp_release_1_1.rst (PASS)
+T9     kcp_top   80ea2d8  sign-off      +0.122    0           +0.096    0         0           3,169.4 x 2,184.16 um       kcp_release_1_1.rst (PASS)
 =====  ========  =======  ============  ========  ==========  ========  ========  ==========  ==========================  ====================================
 
 Hold is the worst hold slack at ff_n40C_1v95, placed or from sign-off. For
@@ -90,6 +95,14 @@ of the routed top of trial T7q. L6a, L6c, T7h and T7i ran with the
 changes that their record names on top of the commit given, in build
 folders of their own. Overflow counts the gcell edges short of free
 tracks from L6 on. The run record gives every trial.
+
+T8a ran the electrical ECO stage of 47d14cd on T7's layout, twice with
+the same result, and T8b a variant of it that routed every wire anew in
+each round; both give the flow's figures after their last round, and T8b's
+are those of its first. T8 is the whole sign-off run of T8a's layout. L8
+and T9 are the whole sign-off runs of ``make signoff`` from a clean
+checkout of the release commit of 1.1, which rebuilt both levels from
+their RTL.
 
 T5's overflow read 0 in this table and is corrected to the 2,079 edges of
 its record (run record of T6, section 4), which counts them as T6's 2,284
