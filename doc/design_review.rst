@@ -292,7 +292,8 @@ buffer select for beats of two k steps in adjacent cycles, the result output
 gate, scan shift with the test enable on ``scan_en``, or the lane's
 insertion share of 3.0 ns against the 6.8 ns limit. The states of the R5
 rows name the runs L7 and T7 of release 1.1 and the project's flat clock
-check on their layouts. Rows R5-2, R5-6 and R5-7 stay open: the step end
+check on their layouts. The release runs L8 and T9 passed the same benches on
+the release commit, T9 on the layout after the electrical ECO. Rows R5-2, R5-6 and R5-7 stay open: the step end
 after a pivot error, and idle-stretch rules that would also hold the gates
 shut while a lane holds a job or while the Cholesky unit waits inside a
 step, were not changed.

@@ -17,10 +17,10 @@ unless a table names another source. Both levels of release 1.0 sign off in
 runs L5 and T6. Release 1.1 takes the diagonal floor into the RTL and adds
 clock gating and operand isolation (specification, section 8.3). Only the
 clock table of section 1 and the open items give figures of release 1.1,
-from runs L7 and T7. ``make handoff`` was run on the layouts of release
-1.1, and its manifest records the top's sign-off verdict as FAIL (run T7),
-but the port budgets, arrivals and hand-off figures in the tables of the
-other sections are still those of release 1.0.
+from runs L8 and T9, which sign both levels off. ``make handoff`` was run
+on the layouts of release 1.1, and its manifest records both verdicts as
+PASS (runs L8 and T9), but the port budgets, arrivals and hand-off figures
+in the tables of the other sections are still those of release 1.0.
 
 1. Clock
 ========
@@ -54,14 +54,14 @@ Build                  Flat insertion  Flat skew    Sign-off skew,   Sign-off sk
                        (late)          (midway)     top              without latches
 =====================  ==============  ===========  ===============  ==================
 Release 1.0 (L5, T6)   6.088 ns        0.452 ns     0.804 ns         0.571 ns
-Release 1.1 (L7, T7)   6.565 ns        0.572 ns     0.778 ns         not read
+Release 1.1 (L8, T9)   6.566 ns        0.572 ns     0.779 ns         not read
 =====================  ==============  ===========  ===============  ==================
 
 The flat figures are those of the flat check on the layouts of runs L5 and
-T6, and of L7 and T7. The sign-off figures are ``clock_skew_ns`` of runs T6
-and T7, and the figure without latches is taken from the clock arrivals at
-ss that T6 lists for each sink (it was not read for T7). The lane's own
-sign-off figure was 0.245 ns in runs L5 and L7, within the lane's share of
+T6, and of L8 and T9. The sign-off figures are ``clock_skew_ns`` of runs T6
+and T9, and the figure without latches is taken from the clock arrivals at
+ss that T6 lists for each sink (it was not read for T9). The lane's own
+sign-off figure was 0.245 ns in runs L5 and L8, within the lane's share of
 0.3 ns.
 
 1.1 Clock arrival at the port registers
@@ -411,9 +411,10 @@ build, whose figures stand in the run record of the ECO (runs E7 and ET1).
 8. Open items
 =============
 
-Both levels of release 1.0 sign off (runs L5 and T6). The following table
-lists every open item with its figure. The first is the one row of the
-pending list (``signoff/pending``), under its key.
+Both levels sign off in release 1.0 (runs L5 and T6) and in release 1.1
+(runs L8 and T9). The following table lists every open item with its
+figure. The rows of the pending list (``signoff/pending``) stand under
+their keys.
 
 ================================  ==========================================================  =====================
 Item                              Figure                                                      Source
@@ -421,12 +422,10 @@ Item                              Figure                                        
 locked_cells                      the locked limits plan 42,000 cells for the lane and        ``signoff/pending``
                                   50,000 for the top, twice the requirements' figures, so
                                   their size bar is loose by two
-Workload power                    release 1.1 draws 18.66 mW a lane, 201.81 mW for the block  specification 8.4,
-                                  and 42.79 mW in the top's own cells, within the goals of    runs L7 and T7
+Workload power                    release 1.1 draws 18.66 mW a lane, 201.82 mW for the block  specification 8.4,
+                                  and 42.80 mW in the top's own cells, within the goals of    runs L8 and T9
                                   19.0, 205.0 and 45.0 mW
-Top slew and load                 5 slew and 2 load misses at ss in the top's sign-off,       ``signoff/pending``,
-                                  worst 1.642 ns against 1.5 ns                               run T7
-Lane utilization                  the lane's cells fill 60.99% of the outline held from       ``signoff/pending``
+lane_utilization                  the lane's cells fill 60.99% of the outline held from       ``signoff/pending``
                                   release 1.0, against 60%
 Timing views and port figures     the top's timing views, the port slacks of section 2, the   section 6
                                   comparison of section 2.3 and the port arrival of section
