@@ -419,9 +419,6 @@ their keys.
 ================================  ==========================================================  =====================
 Item                              Figure                                                      Source
 ================================  ==========================================================  =====================
-locked_cells                      the locked limits plan 42,000 cells for the lane and        ``signoff/pending``
-                                  50,000 for the top, twice the requirements' figures, so
-                                  their size bar is loose by two
 Workload power                    release 1.1 draws 18.66 mW a lane, 201.82 mW for the block  specification 8.4,
                                   and 42.80 mW in the top's own cells, within the goals of    runs L8 and T9
                                   19.0, 205.0 and 45.0 mW
