@@ -95,14 +95,20 @@ proc changed_nets {block before} {
 }
 
 # Drops the wires of every changed net and routes them again.
+# With no changed net the router is not started, since a pass over the whole
+# layout also rewrites wires of nets that nothing touched.
 proc route_changed {block before top_layer reports} {
-    foreach name [changed_nets $block $before] {
+    set names [changed_nets $block $before]
+    foreach name $names {
         set net [$block findNet $name]
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
     global_route -end_incremental
+    if {[llength $names] == 0} {
+        return
+    }
     route_detail $top_layer $reports
 
     # Long new nets can break the antenna ratios again, so diodes and a
