@@ -143,7 +143,11 @@ def main():
     parser.add_argument("--top-def", required=True, help="the routed top that the run must have read")
     parser.add_argument("--report", type=Path)
     parser.add_argument("--variant", default="", help="suffix of the runs' configuration names, such as _eco")
+    parser.add_argument("--lane-variant", help="suffix of the lane run's name, where it differs from --variant")
+    parser.add_argument("--top-variant", help="suffix of the top run's name, where it differs from --variant")
     arguments = parser.parse_args()
+    variants = {"kcp_lane": arguments.variant if arguments.lane_variant is None else arguments.lane_variant,
+                "kcp_top": arguments.variant if arguments.top_variant is None else arguments.top_variant}
 
     lines = []
     failed = 0
@@ -151,7 +155,7 @@ def main():
     for level, folder, def_path in (("kcp_lane", arguments.lane_run, arguments.lane_def),
                                      ("kcp_top", arguments.top_run, arguments.top_def)):
         try:
-            levels[level] = read_level(folder, level, def_path, arguments.variant)
+            levels[level] = read_level(folder, level, def_path, variants[level])
         except Unreadable as error:
             failed += 1
             lines.append(f"FAIL  input  {error}")

@@ -23,9 +23,12 @@ OUTLINE_PENDING ?= signoff/pending
 
 outline_check = python3 checks/outline/outline_check.py --lane-def $(1) --lane-swap-def $(OUTLINE_SWAP_DEF) \
     --top-def $(2) $(foreach lef,$(OUTLINE_LEFS),--lef $(lef)) --report $(3) --pending $(OUTLINE_PENDING)
-IR_VARIANT ?=
+IR_VARIANT      ?=
+IR_LANE_VARIANT ?= $(IR_VARIANT)
+IR_TOP_VARIANT  ?= $(IR_VARIANT)
 ir_drop = python3 checks/ir_drop/ir_drop.py --lane-run $(1) --top-run $(IR_TOP_RUN) \
-    --lane-def $(IR_LANE_DEF) --top-def $(IR_TOP_DEF) --report $(2) $(if $(IR_VARIANT),--variant $(IR_VARIANT))
+    --lane-def $(IR_LANE_DEF) --top-def $(IR_TOP_DEF) --report $(2) \
+    --lane-variant "$(IR_LANE_VARIANT)" --top-variant "$(IR_TOP_VARIANT)"
 
 .PHONY: outline-check outline-check-bad ir-drop ir-drop-bad
 
