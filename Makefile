@@ -363,7 +363,8 @@ check:
 
 # Sign-off of the block: each level from its RTL to GDS and the sign-off
 # command, the lane first, since the top reads its views and its signed-off
-# GDS, then the project's own checks of what the command does not measure.
+# GDS, then the project's own checks of what the command does not measure,
+# then the same for the ECO build on the signed-off layouts.
 OWN_CHECKS := fourstate scan-shift latency flat-timing outline-check ir-drop toggle-coverage
 
 signoff:
@@ -377,6 +378,14 @@ signoff:
 	    fi; \
 	done; \
 	$(MAKE) --no-print-directory own-checks || failed=$$((failed + 1)); \
+	for level in $(ECO_LEVELS); do \
+	    if $(MAKE) --no-print-directory LEVEL=$$level eco eco-signoff; then \
+	        echo "DONE sign-off of the $$level ECO"; \
+	    else \
+	        echo "FAIL sign-off of the $$level ECO"; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	$(MAKE) --no-print-directory own-checks-eco || failed=$$((failed + 1)); \
 	echo "signoff: $$failed failed"; \
 	test $$failed -eq 0
 

@@ -1,8 +1,12 @@
 # ------------------------------------------------------------------------------
-# eco.mk: diagonal floor ECO on the signed-off layouts
+# eco.mk: ECO stage on the signed-off layouts
 # ------------------------------------------------------------------------------
 # Each ECO stage starts from its level's final database, so make brings the
-# frozen level up to date first. The top's ECO reads the lane ECO's views.
+# frozen level up to date first. ECO_LEVELS names the levels that the change
+# reaches. The top's ECO reads the lane ECO's views where the lane is among
+# them, and the signed-off lane's views where it is not.
+
+ECO_LEVELS ?= kcp_top
 
 ECO_SOURCE  ?= build/eco/src
 ECO_PATCHES ?= $(wildcard eco/*.patch)
@@ -20,7 +24,8 @@ ECO_EXTRA_LIBS   := $(EXTRA_LIBS)
 ECO_LEVEL_INPUTS := $(LEVEL_INPUTS)
 ECO_VIEW_ENV     :=
 
-ECO_LANE_BUILD ?= build/kcp_lane_eco
+ECO_LANE_BUILD ?= $(if $(filter kcp_lane,$(ECO_LEVELS)),build/kcp_lane_eco,build/kcp_lane)
+ECO_LANE_RUN   := $(if $(filter kcp_lane,$(ECO_LEVELS)),build/signoff/kcp_lane_eco,build/signoff/kcp_lane)
 
 ifeq ($(LEVEL),kcp_top)
 ECO_LANE_VIEWS := $(ECO_LANE_BUILD)/views
@@ -35,9 +40,11 @@ ECO_VIEW_ENV     := EXTRA_LIBS="$(ECO_EXTRA_LIBS)" EXTRA_LEFS="$(SRAM_LEF) $(ECO
                     EXTRA_LIBS_FF="$(SRAM_LIB) $(call eco_lane_lib,ff_n40C_1v95)" \
                     EXTRA_LIBS_TT="$(SRAM_LIB) $(call eco_lane_lib,tt_025C_1v80)"
 
+ifneq ($(filter kcp_lane,$(ECO_LEVELS)),)
 $(ECO_LANE_LEF) $(ECO_LANE_GDS) $(foreach corner,$(CORNERS),$(call eco_lane_lib,$(corner))):
 	@echo "$@ is missing: run make LEVEL=kcp_lane eco first"
 	@false
+endif
 endif
 
 .PHONY: eco eco-source eco-synth eco-plan eco-stage eco-views eco-gds eco-report eco-equiv \
@@ -279,7 +286,7 @@ eco: $(ECO_FINAL_DB) $(ECO_FINAL_GDS) eco-views $(ECO_REPORT)
 
 # Sign-off of the ECO level, with its own configuration
 eco-signoff: $(ECO_FINAL_GDS) $(ECO_FINAL_DB) $(ECO_SYNTH)
-	signoff run -j $(THREADS) signoff/$(LEVEL)_eco.toml --out build/signoff/$(LEVEL)_eco
+	signoff run -j $(THREADS) signoff/$(LEVEL)_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/$(LEVEL)_eco
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -317,8 +324,11 @@ ECO_OWN    := CHECK_FLOW=0 CHECK_DIR=$(ECO_CHECKS) \
               FLAT_LANE=$(ECO_LANE_BUILD) FLAT_TOP=build/kcp_top_eco FLAT_DIR=$(ECO_CHECKS)/flat_timing \
               OUTLINE_LANE_DEF=$(ECO_LANE_BUILD)/6_final.def OUTLINE_TOP_DEF=build/kcp_top_eco/6_final.def \
               OUTLINE_DIR=$(ECO_CHECKS)/outline IR_DIR=$(ECO_CHECKS)/ir_drop \
-              IR_LANE_RUN=build/signoff/kcp_lane_eco IR_TOP_RUN=build/signoff/kcp_top_eco IR_VARIANT=_eco
-ECO_OWN_CHECKS := fourstate scan-shift latency flat-timing outline-check ir-drop
+              IR_LANE_RUN=$(ECO_LANE_RUN) IR_TOP_RUN=build/signoff/kcp_top_eco \
+              IR_LANE_VARIANT=$(if $(filter kcp_lane,$(ECO_LEVELS)),_eco) IR_TOP_VARIANT=_eco \
+              TOGGLE_DIR=$(ECO_CHECKS)/toggle TOGGLE_DESIGNS="designs/kcp_top_eco.json designs/kcp_lane.json"
+ECO_OWN_CHECKS := fourstate scan-shift latency flat-timing outline-check ir-drop toggle-coverage \
+                  eco-layout-check eco-lane-check
 
 .PHONY: own-checks-eco
 own-checks-eco:
@@ -332,3 +342,42 @@ own-checks-eco:
 	done; \
 	echo "own checks of the ECO build: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# ------------------------------------------------------------------------------
+# Moves, pins and the untouched lane
+# ------------------------------------------------------------------------------
+# The stage's own count of moved and resized cells against its 2% limit, the
+# die and pins of each ECO layout against its start, and, where the lane is
+# outside ECO_LEVELS, the lane's sources in the patched copy against the
+# frozen ones, so that the signed-off lane serves the ECO build unchanged.
+
+.PHONY: eco-layout-check eco-lane-check eco-check-bad
+
+ECO_LAYOUT_LEVELS := $(ECO_LEVELS)
+LANE_SOURCES      := $(call json,designs/kcp_lane.json,d["files"])
+
+eco-layout-check:
+	@$(foreach level,$(ECO_LAYOUT_LEVELS),python3 eco/eco_check.py moves --report build/$(level)_eco/reports/eco_layout.rpt && \
+	    python3 eco/eco_check.py pins --start build/$(level)/6_final.def --eco build/$(level)_eco/6_final.def &&) true
+
+eco-lane-check: $(ECO_SOURCE_STAMP)
+ifeq ($(filter kcp_lane,$(ECO_LEVELS)),)
+	python3 eco/eco_check.py untouched --copy $(ECO_SOURCE) $(LANE_SOURCES)
+else
+	@echo "the lane has an ECO stage of its own"
+endif
+
+# Each must fail: a report one cell over its limit, a start with one pin moved,
+# and a patched copy with one lane file changed.
+ECO_BAD := build/checks/eco_bad
+
+eco-check-bad: $(ECO_SOURCE_STAMP)
+	@rm -rf $(ECO_BAD) && mkdir -p $(ECO_BAD)
+	@awk '/^moved and resized/ { $$NF = 749 } /^limit, 2% of placed cells/ { $$NF = 748 } { print }' \
+	    build/kcp_top_eco/reports/eco_layout.rpt > $(ECO_BAD)/eco_layout.rpt
+	@$(call expect_failure,python3 eco/eco_check.py moves --report $(ECO_BAD)/eco_layout.rpt,$(ECO_BAD)/moves.log,over the limit)
+	@awk '/^PINS / { pins = 1 } pins && !done && / FIXED \( / { sub(/ FIXED \( [0-9]+/, "&0"); done = 1 } { print }' \
+	    build/kcp_top/6_final.def > $(ECO_BAD)/start.def
+	@$(call expect_failure,python3 eco/eco_check.py pins --start $(ECO_BAD)/start.def --eco build/kcp_top_eco/6_final.def,$(ECO_BAD)/pins.log,pins differ)
+	@cp -r $(ECO_SOURCE) $(ECO_BAD)/src && echo "// changed" >> $(ECO_BAD)/src/rtl/kcp_lane.sv
+	@$(call expect_failure,python3 eco/eco_check.py untouched --copy $(ECO_BAD)/src $(LANE_SOURCES),$(ECO_BAD)/untouched.log,differs from its copy)

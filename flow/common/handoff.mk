@@ -1,12 +1,15 @@
 # ------------------------------------------------------------------------------
-# handoff.mk: hand-off views of both levels
+# handoff.mk: hand-off views of the frozen and ECO builds
 # ------------------------------------------------------------------------------
 # Every file is copied from, or written on, the routed database of its level as
 # it stands, and the parasitics from the level's whole sign-off run. Nothing
 # here asks the flow to rebuild a level, so a missing build or view fails the
-# set.
+# set. make handoff writes two sets: frozen, the signed-off design, and eco,
+# in which each level of ECO_LEVELS is its ECO build and the others are as
+# signed off.
 
 HANDOFF_ROOT    ?= build/handoff
+HANDOFF_SET     ?= frozen
 HANDOFF_LEVELS  := kcp_lane kcp_top
 HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80
@@ -21,14 +24,21 @@ HANDOFF_SIGNOFF_kcp_top  ?= build/signoff/kcp_top
 HANDOFF_BANK_LEF := build/kcp_top/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 HANDOFF_BANK_LIB := build/kcp_top/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 
-HANDOFF_SET := views
 SET_DIR     := $(HANDOFF_ROOT)/$(HANDOFF_SET)
-SET_WORK    := $(HANDOFF_ROOT)/work
+SET_WORK    := $(HANDOFF_ROOT)/work/$(HANDOFF_SET)
 
 LANE_BUILD := $(HANDOFF_BUILD_kcp_lane)
 TOP_BUILD  := $(HANDOFF_BUILD_kcp_top)
 
-.PHONY: handoff handoff-port-arrival port-arrival handoff-bad
+.PHONY: handoff handoff-set handoff-port-arrival port-arrival handoff-bad
+
+# Both sets, each in a make of its own
+HANDOFF_ECO_VARS = $(foreach level,$(ECO_LEVELS),HANDOFF_BUILD_$(level)=build/$(level)_eco \
+                       HANDOFF_SIGNOFF_$(level)=build/signoff/$(level)_eco)
+
+handoff:
+	$(MAKE) --no-print-directory HANDOFF_SET=frozen handoff-set
+	$(MAKE) --no-print-directory HANDOFF_SET=eco $(HANDOFF_ECO_VARS) handoff-set
 
 port-arrival: handoff-port-arrival
 
@@ -289,7 +299,7 @@ $(SET_DIR)/MANIFEST: $(HANDOFF_FILES) flow/common/handoff_manifest.py
 	    $(foreach level,$(HANDOFF_LEVELS),--build $(level)=$(HANDOFF_BUILD_$(level)) \
 	        --signoff $(level)=$(HANDOFF_SIGNOFF_$(level)))
 
-handoff: $(SET_DIR)/MANIFEST
+handoff-set: $(SET_DIR)/MANIFEST
 	@echo "hand-off views in $(SET_DIR):"
 	@cd $(SET_DIR) && find . -type f | sort | xargs ls -l | awk '{ printf "%12d  %s\n", $$5, $$9 }'
 	@du -sh $(SET_DIR)

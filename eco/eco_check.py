@@ -1,0 +1,105 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------------------
+# eco_check.py: ECO moves, pins and untouched sources
+# ------------------------------------------------------------------------------
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+
+def fail(message):
+    print(f"FAIL  {message}")
+    sys.exit(1)
+
+
+# Moves
+def moves(arguments):
+    figures = {}
+    for line in Path(arguments.report).read_text().splitlines():
+        match = re.match(r"^(moved and resized|limit, 2% of placed cells|placed cells at the start)\s+(\d+)\s*$", line)
+        if match:
+            figures[match.group(1)] = int(match.group(2))
+    for name in ("placed cells at the start", "moved and resized", "limit, 2% of placed cells"):
+        if name not in figures:
+            fail(f"{arguments.report} has no line '{name}'")
+    start = figures["placed cells at the start"]
+    changed = figures["moved and resized"]
+    limit = figures["limit, 2% of placed cells"]
+    if limit != start * 2 // 100:
+        fail(f"the limit {limit} is not 2% of the {start} placed cells")
+    if changed > limit:
+        fail(f"{changed} cells moved or resized, over the limit of {limit}")
+    print(f"PASS  moves  {changed} of {start} placed cells moved or resized, limit {limit}")
+
+
+# Pins
+def die_and_pins(path):
+    die = None
+    pins = []
+    inside = False
+    for line in Path(path).read_text().splitlines():
+        if line.startswith("DIEAREA"):
+            die = line.strip()
+        elif line.startswith("PINS "):
+            inside = True
+        elif line.startswith("END PINS"):
+            inside = False
+        elif inside:
+            pins.append(line.strip())
+    if die is None or not pins:
+        fail(f"{path} has no DIEAREA or no PINS section")
+    return die, pins
+
+
+def pins(arguments):
+    start_die, start_pins = die_and_pins(arguments.start)
+    eco_die, eco_pins = die_and_pins(arguments.eco)
+    if start_die != eco_die:
+        fail(f"die differs: {start_die} against {eco_die}")
+    if start_pins != eco_pins:
+        for index, (before, after) in enumerate(zip(start_pins, eco_pins)):
+            if before != after:
+                fail(f"pins differ from line {index + 1} of the section: '{before}' against '{after}'")
+        fail(f"pins differ: {len(start_pins)} lines against {len(eco_pins)}")
+    count = sum(1 for line in start_pins if line.startswith("- "))
+    print(f"PASS  pins  die and {count} pins as in {arguments.start}")
+
+
+# Untouched sources
+def untouched(arguments):
+    for name in arguments.files:
+        original = Path(name)
+        copy = Path(arguments.copy) / name
+        if not copy.is_file():
+            fail(f"{copy} is missing")
+        if original.read_bytes() != copy.read_bytes():
+            fail(f"{name} differs from its copy {copy}")
+    print(f"PASS  untouched  {len(arguments.files)} files equal to their copies in {arguments.copy}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    command = commands.add_parser("moves", help="the stage's moved and resized cells against its limit")
+    command.add_argument("--report", required=True)
+    command.set_defaults(run=moves)
+
+    command = commands.add_parser("pins", help="die and pins of an ECO layout against its start")
+    command.add_argument("--start", required=True)
+    command.add_argument("--eco", required=True)
+    command.set_defaults(run=pins)
+
+    command = commands.add_parser("untouched", help="source files equal to their patched copies")
+    command.add_argument("--copy", required=True)
+    command.add_argument("files", nargs="+")
+    command.set_defaults(run=untouched)
+
+    arguments = parser.parse_args()
+    arguments.run(arguments)
+
+
+if __name__ == "__main__":
+    main()
