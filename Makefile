@@ -338,28 +338,29 @@ signoff-level: $(FINAL_GDS) $(FINAL_DEF) $(SYNTH_NETLIST)
 signoff-slack: $(FINAL_DEF) $(SYNTH_NETLIST)
 	$(SIGNOFF) --only slack,electrical --out build/signoff/$(LEVEL).slack
 
+# The items of every level that has a sign-off configuration, and those of the
+# ECO levels, run as three jobs side by side: the source checks of both levels,
+# those of the ECO build, and the layout chain of the lane, the top and the
+# top's ECO (scripts/check.sh). Every item counts, and any failure fails.
+empty :=
+space := $(empty) $(empty)
+comma := ,
+routes_of       = $(wildcard flow/$(patsubst kcp_%,%,$(1))/detail_route.tcl)
+layout_items_of = $(if $(call routes_of,$(1)),flow views routed-slack route-check signoff-early floorplan-check equiv,\
+                      flow views placed-slack signoff-early floorplan-check equiv)
+job_group       = $(1):$(subst $(space),$(comma),$(strip $(2)))
+ECO_CHECK_ITEMS := eco-routed-slack eco-route-check eco-equiv eco-layout-check eco-lane-check
+
+SOURCE_JOB  = $(subst $(space),;,$(foreach level,$(CHECK_LEVELS),$(call job_group,$(level),signoff-source)))
+ECO_JOB     = $(subst $(space),;,$(foreach level,$(ECO_LEVELS),$(call job_group,$(level),eco-signoff-source)))
+LAYOUT_JOB  = $(subst $(space),;,$(foreach level,$(CHECK_LEVELS),$(call job_group,$(level),$(call layout_items_of,$(level)))) \
+                  $(foreach level,$(ECO_LEVELS),$(call job_group,$(level),$(ECO_CHECK_ITEMS))))
+
 check:
-	@passed=0; failed=0; \
-	for level in $(filter-out $(CHECK_LEVELS),$(LEVELS)); do \
-	    echo "NOTE $$level is not checked: it has no signoff/$$level.toml"; \
-	done; \
-	for level in $(CHECK_LEVELS); do \
-	    items=$$($(MAKE) -s --no-print-directory LEVEL=$$level check-items); \
-	    case " $$items " in \
-	        *" route-check "*) echo "NOTE $$level is checked through detailed routing" ;; \
-	        *) echo "NOTE $$level is checked through placement: its flow does not route yet" ;; \
-	    esac; \
-	    for item in $$items; do \
-	        start=$$(date +%s); \
-	        if $(MAKE) --no-print-directory LEVEL=$$level $$item; then \
-	            echo "PASS $$level $$item ($$(( $$(date +%s) - start )) s)"; passed=$$((passed + 1)); \
-	        else \
-	            echo "FAIL $$level $$item ($$(( $$(date +%s) - start )) s)"; failed=$$((failed + 1)); \
-	        fi; \
-	    done; \
-	done; \
-	echo "check: $$passed passed, $$failed failed"; \
-	test $$passed -gt 0 && test $$failed -eq 0
+	@$(foreach level,$(filter-out $(CHECK_LEVELS),$(LEVELS)),echo "NOTE $(level) is not checked: it has no signoff/$(level).toml";) true
+	@$(foreach level,$(CHECK_LEVELS),echo "NOTE $(level) is checked through $(if $(call routes_of,$(level)),detailed routing,placement: its flow does not route yet)";) true
+	@echo "NOTE the ECO of $(ECO_LEVELS) is checked through its stage, its routed checks and its equivalence"
+	@scripts/check.sh "$(SOURCE_JOB)" "$(ECO_JOB)" "$(LAYOUT_JOB)"
 
 # Sign-off of the block: each level from its RTL to GDS and the sign-off
 # command, the lane first, since the top reads its views and its signed-off
