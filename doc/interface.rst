@@ -183,9 +183,14 @@ that is held by ``m_axis_tready``. No word is lost or reordered by a stall.
 
 A STEP_START takes effect two cycles after its header is accepted if no step
 runs, once every earlier load word has been written and at least five cycles
-after the last lane configuration. The step ends when its last result word
-has been written and every lane is idle. ``irq`` then rises, since the step
-end is an event, and a stalled command is carried out no earlier than that
+after the last lane configuration. The step ends once the last result word
+of every job that the lanes were given has been written and every lane and
+the Cholesky unit are idle, with or without a pivot error. Its step-end event
+falls three cycles after the cycle in which that last word is written, or
+later while a unit is still busy (specification, section 4.4). At the edge
+that ends the event's cycle the event count advances, the running bit of
+STATUS falls, the PIVOT flag is set after a pivot error, the cycle word is
+taken and ``irq`` rises. A stalled command is carried out from the next
 cycle.
 
 3. Reset
@@ -252,7 +257,8 @@ found and stays set until cleared through the ERROR register or by reset.
 ===  =========  ============================================================================
 Bit  Flag       Set when
 ===  =========  ============================================================================
-0    PIVOT      a Cholesky pivot of the running step was not a positive, finite, normal number
+0    PIVOT      at the end of a step in which a Cholesky pivot was not a positive, finite,
+                normal number (2.5)
 1    NONFINITE  a lane computed an infinite or NaN result element while its check was
                 enabled, tested before any floor is applied (7.5)
 2    CLASS      a header had a reserved class
@@ -271,11 +277,18 @@ that arrives after that count was read leaves ``irq`` high. If 256 events go
 unhandled the counts match again and ``irq`` falls; a host must not let this
 happen.
 
-A pivot error ends the step at once: no further job is issued, jobs already
-given to the lanes run to their end, and the current P is unchanged (2.3).
+After a pivot error no further job is given to the lanes, the jobs that
+they hold run to their end, and the step then ends as section 2.5 states. The
+current P is unchanged (2.3). Until the end, STATUS shows the step running
+and the flags as they were before the error, and a stalled command waits. A
+host therefore learns of the error from ``irq`` and the PIVOT flag, and the
+step has ended when it does.
+
 A NONFINITE result does not stop the step. After a pivot error the lanes
-finish their jobs on undefined S⁻¹ data, so NONFINITE is undefined for that
-step. A flag that is set in the cycle of a write that clears it stays set.
+finish their jobs on undefined S⁻¹ data, so NONFINITE is undefined from the
+error until the host clears it. This includes the report of a step that was
+started behind the failing one without a clear in between. A flag that is
+set in the cycle of a write that clears it stays set.
 
 Packet errors are handled as follows.
 
@@ -303,8 +316,10 @@ Case                                            Outcome
 ==============================================  =======================================================
 TILE_LOAD of F, Q, H or R while a step runs     proceeds at once into the next buffer; the running
                                                 step's results are unchanged
-TILE_LOAD of P while a step runs                waits for the step's end, then writes the new current P
-READBACK while a step runs                      waits for the step's end, then reads the new current P
+TILE_LOAD of P while a step runs                waits for the step's end, then writes the current P,
+                                                which a pivot error leaves unchanged
+READBACK while a step runs                      waits for the step's end, then reads the current P,
+                                                which a pivot error leaves unchanged
 STEP_START while a step runs                    waits for the running step's end, then starts
 LANE_CONFIG while a step runs                   waits for the step's end; every tile of a step sees one
                                                 configuration

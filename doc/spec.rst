@@ -160,7 +160,11 @@ writes that bank, with the Cholesky unit ahead of the packet interface.
 A write and a read of the same word never fall in one cycle. Loads of F, Q, H
 and R go to the buffer that the running step does not use, loads and
 readback of P wait for the step's end, and every tile that a step reads from
-its own results is read only after its ready bit is set (section 4.3).
+its own results is read only after its ready bit is set (section 4.3). The
+one exception is the drain after a pivot error, in which the fetch engines no
+longer wait for ready bits (section 4.4). A read can then meet a write of
+the same word and return any value, which reaches only K and the copy of P
+that is not current.
 
 4. Step computation
 ===================
@@ -244,11 +248,27 @@ M, are set. Phase 6 jobs are issued without waiting for it; their fetch
 waits for the S⁻¹ ready bits. The inverse is therefore the only barrier of a
 step.
 
-A step ends when every job has been issued, every lane is idle, the last
-result word is written and the Cholesky unit is idle. After a pivot error no
-further job is issued and the fetch engines stop waiting for ready bits, so
-the jobs already given to the lanes run to their end without effect on the
-current P.
+A step is complete in the first cycle in which all of the following hold:
+
+- every job of the list has been issued, or a pivot error has been found;
+- every result tile issued to a lane has had its last word written to its
+  bank;
+- no job is on its way to a lane, and every lane and every fetch engine is
+  idle;
+- the Cholesky unit is idle.
+
+The sequencer registers the write of a tile's last word one cycle after it,
+finds the step complete in the next cycle and raises the step-end event in
+the cycle after that. The event therefore falls three cycles after the cycle
+in which the step's last result word is written, or later while a lane, a
+fetch engine or the Cholesky unit is still busy, and ``irq`` is high from the
+next cycle. This holds with or without a pivot error.
+
+After a pivot error no further job is issued, and the fetch engines stop
+waiting for ready bits, so the jobs that the lanes already hold (at most two
+a lane) run to their end. Their results are written to the step's K region
+and to the copy of P that is not current, so the current P is unchanged. The
+interface document (sections 2.5 and 5) gives what the host sees.
 
 5. Cycle budget
 ===============
