@@ -458,7 +458,7 @@
      send({24'h6000_00, status[31:24]}, 1'b1);
  
      // idle stretch, then a load of the next step's F
-@@ -293,6 +332,52 @@
+@@ -293,6 +332,56 @@
        fail("irq high after the load");
      end
  
@@ -489,7 +489,11 @@
 +    wait_cycles(300);
 +    pivot_watch = 1'b0;
 +
-+    if (pivot_error_cycle < start_cycle || pivot_error_cycle > end_cycle) begin
++    // The error's cycle comes from the sequencer probe, which a flattened
++    // build does not have; the status above holds PIVOT in every build.
++    if (kcp_power_checks::sequencers == 0) begin
++      $display("pivot step: NOT CHECKED in this build: the cycle of the pivot error, since no kcp_sequencer is left");
++    end else if (pivot_error_cycle < start_cycle || pivot_error_cycle > end_cycle) begin
 +      fail("no pivot error during the third step");
 +    end
 +    $display("pivot step: %0d top idle cycles, from cycle %0d to %0d", pivot_idle_cycles,
