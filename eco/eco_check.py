@@ -65,6 +65,8 @@ def pins(arguments):
         fail(f"pins differ: {len(start_pins)} lines against {len(eco_pins)}")
     count = sum(1 for line in start_pins if line.startswith("- "))
     print(f"PASS  pins  die and {count} pins as in {arguments.start}")
+    if Path(arguments.start).read_bytes() == Path(arguments.eco).read_bytes():
+        print(f"note: {arguments.eco} equals {arguments.start} byte for byte")
 
 
 # Untouched sources
