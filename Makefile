@@ -413,4 +413,5 @@ FORCE:
 -include checks/toggle/toggle.mk
 
 -include eco/eco.mk
+-include tests/formal/formal.mk
 -include flow/common/handoff.mk
