@@ -21,6 +21,10 @@ from runs L8 and T9, which sign both levels off. ``make handoff`` was run
 on the layouts of release 1.1, and its manifest records both verdicts as
 PASS (runs L8 and T9), but the port budgets, arrivals and hand-off figures
 in the tables of the other sections are still those of release 1.0.
+Release 1.2 changes the documents and the benches and not the layouts: the
+ECO build's top is T9's layout byte for byte and its lane is L8's, so every
+figure of release 1.1 holds for it. Section 9 gives the erratum of release
+1.1.
 
 1. Clock
 ========
@@ -321,11 +325,13 @@ their clock pins are not counted in the budget origin.
 6. Hand-off set
 ===============
 
-``make handoff`` writes the hand-off set to ``build/handoff/views``. The
-set is copied from, or written on, the routed databases in
-``build/kcp_lane`` and ``build/kcp_top`` as they stand, and it never
-rebuilds a level. Its parasitics are the extraction of each level's whole
-sign-off run, from ``build/signoff/kcp_lane`` and ``build/signoff/kcp_top``.
+``make handoff`` writes two hand-off sets. ``build/handoff/frozen`` holds
+the signed-off design from ``build/kcp_lane`` and ``build/kcp_top``, and
+``build/handoff/eco`` the ECO build, with the lane as signed off and the
+top from ``build/kcp_top_eco``. Each set is copied from, or written on, the
+routed databases as they stand, and it never rebuilds a level. Its parasitics are the extraction of each level's whole
+sign-off run, from ``build/signoff/kcp_lane`` and ``build/signoff/kcp_top``
+(``build/signoff/kcp_top_eco`` for the ECO build's top).
 A missing build, view or sign-off run fails the set, and every missing file
 is named. So does a sign-off run that left a check out (a run with
 ``--only``, which also writes parasitics) or that judged another DEF or GDS
@@ -434,3 +440,41 @@ Reference register credit         the sign-off constraints' port slacks include 
                                   names, and another choice of register moved the scan
                                   output slacks by up to 0.49 ns at ss
 ================================  ==========================================================  =====================
+
+9. Erratum of release 1.1
+=========================
+
+Release 1.1's interface document (section 5) says that a pivot error ends
+the step at once. The block of release 1.1 does not do this. It ends such a
+step as release 1.2's interface document (section 2.5) states, once the
+jobs that the lanes hold have drained, and release 1.2 changes the
+documents and not the design. The following table gives what a host sees
+on release 1.1, from the testbench run ``pivot_end`` of release 1.2 on the
+RTL and on the routed netlist of release 1.1 (run record of release 1.2).
+
+===================================  ========================================================
+Event                                Seen at the ports of release 1.1
+===================================  ========================================================
+From the pivot error to the step     STATUS shows the step running and the error flags as
+end                                  before the error; ``irq`` rose 208 cycles after the
+                                     error in the power bench's step with n = 8, m = 8
+                                     and a failing pivot 7
+Step end                             ``irq`` rises, and STATUS shows the end event, PIVOT and
+                                     the cycle word together
+STEP_START, TILE_LOAD of P,          held with ``s_axis_tready`` low until the step end; a
+READBACK or LANE_CONFIG sent behind  STEP_START sent right behind the failing one was held
+the failing step                     for 976 cycles, and the next step's P matched the model
+                                     bit for bit at every offset tried
+Clear of PIVOT sent in the drain     clears nothing, and PIVOT is set at the step end
+NONFINITE with CHECK on              may be set by the drain, and stays set into a step
+                                     started behind the failing one without a clear
+===================================  ========================================================
+
+The fault that release 1.1's text implies, a STEP_START behind a failing
+step that starts at once and reads stale K, does not occur. A host that
+uses CHECK must still avoid the last row. The workaround is to wait for
+``irq`` after a step, read STATUS, and clear PIVOT and NONFINITE through the
+ERROR register before the next STEP_START whenever PIVOT is set. The part
+``pivot_wait`` of the run ``pivot_end`` passed with this practice on the RTL
+and the routed netlist of release 1.1, with its next steps matching the
+model bit for bit.

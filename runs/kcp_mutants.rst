@@ -473,3 +473,70 @@ The case reaches lane 2's south test only while the sequencer gives S tile
 (1, 1) of this step to lane 2. A change of the sequencer's lane order can
 make the case pass without reaching it, and nothing in the bench would show
 that.
+
+8. Release 1.2
+==============
+
+The ECO build of release 1.2 draws the top's mutants from the same RTL, with
+the patched benches. Run ET2m caught 27 of 30 and 19 of 20, as T9 did, and
+the top testbench alone caught 26 of 30, one more than in T9. Its survivors
+are 1, 5 and 19 in the draw of all and 106 in the control draw. None of the
+four changes anything at the top's ports that a bench can observe, so each
+was taken to a proof with SymbiYosys (``tests/formal/``, ``make
+mutant-proofs``).
+
+8.1 Method
+----------
+
+``tests/formal/mutate.py`` writes each mutant as a renamed copy of its RTL
+file, with the edit that the mutant check's netlist makes, and fails unless
+every edit matches exactly once. The edits were read against the check's
+mutated netlist. A miter runs the unit beside its mutant, both from zero
+with ``rst_n`` low for the first 12 cycles and free afterwards, ``scan_en``
+low and every other input free. Every clock gate is replaced by a model of
+a latch and an AND, so a proof holds for the kit's gate cell only as far as
+the cell behaves so. In the lane miter the multiply-adds and the operand
+buffers have free outputs, tied between the two copies while an instance
+has seen equal inputs. The proofs are k-inductions of depth 16 on smtbmc
+with Z3, and their invariants (register correspondence) are proved in the
+same run. No 64-bit sum is in their cone.
+
+8.2 Results
+-----------
+
+The following table gives each survivor's proof. The lane's are from a run of
+``make mutant-proofs``, which took 7.9 minutes with its two bad inputs, and
+the Cholesky miter's from runs of its tasks by hand.
+
+========  ============================  =============================================  ==============================
+Survivor  Assumptions beyond 8.1        Verdict                                        State
+========  ============================  =============================================  ==============================
+1         ``sts_done`` is not           successful proof by k-induction, 61 s          proved equivalent at the
+          compared, since the top's                                                    lane's other outputs
+          sequencer does not read it
+106       no operand beat reaches a     successful proof by k-induction, 236 s         proved equivalent under the
+          full operand set (interface                                                  operand rule
+          document, section 7.3)
+5         the FMA model's six stages,   abc pdr stopped at 700 s, frame 43             survivor, undecided
+          grants only on a request
+19        as for 5                      abc pdr stopped at 700 s, frame 52             survivor, undecided
+========  ============================  =============================================  ==============================
+
+Each lane proof was seen to fail on a bad input: the same miter, without
+its invariants, against a mutant that does change an output (``lane_hold``
+reset to 0 for survivor 1, and the k step start reading the other set's
+full flag for survivor 106). Both gave a counterexample on ``cmd_ready``, at
+steps 27 and 33. Without the operand rule, the proof of 106 was undecided
+after 420 s. That the top keeps the rule, and that the top never reads
+``sts_done`` beyond its capture register, rest on the interface document
+and on reading the RTL, not on a proof.
+
+Survivors 5 and 19 stay as survivors. A lemma that no multiply-add takes
+port c through the forward was not proved (its induction failed at 24
+steps). Survivor 5 also showed a case that the argument of section 3.4
+does not cover: the forward fires at program addresses 27 and 431 on an
+operation that is no multiply-add, and a reset six cycles later loads the
+general registers with results that differ between the copies, so a proof
+also needs every general word written before it is read again. Survivor 19
+needs an invariant that counts granted words against program addresses,
+which was not written.
