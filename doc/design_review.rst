@@ -141,7 +141,7 @@ R5-1   serious   After an idle stretch a JOB reaches the lane.  cmd_valid, opd_s
                  ends. Behind the input gate it stays 1 after
                  the beat, and the job is taken in every cycle
 R5-2   serious   Interface 5 ends a step with a pivot error at  A step with a pivot error ends as every step    Testbench run pivot_end (STEP_START     met in the
-                 once, while each lane's phase 6 job runs on    does, once its last result word is written and  behind a failing step at 15 offsets,    documents, run ET2
+                 once, while each lane's phase 6 job runs on    does, once its last result word is written and  behind a failing step at 15 offsets,    documents, run ET3
                  for about 150 cycles. 64 cycles later the      every lane is idle, and interface 2.5 and 5     reset in the drain, the wait for irq),
                  top's rule calls a cycle idle in which lanes,  and specification 4.4 say so alike              top power bench, third step
                  fetch engines and bank writes are busy. A
@@ -170,13 +170,13 @@ R5-5   moderate  The lane's reset register (specification       The reset regist
                  never samples the falling rst_n pin, and
                  FLOOR keeps its floor through reset against
                  interface 3
-R5-6   moderate  A lane holding a phase 6 job through the       A second lane row of 256 cycles with            Top power bench, R5-6 row at every      met, run ET2
+R5-6   moderate  A lane holding a phase 6 job through the       A second lane row of 256 cycles with            Top power bench, R5-6 row at every      met, run ET3
                  inverse (493 cycles in the model) has          cmd_valid, opd_s_valid and opd_n_valid low and  lane in the top (R6-8)
                  sts_busy high, no input and, by section 8.3,   rst_n high, whatever sts_busy. It covers two k
                  every enable low. The rule needs sts_busy      steps (128), the pipeline (6), a drain of
                  low, so a root left open whenever sts_busy is  three columns (24), the done pulse and the
                  high still passes                              root's three cycles
-R5-7   minor     The top's rule holds only between steps, so a  A row for the Cholesky unit, whose gates are    Top power bench, R5-7 row over three    met, run ET2
+R5-7   minor     The top's rule holds only between steps, so a  A row for the Cholesky unit, whose gates are    Top power bench, R5-7 row over three    met, run ET3
                  top whose units' gates stay open through       closed in every cycle of a step before its S    steps, one with a pivot error (R6-6)
                  every step passes it. The Cholesky unit's      ready bits are set and from 16 cycles after
                  gate was open on 0.077 of the workload's       its last S⁻¹ word
@@ -209,18 +209,18 @@ R5-11  minor     Interface 3 counts the synchronizer (2), the   Interface 3 list
                  specification 8.1 names neither. The block's   7.3 means
                  reset of interface 7.3 now has two release
                  edges
-R6-1   moderate  The plan put the step-end event in the first   Specification 4.4 and interface 2.5 give the    Top power bench, R6-1 row: every step   met, run ET2
+R6-1   moderate  The plan put the step-end event in the first   Specification 4.4 and interface 2.5 give the    Top power bench, R6-1 row: every step   met, run ET3
                  cycle in which the end conditions hold, which  event three cycles after the last result        end three cycles after the last result
                  no port shows. In the RTL the event falls      write, or later while a unit is busy, and what  write
                  three cycles after the cycle of the last       changes at the edge that ends it.
                  result write.
-R6-2   moderate  Interface 5 set PIVOT when the error was       The PIVOT row sets the flag at the end of the   Testbench run pivot_end: STATUS polled  met, run ET2
+R6-2   moderate  Interface 5 set PIVOT when the error was       The PIVOT row sets the flag at the end of the   Testbench run pivot_end: STATUS polled  met, run ET3
                  found, but the RTL sets it at the step end. A  step, and section 5 says that STATUS shows the  through the drain, a clear of PIVOT
                  STATUS 67 cycles after the error read running  flags as before the error until then.           taken in it
                  1 and PIVOT 0, and a clear sent then found
                  nothing to clear.
 R6-3   minor     The plan's drain of 140 to 160 cycles was too  The erratum gives the host irq to wait for and  Testbench run pivot_end, span check     partly met, run
-                 narrow: 102 to 182 cycles from the error to    no bound. The testbench checks that its         (13 headers before irq, 2 after); no    ET2
+                 narrow: 102 to 182 cycles from the error to    no bound. The testbench checks that its         (13 headers before irq, 2 after); no    ET3
                  the event were measured (m = 1 to 8). The      offsets span the failing step's irq.            header in each cycle near irq
                  cycle model, which times the test's offsets,
                  runs about 40 cycles early.
@@ -228,12 +228,12 @@ R6-4   minor     A cycle model that only stops issue at the     The model's fetc
                  error never ends the step, since no S⁻¹ word   from the error cycle, as the RTL's does.        every pivot of n/m = 24/8, 12/4 and     test
                  is written and the phase 6 fetch waits for                                                     8/2
                  one.
-R6-5   minor     Specification 3.3 read every tile of a step's  Specification 3.3 gives the drain as the one    Testbench run pivot_end, readback       met, run ET2
+R6-5   minor     Specification 3.3 read every tile of a step's  Specification 3.3 gives the drain as the one    Testbench run pivot_end, readback       met, run ET3
                  own results after its ready bit, and           exception, and interface 6 the current P,       after a failing step returns the P
                  interface 6 gave a held READBACK or TILE_LOAD  which a pivot error leaves unchanged.           loaded before it
                  of P the new current P. After a pivot error
                  neither holds.
-R6-6   minor     The proposed R5-7 row opened its second        The row also covers the cycles from 16 after a  Top power bench, R5-7 row, third step   met, run ET2
+R6-6   minor     The proposed R5-7 row opened its second        The row also covers the cycles from 16 after a  Top power bench, R5-7 row, third step   met, run ET3
                  window 16 cycles after the last S⁻¹ write,     pivot error to the step end.                    (191 cycles after the error)
                  which a pivot step never makes, so Cholesky
                  gates left open from the abort to the end

@@ -382,10 +382,13 @@ instance count of the lane's own GDS and eight banks, and that each SPEF
 names its level, with total capacitance in the order ff, tt, ss.
 ``make handoff-bad`` shows these checks failing on a set whose lane SPEF
 files of ss and ff are swapped, on one whose lane GDS is the top's and on a
-lane sign-off report that lists a check as not run. The set holds 34 files
-besides the MANIFEST. The set of release 1.0 (runs L5 and T6), which held
-the flow's SPEF files, was 758 MB. The present target has not been run on
-any build yet.
+lane sign-off report that lists a check as not run. ``make handoff`` wrote
+both sets of release 1.2 from the build of its release run (runs L9, T10
+and ET3) in 2.6 minutes. Each holds 34 files besides the MANIFEST, 614 MB.
+The frozen set's MANIFEST records both verdicts as PASS, and the ECO set's
+records PASS for the lane and OPEN for the ECO top, whose two open rows
+are the sign-off command's (README, section 2). The set of release 1.0
+(runs L5 and T6), which held the flow's SPEF files, was 758 MB.
 
 7. Diagonal floor
 =================

@@ -303,9 +303,10 @@ testbench's workload run measures the design itself.
 6.1 Factor and inverse
 ----------------------
 
-The unit always works on an 8x8 matrix. It reads S through port 0 and forms
-s(a, b) for 0 <= a <= b <= 7 as the stored element where a < m and b < m, and
-otherwise as 1.0 on the diagonal and +0 off it. The padded block of S is
+The unit always works on an 8x8 matrix. It reads all 36 stored upper
+elements of S through port 0, whatever m, and forms s(a, b) for
+0 <= a <= b <= 7 as the stored element where a < m and b < m, and otherwise
+as 1.0 on the diagonal and +0 off it. The padded block of S is
 therefore the identity whatever the stored tiles hold. It then computes the
 following, where every operation is one fma of section 2 and loops run in
 ascending order.

@@ -68,6 +68,9 @@ B3     kcp_top   3ede98f  netlist       n/a       n/a         n/a       n/a     
 EP1    top ECO   7ca3259  ECO stage     +0.241    0           +0.101    0         0           0 of 37,419 cells changed   kcp_step_end.rst (DEF equals T9)
 ET2    top ECO   3ede98f  sign-off      +0.122    0           +0.096    0         0           3,169.4 x 2,184.16 um       kcp_step_end.rst (failed)
 ET2m   top ECO   83c4c6c  mutants       n/a       n/a         n/a       n/a       n/a         27 of 30, 19 of 20          kcp_step_end.rst (passed)
+L9     kcp_lane  d33d3af  sign-off      +0.979    0           +0.061    0         0           717.5 x 840.5 um            kcp_release_1_2.rst (PASS)
+T10    kcp_top   d33d3af  sign-off      +0.122    0           +0.096    0         0           3,169.4 x 2,184.16 um       kcp_release_1_2.rst (PASS)
+ET3    top ECO   d33d3af  sign-off      +0.122    0           +0.096    0         0           3,169.4 x 2,184.16 um       kcp_release_1_2.rst (OPEN, tool rows)
 =====  ========  =======  ============  ========  ==========  ========  ========  ==========  ==========================  ====================================
 
 Hold is the worst hold slack at ff_n40C_1v95, placed or from sign-off. For
@@ -113,7 +116,9 @@ B2 and B3 ran the ECO's new testbench run and power bench in the simulator
 on the RTL and on the routed netlists of release 1.1. EP1 is the top's ECO
 stage on T9's routed database, with the flow's figures. ET2 is the whole
 sign-off run of the ECO top on the build, and ET2m its mutant check again
-after the power bench was mended.
+after the power bench was mended. L9, T10 and ET3 are the whole sign-off
+runs of ``make signoff`` from a clean checkout of the release commit of
+1.2, which rebuilt both levels from their RTL and the ECO top on T10.
 
 T5's overflow read 0 in this table and is corrected to the 2,079 edges of
 its record (run record of T6, section 4), which counts them as T6's 2,284
