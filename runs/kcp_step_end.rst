@@ -229,4 +229,6 @@ alone in release 1.1, and the ECO items after it took 131 s. Its routed
 DEF files of the lane, the top and the ECO top equal those of L8 and T9
 byte for byte. The lane's lock check of that trial found no locked limits
 beside the clone, which was set up after that check had run, and the
-top's compared them.
+top's compared them. A second trial, on a clean clone of 0eed96d with the
+locked limits beside it from the start, ended ``check: 22 passed, 0
+failed`` after 28.9 minutes, with both lock checks comparing.
