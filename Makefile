@@ -338,10 +338,13 @@ signoff-level: $(FINAL_GDS) $(FINAL_DEF) $(SYNTH_NETLIST)
 signoff-slack: $(FINAL_DEF) $(SYNTH_NETLIST)
 	$(SIGNOFF) --only slack,electrical --out build/signoff/$(LEVEL).slack
 
-# The items of every level that has a sign-off configuration, and those of the
-# ECO levels, run as three jobs side by side: the source checks of both levels,
-# those of the ECO build, and the layout chain of the lane, the top and the
-# top's ECO (scripts/check.sh). Every item counts, and any failure fails.
+# The items of every level that has a sign-off configuration and those of the
+# ECO stage run as two jobs side by side: the source checks of both levels, and
+# the layout chain of the lane, the top and the top's ECO stage
+# (scripts/check.sh). Every item counts, and any failure fails. The ECO stage
+# has no sign-off configuration of its own while the patches change nothing:
+# it is checked through its stage, its routed checks, its equivalence, its move
+# and pin check and that check's bad inputs.
 empty :=
 space := $(empty) $(empty)
 comma := ,
@@ -349,23 +352,21 @@ routes_of       = $(wildcard flow/$(patsubst kcp_%,%,$(1))/detail_route.tcl)
 layout_items_of = $(if $(call routes_of,$(1)),flow views routed-slack route-check signoff-early floorplan-check equiv,\
                       flow views placed-slack signoff-early floorplan-check equiv)
 job_group       = $(1):$(subst $(space),$(comma),$(strip $(2)))
-ECO_CHECK_ITEMS := eco-routed-slack eco-route-check eco-equiv eco-layout-check eco-lane-check
+ECO_CHECK_ITEMS := eco-routed-slack eco-route-check eco-equiv eco-layout-check eco-lane-check eco-check-bad
 
 SOURCE_JOB  = $(subst $(space),;,$(foreach level,$(CHECK_LEVELS),$(call job_group,$(level),signoff-source)))
-ECO_JOB     = $(subst $(space),;,$(foreach level,$(ECO_LEVELS),$(call job_group,$(level),eco-signoff-source)))
 LAYOUT_JOB  = $(subst $(space),;,$(foreach level,$(CHECK_LEVELS),$(call job_group,$(level),$(call layout_items_of,$(level)))) \
                   $(foreach level,$(ECO_LEVELS),$(call job_group,$(level),$(ECO_CHECK_ITEMS))))
 
 check:
 	@$(foreach level,$(filter-out $(CHECK_LEVELS),$(LEVELS)),echo "NOTE $(level) is not checked: it has no signoff/$(level).toml";) true
 	@$(foreach level,$(CHECK_LEVELS),echo "NOTE $(level) is checked through $(if $(call routes_of,$(level)),detailed routing,placement: its flow does not route yet)";) true
-	@echo "NOTE the ECO of $(ECO_LEVELS) is checked through its stage, its routed checks and its equivalence"
-	@scripts/check.sh "$(SOURCE_JOB)" "$(ECO_JOB)" "$(LAYOUT_JOB)"
+	@echo "NOTE the ECO stage of $(ECO_LEVELS) is checked through its stage, its routed checks, its equivalence and its move and pin check"
+	@scripts/check.sh "$(SOURCE_JOB)" "$(LAYOUT_JOB)"
 
 # Sign-off of the block: each level from its RTL to GDS and the sign-off
 # command, the lane first, since the top reads its views and its signed-off
-# GDS, then the project's own checks of what the command does not measure,
-# then the same for the ECO build on the signed-off layouts.
+# GDS, then the project's own checks of what the command does not measure.
 OWN_CHECKS := fourstate scan-shift latency flat-timing outline-check ir-drop toggle-coverage
 
 signoff:
@@ -379,14 +380,6 @@ signoff:
 	    fi; \
 	done; \
 	$(MAKE) --no-print-directory own-checks || failed=$$((failed + 1)); \
-	for level in $(ECO_LEVELS); do \
-	    if $(MAKE) --no-print-directory LEVEL=$$level eco eco-signoff; then \
-	        echo "DONE sign-off of the $$level ECO"; \
-	    else \
-	        echo "FAIL sign-off of the $$level ECO"; failed=$$((failed + 1)); \
-	    fi; \
-	done; \
-	$(MAKE) --no-print-directory own-checks-eco || failed=$$((failed + 1)); \
 	echo "signoff: $$failed failed"; \
 	test $$failed -eq 0
 

@@ -48,7 +48,7 @@
     "plusargs": [
       "+test=workload",
       "+test=measurements",
-      "+test=pivots",
+      "+test=pivot_end +watchdog=200000",
       "+test=random_reset +verilator+rand+reset+2",
       "+test=meetings",
       "+test=reset_beat",

@@ -4,7 +4,9 @@
 # Each ECO stage starts from its level's final database, so make brings the
 # frozen level up to date first. ECO_LEVELS names the levels that the change
 # reaches. The top's ECO reads the lane ECO's views where the lane is among
-# them, and the signed-off lane's views where it is not.
+# them, and the signed-off lane's views where it is not. A late change comes as
+# patches in eco/*.patch; with none, the stage runs on the unchanged sources,
+# and make check holds it to changing nothing.
 
 ECO_LEVELS ?= kcp_top
 
@@ -48,7 +50,7 @@ endif
 endif
 
 .PHONY: eco eco-source eco-synth eco-plan eco-stage eco-views eco-gds eco-report eco-equiv \
-        eco-routed-report eco-scan-shift eco-signoff
+        eco-routed-report eco-scan-shift
 
 # ------------------------------------------------------------------------------
 # Patched sources
@@ -284,21 +286,13 @@ eco-report: $(ECO_REPORT)
 
 eco: $(ECO_FINAL_DB) $(ECO_FINAL_GDS) eco-views $(ECO_REPORT)
 
-# Sign-off of the ECO level, with its own configuration
-eco-signoff: $(ECO_FINAL_GDS) $(ECO_FINAL_DB) $(ECO_SYNTH)
-	signoff run -j $(THREADS) signoff/$(LEVEL)_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/$(LEVEL)_eco
-
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
 # make check runs these after the frozen level's items, the lane first, so
 # that the top's ECO finds the lane's.
 
-.PHONY: eco-signoff-source eco-routed-slack eco-route-check
-
-eco-signoff-source: $(ECO_SOURCE_STAMP)
-	signoff run -j $(THREADS) signoff/$(LEVEL)_eco.toml --only lock,design,bench,coverage,mutants \
-	    --out build/signoff/$(LEVEL)_eco.bench
+.PHONY: eco-routed-slack eco-route-check
 
 # Negative slack fails unless signoff/pending holds a row LEVEL_eco_routed_slack.
 eco-routed-slack: $(ECO_ROUTED_REPORT)
@@ -310,38 +304,6 @@ eco-route-check: $(ECO_FINAL_DB)
 	@awk '/^router violations/ { found++; if ($$3 > 0) exit 1 } \
 	      /^antenna violations/ { found++; if ($$3 > 0) exit 1 } \
 	      /^unrouted nets/ { found++; if ($$3 > 0) exit 1 } END { exit found != 3 }' $(ECO_REPORTS)/eco_layout.rpt
-
-# ------------------------------------------------------------------------------
-# Own checks of the ECO build
-# ------------------------------------------------------------------------------
-# The frozen build's checks, run on the ECO layouts and netlists as they stand,
-# with the patched RTL and the ECO sign-off runs, into folders of their own.
-
-ECO_CHECKS := build/checks/eco
-ECO_OWN    := CHECK_FLOW=0 CHECK_DIR=$(ECO_CHECKS) \
-              LANE_NETLIST=$(ECO_LANE_BUILD)/6_final.v TOP_NETLIST=build/kcp_top_eco/6_final.v \
-              FOURSTATE_DESIGN=designs/kcp_top_eco.json \
-              FLAT_LANE=$(ECO_LANE_BUILD) FLAT_TOP=build/kcp_top_eco FLAT_DIR=$(ECO_CHECKS)/flat_timing \
-              OUTLINE_LANE_DEF=$(ECO_LANE_BUILD)/6_final.def OUTLINE_TOP_DEF=build/kcp_top_eco/6_final.def \
-              OUTLINE_DIR=$(ECO_CHECKS)/outline IR_DIR=$(ECO_CHECKS)/ir_drop \
-              IR_LANE_RUN=$(ECO_LANE_RUN) IR_TOP_RUN=build/signoff/kcp_top_eco \
-              IR_LANE_VARIANT=$(if $(filter kcp_lane,$(ECO_LEVELS)),_eco) IR_TOP_VARIANT=_eco \
-              TOGGLE_DIR=$(ECO_CHECKS)/toggle TOGGLE_DESIGNS="designs/kcp_top_eco.json designs/kcp_lane.json"
-ECO_OWN_CHECKS := fourstate scan-shift latency flat-timing outline-check ir-drop toggle-coverage \
-                  eco-layout-check eco-lane-check
-
-.PHONY: own-checks-eco
-own-checks-eco:
-	@passed=0; failed=0; \
-	for item in $(ECO_OWN_CHECKS); do \
-	    if $(MAKE) --no-print-directory $(ECO_OWN) $$item; then \
-	        echo "PASS ECO $$item"; passed=$$((passed + 1)); \
-	    else \
-	        echo "FAIL ECO $$item"; failed=$$((failed + 1)); \
-	    fi; \
-	done; \
-	echo "own checks of the ECO build: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
 
 # ------------------------------------------------------------------------------
 # Moves, pins and the untouched lane

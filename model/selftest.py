@@ -828,6 +828,35 @@ def cycle_model():
     return bad
 
 
+@check
+def cycle_model_pivot():
+    info = sched.program_summary()
+    bad = []
+    for n, m in ((24, 8), (12, 4), (8, 2)):
+        normal = sched.simulate(n, m, 2, info)
+        errors = []
+        for pivot in range(m):
+            name = 'n = %d, m = %d, pivot %d' % (n, m, pivot)
+            step = sched.simulate(n, m, 2, info, pivot)
+            issued = step.jobs[:step.next_job]
+            if step.error <= step.chol['s_written']:
+                bad.append('%s: error cycle %d before the last S word' % (name, step.error))
+            if any(job.issued >= step.error for job in issued):
+                bad.append('%s: a job issued from the error cycle on' % name)
+            end = max(max(job.done for job in issued) + 1, step.error + sched.ABORT_CYCLES)
+            if step.end != end:
+                bad.append('%s: step end %d, expected %d' % (name, step.end, end))
+            if step.irq - step.end != normal.irq - normal.end:
+                bad.append('%s: step end to irq %d cycles' % (name, step.irq - step.end))
+            if not step.error < step.irq < normal.irq:
+                bad.append('%s: error cycle %d, step %d cycles, normal step %d'
+                           % (name, step.error, step.irq, normal.irq))
+            errors.append(step.error)
+        if errors != sorted(set(errors)):
+            bad.append('n = %d, m = %d: error cycles %s' % (n, m, errors))
+    return bad
+
+
 # ---------------------------------------------------------------------------
 # Runner
 # ---------------------------------------------------------------------------

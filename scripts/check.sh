@@ -4,7 +4,7 @@
 # ------------------------------------------------------------------------------
 # Usage: check.sh LEVEL_ITEMS... where each argument is LEVEL:ITEM,ITEM,...
 # The source checks need only the RTL and the benches, so they run beside the
-# layout chain, which takes the lane, then the top, then the top's ECO. Each
+# layout chain, which takes the lane, then the top, then the top's ECO stage. Each
 # job's output is printed whole when it ends, and every item counts.
 
 set -uo pipefail

@@ -50,12 +50,18 @@ module kcp_top_tb;
   localparam logic [15:0] FLOOR_MAGIC = 16'h464C;
   localparam logic [31:0] FLOOR_RESET = 32'hFF800000;
   localparam logic [31:0] DECOY_FLOOR = 32'h7F7FFFFF;
+  localparam logic [15:0] CYCLE_MAGIC = 16'h4359;
 
   // limits in clock cycles
   localparam int RESET_EDGES   = 8;
   localparam int STEP_WAIT     = 20000;
   localparam int RESPONSE_WAIT = 20000;
   localparam int ERROR_LIMIT   = 12;
+  localparam string PIVOT_END_TESTS [4] = '{"pivots", "pivot_drain", "pivot_reset", "pivot_wait"};
+
+  // STEP_START offsets behind a pivot error, from the model's error cycle
+  localparam int DRAIN_OFFSETS = 14;
+  localparam int DRAIN_SPACING = 16;
 
   typedef logic [31:0] tile_t [16];
 
@@ -156,6 +162,9 @@ module kcp_top_tb;
   // FLOOR of each case record, and the word last written
   logic [31:0] floor_values [1 + MAX_RECORDS];
   logic [31:0] floor_word    = FLOOR_RESET;
+
+  // cycle model figures of each case record
+  logic [31:0] cycle_values [1 + MAX_RECORDS];
 
   // stream monitor
   int          since_release      = 0;
@@ -1732,6 +1741,336 @@ module kcp_top_tb;
       check_p(7, phase);
     endtask
 
+    // -------------------------------------------------------------------------
+    // Step end after a pivot error
+    // -------------------------------------------------------------------------
+
+    static task read_cycle_values(input string name);
+      string path;
+
+      path = {case_folder, "/", name, "_cycles.hex"};
+      foreach (cycle_values[k])
+        cycle_values[k] = 32'h0;
+      $readmemh(path, cycle_values);
+      if (cycle_values[0] !== {CYCLE_MAGIC, 16'(case_records)}) begin
+        fail($sformatf("%s holds no model figures for each record of %s.hex", path, name));
+        finish_run();
+      end
+      for (int record = 0; record < case_records; record++)
+        if (record_pivot(record) && (model_error(record) == 0 || model_error(record) >= model_count(record))) begin
+          fail($sformatf("%s: record %0d has a pivot error and no model error cycle", path, record));
+          finish_run();
+        end
+    endtask
+
+    static function int model_error(int record);
+      return int'(cycle_values[1 + record][15:0]);
+    endfunction
+
+    static function int model_count(int record);
+      return int'(cycle_values[1 + record][31:16]);
+    endfunction
+
+    static task wait_until(input longint target);
+      while (cycle < target)
+        @(posedge clk);
+    endtask
+
+    // Counts the end event of a step and compares a status that was read
+    // after that end
+    static task compare_end(input int record, input status_t status, input int cycles,
+                            input bit next_running, input string what);
+      exp_count++;
+      if (record_pivot(record))
+        exp_flags |= FLAG_PIVOT;
+      else
+        exp_copy = ~exp_copy;
+
+      if (status.count !== 8'(exp_count) || status.handled !== 8'(exp_handled))
+        fail($sformatf("%s: event count %0d and handled %0d, expected %0d and %0d",
+                       what, status.count, status.handled, 8'(exp_count), 8'(exp_handled)));
+      if (status.flags !== exp_flags)
+        fail($sformatf("%s: error flags %06b, expected %06b", what, status.flags, exp_flags));
+      if (status.copy !== exp_copy)
+        fail($sformatf("%s: current P copy %0d, expected %0d", what, status.copy, exp_copy));
+      if (status.running !== next_running)
+        fail($sformatf("%s: running bit %0d, expected %0d", what, status.running, next_running));
+      if (status.cycles !== 16'(cycles))
+        fail($sformatf("%s: cycle word %0d, measured %0d from STEP_START to irq", what, status.cycles, cycles));
+    endtask
+
+    // Record 0 fails at a pivot and record 1 follows it. With delay below
+    // zero the second STEP_START goes right behind the first, otherwise it
+    // is offered for the edge delay cycles after the model's error cycle.
+    static task drain_trial(input int delay, output longint accept_edge, output longint other_edge,
+                            output longint failing_irq, output int failing_cycles, output int next_cycles);
+      status_t status;
+
+      start_step(0, accept_edge);
+      if (delay >= 0)
+        wait_until(accept_edge + longint'(model_error(0) + delay) - 1);
+      start_step(1, other_edge);
+
+      // A held STEP_START holds this STATUS too, so it must find the
+      // failing step ended and the next one running.
+      read_status(status);
+      wait_step_end(accept_edge, failing_cycles);
+      failing_irq = irq_rise_edge;
+      compare_end(0, status, failing_cycles, 1'b1, "STATUS behind the next STEP_START");
+
+      irq_clear(exp_count);
+      wait_step_end(cycle, next_cycles);
+      next_cycles = int'(irq_rise_edge - other_edge);
+      step_ended(1, next_cycles, 1'b0);
+      check_p(1, phase);
+    endtask
+
+    static task test_pivot_drain();
+      longint accept_edge;
+      longint other_edge;
+      longint failing_irq;
+      longint next_irq;
+      int failing_cycles;
+      int failing_alone;
+      int next_cycles;
+      int next_alone;
+      int held_gap;
+      int delay;
+      int before_irq;
+      int after_irq;
+      string side;
+
+      read_cases("pivot_drain");
+      read_cycle_values("pivot_drain");
+      power_on_reset();
+
+      // both steps timed alone
+      phase = "pivot error, next step after its irq";
+      load_inputs(0, 5'h1F);
+      clear_irq();
+      start_step(0, accept_edge);
+      wait_step_end(accept_edge, failing_alone);
+      step_ended(0, failing_alone, 1'b0);
+      clear_irq();
+      start_step(1, other_edge);
+      wait_step_end(other_edge, next_alone);
+      step_ended(1, next_alone, 1'b0);
+      check_p(1, phase);
+      $display("pivot error step: model error cycle %0d, model %0d cycles, measured %0d cycles",
+               model_error(0), model_count(0), failing_alone);
+      $display("next step alone: model %0d cycles, measured %0d cycles", model_count(1), next_alone);
+
+      // STEP_START right behind the failing one, then across its drain
+      before_irq = 0;
+      after_irq = 0;
+      held_gap = -1;
+      for (int trial = 0; trial <= DRAIN_OFFSETS; trial++) begin
+        delay = trial == 0 ? -1 : DRAIN_SPACING * (trial - 1);
+        phase = trial == 0 ? "STEP_START right behind a pivot error"
+                           : $sformatf("STEP_START %0d cycles after the model's error cycle", delay);
+        clear_errors(FLAG_PIVOT);
+        load_inputs(0, 5'h10);
+        clear_irq();
+        drain_trial(delay, accept_edge, other_edge, failing_irq, failing_cycles, next_cycles);
+        next_irq = other_edge + longint'(next_cycles);
+
+        if (failing_cycles != failing_alone)
+          fail($sformatf("the failing step took %0d cycles, and %0d with nothing behind it",
+                         failing_cycles, failing_alone));
+        if (other_edge < failing_irq) begin
+          before_irq++;
+          // a held step starts at the same point of every failing step's end
+          if (held_gap < 0)
+            held_gap = int'(next_irq - failing_irq);
+          else if (next_irq - failing_irq != longint'(held_gap))
+            fail($sformatf("the held step ended %0d cycles after the failing step's irq, %0d in the first trial",
+                           next_irq - failing_irq, held_gap));
+        end
+        else begin
+          after_irq++;
+          if (next_cycles != next_alone)
+            fail($sformatf("the next step took %0d cycles after the failing step's irq, and %0d alone",
+                           next_cycles, next_alone));
+        end
+        side = other_edge < failing_irq ? "before" : "after";
+        $display("%s: accepted at edge %0d of the failing step, %0d %s its irq; steps %0d and %0d cycles",
+                 phase, other_edge - accept_edge,
+                 other_edge < failing_irq ? failing_irq - other_edge : other_edge - failing_irq,
+                 side, failing_cycles, next_cycles);
+      end
+
+      $display("pivot drain: %0d STEP_START headers accepted before the failing step's irq, %0d after; held step ends %0d cycles after that irq",
+               before_irq, after_irq, held_gap);
+      if (before_irq == 0 || after_irq == 0)
+        fail("the STEP_START offsets did not span the failing step's end");
+    endtask
+
+    static task test_pivot_reset();
+      longint accept_edge;
+      longint release_edge;
+      int failing_alone;
+      int cycles;
+      int delays [4];
+
+      read_cases("pivot_reset");
+      read_cycle_values("pivot_reset");
+      power_on_reset();
+
+      phase = "pivot error timed alone";
+      load_inputs(0, 5'h1F);
+      clear_irq();
+      start_step(0, accept_edge);
+      wait_step_end(accept_edge, failing_alone);
+      step_ended(0, failing_alone, 1'b0);
+      $display("pivot error step: model error cycle %0d, model %0d cycles, measured %0d cycles",
+               model_error(0), model_count(0), failing_alone);
+
+      delays = '{48, 96, 144, 168};
+      foreach (delays[index]) begin
+        phase = $sformatf("reset %0d cycles after the model's error cycle", delays[index]);
+        if (model_error(0) + delays[index] >= failing_alone)
+          fail("the reset would come after the failing step's end");
+        load_inputs(0, 5'h1F);
+        clear_irq();
+        start_step(0, accept_edge);
+
+        // in the drain there is no end event and no PIVOT flag yet
+        wait_until(accept_edge + longint'(model_error(0) + delays[index] - 16));
+        check_status("drain", 1'b1, 1'b0);
+        wait_until(accept_edge + longint'(model_error(0) + delays[index]));
+        if (irq_rise_edge > accept_edge)
+          fail("the failing step ended before the reset");
+        reset_at(0.5, 0.5);
+        release_edge = cycle;
+
+        // NOP offered from the first edge after reset, then STATUS
+        nop();
+        $display("%s: NOP accepted at edge %0d after rst_n rose", phase, s_last_edge - release_edge + 1);
+        @(posedge clk);
+        if (irq !== 1'b0)
+          fail("irq is not low after reset");
+        check_status("after reset in the drain", 1'b0, 1'b1);
+
+        // nothing of the abandoned step comes later
+        wait_until(accept_edge + longint'(failing_alone) + 64);
+        check_status("after the failing step's end time", 1'b0, 1'b1);
+
+        phase = $sformatf("step after a reset %0d cycles after the model's error cycle", delays[index]);
+        load_inputs(1, 5'h1F);
+        clear_irq();
+        start_step(1, accept_edge);
+        wait_step_end(accept_edge, cycles);
+        step_ended(1, cycles, 1'b0);
+        check_p(1, phase);
+      end
+    endtask
+
+    // The pivot runs of release 1.1 and the step end after a pivot error, in
+    // one run, so that the bench keeps its twelve runs
+    static task test_pivot_end();
+      string name;
+
+      // Each later test starts from a reset asserted as at time zero, whose
+      // release its power-on reset gives.
+      name = test_name;
+      foreach (PIVOT_END_TESTS[t]) begin
+        test_name = PIVOT_END_TESTS[t];
+        if (t > 0) begin
+          @(posedge clk);
+          #(0.1 * period_ns);
+          rst_n = 1'b0;
+        end
+        case (t)
+          0: test_pivots();
+          1: test_pivot_drain();
+          2: test_pivot_reset();
+          3: test_pivot_wait();
+        endcase
+        $display("%s: %0d errors after %0d edges", test_name, errors, cycle);
+      end
+      test_name = name;
+    endtask
+
+    static task test_pivot_wait();
+      longint accept_edge;
+      longint running_edge;
+      longint drain_clear_edge;
+      int cycles;
+      int last_cycles;
+      int polls;
+      status_t status;
+
+      read_cases("pivot_wait");
+      read_cycle_values("pivot_wait");
+      power_on_reset();
+
+      // wait for irq, read P back, then the next step
+      phase = "irq after a pivot error";
+      load_inputs(0, 5'h1F);
+      clear_irq();
+      start_step(0, accept_edge);
+      wait_step_end(accept_edge, cycles);
+      step_ended(0, cycles, 1'b0);
+      check_p(0, phase);
+      $display("pivot error step: model error cycle %0d, model %0d cycles, measured %0d cycles",
+               model_error(0), model_count(0), cycles);
+      clear_errors(FLAG_PIVOT);
+
+      phase = "step after the irq";
+      clear_irq();
+      start_step(1, accept_edge);
+      wait_step_end(accept_edge, last_cycles);
+      step_ended(1, last_cycles, 1'b0);
+      check_p(1, phase);
+
+      // poll STATUS until the running bit falls, then load P and start
+      // The end event, the PIVOT flag and the cycle word change together.
+      // A clear of PIVOT sent in the drain finds no flag to clear, since the
+      // flag is set at the step end, so PIVOT must still read 1 after it.
+      phase = "running bit after a pivot error";
+      clear_irq();
+      start_step(2, accept_edge);
+      polls = 0;
+      drain_clear_edge = -1;
+      running_edge = accept_edge;
+      do begin
+        if (polls > 0)
+          running_edge = s_last_edge;
+        read_status(status);
+        polls++;
+        if (status.running === 1'b1 &&
+            (status.count !== 8'(exp_count) || status.flags !== exp_flags || status.cycles !== 16'(last_cycles)))
+          fail($sformatf("STATUS with the step running: event count %0d, flags %06b, cycle word %0d",
+                         status.count, status.flags, status.cycles));
+        if (status.running === 1'b1 && drain_clear_edge < 0 && cycle - accept_edge > longint'(model_error(2) + 16)) begin
+          reg_write(8'h00, {26'h0, FLAG_PIVOT});
+          drain_clear_edge = s_last_edge;
+        end
+        if (cycle - accept_edge > longint'(STEP_WAIT)) begin
+          fail("the running bit did not fall");
+          break;
+        end
+      end while (status.running === 1'b1);
+      $display("%s: STATUS headers accepted %0d and %0d cycles after STEP_START found it high and low, %0d reads",
+               phase, running_edge - accept_edge, s_last_edge - accept_edge, polls);
+      if (drain_clear_edge < 0 || drain_clear_edge >= irq_rise_edge)
+        fail("no clear of PIVOT was taken in the drain");
+      else
+        $display("%s: clear of PIVOT taken %0d cycles after STEP_START, %0d before irq",
+                 phase, drain_clear_edge - accept_edge, irq_rise_edge - drain_clear_edge);
+      wait_step_end(accept_edge, cycles);
+      compare_end(2, status, cycles, 1'b0, "first STATUS with the running bit low");
+      check_status("after the pivot error", 1'b0, 1'b1);
+
+      phase = "P load and step after the running bit fell";
+      load_inputs(3, record_loads(3));
+      clear_irq();
+      start_step(3, accept_edge);
+      wait_step_end(accept_edge, cycles);
+      step_ended(3, cycles, 1'b0);
+      check_p(3, phase);
+    endtask
+
   endclass
 
   // ---------------------------------------------------------------------------
@@ -1930,6 +2269,10 @@ module kcp_top_tb;
       "config":       bench::test_config();
       "limits":       bench::test_limits();
       "floor":        bench::test_floor();
+      "pivot_drain":  bench::test_pivot_drain();
+      "pivot_reset":  bench::test_pivot_reset();
+      "pivot_wait":   bench::test_pivot_wait();
+      "pivot_end":    bench::test_pivot_end();
       default:        bench::fail($sformatf("unknown test %s", test_name));
     endcase
     bench::finish_run();

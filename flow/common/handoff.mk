@@ -1,15 +1,15 @@
 # ------------------------------------------------------------------------------
-# handoff.mk: hand-off views of the frozen and ECO builds
+# handoff.mk: hand-off views of the signed-off design
 # ------------------------------------------------------------------------------
 # Every file is copied from, or written on, the routed database of its level as
 # it stands, and the parasitics from the level's whole sign-off run. Nothing
 # here asks the flow to rebuild a level, so a missing build or view fails the
-# set. make handoff writes two sets: frozen, the signed-off design, and eco,
-# in which each level of ECO_LEVELS is its ECO build and the others are as
-# signed off.
+# set. make handoff writes one set, release, from the signed-off builds; a
+# late change's ECO build can be written as a set of its own by naming its
+# builds and runs in the HANDOFF_BUILD_ and HANDOFF_SIGNOFF_ variables.
 
 HANDOFF_ROOT    ?= build/handoff
-HANDOFF_SET     ?= frozen
+HANDOFF_SET     ?= release
 HANDOFF_LEVELS  := kcp_lane kcp_top
 HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80
@@ -32,13 +32,8 @@ TOP_BUILD  := $(HANDOFF_BUILD_kcp_top)
 
 .PHONY: handoff handoff-set handoff-port-arrival port-arrival handoff-bad
 
-# Both sets, each in a make of its own
-HANDOFF_ECO_VARS = $(foreach level,$(ECO_LEVELS),HANDOFF_BUILD_$(level)=build/$(level)_eco \
-                       HANDOFF_SIGNOFF_$(level)=build/signoff/$(level)_eco)
-
 handoff:
-	$(MAKE) --no-print-directory HANDOFF_SET=frozen handoff-set
-	$(MAKE) --no-print-directory HANDOFF_SET=eco $(HANDOFF_ECO_VARS) handoff-set
+	$(MAKE) --no-print-directory HANDOFF_SET=release handoff-set
 
 port-arrival: handoff-port-arrival
 

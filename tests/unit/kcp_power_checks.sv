@@ -8,8 +8,12 @@
 
 package kcp_power_checks;
 
-  localparam int LANES   = 8;
-  localparam int REPORTS = 4;
+  localparam int LANES          = 8;
+  localparam int REPORTS        = 4;
+  localparam int NO_INPUT       = 256;
+  localparam int AFTER          = 16;
+  localparam int S_BASE         = 234;
+  localparam int S_INVERSE_BASE = 237;
 
   // set by the bench
   // Gates behind other gates lose their clock when idle, so every probe
@@ -34,6 +38,29 @@ package kcp_power_checks;
   int    lane_jobs           [LANES] = '{default: 0};
   int    gates = 0;
   int    flattened_gates = 0;
+
+  // lanes with no input, whatever sts_busy
+  bit    lane_no_input        [LANES] = '{default: 1'b0};
+  int    no_input_cycles      [LANES] = '{default: 0};
+  int    no_input_busy_cycles [LANES] = '{default: 0};
+  int    no_input_misses      [LANES] = '{default: 0};
+
+  // Cholesky unit within a step
+  string chol_path [$];
+  int    sequencers = 0;
+  int    chol_gates = 0;
+  bit    step_cycle = 1'b0;
+  bit    s_ready = 1'b0;
+  int    since_inverse = -1;
+  int    since_error = -1;
+  int    chol_error_cycles = 0;
+  longint probe_cycle = 0;
+  longint last_write_cycle = -1;
+  int    step_end_distances [$];
+  int    chol_before_cycles = 0;
+  int    chol_after_cycles = 0;
+  int    chol_misses = 0;
+  int    pivot_errors = 0;
 
   // counts
   int reset_checks = 0;
@@ -72,6 +99,32 @@ package kcp_power_checks;
     return -1;
   endfunction
 
+  function automatic bit in_chol(string path);
+    int length;
+
+    if (chol_path.size() != 1) begin
+      return 1'b0;
+    end
+    length = chol_path[0].len();
+    return path.len() > length && path.substr(0, length - 1) == chol_path[0] && path[length] == ".";
+  endfunction
+
+  // 1 before the step's S ready bits are set, 2 from AFTER cycles after its
+  // last S inverse word is written, 3 from AFTER cycles after a pivot error,
+  // 0 elsewhere
+  function automatic int chol_window();
+    if (!step_cycle) begin
+      return 0;
+    end
+    if (since_error >= AFTER) begin
+      return 3;
+    end
+    if (!s_ready) begin
+      return 1;
+    end
+    return since_inverse >= AFTER ? 2 : 0;
+  endfunction
+
   function automatic void miss(string rule, int count, string text);
     if (count <= REPORTS) begin
       $display("POWER MISS %s: %s at %0t", rule, text, $time);
@@ -83,6 +136,7 @@ package kcp_power_checks;
   // or a bench that never went idle fails instead of passing empty.
   function automatic int verdict(int top_idle_cycles, int top_long_stretches);
     int failed;
+    string distances;
 
     failed = 0;
     $display("power: %0d clock gates, %0d lanes", gates, lane_path.size());
@@ -106,6 +160,27 @@ package kcp_power_checks;
       $display("power: R6 %0d gate cycles in top idle checked, %0d high, %0d lane cycles not idle",
                top_idle_checks, top_idle_misses, top_lane_misses);
       $display("power: R4-14 %0d JOB commands with reserved bits set", job_misses);
+      if (lane_path.size() == 0) begin
+        $display("power: NOT CHECKED in this build: R5-6, since no kcp_lane is left");
+      end
+      for (int l = 0; l < lane_path.size(); l++) begin
+        $display("power: R5-6 lane %s, %0d cycles with no input for %0d checked, %0d of them busy, %0d gate cycles high",
+                 lane_path[l], no_input_cycles[l], NO_INPUT, no_input_busy_cycles[l], no_input_misses[l]);
+      end
+      if (chol_path.size() == 0 && sequencers == 0) begin
+        $display("power: NOT CHECKED in this build: R5-7, since no kcp_cholesky or kcp_sequencer is left");
+      end else begin
+        $display("power: R5-7 %0d Cholesky gates, %0d cycles before the S ready bits and %0d from %0d after the last S inverse write checked, %0d gate cycles high",
+                 chol_gates, chol_before_cycles, chol_after_cycles, AFTER, chol_misses);
+        $display("power: R5-7 %0d cycles from %0d after %0d pivot errors to the step end checked",
+                 chol_error_cycles, AFTER, pivot_errors);
+        distances = "";
+        foreach (step_end_distances[e]) begin
+          distances = {distances, $sformatf(" %0d", step_end_distances[e])};
+        end
+        $display("power: R6-1 %0d step ends, cycles from the last result write to the step-end event:%s",
+                 step_end_distances.size(), distances);
+      end
     end
 
     if (gates == 0) begin
@@ -167,6 +242,42 @@ package kcp_power_checks;
         $display("POWER FAIL R4-14 reserved JOB bits");
         failed++;
       end
+      begin
+        int busy;
+        int misses;
+
+        busy   = 0;
+        misses = 0;
+        for (int l = 0; l < lane_path.size(); l++) begin
+          busy   += no_input_busy_cycles[l];
+          misses += no_input_misses[l];
+        end
+        if ((lane_path.size() != 0 && busy == 0) || misses != 0) begin
+          $display("POWER FAIL R5-6 lane gates with a job and no input");
+          failed++;
+        end
+      end
+      if (chol_path.size() != 0 || sequencers != 0) begin
+        if (chol_path.size() != 1 || sequencers != 1 || chol_gates == 0 || chol_before_cycles == 0
+            || chol_after_cycles == 0 || chol_misses != 0 || (pivot_errors != 0 && chol_error_cycles == 0)) begin
+          $display("POWER FAIL R5-7 Cholesky gates within a step (%0d units, %0d sequencers)",
+                   chol_path.size(), sequencers);
+          failed++;
+        end
+        // The step-end event falls three cycles after the last result write
+        // (specification, section 4.4).
+        if (step_end_distances.size() == 0) begin
+          $display("POWER FAIL R6-1 no step end seen");
+          failed++;
+        end
+        foreach (step_end_distances[e]) begin
+          if (step_end_distances[e] != 3) begin
+            $display("POWER FAIL R6-1 step end %0d came %0d cycles after the last result write",
+                     e, step_end_distances[e]);
+            failed++;
+          end
+        end
+      end
     end
     return failed;
   endfunction
@@ -202,6 +313,7 @@ module kcp_lane_probe (
   string       path;
   int          quiet = 0;
   int          stretch = 0;
+  int          no_input = 0;
   logic [2:0]  reset_history = '0;
   bit          armed = 1'b0;
   logic [40:0] south_last;
@@ -218,6 +330,7 @@ module kcp_lane_probe (
   always @(negedge clock) begin
     bit quiet_now;
     bit idle;
+    bit no_input_now;
     bit lane_reset_edge;
     bit block_reset_edge;
 
@@ -235,6 +348,17 @@ module kcp_lane_probe (
       end
     end else begin
       stretch = 0;
+    end
+
+    // No input, in this cycle and the 256 before, whatever sts_busy
+    no_input_now = rst_n === 1'b1 && cmd_valid === 1'b0 && opd_s_valid === 1'b0 && opd_n_valid === 1'b0;
+    lane_no_input[lane] = top_bench && no_input_now && no_input >= NO_INPUT;
+    no_input = no_input_now ? no_input + 1 : 0;
+    if (lane_no_input[lane]) begin
+      no_input_cycles[lane]++;
+      if (sts_busy === 1'b1) begin
+        no_input_busy_cycles[lane]++;
+      end
     end
 
     // Reset windows
@@ -319,6 +443,7 @@ module kcp_gate_probe (
   import kcp_power_checks::*;
 
   int    lane = -2;
+  bit    cholesky = 1'b0;
   string path;
   time   last_edge = 0;
   logic  enable;
@@ -338,6 +463,10 @@ module kcp_gate_probe (
       path = parent($sformatf("%m"));
       lane = lane_of(path);
       gates++;
+      cholesky = in_chol(path);
+      if (cholesky) begin
+        chol_gates++;
+      end
       if (lane >= 0) begin
         lane_gates[lane]++;
       end else if (top_bench && path.len() > 0) begin
@@ -379,6 +508,22 @@ module kcp_gate_probe (
         miss("R6", top_idle_misses, $sformatf("gate %s enable %b in a top idle cycle", path, enable));
       end
     end
+
+    // Lane with no input
+    if (lane >= 0 && lane_no_input[lane] && enable !== 1'b0) begin
+      no_input_misses[lane]++;
+      miss("R5-6", no_input_misses[lane], $sformatf("gate %s enable %b after %0d cycles with no input",
+                                                     path, enable, NO_INPUT));
+    end
+
+    // Cholesky unit within a step
+    if (cholesky && chol_window() != 0 && enable !== 1'b0) begin
+      chol_misses++;
+      miss("R5-7", chol_misses, $sformatf("gate %s enable %b %s", path, enable,
+                                          chol_window() == 1 ? "before the S ready bits are set"
+                                        : chol_window() == 2 ? "after the last S inverse write"
+                                                             : "after a pivot error"));
+    end
   end
 
   // Enables from registers
@@ -392,6 +537,112 @@ module kcp_gate_probe (
       timing_misses++;
       miss("R1", timing_misses, $sformatf("gate %s enable changed between edges", path));
     end
+  end
+
+endmodule
+
+// ---------------------------------------------------------------------------
+// Sequencer probe
+// ---------------------------------------------------------------------------
+
+// Ready pulses are high in the cycle of their SRAM write edge, which is the
+// cycle in which the ready bit counts as set.
+module kcp_sequencer_probe (
+  input logic            rst_n,
+  input logic            step_start,
+  input logic [3:0]      step_m,
+  input logic            step_running,
+  input logic            step_end,
+  input logic [3:0]      rdy_set,
+  input logic [3:0][7:0] rdy_slot,
+  input logic            chol_rdy_set,
+  input logic [7:0]      chol_rdy_slot,
+  input logic            chol_error
+);
+
+  import kcp_power_checks::*;
+
+  logic [2:0] s_needed = '0;
+  logic [2:0] s_seen = '0;
+  logic [2:0] inverse_seen = '0;
+
+  initial begin
+    sequencers++;
+  end
+
+  always @(negedge clock) begin
+    if (rst_n !== 1'b1) begin
+      s_needed      = '0;
+      s_seen        = '0;
+      inverse_seen  = '0;
+      since_inverse = -1;
+      since_error   = -1;
+      step_cycle    = 1'b0;
+      s_ready       = 1'b0;
+    end else begin
+      probe_cycle++;
+      if (step_end === 1'b1) begin
+        step_end_distances.push_back(int'(probe_cycle - last_write_cycle));
+      end
+      if (rdy_set !== 4'd0 || chol_rdy_set === 1'b1) begin
+        last_write_cycle = probe_cycle;
+      end
+      if (step_start === 1'b1) begin
+        s_needed      = step_m > 4'd4 ? 3'b111 : 3'b001;
+        s_seen        = '0;
+        inverse_seen  = '0;
+        since_inverse = -1;
+        since_error   = -1;
+      end
+      if (since_error >= 0) begin
+        since_error++;
+      end
+      for (int l = 0; l < 4; l++) begin
+        if (rdy_set[l] === 1'b1 && int'(rdy_slot[l]) >= S_BASE && int'(rdy_slot[l]) < S_BASE + 3) begin
+          s_seen[int'(rdy_slot[l]) - S_BASE] = 1'b1;
+        end
+      end
+      if (since_inverse >= 0) begin
+        since_inverse++;
+      end
+      if (chol_rdy_set === 1'b1 && int'(chol_rdy_slot) >= S_INVERSE_BASE && int'(chol_rdy_slot) < S_INVERSE_BASE + 3) begin
+        inverse_seen[int'(chol_rdy_slot) - S_INVERSE_BASE] = 1'b1;
+        if (inverse_seen == 3'b111) begin
+          since_inverse = 0;
+        end
+      end
+      step_cycle = step_start === 1'b1 || step_running === 1'b1 || step_end === 1'b1;
+      s_ready    = s_needed != '0 && (s_seen & s_needed) == s_needed;
+      if (chol_error === 1'b1) begin
+        pivot_errors++;
+        since_error = 0;
+      end
+    end
+  end
+
+  // Cycles checked
+  always @(posedge clock) begin
+    if (chol_window() == 1) begin
+      chol_before_cycles++;
+    end else if (chol_window() == 2) begin
+      chol_after_cycles++;
+    end else if (chol_window() == 3) begin
+      chol_error_cycles++;
+    end
+  end
+
+endmodule
+
+// ---------------------------------------------------------------------------
+// Cholesky probe
+// ---------------------------------------------------------------------------
+
+module kcp_cholesky_probe;
+
+  import kcp_power_checks::*;
+
+  initial begin
+    chol_path.push_back(parent($sformatf("%m")));
   end
 
 endmodule
@@ -418,6 +669,21 @@ bind kcp_lane kcp_lane_probe u_power_lane_probe (
   .res_n_addr  (res_n_addr),
   .res_n_data  (res_n_data)
 );
+
+bind kcp_sequencer kcp_sequencer_probe u_power_sequencer_probe (
+  .rst_n         (rst_n),
+  .step_start    (step_start),
+  .step_m        (step_m),
+  .step_running  (step_running),
+  .step_end      (step_end),
+  .rdy_set       (rdy_set),
+  .rdy_slot      (rdy_slot),
+  .chol_rdy_set  (chol_rdy_set),
+  .chol_rdy_slot (chol_rdy_slot),
+  .chol_error    (chol_error)
+);
+
+bind kcp_cholesky kcp_cholesky_probe u_power_cholesky_probe ();
 
 bind sky130_fd_sc_hd__sdlclkp_2 kcp_gate_probe u_power_gate_probe (
   .GATE (GATE),

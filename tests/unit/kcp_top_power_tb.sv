@@ -59,6 +59,13 @@ module kcp_top_power_tb;
   int         idle_cycles = 0;
   int         stretch = 0;
   int         long_stretches = 0;
+  bit         pivot_watch = 1'b0;
+  int         pivot_errors_seen = 0;
+  int         pivot_error_cycle = -1;
+  int         pivot_idle_cycles = 0;
+  int         pivot_idle_first = -1;
+  int         pivot_idle_last = -1;
+  int         lane_at_error [kcp_power_checks::LANES];
 
   task automatic fail(string text);
     failed++;
@@ -67,6 +74,15 @@ module kcp_top_power_tb;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
+  end
+
+  // The probes count at the falling edge, so the error is taken here.
+  always @(posedge clk) begin
+    if (kcp_power_checks::pivot_errors != pivot_errors_seen) begin
+      pivot_errors_seen = kcp_power_checks::pivot_errors;
+      pivot_error_cycle = cycle;
+      lane_at_error     = kcp_power_checks::lane_idle_cycles;
+    end
   end
 
   // A cycle is idle when it and the 64 cycles before it had no step running,
@@ -93,6 +109,15 @@ module kcp_top_power_tb;
       end
     end else begin
       stretch = 0;
+    end
+
+    // Pivot step and the stretch after it
+    if (pivot_watch && kcp_power_checks::top_idle) begin
+      pivot_idle_cycles++;
+      pivot_idle_last = cycle;
+      if (pivot_idle_first < 0) begin
+        pivot_idle_first = cycle;
+      end
     end
 
     if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1 && start_sent) begin
@@ -168,6 +193,10 @@ module kcp_top_power_tb;
   int          check_at;
   logic [31:0] check_header;
   logic [5:0]  check_flags;
+  int          pivot_count;
+  int          pivot_at;
+  logic [31:0] pivot_header;
+  logic [5:0]  pivot_flags;
 
   task automatic load_case();
     string path;
@@ -185,6 +214,10 @@ module kcp_top_power_tb;
     check_at       = readback_at + 17 * readback_count + 1;
     check_header   = words[check_at + 17 * check_count];
     check_flags    = words[check_at + 17 * check_count + 1][5:0];
+    pivot_count    = int'(words[check_at + 17 * check_count + 2]);
+    pivot_at       = check_at + 17 * check_count + 3;
+    pivot_header   = words[pivot_at + 17 * pivot_count];
+    pivot_flags    = words[pivot_at + 17 * pivot_count + 1][5:0];
   endtask
 
   task automatic load_tile(int at, int index);
@@ -217,6 +250,11 @@ module kcp_top_power_tb;
     logic [31:0] data;
     logic        last;
     logic [31:0] status;
+    logic        copy;
+    int          start_cycle;
+    int          end_cycle;
+    int          lane_start [kcp_power_checks::LANES];
+    int          lane_end   [kcp_power_checks::LANES];
 
     kcp_power_checks::top_bench    = 1'b1;
     kcp_power_checks::input_timing = 1'b1;
@@ -283,6 +321,7 @@ module kcp_top_power_tb;
       fail($sformatf("error flags %h after the step with a non-finite S element, expected %h",
                      status[13:8], check_flags));
     end
+    copy = status[2];
     send({24'h6000_00, status[31:24]}, 1'b1);
 
     // idle stretch, then a load of the next step's F
@@ -291,6 +330,56 @@ module kcp_top_power_tb;
     wait_cycles(100);
     if (irq !== 1'b0) begin
       fail("irq high after the load");
+    end
+
+    // Pivot error at the last pivot, the phase 6 drain and a quiet stretch.
+    // F is sent whole, since the load above left one tile of it in the next
+    // step's buffer.
+    for (int t = 0; t < pivot_count; t++) begin
+      load_tile(pivot_at, t);
+    end
+    lane_start    = kcp_power_checks::lane_idle_cycles;
+    lane_at_error = lane_start;
+    start_cycle   = cycle;
+    pivot_watch = 1'b1;
+    run_step(pivot_header);
+    end_cycle = cycle;
+    lane_end  = kcp_power_checks::lane_idle_cycles;
+    send(32'h5000_0000, 1'b1);
+    receive(data, last);
+    receive(status, last);
+    receive(data, last);
+    if ((status[13:8] & ~6'h02) != pivot_flags || status[1] != 1'b0 || status[2] != copy) begin
+      fail($sformatf("status %h after the step with a pivot error, expected flags %h and copy %0d of P",
+                     status, pivot_flags, copy));
+    end
+    $display("pivot step: STEP_START at cycle %0d, error at cycle %0d, irq at cycle %0d, cycle word %0d",
+             start_cycle, pivot_error_cycle, end_cycle, data[15:0]);
+    send({24'h6000_00, status[31:24]}, 1'b1);
+    wait_cycles(300);
+    pivot_watch = 1'b0;
+
+    // The error's cycle comes from the sequencer probe, which a flattened
+    // build does not have; the status above holds PIVOT in every build.
+    if (kcp_power_checks::sequencers == 0) begin
+      $display("pivot step: NOT CHECKED in this build: the cycle of the pivot error, since no kcp_sequencer is left");
+    end else if (pivot_error_cycle < start_cycle || pivot_error_cycle > end_cycle) begin
+      fail("no pivot error during the third step");
+    end
+    $display("pivot step: %0d top idle cycles, from cycle %0d to %0d", pivot_idle_cycles,
+             pivot_idle_first, pivot_idle_last);
+    if (pivot_idle_cycles == 0) begin
+      fail("no top idle cycle after the step with a pivot error");
+    end
+    for (int l = 0; l < kcp_power_checks::lane_path.size(); l++) begin
+      int after;
+
+      after = kcp_power_checks::lane_idle_cycles[l] - lane_end[l];
+      $display("pivot step: lane %0d, %0d idle cycles before the error, %0d from the error to irq, %0d after irq",
+               l, lane_at_error[l] - lane_start[l], lane_end[l] - lane_at_error[l], after);
+      if (after == 0) begin
+        fail($sformatf("lane %0d not idle after the step with a pivot error", l));
+      end
     end
 
     if (kcp_power_checks::verdict(idle_cycles, long_stretches) != 0) begin
