@@ -36,7 +36,7 @@ foreach sdc $::env(SDC_FILES) {
 }
 
 # Build
-synthesize -stages $out_dir/synth_stages
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/synth_stages
 
 # Reports
 report_cell_usage -flat > $reports/synth_cells.rpt
