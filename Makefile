@@ -103,7 +103,7 @@ report:    $(PLACED_REPORT)
 # Synthesis
 $(STAMPS)/synth.stamp: $(KIT_VIEWS) $(LEVEL_INPUTS) FORCE
 	@scripts/stamp.sh $@ $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(EXTRA_LIBS) $(KIT_VIEWS) $(LEVEL_INPUTS) -- \
-	    "$(SYNTH_VERSION)" "$(SYNTH_DONT_USE)" "$(BLACKBOXES)" $(SLOW_LIB) $(TECH_LEF)
+	    "$(SYNTH_VERSION)" "$(SYNTH_EFFORT)" "$(SYNTH_DONT_USE)" "$(BLACKBOXES)" $(SLOW_LIB) $(TECH_LEF)
 
 $(SYNTH_NETLIST): $(STAMPS)/synth.stamp
 	@mkdir -p $(REPORTS) $(LOGS)

@@ -85,7 +85,7 @@ ECO_SYNTH := $(ECO_BUILD)/1_synth.v
 
 $(ECO_STAMPS)/synth.stamp: $(ECO_SOURCE_STAMP) $(KIT_VIEWS) $(ECO_LEVEL_INPUTS) FORCE
 	@scripts/stamp.sh $@ $(ECO_RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(ECO_EXTRA_LIBS) $(KIT_VIEWS) \
-	    $(ECO_LEVEL_INPUTS) -- "$(SYNTH_VERSION)" "$(SYNTH_DONT_USE)" "$(BLACKBOXES)" $(SLOW_LIB) $(TECH_LEF)
+	    $(ECO_LEVEL_INPUTS) -- "$(SYNTH_VERSION)" "$(SYNTH_EFFORT)" "$(SYNTH_DONT_USE)" "$(BLACKBOXES)" $(SLOW_LIB) $(TECH_LEF)
 
 $(ECO_SYNTH): $(ECO_STAMPS)/synth.stamp
 	@mkdir -p $(ECO_REPORTS) $(ECO_LOGS)
