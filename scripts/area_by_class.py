@@ -73,7 +73,7 @@ PREFIXES = [
     (r"(input|output)\d+", REPAIR),
     (r"(antbuf|antload)\d+", REPAIR),
     (r"scan_en_buf_\d+", SCAN_ENABLE),
-    (r"(clkbuf|clkinv|clkload|delaybuf)_\w+", CLOCK_TREE),
+    (r"(clkbuf|clkinv|delaybuf)_\w+|clkload\d+", CLOCK_TREE),
 ]
 
 # The clamp sits in the result outputs' cones behind the column select, so the
@@ -453,6 +453,31 @@ def cone_table(cells, graph, anchors, cones):
             table(["Cone", "Registers", "um2", "Logic", "um2", "Own logic", "um2"], rows, "<>>>>>>")]
 
 
+def reach_table(cells, graph, anchors, reaches):
+    """Logic that the outputs of the registers and gates by name reach before
+    the next register or gate"""
+    by_netlist = {name: verilog.display(name) for name in graph.instances}
+    rows = []
+    for label, pattern in reaches:
+        chosen = {name for name in anchors if re.match(pattern, by_netlist[name])}
+        if not chosen:
+            raise Failure(f"reach {label}: no register or gate matches {pattern}")
+        reached = fan_out(graph, chosen, anchors)
+        rows.append([label, f"{len(chosen):,}", f"{len(reached):,}",
+                     f"{sum(cells[by_netlist[n]][1] for n in reached):,.1f}"])
+    return [table(["Reach", "Registers", "Logic", "um2"], rows, "<>>>")]
+
+
+def named(items, option):
+    pairs = []
+    for item in items:
+        label, separator, pattern = item.partition("=")
+        if not separator or not pattern:
+            raise Failure(f"{option} {item} is not LABEL=PATTERN")
+        pairs.append((label, pattern))
+    return pairs
+
+
 def report(arguments, layout, cells, core_area, shares, absent, macros):
     total_area = sum(area for _, area in cells.values())
     lines = [f"DEF      {arguments.def_path}",
@@ -492,6 +517,8 @@ def main():
     parser.add_argument("--drive", action="store_true", help="also print the area by drive strength")
     parser.add_argument("--cone", action="append", default=[], metavar="LABEL=PATTERN",
                         help="also print the logic in the cones of the registers and gates whose names match")
+    parser.add_argument("--reach", action="append", default=[], metavar="LABEL=PATTERN",
+                        help="also print the logic that the outputs of the matching registers and gates reach")
     parser.add_argument("--report", help="file that receives the tables as well")
     arguments = parser.parse_args()
 
@@ -515,13 +542,9 @@ def main():
         shares = attribute(cells, graph, anchors, members)
         text = report(arguments, layout, cells, core_area, shares, absent, macros)
         if arguments.cone:
-            cones = []
-            for item in arguments.cone:
-                label, separator, pattern = item.partition("=")
-                if not separator or not pattern:
-                    raise Failure(f"--cone {item} is not LABEL=PATTERN")
-                cones.append((label, pattern))
-            text += "\n" + "\n".join(cone_table(cells, graph, anchors, cones)) + "\n"
+            text += "\n" + "\n".join(cone_table(cells, graph, anchors, named(arguments.cone, "--cone"))) + "\n"
+        if arguments.reach:
+            text += "\n" + "\n".join(reach_table(cells, graph, anchors, named(arguments.reach, "--reach"))) + "\n"
     except (Failure, floorplan.Unreadable, verilog.Unreadable) as error:
         print(f"area_by_class: FAIL {error}", file=sys.stderr)
         return 1
