@@ -548,6 +548,9 @@ def main():
     except (Failure, floorplan.Unreadable, verilog.Unreadable) as error:
         print(f"area_by_class: FAIL {error}", file=sys.stderr)
         return 1
+    except OSError as error:
+        print(f"area_by_class: FAIL cannot read {error.filename}: {error.strerror}", file=sys.stderr)
+        return 1
 
     sys.stdout.write(text)
     if arguments.report:
