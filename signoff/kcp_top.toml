@@ -109,3 +109,10 @@ density = true
 top      = "kcp_top_power_tb"
 files    = ["tests/unit/kcp_power_checks.sv", "tests/unit/kcp_top_power_tb.sv"]
 plusargs = ["+case=tests/cases/top_power/top_power.hex"]
+
+# STEP_START in every cycle around a failing step's irq, and NONFINITE
+# through a pivot drain with CHECK on
+[[extra_bench]]
+top      = "kcp_top_pivot_tb"
+files    = ["tests/unit/kcp_top_pivot_tb.sv"]
+plusargs = ["+test=irq_offsets", "+test=drain_check"]
