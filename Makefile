@@ -407,4 +407,5 @@ FORCE:
 
 -include eco/eco.mk
 -include tests/formal/formal.mk
+-include tests/unit/unit.mk
 -include flow/common/handoff.mk
