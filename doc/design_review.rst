@@ -219,11 +219,11 @@ R6-2   moderate  Interface 5 set PIVOT when the error was       The PIVOT row se
                  STATUS 67 cycles after the error read running  flags as before the error until then.           taken in it
                  1 and PIVOT 0, and a clear sent then found
                  nothing to clear.
-R6-3   minor     The plan's drain of 140 to 160 cycles was too  The erratum gives the host irq to wait for and  Testbench run pivot_end, span check     partly met, run
-                 narrow: 102 to 182 cycles from the error to    no bound. The testbench checks that its         (13 headers before irq, 2 after); no    ET3
-                 the event were measured (m = 1 to 8). The      offsets span the failing step's irq.            header in each cycle near irq
-                 cycle model, which times the test's offsets,
-                 runs about 40 cycles early.
+R6-3   minor     The plan's drain of 140 to 160 cycles was too  The erratum gives the host irq to wait for and  Testbench run pivot_end, span check;    met, runs PB2 and
+                 narrow: 102 to 182 cycles from the error to    no bound. The testbench checks that its         pivot bench run irq_offsets, one        PB3
+                 the event were measured (m = 1 to 8). The      offsets span the failing step's irq.            STEP_START in each of the 17 cycles
+                 cycle model, which times the test's offsets,                                                   from 8 before to 8 after irq, with
+                 runs about 40 cycles early.                                                                    the next P and irq
 R6-4   minor     A cycle model that only stops issue at the     The model's fetch stops waiting for ready bits  Model self-test cycle_model_pivot,      met, model self-
                  error never ends the step, since no S⁻¹ word   from the error cycle, as the RTL's does.        every pivot of n/m = 24/8, 12/4 and     test
                  is written and the phase 6 fetch waits for                                                     8/2
@@ -238,10 +238,11 @@ R6-6   minor     The proposed R5-7 row opened its second        The row also cov
                  which a pivot step never makes, so Cholesky
                  gates left open from the abort to the end
                  passed.
-R6-7   minor     With CHECK on, NONFINITE set in a drain stays  Interface 5 leaves NONFINITE undefined from a   Documents only. The new runs keep       open, no test
-                 set, and a step started behind the failing     pivot error until the host clears it, also for  CHECK off
-                 one cannot clear it first, so that step        a step started behind it without a clear.
-                 reports NONFINITE whatever its own results.
+R6-7   minor     With CHECK on, NONFINITE set in a drain stays  Interface 5 leaves NONFINITE undefined from a   Pivot bench run drain_check, CHECK on:  met, runs PB2 and
+                 set, and a step started behind the failing     pivot error until the host clears it, also for  NONFINITE left out from the error to    PB3
+                 one cannot clear it first, so that step        a step started behind it without a clear.       the clear, also in the report of a
+                 reports NONFINITE whatever its own results.                                                    step held behind the failing one, and
+                                                                                                                zero after each clear
 R6-8   minor     R5-6 in the shared checks file would change    The row runs in the top power bench on all      Top power bench, R5-6 row               met at the top,
                  the lane's sign-off bench, which L8 ran, and   four lanes, and the lane's own bench and run                                            not in the lane
                  R5-6 in the top power bench alone leaves the   L8 do not cover it.                                                                     bench
@@ -351,3 +352,12 @@ a reset in the drain or in the end cycle, or in the top's idle rule across
 the drain. Its cycle figures are those of its scratch runs. Rows R5-6 and
 R5-7 are answered by new rows of the top power bench, which passed on the
 RTL of release 1.1, so their fixes need no change of the design.
+
+Rows R6-3 and R6-7 are covered by an extra bench of the top, the pivot
+bench, whose two runs the sign-off runs in its coverage and mutant checks
+and which also passed in the simulator (runs PB2 and PB3). Its run
+``irq_offsets`` offers the STEP_START behind a failing step in every cycle
+from 8 before to 8 after that step's ``irq``, which the top testbench's 15
+offsets did not, and its run ``drain_check`` is the first with CHECK on
+through a drain. The run record of the pivot bench gives what they leave
+unchecked.

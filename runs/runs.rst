@@ -71,6 +71,10 @@ ET2m   top ECO   83c4c6c  mutants       n/a       n/a         n/a       n/a     
 L9     kcp_lane  d33d3af  sign-off      +0.979    0           +0.061    0         0           717.5 x 840.5 um            kcp_release_1_2.rst (PASS)
 T10    kcp_top   d33d3af  sign-off      +0.122    0           +0.096    0         0           3,169.4 x 2,184.16 um       kcp_release_1_2.rst (PASS)
 ET3    top ECO   d33d3af  sign-off      +0.122    0           +0.096    0         0           3,169.4 x 2,184.16 um       kcp_release_1_2.rst (OPEN, tool rows)
+PB1    kcp_top   b09cfce  RTL bench     n/a       n/a         n/a       n/a       n/a         top testbench, 12 runs      kcp_pivot_bench.rst (partial, pass)
+PB2    kcp_top   4eb9b0c  mutants       n/a       n/a         n/a       n/a       n/a         27 of 30, 19 of 20          kcp_pivot_bench.rst (partial, pass)
+PB3    kcp_top   b09cfce  RTL bench     n/a       n/a         n/a       n/a       n/a         pivot bench, two runs       kcp_pivot_bench.rst (pass)
+PB4    kcp_top   b09cfce  bad inputs    n/a       n/a         n/a       n/a       n/a         two planted RTL faults      kcp_pivot_bench.rst (both failed)
 =====  ========  =======  ============  ========  ==========  ========  ========  ==========  ==========================  ====================================
 
 Hold is the worst hold slack at ff_n40C_1v95, placed or from sign-off. For
@@ -119,6 +123,13 @@ sign-off run of the ECO top on the build, and ET2m its mutant check again
 after the power bench was mended. L9, T10 and ET3 are the whole sign-off
 runs of ``make signoff`` from a clean checkout of the release commit of
 1.2, which rebuilt both levels from their RTL and the ECO top on T10.
+
+PB1 and PB2 ran the sign-off command on the top with the pivot bench as an
+extra bench, PB1 with its lock, design and bench checks, which do not run
+extra benches, and PB2 with its coverage and mutant checks, which run it
+in Verilator. PB3 ran the pivot bench in the simulator on the RTL, and PB4
+on two copies of the RTL, each with one planted fault. PB2 ran on the
+files of 4eb9b0c, which the next commit leaves as they are.
 
 T5's overflow read 0 in this table and is corrected to the 2,079 edges of
 its record (run record of T6, section 4), which counts them as T6's 2,284
