@@ -246,6 +246,44 @@ R6-8   minor     R5-6 in the shared checks file would change    The row runs in 
                  the lane's sign-off bench, which L8 ran, and   four lanes, and the lane's own bench and run                                            not in the lane
                  R5-6 in the top power bench alone leaves the   L8 do not cover it.                                                                     bench
                  lane's own bench without it.
+R7-1   moderate  The Cholesky unit holds the same multiply-add  Release 1.3 changes both levels. The top gets   Whole sign-off of the lane and the top  open
+                 (u_cholesky.u_fma), so the change also takes   its whole sign-off and its own checks on the    on the release 1.3 commit, make
+                 42 flops out of the top and changes the top's  new RTL, and the lane's views are rebuilt       own-checks (scan shift through all
+                 netlist, its stage 4 paths and its sixteen     before the top's flat timing and flat clock     sixteen chains, flat timing)
+                 chains. The plan's proofs name the lane's      checks read them.
+                 equivalence and the two benches only, and
+                 nothing of the top's sign-off.
+R7-2   moderate  No sign-off bench sees the addend bits lost    The lane testbench's vectors get a group of     Lane testbench on the copy without      open
+                 below the window. A copy of the new RTL        products whose exact tie is broken only by      c_lost in the sticky, which must fail;
+                 without stage3_c_lost in stage4_sticky passed  addend bits below the window, as in the FMA     FMA vector test in make check; lane
+                 all 12 runs of the lane's bench check (the     vector test's lost sticky group, and make       and top mutant checks on the new RTL
+                 top testbench) and the lane testbench, and so  check runs the FMA vector test.
+                 did release 1.2 without stage4_c_lost in its
+                 sticky. The FMA vector test fails 216 of
+                 27,374 operations on that copy (a = c31996df,
+                 b = 39c00000, c = 92be7c80 gives bd66624e,
+                 not bd66624f), but neither make check nor
+                 sign-off runs it. The default draws put no
+                 mutant on the sticky, but a draw with another
+                 seed can.
+R7-3   moderate  The 59.98% (351,824 um²) comes from the RTL    Three trials through the scan swap, each read   Outline check at the scan swap          open
+                 change and the higher synthesis effort         with the area script and the outline check:     (351,349 to 352,503 um²), lane
+                 together, and no run of the run table made     the new RTL at medium effort, release 1.2 at    sign-off setup and hold at every
+                 it. The area record estimates the RTL change   high effort, and both. The chosen one goes      corner, CI run time
+                 at 3,000 to 3,600 um² of the 5,913 um²         through routing and sign-off with a run
+                 reached, so 2,300 um² or more would be the     record. The effort setting goes into tools/ in
+                 effort's, and nothing measures either share.   a commit of its own, with the synthesis run
+                 Setup +0.942 ns and hold +0.044 ns are the     time that it costs against CI's 30 minutes.
+                 flow's own timing, where L9's sign-off gave
+                 +0.979 and +0.061 ns.
+R7-4   minor     The plan's k-induction did not decide here.    The miter compares out_valid and out_result in  The miter's PASS line and the FAIL of   open
+                 On smtbmc with Z3 the base case held to step   every cycle from the sixth edge and runs on     its bad task (step 6, in 62 s on
+                 7 in 32 s, but the induction step was still    abc pdr with aigsmt Z3, which proved it here    smtbmc and 147 s on abc pdr here)
+                 open at the 1,500 s time-out. The plan also    in 462 s. A task with c_lost left out of the
+                 names no bad input and no first compared       new sticky must fail. The release 1.2
+                 cycle, and both copies start from free         multiply-add is written from the release
+                 states, so their outputs agree only from the   commit under another module name by the
+                 sixth edge.                                    proof's make target.
 =====  ========  =============================================  ==============================================  ======================================  ==================
 
 2. Changes after review
@@ -351,3 +389,62 @@ a reset in the drain or in the end cycle, or in the top's idle rule across
 the drain. Its cycle figures are those of its scratch runs. Rows R5-6 and
 R5-7 are answered by new rows of the top power bench, which passed on the
 RTL of release 1.1, so their fixes need no change of the design.
+
+The stage 4 change of the multiply-add for release 1.3 went through the
+same review, with the requirements, the plan and the lane's area record, and
+gave findings R7-1 to R7-4. The change registers bits 73:42 of the coarse
+normalized magnitude and one sticky bit, the OR of bits 41:0 and
+``c_lost``, in place of all 74 bits and ``c_lost``. The claim that the
+result stays bit-exact holds. Both versions take the fine shift s from
+coarse bits 73:66, the fraction and guard from bits 72 − s to 49 − s, and
+bits 41:0 only through the sticky, for every s from 0 to 7. After the coarse
+shift every nonzero magnitude has its leading one in bits 73:66, also where
+the leading byte is the pad byte, and a zero magnitude takes the zero result
+in both. The exponent path does not change, so flushing, overflow and ties
+to even see the same bits.
+
+The review's runs were made in a scratch folder, on the RTL of commit
+60fba06 and on a copy with the plan's change. The following table gives
+each run and its result.
+
+======================================================  ===================================================
+Run                                                     Result
+======================================================  ===================================================
+Miter of both versions, ``out_valid`` and               proved in 462 s
+``out_result`` compared in every cycle from the sixth
+edge, abc pdr with aigsmt Z3
+The same miter on smtbmc with Z3, depth 8               base case held to step 7 (32 s), induction
+                                                        undecided at the 1,500 s time-out
+The same miter with ``c_lost`` left out of the new      failed at step 6 (62 s smtbmc, 147 s abc pdr)
+sticky
+The same miter with bit 41 left out of the new sticky   failed at step 6 (21 s smtbmc)
+FMA vector test, 27,373 vectors, on both versions       27,374 operations passed on each
+Both versions side by side in the simulator, 218,945    no difference in 1,218,959 cycles
+vectors of the vector generator (seeds 1 to 8) and
+1,000,000 random operations
+Lane bench check of sign-off on the new RTL             12 runs passed, 5,091 cycles a step
+Lane testbench on the new RTL, in the simulator         37 passed, BENCH PASS
+Lane mutant check on the new RTL                        29 of 30 and 20 of 20, L9's draw and survivor 21
+Top mutant check on the new RTL                         27 of 30 and 19 of 20, release 1.2's draw and
+                                                        survivors 1, 5, 19 and 106 (874 s)
+======================================================  ===================================================
+
+In the side-by-side run stage 5 saw 22,693 nonzero results with a fine
+shift of 7, 15,978 exact ties, 1,696 roundings decided by the lost addend
+bits alone and 15,019 by bits 41:0 alone, 10,735 flushed results and 131,324
+overflows. The vector test failed on both bad copies of the miter, and the
+side-by-side run on the copy without ``c_lost`` (1,696 differences).
+
+The review found no fault in the timing of stages 4 and 5 or in scan. In
+the release 1.2 sign-off reports at ss, stage 4 has a slack of +2.224 ns at
+``stage4_coarse`` and +1.013 ns at ``stage4_exp`` in the lane, and of at
+least +1.433 ns in the Cholesky unit, which leaves room for the new OR of 42
+bits behind the coarse shift. Where the routed slack needs it, the same bit
+can be formed beside the shift from the byte flags of the leading byte
+search (bytes 4 + ``leading_byte`` to 9). Such a copy matched in the
+side-by-side run but was not proved. The lane loses 84 flops and the top 42.
+The chains are stitched by placement and the scan shift simulation traces
+each netlist, so scan needs only the runs of R7-1. The new flop has no reset, like the
+other data stages, and the six register stages on which the Cholesky miter
+rests stay. Nothing was synthesized or laid out for the review, and no
+netlist was checked.
