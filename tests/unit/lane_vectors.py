@@ -20,7 +20,13 @@ that names the generator, then one hexadecimal word per line:
 
 import argparse
 import random
+import sys
 from fractions import Fraction
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "model"))
+
+import kcp_fp32  # noqa: E402
 
 NAN = 0x7FC00000
 BIAS = 127
@@ -163,6 +169,14 @@ def make_job(rng, columns, slot, ksteps, init, negate=0, diagonal=0, draw=None, 
     x_tiles = [tile("x") for _ in range(ksteps)]
     y_tiles = [[tile("y") for _ in range(columns)] for _ in range(ksteps)]
     initial = [tile("i") for _ in range(columns)] if init else None
+    return job_words(slot, x_tiles, y_tiles, initial, negate, diagonal)
+
+
+def job_words(slot, x_tiles, y_tiles, initial, negate=0, diagonal=0):
+    """The record of a job with the given tiles, and its expected results."""
+    ksteps = len(x_tiles)
+    columns = len(y_tiles[0])
+    init = 1 if initial else 0
     descriptor = (slot | (ksteps << 8) | ((columns - 1) << 11) | (init << 13)
                   | (negate << 14) | (diagonal << 15))
     words = [0x10000000, descriptor]
@@ -183,6 +197,181 @@ def with_reserved(words, bits):
     copy = list(words)
     copy[1] |= bits
     return copy
+
+
+# -----------------------------------------------------------------------------
+# Sticky cases
+# -----------------------------------------------------------------------------
+# The multiply-add sums in a 74-bit window whose bit 0 is the product's last
+# bit. Addend bits below the window reach the rounding only through c_lost,
+# and magnitude bits below the top 32 of the coarse normalization only
+# through the stage 4 sticky bit. In each case the kept bits stop exactly
+# half way to the next result, so one of the two alone decides the rounding.
+
+WINDOW_MSB = 73
+COARSE_KEPT = 32
+
+# floor(sqrt(2) * 2^23): two significands below it give a product below 2
+SHORT_LIMIT = 11863283
+
+
+def significand(word):
+    return (1 << 23) | (word & 0x7FFFFF)
+
+
+def biased_exponent(word):
+    return (word >> 23) & 0xFF
+
+
+def exact_word(sign, whole, scale):
+    """The normal word equal to whole * 2^scale, which must be exact."""
+    while whole >= 1 << 24:
+        if whole & 1:
+            raise ValueError("addend needs more than 24 bits")
+        whole >>= 1
+        scale += 1
+    while whole < 1 << 23:
+        whole <<= 1
+        scale -= 1
+    if not 1 <= scale + 150 <= 254:
+        raise ValueError("addend out of range")
+    return (sign << 31) | ((scale + 150) << 23) | (whole & 0x7FFFFF)
+
+
+def window_sum(a, b, c):
+    """|a*b + c| of normal words, in units of the product's last bit."""
+    product = significand(a) * significand(b)
+    scale = biased_exponent(c) - biased_exponent(a) - biased_exponent(b) + 150
+    addend = Fraction(significand(c)) * Fraction(2) ** scale
+    if (a ^ b ^ c) >> 31:
+        return abs(product - addend)
+    return product + addend
+
+
+def round_even(magnitude):
+    """A magnitude of 2^24 or more rounded to 24 bits, ties to even."""
+    unit = 1 << (int(magnitude).bit_length() - 24)
+    whole = int(magnitude // unit)
+    rest = magnitude - whole * unit
+    if 2 * rest > unit or (2 * rest == unit and whole & 1):
+        whole += 1
+    return whole * unit
+
+
+def decided_by_lost_addend(a, b, c):
+    total = window_sum(a, b, c)
+    if total.denominator == 1:
+        return False
+    return round_even(total) != round_even(total.numerator // total.denominator)
+
+
+def coarse_low_bits(magnitude):
+    leading_byte = (WINDOW_MSB + 1 - magnitude.bit_length()) // 8
+    return WINDOW_MSB + 1 - COARSE_KEPT - 8 * leading_byte
+
+
+def decided_by_low_coarse(a, b, c):
+    total = window_sum(a, b, c)
+    if total.denominator != 1:
+        return False
+    magnitude = int(total)
+    low = coarse_low_bits(magnitude)
+    return round_even(magnitude) != round_even(magnitude >> low << low)
+
+
+def even_ties(product, offset):
+    """Ties to an even significand next to the product, plus offset."""
+    dropped = product.bit_length() - 24
+    for kept in range((product >> dropped) - 1, (product >> dropped) + 2):
+        if not kept & 1 and (1 << 23) <= kept < (1 << 24):
+            yield (kept << dropped) + (1 << (dropped - 1)) + offset
+
+
+def one_and_half(rng):
+    return (rng.getrandbits(1) << 31) | (rng.randint(118, 136) << 23) | 0x400000
+
+
+def short_word(rng):
+    return (rng.getrandbits(1) << 31) | (rng.randint(118, 136) << 23) | rng.randrange(SHORT_LIMIT - (1 << 23))
+
+
+def even_tie_factor(rng):
+    """A word whose product with 1.5 is an exact tie to an even significand."""
+    while True:
+        word = random_word(rng)
+        product = significand(word) * 3 << 22
+        if product in even_ties(product, 0):
+            return word
+
+
+def lost_addend(rng, a, b):
+    """A word of the product's sign wholly below the window, up to 80 bits down."""
+    top = biased_exponent(a) + biased_exponent(b) - 174
+    exponent = top - rng.randint(0, min(80, top - 1))
+    return ((a ^ b) & 0x80000000) | (exponent << 23) | rng.getrandbits(23)
+
+
+def tie_addend(rng, a, b):
+    """A word that brings the window to an even tie, with bits below the window.
+
+    For a subtraction the window holds the floor of the difference, so the
+    tie is one unit below the difference cut at the window.
+    """
+    product = significand(a) * significand(b)
+    choices = []
+    for tie in even_ties(product, 0):
+        whole = tie - product if tie >= product else product - tie - 1
+        if 0 <= whole < 1 << 23:
+            choices.append((whole, tie < product))
+    whole, opposite = rng.choice(choices)
+    depth = rng.randint(1, 24 - whole.bit_length())
+    addend = (whole << depth) | rng.randrange(1, 1 << depth)
+    sign = ((a ^ b) >> 31) ^ opposite
+    return exact_word(sign, addend, biased_exponent(a) + biased_exponent(b) - 300 - depth)
+
+
+def low_coarse_addend(rng, a, b):
+    """A word that brings the window to an even tie plus bits below the top 32
+    of the coarse normalization."""
+    product = significand(a) * significand(b)
+    low = coarse_low_bits(product)
+    for _ in range(8):
+        breaker = rng.choice([1, 1 << (low - 1), rng.randrange(1, 1 << low)])
+        choices = [target - product for target in even_ties(product, breaker)
+                   if 0 < abs(target - product) < 1 << 24]
+        if choices:
+            difference = rng.choice(choices)
+            sign = ((a ^ b) >> 31) ^ (difference < 0)
+            return exact_word(sign, abs(difference), biased_exponent(a) + biased_exponent(b) - 300)
+    raise ValueError("no addend for the coarse sticky case")
+
+
+def sticky_job(rng, columns, slot, row_word, column_word, addend, decided, negate=0):
+    """A job whose first multiply-add of each element takes an addend made for
+    it from the initial tile. The other x words are zeros, so each result is
+    that multiply-add alone."""
+    rows = [row_word(rng) for _ in range(4)]
+    x_tile = []
+    for row in range(4):
+        x_tile.append(rows[row] ^ (negate << 31))
+        x_tile += [rng.choice([0x00000000, 0x80000000, 0x00000001, 0x807FFFFF]) for _ in range(3)]
+    y_tiles = []
+    initial = []
+    for _ in range(columns):
+        first = [column_word(rng) for _ in range(4)]
+        y_tiles.append(first + [random_word(rng) for _ in range(12)])
+        tile = []
+        for element in range(16):
+            a = rows[element // 4]
+            b = first[element % 4]
+            c = addend(rng, a, b)
+            if not decided(a, b, c):
+                raise ValueError(f"{a:08x} {b:08x} {c:08x}: rounding not decided by the sticky")
+            if kcp_fp32.fma(a, b, c) != fma(a, b, c):
+                raise ValueError(f"{a:08x} {b:08x} {c:08x}: reference model disagrees")
+            tile.append(c)
+        initial.append(tile)
+    return job_words(slot, [x_tile], [y_tiles], initial, negate)
 
 
 def make_records(columns, seed):
@@ -234,6 +423,22 @@ def make_records(columns, seed):
     # zero products on zero accumulators of both signs, in every column
     records.append(make_job(rng, wide, 130, 1, 1,
                             draw={"x": signed_zero, "y": mostly_positive, "i": either_zero}))
+
+    # roundings decided by addend bits below the window, then by magnitude
+    # bits below the top 32 of the coarse normalization
+    sticky = random.Random(f"sticky {seed}")
+    records.append(sticky_job(sticky, wide, 150, even_tie_factor, one_and_half,
+                              lost_addend, decided_by_lost_addend))
+    records.append(sticky_job(sticky, wide, 154, even_tie_factor, one_and_half,
+                              lost_addend, decided_by_lost_addend, negate=1))
+    records.append(sticky_job(sticky, wide, 158, short_word, short_word,
+                              tie_addend, decided_by_lost_addend))
+    records.append(sticky_job(sticky, wide, 162, short_word, short_word,
+                              tie_addend, decided_by_lost_addend, negate=1))
+    records.append(sticky_job(sticky, wide, 166, random_word, random_word,
+                              low_coarse_addend, decided_by_low_coarse))
+    records.append(sticky_job(sticky, wide, 170, random_word, random_word,
+                              low_coarse_addend, decided_by_low_coarse, negate=1))
 
     # the first k step's operands ahead of their JOB
     records.append([0x30000000, EARLY_QUIET])
