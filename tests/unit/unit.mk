@@ -1,5 +1,9 @@
 # ------------------------------------------------------------------------------
-# unit.mk: pivot bench in the simulator, and its bad inputs
+# unit.mk: unit benches in the simulator, and their bad inputs
+# ------------------------------------------------------------------------------
+
+# ------------------------------------------------------------------------------
+# Pivot bench
 # ------------------------------------------------------------------------------
 # pivot-bench runs both runs of the top's pivot bench on rtl/. Each bad input
 # runs one of them on a copy of rtl/ with one planted fault, and must fail
@@ -59,3 +63,81 @@ $(addprefix pivot-bad-,$(PIVOT_FAULTS)): pivot-bad-%: $(PIVOT_DIR)/libraries.f
 	grep -F -- "$($*_message)" $$log | head -n 2; \
 	grep -q -F -- "$($*_message)" $$log || { echo "FAIL bad input $*: no line with '$($*_message)', see $$log"; false; }; \
 	echo "PASS bad input $* failed, as expected"
+
+# ------------------------------------------------------------------------------
+# Multiply-add benches
+# ------------------------------------------------------------------------------
+# fma-bench runs the FMA vector test and the lane testbench on rtl/, and make
+# check runs it. fma-bench-bad runs both on a copy of rtl/ whose stage 4
+# sticky bit leaves out c_lost, and each must fail with its message: the FMA
+# vector test on an operation of its lost sticky group, the lane testbench on
+# the first of its sticky jobs.
+
+FMA_DIR      := build/checks/fma_bench
+FMA_TOP      := kcp_fma_tb
+FMA_BENCH    := tests/unit/kcp_fma_tb.sv
+FMA_VECTORS  := tests/cases/fma/fma_vectors.hex
+LANE_TOP     := kcp_lane_tb
+LANE_BENCH   := tests/unit/kcp_power_checks.sv tests/unit/kcp_lane_tb.sv
+LANE_VECTORS := tests/cases/lane/lane_vectors.hex
+LANE_RTL     := $(call json,designs/kcp_lane.json,d["files"])
+
+FMA_BAD_DIR      := $(FMA_DIR)/c_lost
+FMA_BAD_EDIT     := s/ || stage3_c_lost;$$/;/
+FMA_BAD_MESSAGE  := a c31996df b 39c00000 c 92be7c80: got bd66624e, expected bd66624f
+LANE_BAD_MESSAGE := job 26 (record 35): column 0 element (0, 0) is bbfbc83c, expected bbfbc83d
+
+.PHONY: fma-bench fma-bench-bad
+
+# Source lists of both benches, on the RTL under a folder
+# Usage: $(call fma_lists,RTL_FOLDER,LIST_FOLDER)
+fma_lists = mkdir -p $(2); \
+            printf '%s\n' $(1)/rtl/kcp_fma.sv $(FMA_BENCH) > $(2)/fma.f; \
+            printf '%s\n' $(addprefix $(1)/,$(LANE_RTL)) $(LANE_BENCH) > $(2)/lane.f
+
+$(FMA_DIR)/libraries.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(CELL_MODELS) > $@
+
+fma-bench: $(FMA_DIR)/libraries.f
+	@$(call fma_lists,.,$(FMA_DIR))
+	@failed=0; \
+	log=$(FMA_DIR)/fma.log; \
+	if tools/sim_run.sh $(FMA_TOP) $(FMA_DIR)/fma.f $< $$log +vectors=$(FMA_VECTORS) \
+	   && grep -Eq '^[0-9]+ passed, 0 failed$$' $$log; then \
+	    grep -E 'vectors from|passed,' $$log; echo "PASS FMA vector test"; \
+	else \
+	    grep '^FAIL' $$log | head -n 3; echo "FAIL FMA vector test, see $$log"; failed=$$((failed + 1)); \
+	fi; \
+	log=$(FMA_DIR)/lane.log; \
+	if tools/sim_run.sh $(LANE_TOP) $(FMA_DIR)/lane.f $< $$log +vectors=$(LANE_VECTORS) \
+	   && grep -q '^BENCH PASS$$' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	    grep 'passed,' $$log; echo "PASS lane testbench"; \
+	else \
+	    grep '^job\|^FAIL' $$log | head -n 3; echo "FAIL lane testbench, see $$log"; failed=$$((failed + 1)); \
+	fi; \
+	test $$failed -eq 0
+
+fma-bench-bad: $(FMA_DIR)/libraries.f
+	@rm -rf $(FMA_BAD_DIR) && mkdir -p $(FMA_BAD_DIR)
+	@cp -r rtl $(FMA_BAD_DIR)/rtl
+	@sed -e '$(FMA_BAD_EDIT)' rtl/kcp_fma.sv > $(FMA_BAD_DIR)/rtl/kcp_fma.sv
+	@! cmp -s rtl/kcp_fma.sv $(FMA_BAD_DIR)/rtl/kcp_fma.sv || { echo "FAIL bad input c_lost: the edit changed nothing"; false; }
+	@$(call fma_lists,$(FMA_BAD_DIR),$(FMA_BAD_DIR))
+	@failed=0; \
+	for bench in fma lane; do \
+	    case $$bench in \
+	        fma)  top=$(FMA_TOP);  vectors=$(FMA_VECTORS);  message='$(FMA_BAD_MESSAGE)';; \
+	        lane) top=$(LANE_TOP); vectors=$(LANE_VECTORS); message='$(LANE_BAD_MESSAGE)';; \
+	    esac; \
+	    log=$(FMA_BAD_DIR)/$$bench.log; \
+	    if tools/sim_run.sh $$top $(FMA_BAD_DIR)/$$bench.f $< $$log +vectors=$$vectors; then \
+	        echo "FAIL bad input c_lost: $$top passed, see $$log"; failed=$$((failed + 1)); \
+	    elif grep -q -F -- "$$message" $$log; then \
+	        grep -F -- "$$message" $$log | head -n 1; grep 'passed,' $$log; \
+	        echo "PASS bad input c_lost failed $$top, as expected"; \
+	    else \
+	        echo "FAIL bad input c_lost: no line with '$$message', see $$log"; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	test $$failed -eq 0
