@@ -75,6 +75,9 @@ PB1    kcp_top   b09cfce  RTL bench     n/a       n/a         n/a       n/a     
 PB2    kcp_top   4eb9b0c  mutants       n/a       n/a         n/a       n/a       n/a         27 of 30, 19 of 20          kcp_pivot_bench.rst (partial, pass)
 PB3    kcp_top   b09cfce  RTL bench     n/a       n/a         n/a       n/a       n/a         pivot bench, two runs       kcp_pivot_bench.rst (pass)
 PB4    kcp_top   b09cfce  bad inputs    n/a       n/a         n/a       n/a       n/a         two planted RTL faults      kcp_pivot_bench.rst (both failed)
+FT1    kcp_lane  6c9948d  RTL bench     n/a       n/a         n/a       n/a       n/a         FMA test, lane testbench    kcp_fma_tests.rst (pass)
+FT2    kcp_lane  6c9948d  bad input     n/a       n/a         n/a       n/a       n/a         c_lost out of the sticky    kcp_fma_tests.rst (both failed)
+FT3    kcp_lane  6c9948d  mutants       n/a       n/a         n/a       n/a       n/a         29 of 30, 20 of 20          kcp_fma_tests.rst (partial, pass)
 =====  ========  =======  ============  ========  ==========  ========  ========  ==========  ==========================  ====================================
 
 Hold is the worst hold slack at ff_n40C_1v95, placed or from sign-off. For
@@ -130,6 +133,12 @@ extra benches, and PB2 with its coverage and mutant checks, which run it
 in Verilator. PB3 ran the pivot bench in the simulator on the RTL, and PB4
 on two copies of the RTL, each with one planted fault. PB2 ran on the
 files of 4eb9b0c, which the next commit leaves as they are.
+
+FT1 ran the FMA vector test and the lane testbench with its sticky jobs in
+the simulator on the RTL, and FT2 on a copy of the RTL whose stage 4 sticky
+bit leaves out ``c_lost``. FT3 ran the lane's sign-off command with its
+lock, design, coverage and mutant checks, which run the lane testbench in
+Verilator.
 
 T5's overflow read 0 in this table and is corrected to the 2,079 edges of
 its record (run record of T6, section 4), which counts them as T6's 2,284
