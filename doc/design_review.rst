@@ -254,15 +254,15 @@ R7-1   moderate  The Cholesky unit holds the same multiply-add  Release 1.3 chan
                  chains. The plan's proofs name the lane's      checks read them.
                  equivalence and the two benches only, and
                  nothing of the top's sign-off.
-R7-2   moderate  No sign-off bench sees the addend bits lost    The lane testbench's vectors get a group of     Lane testbench on the copy without      open
-                 below the window. A copy of the new RTL        products whose exact tie is broken only by      c_lost in the sticky, which must fail;
-                 without stage3_c_lost in stage4_sticky passed  addend bits below the window, as in the FMA     FMA vector test in make check; lane
-                 all 12 runs of the lane's bench check (the     vector test's lost sticky group, and make       and top mutant checks on the new RTL
-                 top testbench) and the lane testbench, and so  check runs the FMA vector test.
-                 did release 1.2 without stage4_c_lost in its
-                 sticky. The FMA vector test fails 216 of
-                 27,374 operations on that copy (a = c31996df,
-                 b = 39c00000, c = 92be7c80 gives bd66624e,
+R7-2   moderate  No sign-off bench sees the addend bits lost    The lane testbench's vectors get 128            make fma-bench-bad: the FMA vector      met, runs FT1 to
+                 below the window. A copy of the new RTL        multiply-adds whose tie in the window is        test and the lane testbench failed on   FT3
+                 without stage3_c_lost in stage4_sticky passed  broken only by addend bits below it, and 64     the copy without c_lost in the sticky
+                 all 12 runs of the lane's bench check (the     broken only by coarse bits 41:0 (six sticky     (FT2). make fma-bench passed on the
+                 top testbench) and the lane testbench, and so  jobs). make check runs the FMA vector test      RTL (FT1). Lane coverage 100% lines
+                 did release 1.2 without stage4_c_lost in its   (make fma-bench).                               and 97.3% branches, mutants 29 of 30
+                 sticky. The FMA vector test fails 216 of                                                       and 20 of 20 (FT3). The top's benches
+                 27,374 operations on that copy (a = c31996df,                                                  did not change, so its mutant check
+                 b = 39c00000, c = 92be7c80 gives bd66624e,                                                     stays the review's (section 2)
                  not bd66624f), but neither make check nor
                  sign-off runs it. The default draws put no
                  mutant on the sticky, but a draw with another
