@@ -9,7 +9,7 @@ SYNTH_VERSION := $(shell gatesyn --version 2>&1)
 
 # Effort of synthesize by level. The lane's high effort gives 0.8% less cell
 # area at the same clock, which its held outline needs (run record of the
-# lane area, section 4); the top keeps the default.
+# lane area, section 6); the top keeps the default.
 SYNTH_EFFORT_kcp_lane := high
 export SYNTH_EFFORT := $(or $(SYNTH_EFFORT_$(LEVEL)),medium)
 
