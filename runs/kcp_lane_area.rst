@@ -2,9 +2,9 @@
 .. kcp_lane_area.rst : lane cell area by class and candidate savings
 .. ---------------------------------------------------------------------------
 
-=======================================
-Lane cell area by class (runs L8, L9)
-=======================================
+==============================================
+Lane cell area by class (runs L8, L9 and L11)
+==============================================
 
 The lane's cells after the scan swap fill 60.99% of its core (357,737 of
 586,544 um²), against the specification's 60% to within half a row, and
@@ -424,11 +424,12 @@ The first is the scan-swap DEF without its END DESIGN line, the second the
 scan-swap DEF with the routed netlist, and the third the synthesis netlist
 without the enable cell of the result output gate.
 
-5. Not run or not checked
-=========================
+5. Not run or not checked in sections 2 to 4
+============================================
 
-No synthesis, layout or simulation was run, and no change of section 3.4
-was written, so every estimate there is unconfirmed. The attribution goes
+No synthesis, layout or simulation was run for sections 2 to 4, and no
+change of section 3.4 was written there, so every estimate there is
+unconfirmed; section 6 gives the trials that followed. The attribution goes
 by the registers that a cell feeds, except for the clamp, so the
 accumulator's read select counts with the operand tiles and not with the
 accumulator, and the even split of shared cells is a rule, not a
@@ -437,3 +438,102 @@ in section 1. The hold chains were read in the routed netlist and not
 traced in timing, and their clock branches were found by walking each
 flop's clock net back to its first gate. The cut assumes the present core
 of 305 rows.
+
+6. Trials and fixes
+===================
+
+Each trial was synthesized from the named RTL and settings with the lane's
+constraints, and the following table gives its cell area, with the area
+after the scan swap where the trial went through it. The scan swap adds
+6.256 um² a register and a tie cell, so the two columns differ by that
+alone. The band is 351,349 to 352,503 um² (59.90% to 60.10%).
+
+=========================================================  =========  =========  ==========  ============
+Trial                                                      Registers  Synthesis  Scan swap   Utilization
+=========================================================  =========  =========  ==========  ============
+release 1.2 RTL, medium effort (L9)                            8,950    301,742     357,737        60.99%
+release 1.2 RTL, goal area                                     8,950    301,742
+release 1.2 RTL, high effort                                   8,950    299,249
+release 1.2 RTL, maximum effort                                8,950    299,221     355,216        60.56%
+release 1.2 RTL, high effort, 8 tries                          8,950    298,957
+release 1.2 RTL, clock relaxed to 12 or 13 ns for synthesis    8,950    301,074,
+                                                                        300,463
+release 1.2 RTL, no cells of drive 8 and above                 8,950    302,394
+stage 3 sum plus one from the sum, maximum effort              8,950    297,348     353,343        60.24%
+stage 4 narrowed, medium effort                                8,866    298,406
+stage 4 narrowed, high effort (chosen)                         8,866    296,354     351,824        59.98%
+stage 4 narrowed, maximum effort                               8,866    296,121     351,591        59.94%
+stage 4 narrowed and stage 3 sum plus one, high effort         8,866    294,993
+=========================================================  =========  =========  ==========  ============
+
+Three attempts were made, each at a cause found in sections 3.1 and 3.3:
+
+1. Synthesis effort. The lane met its clock with 1 ns to spare after
+   routing, yet synthesis sized it to a tighter estimate of its own.
+   Relaxing the clock for synthesis alone gained under 0.4%, so timing was
+   not what held the area, but a wider search did: high effort took 2,493
+   um² off at the same clock (0.8%). Alone it leaves the lane at 60.56%.
+2. Stage 3 of the multiply-add forms the sum and the sum plus one with two
+   74-bit adders. Taking the second from the first saved 1,873 um², but it
+   puts an incrementer behind the adder on the lane's latest path, and with
+   the effort it leaves 60.24%.
+3. Stage 4 of the multiply-add registered all 74 bits of the coarse shift,
+   though stage 5 reads bits 41:0 only through the sticky OR (candidate 1).
+   Registering 32 bits and one sticky bit took 84 registers off and, with
+   high effort, 5,913 um² in all: 59.98%, in the band.
+
+The third, with the first, was taken. Adding the second as well would put
+the lane at about 59.75%, under the band. The change keeps the function:
+the miter of the multiply-add against release 1.2's proves it by
+k-induction (``make fma-proof``), its review gave rows R7-1 to R7-4 of the
+review table, and the lane's vectors gained roundings that only the lost
+addend bits and bits 41:0 decide (row R7-2).
+
+The top's Cholesky unit holds the same multiply-add, so the top lost 42
+registers too (6,296 from 6,338). With the narrower stage the lane's clock
+insertion at ss rose from 2.563 to 2.848 ns by sign-off, and the top's tree,
+which balances its registers to the lanes', came out 0.5 ns later. Two
+fixes followed, each at its cause:
+
+- In the lane, a set or tile gate drives only word gates, whose clock pins
+  have no slew target, so those 12 nets are now left unbuffered. The
+  deepest branch loses a stage, and the insertion is 2.653 ns (run L11).
+  Looser slew aims on the whole tree gave 2.57 ns but broke the clock pin
+  slew limit at tt (161 ps on 62 pins), and eleven other settings of the
+  builder stayed between 2.68 and 2.88 ns.
+- At the top, the early-copy balance put two delay cells in front of a bank
+  strip's clock gate, and only the second joined the strip's region, so
+  legalization moved the first 610 um away and made those registers 1.2 ns
+  late. Regions are now joined in passes until none joins.
+
+7. After
+========
+
+The following table gives the area by class after the scan swap and after
+routing, before (run L9) and after (run L11), as the script printed them.
+
+=====================================  ===========  ===========  ============  ============
+Class                                  Swap, L9     Swap, L11    Routed, L9    Routed, L11
+=====================================  ===========  ===========  ============  ============
+scan registers (all flops)               235,321.9    233,121.1     235,417.0     233,282.5
+clock gates                                4,864.7      4,864.7       5,472.7       5,466.5
+operand isolation                            113.4        114.5         117.8         121.1
+multiply-add columns and accumulators     53,842.7     51,722.7      54,045.2      51,986.5
+result tiles and drain                     5,074.4      4,815.2       5,039.8       4,783.3
+diagonal floor                             3,602.8      3,194.1       3,620.5       3,224.9
+operand tiles and command decode          53,212.2     52,328.7      52,087.0      51,236.6
+lane control                               1,682.2      1,640.3       1,674.1       1,602.3
+hold buffers                                   0.0          0.0         516.7         889.6
+repair buffers                                 0.0          0.0      11,563.6      10,336.2
+scan enable buffers                            0.0          0.0       2,534.9       2,537.4
+clock tree buffers                             0.0          0.0      16,170.5      15,183.3
+tie cells and anything else                   22.5         22.5           0.0           0.0
+total                                    357,736.8    351,823.7     388,259.9     380,650.1
+utilization                                 60.99%       59.98%        66.19%        64.90%
+=====================================  ===========  ===========  ============  ============
+
+The outline check judges the scan-swap column: 59.98% lies in its band,
+and ``lane_utilization`` leaves the pending list. The floor and drain
+classes moved although their RTL did not, since synthesis maps the whole
+lane anew and splits shared cells by cone. Hold buffers rose from 134 to
+208 cells, and the routed area still fell by 7,610 um².
