@@ -19,11 +19,14 @@ FORBIDDEN = [
 
 LINE = {
     "corner": re.compile(r"^corner (\S+)$"),
+    "mode": re.compile(r"^mode (\S+)$"),
     "constraints": re.compile(r"^constraints (.+)$"),
+    "parasitics": re.compile(r"^parasitics (\S+)$"),
     "design": re.compile(r"^design (\S+) setup (\S+) hold (\S+)$"),
+    "clock": re.compile(r"^clock (\S+) mean (\S+)$"),
     "endpoints": re.compile(r"^endpoints (\d+)$"),
     "unconstrained": re.compile(r"^unconstrained (\d+)$"),
-    "port": re.compile(r"^port (\S+) setup (\S+) hold (\S+)$"),
+    "port": re.compile(r"^port (\S+) (in|out) setup (\S+) hold (\S+)$"),
 }
 
 
@@ -45,7 +48,7 @@ def read_report(path):
         lines = Path(path).read_text().splitlines()
     except OSError as error:
         raise Unreadable(f"cannot read {path}: {error.strerror}")
-    report = {"ports": {}}
+    report = {"ports": {}, "directions": {}, "clocks": {}}
     for line in lines:
         for key, pattern in LINE.items():
             match = pattern.match(line)
@@ -54,17 +57,23 @@ def read_report(path):
         else:
             raise Unreadable(f"{path}: unparsed line: {line}")
         if key == "port":
-            name, setup, hold = match.groups()
+            name, direction, setup, hold = match.groups()
             report["ports"][name] = (number(setup, path), number(hold, path))
+            report["directions"][name] = direction
         elif key == "design":
             report["design"] = (number(match.group(2), path), number(match.group(3), path))
+            report["level"] = match.group(1)
+        elif key == "clock":
+            report["clocks"][match.group(1)] = number(match.group(2), path)
         else:
             report[key] = match.group(1)
-    for key in ("corner", "design", "endpoints", "unconstrained"):
+    for key in ("corner", "mode", "parasitics", "design", "endpoints", "unconstrained"):
         if key not in report:
             raise Unreadable(f"{path}: no '{key}' line")
     if not report["ports"]:
         raise Unreadable(f"{path}: no port lines")
+    if not report["clocks"]:
+        raise Unreadable(f"{path}: no clock lines")
     return report
 
 
@@ -96,9 +105,17 @@ def compare(original, standalone):
     worst = (0.0, "-")
     if original["corner"] != standalone["corner"]:
         failures.append(f"corners differ: {original['corner']} and {standalone['corner']}")
-    for key in ("endpoints", "unconstrained"):
+    for key in ("mode", "parasitics", "endpoints", "unconstrained"):
         if original[key] != standalone[key]:
             failures.append(f"{key}: {original[key]} with the source constraints, {standalone[key]} stand-alone")
+    for clock in sorted(set(original["clocks"]) | set(standalone["clocks"])):
+        first = original["clocks"].get(clock)
+        second = standalone["clocks"].get(clock)
+        if first is None or second is None:
+            failures.append(f"clock {clock} is reported on one side only")
+        elif abs(first - second) > TOLERANCE_NS:
+            failures.append(f"clock {clock}: mean arrival {first:.6f} ns with the source constraints, "
+                            f"{second:.6f} ns stand-alone")
     names = sorted(set(original["ports"]) | set(standalone["ports"]))
     items = [("design", original["design"], standalone["design"])]
     for name in names:

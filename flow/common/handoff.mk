@@ -2,11 +2,13 @@
 # handoff.mk: hand-off views of the signed-off design
 # ------------------------------------------------------------------------------
 # Every file is copied from, or written on, the routed database of its level as
-# it stands, and the parasitics from the level's whole sign-off run. Nothing
-# here asks the flow to rebuild a level, so a missing build or view fails the
-# set. make handoff writes one set, release, from the signed-off builds; a
-# late change's ECO build can be written as a set of its own by naming its
-# builds and runs in the HANDOFF_BUILD_ and HANDOFF_SIGNOFF_ variables.
+# it stands, and the parasitics from the level's whole sign-off run. Every
+# timing session reads those parasitics, not the flow's own extraction, whose
+# delays differ. Nothing here asks the flow to rebuild a level, so a missing
+# build or view fails the set. make handoff writes one set, release, from the
+# signed-off builds; a late change's ECO build can be written as a set of its
+# own by naming its builds and runs in the HANDOFF_BUILD_ and HANDOFF_SIGNOFF_
+# variables.
 
 HANDOFF_ROOT    ?= build/handoff
 HANDOFF_SET     ?= release
@@ -32,8 +34,10 @@ TOP_BUILD  := $(HANDOFF_BUILD_kcp_top)
 
 .PHONY: handoff handoff-set handoff-port-arrival port-arrival handoff-bad
 
+# Sessions run THREADS at a time on one thread each, since the timer's sessions
+# use little more than one.
 handoff:
-	$(MAKE) --no-print-directory HANDOFF_SET=release handoff-set
+	$(MAKE) --no-print-directory -j $(THREADS) --output-sync=target THREADS=1 HANDOFF_SET=release handoff-set
 
 port-arrival: handoff-port-arrival
 
@@ -41,14 +45,20 @@ port-arrival: handoff-port-arrival
 # Inputs
 # ------------------------------------------------------------------------------
 
-handoff_layout = $(addprefix $(1)/,6_final.odb 6_final.gds 6_final.v 6_final_ss.spef 6_final_ff.spef 6_final_tt.spef)
+handoff_layout = $(addprefix $(1)/,6_final.odb 6_final.def 6_final.gds 6_final.v)
 
 HANDOFF_LANE_VIEWS := $(LANE_BUILD)/views/kcp_lane.lef \
                       $(foreach corner,$(HANDOFF_CORNERS),$(LANE_BUILD)/views/kcp_lane_$(corner).lib)
 
+# Constraints as the sign-off run's timer held them, which name its reference
+# registers
+# Usage: $(call handoff_reference,LEVEL,MODE,CORNER)
+handoff_reference = $(HANDOFF_SIGNOFF_$(1))/timing/$(2)/$(3)/effective.sdc
+
 # Report and extraction of the level's whole sign-off run
 handoff_signoff = $(HANDOFF_SIGNOFF_$(1))/report.json \
-                  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SIGNOFF_$(1))/parasitics/$(corner).spef)
+                  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SIGNOFF_$(1))/parasitics/$(corner).spef \
+                      $(foreach mode,$(HANDOFF_MODES),$(call handoff_reference,$(1),$(mode),$(corner))))
 
 HANDOFF_INPUTS_kcp_lane := $(call handoff_layout,$(LANE_BUILD)) $(HANDOFF_LANE_VIEWS) $(call handoff_signoff,kcp_lane)
 HANDOFF_INPUTS_kcp_top  := $(call handoff_layout,$(TOP_BUILD)) $(HANDOFF_LANE_VIEWS) $(call handoff_signoff,kcp_top) \
@@ -84,6 +94,19 @@ handoff_build_source = $$(python3 flow/common/handoff_manifest.py source $(1))
 # Usage: $(call handoff_session,LEVEL,SCRIPT,IN,OUT,LOG)
 handoff_session = $(HANDOFF_ENV_$(1)) $(call run_pnr,$(2),$(3),$(4),$(5))
 
+# Timing sessions run in OpenROAD, which sign-off times with, on the routed DEF
+# (flow/common/handoff_load.tcl says why).
+# Usage: $(call handoff_timing,LEVEL,SCRIPT,BUILD,OUT,LOG)
+handoff_timing = $(HANDOFF_ENV_$(1)) IN=$(3)/6_final.def OUT=$(4) \
+    openroad -exit -no_splash -threads $(THREADS) $(2) > $(5) 2>&1 || { tail -n 20 $(5); false; }
+
+# Sign-off parasitics of a level at one corner, as the set holds them
+# Usage: $(call handoff_spef,LEVEL,CORNER)
+handoff_spef = $(SET_DIR)/$(1)/$(1)_$(2).spef
+
+# Scripts that every timing session sources
+HANDOFF_TCL := flow/common/handoff_load.tcl
+
 # ------------------------------------------------------------------------------
 # Each level
 # ------------------------------------------------------------------------------
@@ -109,14 +132,13 @@ $(SET_DIR)/$(1)/$(1).v: $(SET_WORK)/$(1).stamp
 
 # Netlist with supplies, written from the final database
 $(SET_DIR)/$(1)/$(1)_pg.v $(if $(filter kcp_top,$(1)),$(SET_DIR)/$(1)/$(1).lef) &: \
-        $(SET_WORK)/sdc/$(1)_func_ss_100C_1v60_views.sdc flow/common/handoff_views.tcl flow/common/load.tcl
+        $(SET_WORK)/$(1).stamp flow/common/handoff_netlist.tcl flow/common/load.tcl
 	@mkdir -p $$(@D) $(SET_WORK)/logs
 	@echo "netlist with supplies$(if $(filter kcp_top,$(1)), and abstract) of $(2)"
-	@CORNER=ss_100C_1v60 SDC_FILES=$$< NETLIST_OUT=$(SET_DIR)/$(1)/$(1)_pg.v \
-	    $(if $(filter kcp_top,$(1)),LEF_OUT=$(SET_DIR)/$(1)/$(1).lef) \
-	    $$(call handoff_session,$(1),flow/common/handoff_views.tcl,$(2)/6_final.odb,none,$(SET_WORK)/logs/$(1)_views.log)
-	@$$(call handoff_source,$(SET_DIR)/$(1)/$(1)_pg.v,flow/common/handoff_views.tcl on $(2)/6_final.odb)
-	$(if $(filter kcp_top,$(1)),@$$(call handoff_source,$(SET_DIR)/$(1)/$(1).lef,flow/common/handoff_views.tcl on $(2)/6_final.odb))
+	@NETLIST_OUT=$(SET_DIR)/$(1)/$(1)_pg.v $(if $(filter kcp_top,$(1)),LEF_OUT=$(SET_DIR)/$(1)/$(1).lef) \
+	    $$(call handoff_session,$(1),flow/common/handoff_netlist.tcl,$(2)/6_final.odb,none,$(SET_WORK)/logs/$(1)_netlist.log)
+	@$$(call handoff_source,$(SET_DIR)/$(1)/$(1)_pg.v,flow/common/handoff_netlist.tcl on $(2)/6_final.odb)
+	$(if $(filter kcp_top,$(1)),@$$(call handoff_source,$(SET_DIR)/$(1)/$(1).lef,flow/common/handoff_netlist.tcl on $(2)/6_final.odb))
 endef
 
 # Parasitics of one corner from the sign-off run
@@ -130,49 +152,59 @@ endef
 
 # Usage: $(call handoff_mode,LEVEL,BUILD,MODE,CORNER)
 define handoff_mode
-$(SET_DIR)/$(1)/$(1)_$(3)_$(4).sdc $(SET_WORK)/sdc/$(1)_$(3)_$(4)_views.sdc &: $(SET_WORK)/$(1).stamp \
-        $(call handoff_mode_sdc,$(1),$(3)) flow/common/standalone_sdc.tcl flow/common/clock_arrival.tcl flow/common/load.tcl \
-        flow/common/handoff_manifest.py
+$(SET_DIR)/$(1)/$(1)_$(3)_$(4).sdc $(SET_WORK)/sdc/$(1)_$(3)_$(4)_views.sdc &: \
+        $(SET_WORK)/$(1).stamp $(call handoff_mode_sdc,$(1),$(3)) $(call handoff_spef,$(1),$(4)) \
+        flow/common/standalone_sdc.tcl flow/common/clock_arrival.tcl $(HANDOFF_TCL) flow/common/handoff_manifest.py
 	@mkdir -p $(SET_DIR)/$(1) $(SET_WORK)/sdc $(SET_WORK)/logs
 	@echo "stand-alone $(3) constraints of $(2) at $(4)"
 	@origin="$$(call handoff_build_source,$(2))" && \
-	    CORNER=$(4) MODE=$(3) SOURCE="$$$$origin" SDC_FILES="$(call handoff_mode_sdc,$(1),$(3))" \
+	    CORNER=$(4) MODE=$(3) SOURCE="$$$$origin" SDC_FILES="$(call handoff_mode_sdc,$(1),$(3))" SPEF=$(call handoff_spef,$(1),$(4)) \
+	    REFERENCE_SDC=$(call handoff_reference,$(1),$(3),$(4)) \
 	    VIEW_OUT=$(SET_WORK)/sdc/$(1)_$(3)_$(4)_views.sdc \
-	    $$(call handoff_session,$(1),flow/common/standalone_sdc.tcl,$(2)/6_final.odb,$(SET_DIR)/$(1)/$(1)_$(3)_$(4).sdc,$(SET_WORK)/logs/$(1)_$(3)_$(4)_sdc.log)
-	@$$(call handoff_source,$(SET_DIR)/$(1)/$(1)_$(3)_$(4).sdc,flow/common/standalone_sdc.tcl from $(call handoff_mode_sdc,$(1),$(3)) on $(2)/6_final.odb)
+	    $$(call handoff_timing,$(1),flow/common/standalone_sdc.tcl,$(2),$(SET_DIR)/$(1)/$(1)_$(3)_$(4).sdc,$(SET_WORK)/logs/$(1)_$(3)_$(4)_sdc.log)
+	@$$(call handoff_source,$(SET_DIR)/$(1)/$(1)_$(3)_$(4).sdc,flow/common/standalone_sdc.tcl from $(call handoff_mode_sdc,$(1),$(3)) on $(2)/6_final.def, \
+	    its reference registers as in $(call handoff_reference,$(1),$(3),$(4)))
 
 # Port slacks with the source constraints and with the stand-alone ones
 $(SET_WORK)/slacks/$(1)_$(3)_$(4)_source.rpt: $(SET_WORK)/$(1).stamp $(call handoff_mode_sdc,$(1),$(3)) \
-        flow/common/port_slacks.tcl flow/common/load.tcl
+        $(call handoff_spef,$(1),$(4)) flow/common/port_slacks.tcl $(HANDOFF_TCL)
 	@mkdir -p $$(@D) $(SET_WORK)/logs
-	@CORNER=$(4) SDC_FILES="$(call handoff_mode_sdc,$(1),$(3))" \
-	    $$(call handoff_session,$(1),flow/common/port_slacks.tcl,$(2)/6_final.odb,$$@,$(SET_WORK)/logs/$(1)_$(3)_$(4)_source.log)
+	@CORNER=$(4) MODE=$(3) SDC_FILES="$(call handoff_mode_sdc,$(1),$(3))" SPEF=$(call handoff_spef,$(1),$(4)) \
+	    $$(call handoff_timing,$(1),flow/common/port_slacks.tcl,$(2),$$@,$(SET_WORK)/logs/$(1)_$(3)_$(4)_source.log)
 
 $(SET_WORK)/slacks/$(1)_$(3)_$(4)_standalone.rpt: $(SET_DIR)/$(1)/$(1)_$(3)_$(4).sdc \
-        flow/common/port_slacks.tcl flow/common/load.tcl
+        $(call handoff_spef,$(1),$(4)) flow/common/port_slacks.tcl $(HANDOFF_TCL)
 	@mkdir -p $$(@D) $(SET_WORK)/logs
-	@CORNER=$(4) SDC_FILES=$$< \
-	    $$(call handoff_session,$(1),flow/common/port_slacks.tcl,$(2)/6_final.odb,$$@,$(SET_WORK)/logs/$(1)_$(3)_$(4)_standalone.log)
+	@CORNER=$(4) MODE=$(3) SDC_FILES=$$< SPEF=$(call handoff_spef,$(1),$(4)) \
+	    $$(call handoff_timing,$(1),flow/common/port_slacks.tcl,$(2),$$@,$(SET_WORK)/logs/$(1)_$(3)_$(4)_standalone.log)
+
+# The same in the timer that writes the views
+$(SET_WORK)/slacks/$(1)_$(3)_$(4)_view_timer.rpt: $(SET_DIR)/$(1)/$(1)_$(3)_$(4).sdc \
+        $(call handoff_spef,$(1),$(4)) flow/common/port_slacks.tcl $(HANDOFF_TCL)
+	@mkdir -p $$(@D) $(SET_WORK)/logs
+	@CORNER=$(4) MODE=$(3) SDC_FILES=$$< SPEF=$(call handoff_spef,$(1),$(4)) \
+	    $$(call handoff_session,$(1),flow/common/port_slacks.tcl,$(2)/6_final.odb,$$@,$(SET_WORK)/logs/$(1)_$(3)_$(4)_view_timer.log)
 endef
 
-# Lane views as the top read them
-# Usage: $(call handoff_lane_view,SOURCE,FILE)
-define handoff_lane_view
-$(SET_DIR)/kcp_lane/$(2): $(SET_WORK)/kcp_lane.stamp
-	@mkdir -p $$(@D)
-	cp $(1) $$@
-	@$$(call handoff_source,$$@,copy of $(1))
-endef
+# Lane abstract as the top read it
+$(SET_DIR)/kcp_lane/kcp_lane.lef: $(SET_WORK)/kcp_lane.stamp
+	@mkdir -p $(@D)
+	cp $(LANE_BUILD)/views/kcp_lane.lef $@
+	@$(call handoff_source,$@,copy of $(LANE_BUILD)/views/kcp_lane.lef)
 
-# Top timing view of one corner, from the functional constraints of that corner
-# Usage: $(call handoff_top_view,CORNER)
-define handoff_top_view
-$(SET_DIR)/kcp_top/kcp_top_$(1).lib: $(SET_WORK)/sdc/kcp_top_func_$(1)_views.sdc flow/common/handoff_views.tcl flow/common/load.tcl
+# Timing view of one corner, from the functional constraints of that corner
+# The lane's are written anew from its sign-off parasitics. The top's session
+# reads the lane views that the top flow and its sign-off read, so that its
+# figures are those of the top's sign-off run.
+# Usage: $(call handoff_view,LEVEL,BUILD,CORNER)
+define handoff_view
+$(SET_DIR)/$(1)/$(1)_$(3).lib: $(SET_WORK)/sdc/$(1)_func_$(3)_views.sdc $(call handoff_spef,$(1),$(3)) \
+        flow/common/handoff_views.tcl $(HANDOFF_TCL)
 	@mkdir -p $$(@D) $(SET_WORK)/logs
-	@echo "$(1) timing view of $(TOP_BUILD)"
-	@CORNER=$(1) SDC_FILES=$$< LIB_OUT=$$@ \
-	    $$(call handoff_session,kcp_top,flow/common/handoff_views.tcl,$(TOP_BUILD)/6_final.odb,none,$(SET_WORK)/logs/kcp_top_$(1)_lib.log)
-	@$$(call handoff_source,$$@,flow/common/handoff_views.tcl on $(TOP_BUILD)/6_final.odb with $$<)
+	@echo "$(3) timing view of $(2)"
+	@CORNER=$(3) SDC_FILES=$$< SPEF=$(call handoff_spef,$(1),$(3)) LIB_OUT=$$@ \
+	    $$(call handoff_session,$(1),flow/common/handoff_views.tcl,$(2)/6_final.odb,none,$(SET_WORK)/logs/$(1)_$(3)_lib.log)
+	@$$(call handoff_source,$$@,flow/common/handoff_views.tcl on $(2)/6_final.odb with $$< and $(call handoff_spef,$(1),$(3)))
 endef
 
 $(foreach level,$(HANDOFF_LEVELS), \
@@ -182,16 +214,15 @@ $(foreach level,$(HANDOFF_LEVELS), \
         $(foreach mode,$(HANDOFF_MODES), \
             $(eval $(call handoff_mode,$(level),$(HANDOFF_BUILD_$(level)),$(mode),$(corner))))))
 
-$(eval $(call handoff_lane_view,$(LANE_BUILD)/views/kcp_lane.lef,kcp_lane.lef))
-$(foreach corner,$(HANDOFF_CORNERS), \
-    $(eval $(call handoff_lane_view,$(LANE_BUILD)/views/kcp_lane_$(corner).lib,kcp_lane_$(corner).lib)) \
-    $(eval $(call handoff_top_view,$(corner))))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS), \
+    $(eval $(call handoff_view,$(level),$(HANDOFF_BUILD_$(level)),$(corner)))))
 
 # ------------------------------------------------------------------------------
 # Stand-alone constraints against their source
 # ------------------------------------------------------------------------------
-# Every port's worst setup and hold slack must agree within 1 ps at each
-# corner and mode, and no file may source or look up anything.
+# Every port's worst setup and hold slack and the mean clock arrival must
+# agree within 1 ps at each corner and mode, and no file may source or look up
+# anything.
 
 HANDOFF_SESSIONS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES), \
                         $(foreach corner,$(HANDOFF_CORNERS),$(level)_$(mode)_$(corner))))
@@ -214,8 +245,10 @@ $(HANDOFF_SDC_CHECK): flow/common/compare_port_slacks.py \
 # ------------------------------------------------------------------------------
 # Each must fail: a stand-alone file with one input delay 2 ps off, the lane's
 # own port constraints, which still look the arrival up, a set whose lane
-# parasitics of ss and ff are swapped, a set whose lane GDS is the top's, and
-# a lane sign-off run that left a check out.
+# parasitics of ss and ff are swapped, a set whose lane GDS is the top's, a
+# lane sign-off run that left a check out, the lane's parasitics read on the
+# top, lane parasitics that lack one loaded net, and a lane session at ss
+# given the reference register of the sign-off run at ff.
 
 HANDOFF_BAD := $(SET_WORK)/bad
 
@@ -227,13 +260,18 @@ handoff_bad_set = rm -rf $(1) && mkdir -p $(1) && cp -rs $(abspath $(SET_DIR))/.
 handoff_bad_manifest = python3 flow/common/handoff_manifest.py manifest --set bad --root $(1) --out $(1).manifest \
     --sources $(SET_WORK)/sources $(foreach level,$(HANDOFF_LEVELS),--build $(level)=$(HANDOFF_BUILD_$(level)))
 
+# Port slacks of the set's func constraints at ss with other parasitics
+# Usage: $(call handoff_bad_slacks,LEVEL,SPEF,OUT)
+handoff_bad_slacks = CORNER=ss_100C_1v60 MODE=func SDC_FILES=$(SET_DIR)/$(1)/$(1)_func_ss_100C_1v60.sdc SPEF=$(2) \
+    $(call handoff_timing,$(1),flow/common/port_slacks.tcl,$(HANDOFF_BUILD_$(1)),$(3),$(3:.rpt=.log))
+
 handoff-bad: $(SET_WORK)/slacks/kcp_lane_func_ss_100C_1v60_source.rpt $(SET_DIR)/MANIFEST
 	@mkdir -p $(HANDOFF_BAD) $(SET_WORK)/logs
 	@awk '!done && /^set_input_delay/ && / -max / { for (i = 1; i < NF; i++) if ($$i == "-max") { $$(i + 1) += 0.002; done = 1; break } } { print }' \
 	    $(SET_DIR)/kcp_lane/kcp_lane_func_ss_100C_1v60.sdc > $(HANDOFF_BAD)/kcp_lane_func_ss_100C_1v60.sdc
 	@! cmp -s $(SET_DIR)/kcp_lane/kcp_lane_func_ss_100C_1v60.sdc $(HANDOFF_BAD)/kcp_lane_func_ss_100C_1v60.sdc
-	@CORNER=ss_100C_1v60 SDC_FILES=$(HANDOFF_BAD)/kcp_lane_func_ss_100C_1v60.sdc \
-	    $(call handoff_session,kcp_lane,flow/common/port_slacks.tcl,$(LANE_BUILD)/6_final.odb,$(HANDOFF_BAD)/slacks.rpt,$(SET_WORK)/logs/bad.log)
+	@CORNER=ss_100C_1v60 MODE=func SDC_FILES=$(HANDOFF_BAD)/kcp_lane_func_ss_100C_1v60.sdc SPEF=$(call handoff_spef,kcp_lane,ss_100C_1v60) \
+	    $(call handoff_timing,kcp_lane,flow/common/port_slacks.tcl,$(LANE_BUILD),$(HANDOFF_BAD)/slacks.rpt,$(SET_WORK)/logs/bad.log)
 	@$(call expect_failure,python3 flow/common/compare_port_slacks.py --out $(HANDOFF_BAD)/delay.rpt \
 	    --pair $< $(HANDOFF_BAD)/slacks.rpt $(HANDOFF_BAD)/kcp_lane_func_ss_100C_1v60.sdc,$(HANDOFF_BAD)/delay.log,slack differs by)
 	@$(call expect_failure,python3 flow/common/compare_port_slacks.py --out $(HANDOFF_BAD)/lookup.rpt \
@@ -247,6 +285,13 @@ handoff-bad: $(SET_WORK)/slacks/kcp_lane_func_ss_100C_1v60_source.rpt $(SET_DIR)
 	@python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); r["not_run"] = ["slack"]; json.dump(r, open(sys.argv[2], "w"))' \
 	    $(HANDOFF_SIGNOFF_kcp_lane)/report.json $(HANDOFF_BAD)/run/report.json
 	@$(call expect_failure,python3 flow/common/handoff_manifest.py run $(HANDOFF_BAD)/run $(LANE_BUILD),$(HANDOFF_BAD)/run.log,not a whole run)
+	@$(call expect_failure,$(call handoff_bad_slacks,kcp_top,$(call handoff_spef,kcp_lane,ss_100C_1v60),$(HANDOFF_BAD)/level.rpt),$(HANDOFF_BAD)/level_check.log,describes .kcp_lane.)
+	@awk '/^\*D_NET / { nets++ } nets == 1000 && !/^\*END/ { next } nets == 1000 && /^\*END/ { nets++; next } { print }' \
+	    $(call handoff_spef,kcp_lane,ss_100C_1v60) > $(HANDOFF_BAD)/missing_net.spef
+	@$(call expect_failure,$(call handoff_bad_slacks,kcp_lane,$(HANDOFF_BAD)/missing_net.spef,$(HANDOFF_BAD)/missing_net.rpt),$(HANDOFF_BAD)/missing_net_check.log,leaves 1 loaded nets without parasitics)
+	@$(call expect_failure,CORNER=ss_100C_1v60 MODE=func SOURCE=bad SDC_FILES="$(call handoff_mode_sdc,kcp_lane,func)" \
+	    SPEF=$(call handoff_spef,kcp_lane,ss_100C_1v60) REFERENCE_SDC=$(call handoff_reference,kcp_lane,func,ff_n40C_1v95) \
+	    $(call handoff_timing,kcp_lane,flow/common/standalone_sdc.tcl,$(LANE_BUILD),$(HANDOFF_BAD)/reference.sdc,$(HANDOFF_BAD)/reference.log),$(HANDOFF_BAD)/reference_check.log,and the sign-off run named)
 
 # ------------------------------------------------------------------------------
 # Clock arrival at the top's port registers
@@ -255,23 +300,26 @@ handoff-bad: $(SET_WORK)/slacks/kcp_lane_func_ss_100C_1v60_source.rpt $(SET_DIR)
 HANDOFF_ARRIVAL := $(SET_DIR)/reports/port_arrival.rpt
 
 # Usage: $(call handoff_arrival_session,CORNER)
-handoff_arrival_session = CORNER=$(1) SDC_FILES="$(call handoff_mode_sdc,kcp_top,func)" \
-    $(call handoff_session,kcp_top,flow/common/port_arrival.tcl,$(TOP_BUILD)/6_final.odb,$(SET_WORK)/port_arrival_$(1).rpt,$(SET_WORK)/logs/port_arrival_$(1).log)
+handoff_arrival_session = CORNER=$(1) SDC_FILES="$(call handoff_mode_sdc,kcp_top,func)" SPEF=$(call handoff_spef,kcp_top,$(1)) \
+    $(call handoff_timing,kcp_top,flow/common/port_arrival.tcl,$(TOP_BUILD),$(SET_WORK)/port_arrival_$(1).rpt,$(SET_WORK)/logs/port_arrival_$(1).log)
 
 $(HANDOFF_ARRIVAL): $(SET_WORK)/kcp_top.stamp flow/common/port_arrival.tcl flow/common/clock_arrival.tcl \
-        flow/common/load.tcl flow/common/handoff_manifest.py $(call handoff_mode_sdc,kcp_top,func)
+        $(HANDOFF_TCL) flow/common/handoff_manifest.py $(call handoff_mode_sdc,kcp_top,func) \
+        $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef,kcp_top,$(corner)))
 	@mkdir -p $(@D) $(SET_WORK)/logs
 	@$(foreach corner,$(HANDOFF_CORNERS),echo "clock arrival at the port registers of $(TOP_BUILD) at $(corner)" && \
 	    $(call handoff_arrival_session,$(corner)) &&) true
 	@origin="$(call handoff_build_source,$(TOP_BUILD))" && { \
 	    echo "Clock arrival at the port registers of kcp_top, func mode"; \
 	    echo "Build: $$origin"; \
-	    echo "Midway between early and late, in ns from the clock edge at the clk port, with the flow's parasitics."; \
-	    echo "All registers is the mean that the port budgets count from."; \
+	    echo "Midway between early and late, in ns from the clock edge at the clk port, with the parasitics"; \
+	    echo "of the top's sign-off run, $(HANDOFF_SIGNOFF_kcp_top)."; \
+	    echo "Budget origin is the mean that the port budgets count from, as sign-off's procedure measures it,"; \
+	    echo "over the registers and the scan lockup latches. All registers leaves the latches out."; \
 	    echo; \
 	    printf '%-14s %-22s %5s %9s %10s %10s %10s\n' corner group ports registers earliest mean latest; \
 	    cat $(foreach corner,$(HANDOFF_CORNERS),$(SET_WORK)/port_arrival_$(corner).rpt); } > $@
-	@$(call handoff_source,$@,flow/common/port_arrival.tcl on $(TOP_BUILD)/6_final.odb)
+	@$(call handoff_source,$@,flow/common/port_arrival.tcl on $(TOP_BUILD)/6_final.def)
 
 handoff-port-arrival: $(HANDOFF_ARRIVAL)
 	@cat $<

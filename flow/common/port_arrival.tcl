@@ -5,15 +5,10 @@
 # clk port, as the port budgets take them. The registers of a group are those
 # that its inputs reach or that drive its outputs, in functional mode.
 
-source flow/common/load.tcl
+source flow/common/handoff_load.tcl
 source flow/common/clock_arrival.tcl
 
-set corner [string range $::env(CORNER) 0 1]
-set ::clock_tree_built 1
-read_views [list $corner]
-read_db $::env(IN)
-read_spef [file rootname $::env(IN)]_$corner.spef
-read_constraints
+set corner [load_handoff]
 
 set groups {
     "command stream in"   in  {s_axis_tdata[*] s_axis_tvalid s_axis_tlast}
@@ -37,7 +32,8 @@ proc row {label ports names} {
         [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times]
 }
 
-set lines [list [row "all registers" - [dict keys $arrivals]]]
+set origin [format "%-14s %-22s %5s %9s %10s %10.3f %10s" $::env(CORNER) "budget origin" - - - [mean_clock_arrival clk] -]
+set lines [list $origin [row "all registers" - [dict keys $arrivals]]]
 foreach {label direction patterns} $groups {
     set ports {}
     foreach pattern $patterns {

@@ -4,14 +4,9 @@
 # One corner a session, as sign-off times it, so that constraints that look up
 # the clock arrival see that corner alone.
 
-source flow/common/load.tcl
+source flow/common/handoff_load.tcl
 
-set corner [string range $::env(CORNER) 0 1]
-set ::clock_tree_built 1
-read_views [list $corner]
-read_db $::env(IN)
-read_spef [file rootname $::env(IN)]_$corner.spef
-read_constraints
+load_handoff
 
 # Worst slack of the paths that start at a port (inputs) or end at it
 # (outputs), or "none" where no constrained path does
@@ -32,19 +27,29 @@ foreach clock [all_clocks] {
 
 set report [open $::env(OUT) w]
 puts $report "corner $::env(CORNER)"
+puts $report "mode $::env(MODE)"
 puts $report "constraints $::env(SDC_FILES)"
+puts $report "parasitics $::env(SPEF)"
 puts $report [format "design %s setup %.6f hold %.6f" [current_design] [worst_slack -max] [worst_slack -min]]
+
+# Mean clock arrival at the registers, as sign-off's procedure for the port
+# budgets measures it, which stand-alone constraints do not load
+source $::env(SIGNOFF_SDC_DIR)/sdc.tcl
+foreach clock [all_clocks] {
+    puts $report [format "clock %s mean %.6f" [get_name $clock] [mean_clock_arrival [get_name $clock]]]
+}
+
 puts $report [format "endpoints %d" [sta::endpoint_count]]
 
 with_output_to_variable open_ends {check_setup -unconstrained_endpoints}
 puts $report [format "unconstrained %d" [llength [lsearch -all -inline -not [split [string trim $open_ends] \n] ""]]]
 
-foreach {direction ports} [list from [all_inputs] to [all_outputs]] {
+foreach {direction ports side} [list from [all_inputs] in to [all_outputs] out] {
     foreach port [lsort [lmap port $ports {get_full_name $port}]] {
         if {$port in $clock_ports} {
             continue
         }
-        puts $report [format "port %s setup %s hold %s" $port \
+        puts $report [format "port %s %s setup %s hold %s" $port $side \
             [port_slack $direction [get_ports $port] max] [port_slack $direction [get_ports $port] min]]
     }
 }

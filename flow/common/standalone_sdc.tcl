@@ -2,22 +2,17 @@
 # standalone_sdc.tcl: one mode's constraints resolved at one corner
 # ------------------------------------------------------------------------------
 # The port constraints look up the register nearest the mean clock arrival
-# when they are read. Here they are read on the final database with one
-# corner's parasitics, as sign-off reads them, and written out again with that
-# register's name in place of the lookup, so that they need nothing outside.
-# The register differs between corners, and so does the clock path that it
-# shares with each port register (reconvergence credit), so every corner has a
-# file of its own.
+# when they are read. Here they are read on the routed layout with the
+# parasitics of one corner from the level's sign-off run, as sign-off reads
+# them, and written out again with that register's name in place of the
+# lookup, so that they need nothing outside. The register differs between
+# corners, and so does the clock path that it shares with each port register
+# (reconvergence credit), so every corner has a file of its own.
 
-source flow/common/load.tcl
+source flow/common/handoff_load.tcl
 source flow/common/clock_arrival.tcl
 
-set corner [string range $::env(CORNER) 0 1]
-set ::clock_tree_built 1
-read_views [list $corner]
-read_db $::env(IN)
-read_spef [file rootname $::env(IN)]_$corner.spef
-read_constraints
+set corner [load_handoff]
 
 # ------------------------------------------------------------------------------
 # Source text
@@ -54,42 +49,45 @@ if {![dict size $lookups]} {
 # ------------------------------------------------------------------------------
 # Reference register
 # ------------------------------------------------------------------------------
-# The lookup's register is taken as the constraints found it. It is checked
-# against an own count over the same registers (those of the rising edge,
-# without clock gates and macros): their mean must agree to 0.5 ps, and the
-# register must be the one nearest that mean, to 1 fs.
+# The lookup's register is taken as the constraints found it, and it must be
+# the one that the sign-off run's constraints name (REFERENCE_SDC, written by
+# its timer). Thousands of registers lie within a picosecond of the mean, so a
+# timer whose delays differ by 1 ps finds another one, and the router's timer
+# so moved the top's output slacks by up to 0.26 ns.
+
+set channel [open $::env(REFERENCE_SDC)]
+set reference_text [read $channel]
+close $channel
+if {![regexp -line {^current_design (\S+)$} $reference_text -> reference_design] || $reference_design ne [current_design]} {
+    error "standalone_sdc: $::env(REFERENCE_SDC) holds no constraints of [current_design]"
+}
 
 set references {}
 set details {}
 foreach clock [lsort -unique [dict values $lookups]] {
-    set registers [rising_registers $clock]
-    if {![llength $registers]} {
-        error "standalone_sdc: clock $clock reaches no register"
+    set period [get_property [get_clocks $clock] period]
+    if {![regexp -line "^create_clock -name $clock -period (\\S+) " $reference_text -> reference_period]
+        || abs($reference_period - $period) > 1e-6} {
+        error "standalone_sdc: $::env(REFERENCE_SDC) gives $clock no period of $period ns"
+    }
+    set pattern "-clock \\\[get_clocks \\{$clock\\}\\\].* -reference_pin \\\[get_pins \\{(\[^\}\]+)\\}\\\]"
+    set named {}
+    foreach {line pin} [regexp -all -line -inline -- $pattern $reference_text] {
+        dict set named $pin 1
+    }
+    if {[dict size $named] != 1} {
+        error "standalone_sdc: $::env(REFERENCE_SDC) names [dict size $named] reference pins on $clock, not one"
     }
 
-    set middles [dict create]
-    dict for {name times} [rising_arrivals $clock $registers $corner] {
-        dict set middles $name [expr {([lindex $times 0] + [lindex $times 1]) / 2}]
+    set pin [lindex [at_mean_arrival $clock] 3]
+    set reference [get_full_name $pin]
+    set signoff_reference [lindex [dict keys $named] 0]
+    if {$reference ne $signoff_reference} {
+        error "standalone_sdc: the lookup names $reference on $clock, and the sign-off run named $signoff_reference"
     }
-    set mean [expr {[tcl::mathop::+ {*}[dict values $middles]] / [dict size $middles]}]
-    set lookup_mean [mean_clock_arrival $clock]
-    if {abs($mean - $lookup_mean) > 0.0005} {
-        error [format "standalone_sdc: mean arrival of %s is %.4f ns here and %.4f ns in the constraints" \
-            $clock $mean $lookup_mean]
-    }
-
-    set nearest [tcl::mathfunc::min {*}[lmap value [dict values $middles] {expr {abs($value - $mean)}}]]
-    set reference [get_full_name [lindex [at_mean_arrival $clock] 3]]
-    if {![dict exists $middles $reference]} {
-        error "standalone_sdc: the constraints' reference $reference is no register of $clock counted here"
-    }
-    set distance [expr {abs([dict get $middles $reference] - $mean)}]
-    if {$distance > $nearest + 1e-6} {
-        error [format "standalone_sdc: the constraints' reference %s is %.6f ns from the mean, and another register %.6f ns" \
-            $reference $distance $nearest]
-    }
+    lassign [dict get [rising_arrivals $clock [list $pin] $corner] $reference] early late
     dict set references $clock $reference
-    dict set details $clock [list [llength $registers] $mean [dict get $middles $reference]]
+    dict set details $clock [list [mean_clock_arrival $clock] [expr {($early + $late) / 2}]]
 }
 
 # ------------------------------------------------------------------------------
@@ -123,18 +121,19 @@ proc write_constraints {file drivers} {
     ruled $channel "[file tail $file]: stand-alone constraints of $level, $::env(MODE), $::env(CORNER)"
     puts $channel "# Generated by flow/common/standalone_sdc.tcl from"
     puts $channel "#   [join $::env(SDC_FILES) "\n#   "]"
-    puts $channel "# on $::env(IN) with the parasitics of its $::env(CORNER) corner."
+    puts $channel "# on $::env(IN) with the sign-off run's parasitics ([file tail $::env(SPEF)] of this set)."
     puts $channel "# Build: $::env(SOURCE)"
     if {!$drivers} {
         puts $channel "# Input drivers (set_driving_cell) are left out, for the timing views."
     }
     dict for {clock reference} $::references {
-        lassign [dict get $::details $clock] count mean middle
+        lassign [dict get $::details $clock] mean middle
         puts $channel "#"
-        puts $channel "# Port delays on $clock count from the mean clock arrival at its $count registers"
-        puts $channel "# (rising edge, without clock gates and macros), which was measured at the"
-        puts $channel [format "# %s corner on that database as %.4f ns from the clock edge at the port." $::env(CORNER) $mean]
-        puts $channel "# They name the register nearest that mean as their reference pin:"
+        puts $channel "# Port delays on $clock count from the mean clock arrival at its registers"
+        puts $channel "# (without clock gates and macros), which was measured at the $::env(CORNER)"
+        puts $channel [format "# corner on that layout as %.4f ns from the clock edge at the port, as the" $mean]
+        puts $channel "# sign-off run measured it. They name the register nearest that mean, as the"
+        puts $channel "# sign-off run's constraints do, as their reference pin:"
         puts $channel "#   $reference"
         puts $channel [format "# whose clock arrives at %.4f ns, midway between early and late." $middle]
         puts $channel "# These constraints hold at that corner only."
