@@ -32,7 +32,7 @@ SET_WORK    := $(HANDOFF_ROOT)/work/$(HANDOFF_SET)
 LANE_BUILD := $(HANDOFF_BUILD_kcp_lane)
 TOP_BUILD  := $(HANDOFF_BUILD_kcp_top)
 
-.PHONY: handoff handoff-set handoff-port-arrival port-arrival handoff-bad
+.PHONY: handoff handoff-set handoff-port-arrival port-arrival handoff-port-slacks handoff-bad
 
 # Sessions run THREADS at a time on one thread each, since the timer's sessions
 # use little more than one.
@@ -241,6 +241,54 @@ $(HANDOFF_SDC_CHECK): flow/common/compare_port_slacks.py \
 	@$(call handoff_source,$@,flow/common/compare_port_slacks.py on flow/common/port_slacks.tcl reports)
 
 # ------------------------------------------------------------------------------
+# Hand-off timing against the sign-off runs
+# ------------------------------------------------------------------------------
+# With the set's constraints and parasitics, each session must give the run's
+# worst setup and hold slack, mean clock arrival and the slack of every port
+# path that the run names, within the tolerance that compare_signoff.py
+# states.
+
+HANDOFF_SIGNOFF_CHECK := $(SET_DIR)/reports/signoff_check.rpt
+HANDOFF_PORT_GROUPS   := $(SET_DIR)/reports/port_slacks.rpt
+HANDOFF_SET_SLACKS    := $(foreach session,$(HANDOFF_SESSIONS),$(SET_WORK)/slacks/$(session)_standalone.rpt)
+
+# Usage: $(call handoff_signoff_compare,OUT,REPORTS[,OPTIONS])
+handoff_signoff_compare = python3 flow/common/compare_signoff.py --out $(1) $(3) \
+    $(foreach level,$(HANDOFF_LEVELS),--run $(level)=$(HANDOFF_SIGNOFF_$(level))) --slacks $(2)
+
+$(HANDOFF_SIGNOFF_CHECK): flow/common/compare_signoff.py flow/common/compare_port_slacks.py $(HANDOFF_SET_SLACKS) \
+        $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_SIGNOFF_$(level))/report.json)
+	@mkdir -p $(@D)
+	@echo "hand-off timing against the sign-off runs"
+	@$(call handoff_signoff_compare,$(SET_WORK)/signoff_check.rpt,$(HANDOFF_SET_SLACKS))
+	@cp $(SET_WORK)/signoff_check.rpt $@
+	@$(call handoff_source,$@,flow/common/compare_signoff.py on flow/common/port_slacks.tcl reports of the set's constraints and report.json of each run)
+
+# The timer that writes the views, on the same files: its output slacks stand
+# apart (flow/common/handoff_load.tcl says why), and the views hold no port
+# delay.
+HANDOFF_VIEW_CHECK  := $(SET_DIR)/reports/view_timer_check.rpt
+HANDOFF_VIEW_SLACKS := $(foreach session,$(HANDOFF_SESSIONS),$(SET_WORK)/slacks/$(session)_view_timer.rpt)
+HANDOFF_VIEW_APART  := "the router's timer reads output delays with a reference pin from the early clock arrival"
+
+$(HANDOFF_VIEW_CHECK): flow/common/compare_signoff.py flow/common/compare_port_slacks.py $(HANDOFF_VIEW_SLACKS) \
+        $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_SIGNOFF_$(level))/report.json)
+	@mkdir -p $(@D)
+	@echo "view timer against the sign-off runs"
+	@$(call handoff_signoff_compare,$(SET_WORK)/view_timer_check.rpt,$(HANDOFF_VIEW_SLACKS),--timer router --outputs-apart $(HANDOFF_VIEW_APART))
+	@cp $(SET_WORK)/view_timer_check.rpt $@
+	@$(call handoff_source,$@,flow/common/compare_signoff.py on flow/common/port_slacks.tcl reports of the view timer and report.json of each run)
+
+$(HANDOFF_PORT_GROUPS): flow/common/port_groups.py flow/common/compare_port_slacks.py $(HANDOFF_SET_SLACKS)
+	@mkdir -p $(@D)
+	@echo "port slacks by group"
+	@python3 flow/common/port_groups.py --out $@ --slacks $(HANDOFF_SET_SLACKS) > /dev/null
+	@$(call handoff_source,$@,flow/common/port_groups.py on flow/common/port_slacks.tcl reports of the set's constraints)
+
+handoff-port-slacks: $(HANDOFF_PORT_GROUPS)
+	@cat $<
+
+# ------------------------------------------------------------------------------
 # Bad inputs
 # ------------------------------------------------------------------------------
 # Each must fail: a stand-alone file with one input delay 2 ps off, the lane's
@@ -333,7 +381,7 @@ HANDOFF_FILES := \
         .gds .lef .v _pg.v \
         $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef \
             $(foreach mode,$(HANDOFF_MODES),_$(mode)_$(corner).sdc)))) \
-    $(HANDOFF_SDC_CHECK) $(HANDOFF_ARRIVAL)
+    $(HANDOFF_SDC_CHECK) $(HANDOFF_SIGNOFF_CHECK) $(HANDOFF_VIEW_CHECK) $(HANDOFF_PORT_GROUPS) $(HANDOFF_ARRIVAL)
 
 $(SET_DIR)/MANIFEST: $(HANDOFF_FILES) flow/common/handoff_manifest.py
 	@echo "manifest of $(SET_DIR)"
