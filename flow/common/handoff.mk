@@ -294,9 +294,10 @@ handoff-port-slacks: $(HANDOFF_PORT_GROUPS)
 # Each must fail: a stand-alone file with one input delay 2 ps off, the lane's
 # own port constraints, which still look the arrival up, a set whose lane
 # parasitics of ss and ff are swapped, a set whose lane GDS is the top's, a
-# lane sign-off run that left a check out, the lane's parasitics read on the
-# top, lane parasitics that lack one loaded net, and a lane session at ss
-# given the reference register of the sign-off run at ff.
+# lane sign-off run that left a check out, lane timing with the ff parasitics
+# at ss, top timing with the flow's own ss extraction, the lane's parasitics
+# read on the top, lane parasitics that lack one loaded net, and a lane
+# session at ss given the reference register of the sign-off run at ff.
 
 HANDOFF_BAD := $(SET_WORK)/bad
 
@@ -308,12 +309,16 @@ handoff_bad_set = rm -rf $(1) && mkdir -p $(1) && cp -rs $(abspath $(SET_DIR))/.
 handoff_bad_manifest = python3 flow/common/handoff_manifest.py manifest --set bad --root $(1) --out $(1).manifest \
     --sources $(SET_WORK)/sources $(foreach level,$(HANDOFF_LEVELS),--build $(level)=$(HANDOFF_BUILD_$(level)))
 
-# Port slacks of the set's func constraints at ss with other parasitics
+# Port slacks of the set's func constraints at ss with other parasitics, and
+# the set's sessions against the runs with that one in place of its own
 # Usage: $(call handoff_bad_slacks,LEVEL,SPEF,OUT)
 handoff_bad_slacks = CORNER=ss_100C_1v60 MODE=func SDC_FILES=$(SET_DIR)/$(1)/$(1)_func_ss_100C_1v60.sdc SPEF=$(2) \
     $(call handoff_timing,$(1),flow/common/port_slacks.tcl,$(HANDOFF_BUILD_$(1)),$(3),$(3:.rpt=.log))
+# Usage: $(call handoff_bad_compare,LEVEL,SLACKS,OUT)
+handoff_bad_compare = $(call handoff_signoff_compare,$(3),$(2) \
+    $(filter-out $(SET_WORK)/slacks/$(1)_func_ss_100C_1v60_standalone.rpt,$(HANDOFF_SET_SLACKS)))
 
-handoff-bad: $(SET_WORK)/slacks/kcp_lane_func_ss_100C_1v60_source.rpt $(SET_DIR)/MANIFEST
+handoff-bad: $(SET_WORK)/slacks/kcp_lane_func_ss_100C_1v60_source.rpt $(SET_DIR)/MANIFEST $(HANDOFF_SET_SLACKS)
 	@mkdir -p $(HANDOFF_BAD) $(SET_WORK)/logs
 	@awk '!done && /^set_input_delay/ && / -max / { for (i = 1; i < NF; i++) if ($$i == "-max") { $$(i + 1) += 0.002; done = 1; break } } { print }' \
 	    $(SET_DIR)/kcp_lane/kcp_lane_func_ss_100C_1v60.sdc > $(HANDOFF_BAD)/kcp_lane_func_ss_100C_1v60.sdc
@@ -333,6 +338,12 @@ handoff-bad: $(SET_WORK)/slacks/kcp_lane_func_ss_100C_1v60_source.rpt $(SET_DIR)
 	@python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); r["not_run"] = ["slack"]; json.dump(r, open(sys.argv[2], "w"))' \
 	    $(HANDOFF_SIGNOFF_kcp_lane)/report.json $(HANDOFF_BAD)/run/report.json
 	@$(call expect_failure,python3 flow/common/handoff_manifest.py run $(HANDOFF_BAD)/run $(LANE_BUILD),$(HANDOFF_BAD)/run.log,not a whole run)
+	@echo "lane timing at ss with the ff parasitics"
+	@$(call handoff_bad_slacks,kcp_lane,$(call handoff_spef,kcp_lane,ff_n40C_1v95),$(HANDOFF_BAD)/corner.rpt)
+	@$(call expect_failure,$(call handoff_bad_compare,kcp_lane,$(HANDOFF_BAD)/corner.rpt,$(HANDOFF_BAD)/corner_check.rpt),$(HANDOFF_BAD)/corner_check.log,setup WNS .*FAIL)
+	@echo "top timing at ss with the flow's own extraction"
+	@$(call handoff_bad_slacks,kcp_top,$(TOP_BUILD)/6_final_ss.spef,$(HANDOFF_BAD)/flow.rpt)
+	@$(call expect_failure,$(call handoff_bad_compare,kcp_top,$(HANDOFF_BAD)/flow.rpt,$(HANDOFF_BAD)/flow_check.rpt),$(HANDOFF_BAD)/flow_check.log,clock arrival clk (mean) .*FAIL)
 	@$(call expect_failure,$(call handoff_bad_slacks,kcp_top,$(call handoff_spef,kcp_lane,ss_100C_1v60),$(HANDOFF_BAD)/level.rpt),$(HANDOFF_BAD)/level_check.log,describes .kcp_lane.)
 	@awk '/^\*D_NET / { nets++ } nets == 1000 && !/^\*END/ { next } nets == 1000 && /^\*END/ { nets++; next } { print }' \
 	    $(call handoff_spef,kcp_lane,ss_100C_1v60) > $(HANDOFF_BAD)/missing_net.spef
