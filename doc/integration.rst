@@ -10,21 +10,22 @@ Azores-KCP is delivered as one hard block, ``kcp_top``, of 3,169.4 x
 2,184.16 um. It holds four placed copies of the hardened lane ``kcp_lane``
 and eight SRAM banks, and it has one clock and two modes, ``func`` at 10 ns
 and ``shift`` at 40 ns. These notes state what the SoC must provide at the
-block's boundary and what the hand-off set holds. Figures are those of
-release 1.0, whose top is run T6 (layout inputs of commit 9fcd75b) and
-whose lane is run L5 (the layout of run L4, inputs of commit d06312a),
-unless a table names another source. Both levels of release 1.0 sign off in
-runs L5 and T6. Release 1.1 takes the diagonal floor into the RTL and adds
-clock gating and operand isolation (specification, section 8.3). Only the
-clock table of section 1 and the open items give figures of release 1.1,
-from runs L8 and T9, which sign both levels off. ``make handoff`` was run
-on the layouts of release 1.1, and its manifest records both verdicts as
-PASS (runs L8 and T9), but the port budgets, arrivals and hand-off figures
-in the tables of the other sections are still those of release 1.0.
-Release 1.2 changes the documents and the benches and not the layouts: the
-ECO build's top is T9's layout byte for byte and its lane is L8's, so every
-figure of release 1.1 holds for it. Section 9 gives the erratum of release
-1.1.
+block's boundary and what the hand-off set holds.
+
+Figures are those of release 1.0, whose top is run T6 (layout inputs of
+commit 9fcd75b) and whose lane is run L5 (the layout of run L4, inputs of
+commit d06312a), unless a section or table names another source. Both
+levels of release 1.0 sign off in runs L5 and T6. Release 1.1 takes the
+diagonal floor into the RTL and adds clock gating and operand isolation
+(specification, section 8.3), and runs L8 and T9 sign both levels off.
+Release 1.2 changes the documents and the benches and not the layouts, and
+runs L9 and T10 sign the same layouts off again. The clock table of section
+1 gives figures of release 1.1. The clock arrival at the port registers
+(section 1.1), the port slacks (sections 2.1 and 2.2), the check of the
+stand-alone constraints (section 2.3), the hand-off set (section 6) and the
+open items on the hand-off give figures of the set that ``make handoff``
+writes on the layouts of release 1.2 with the parasitics of runs L9 and T10
+(run HV3). Section 9 gives the erratum of release 1.1.
 
 1. Clock
 ========
@@ -72,38 +73,44 @@ sign-off figure was 0.245 ns in runs L5 and L8, within the lane's share of
 ---------------------------------------
 
 The input and output delays of the ports are budgets counted from the mean
-clock arrival at the top's own registers (the 6,335 registers of the rising
-edge, without clock gates, lanes and banks), not from the ``clk`` pin. This
-mean is the budget origin. The SoC must clock the sensor DMA and the CPU's
-DMA so that their stream registers see the same edge as the origin, within
-the skew that the SoC's tree allows, since both the maximum and the minimum
-delays count from it. If the DMA clocks arrive at the pin's time instead, the
-output paths lose the block's insertion delay and the budgets do not hold.
-The top's timing views (section 6) state the same windows against the
-``clk`` pin.
+clock arrival at the top's own registers, not from the ``clk`` pin. This
+mean is the budget origin. Sign-off's procedure for the port budgets takes
+it over the 6,338 registers and the 16 scan lockup latches of the top,
+without clock gates, lanes and banks. The SoC must clock the sensor DMA and
+the CPU's DMA so that their stream registers see the same edge as the
+origin, within the skew that the SoC's tree allows, since both the maximum
+and the minimum delays count from it. If the DMA clocks arrive at the pin's
+time instead, the output paths lose the block's insertion delay and the
+budgets do not hold. The top's timing views (section 6) state the same
+windows against the ``clk`` pin.
 
 The following table gives the origin and the arrival at the port registers,
 midway between early and late, in ns from the clock edge at the ``clk`` pin.
-``make port-arrival`` measures it on ``build/kcp_top/6_final.odb`` with the
-flow's parasitics of each corner and prints it with the build and its
-commit. The figures are those of run T6. The stream registers are those that
-the stream inputs reach and those that drive the stream outputs and ``irq``.
+``make port-arrival`` measures it on the routed top with the parasitics of
+the top's sign-off run and writes it to ``reports/port_arrival.rpt`` of the
+set, with the build and its commit. The figures are those of run HV3 (the
+layout of run T10). The registers of a group are those that its inputs
+reach or that drive its outputs.
 
-=============  =============  ================  ================  =================
-Corner         Budget origin  Stream registers  Scan output       Sign-off's origin
-                                                registers
-=============  =============  ================  ================  =================
-ss_100C_1v60   5.535          5.532 to 5.572    5.485 to 5.706    5.399
-tt_025C_1v80   3.008          3.034 to 3.055    2.970 to 3.099    2.984
-ff_n40C_1v95   1.959          1.994 to 2.006    1.920 to 2.022    1.954
-=============  =============  ================  ================  =================
+=========================  ================  ================  ================
+Registers                  ss_100C_1v60      tt_025C_1v80      ff_n40C_1v95
+=========================  ================  ================  ================
+Budget origin              5.840             3.224             2.112
+Command stream in (158)    5.840 to 5.935    3.223 to 3.296    2.108 to 2.148
+Command ready out (2)      5.787 to 5.856    3.208 to 3.234    2.116 to 2.120
+Response ready in (140)    5.704 to 6.045    3.152 to 3.338    2.059 to 2.196
+Response stream out (35)   5.704 to 6.045    3.152 to 3.338    2.059 to 2.196
+Interrupt out (1)          5.841             3.223             2.108
+Scan out (16)              5.685 to 6.168    3.131 to 3.408    2.042 to 2.237
+=========================  ================  ================  ================
 
-The stream registers lie within 50 ps of one another at every corner and
-within 40 ps of the origin. Sign-off's origin is the figure of its own report
-of run T6, which extracts the parasitics afresh. Its extraction gives the
-top's tree 136 ps less delay at ss than the flow's, with which this table,
-the port slacks of section 2 and the top's timing views are computed
-(section 8).
+The stream registers lie between 0.136 ns before and 0.205 ns after the
+origin at ss. The origin equals the clock arrival figure of sign-off's own
+report of run T10 at every corner and mode to 1 fs (section 2.3), and
+sign-off's port skew check finds its 315 port registers within 0.328 ns of
+it at ss, against its limit of 0.5 ns. The flow's own extraction put the
+origin 107 ps later at ss, and it was the source of this table until run
+HV3 (run record of the hand-off views).
 
 2. Ports and budgets
 ====================
@@ -152,24 +159,28 @@ A minimum of 0 ns lets the SoC's input data change at the origin edge and
 no sooner, and asks the SoC's capture registers for no hold time beyond that
 edge. Every stream port is registered inside the block, and no path runs
 from an input port to an output port. The following table gives the worst
-port slack in ``func`` mode on the routed top with the flow's parasitics, as
-``make handoff`` times it.
+port slack in ``func`` mode on the routed top with the set's stand-alone
+constraints and sign-off parasitics, as ``make handoff`` times it and
+``make handoff-port-slacks`` prints it (``reports/port_slacks.rpt`` of the
+set, run HV3 on the layout of run T10).
 
 ================================  =================  ===============
 Ports                             Setup at ss (ns)   Hold at ff (ns)
 ================================  =================  ===============
-s_axis_tdata, tvalid, tlast       0.294              0.233
-s_axis_tready                     0.647              0.296
-m_axis_tready                     0.096              0.288
-m_axis_tdata, tvalid, tlast       0.482              0.298
-irq                               1.979              0.329
-scan_en, scan_in                  0.557              0.320
-scan_out                          0.867              0.309
-rst_n                             3.996
+s_axis_tdata, tvalid, tlast       0.476              0.256
+s_axis_tready                     0.951              0.605
+m_axis_tready                     0.356              0.211
+m_axis_tdata, tvalid, tlast       0.708              0.553
+irq                               1.808              0.788
+scan_en, scan_in                  0.122              0.336
+scan_out                          0.848              0.524
+rst_n                             4.507
 ================================  =================  ===============
 
 In ``shift`` mode the hold slacks are the same, and every setup slack but
-that of the ``rst_n`` bound is 30 ns larger.
+that of the ``rst_n`` bound is 30 ns larger. The worst setup slack of the
+top, 0.122 ns at ss, is that of ``scan_in[14]`` into lane 3, which sign-off
+reports as its worst setup path of run T10.
 
 2.2 Lane
 --------
@@ -208,35 +219,93 @@ Outputs   −0.20 to 3.00  maximum: the top needs about 1.0 ns at ss (wire and t
 Every lane output leaves a register and every input enters one, except
 ``res_s_valid`` and ``res_n_valid``, which also feed the top's port 0 grant
 within the same 3.0 ns (specification, section 8.5). One abstract and one set
-of budgets serve all four lane positions. On the lane's own layout (run L4)
-the worst port setup slack at ss is 3.556 ns and the worst port hold slack
-at ff is 0.072 ns, both at the result outputs, with the flow's parasitics.
+of budgets serve all four lane positions. The following table gives the
+worst port slack of the lane in ``func`` mode on its own layout with the
+set's stand-alone constraints and sign-off parasitics (``reports/port_slacks.rpt``
+of the set, run HV3 on the layout of run L9).
+
+===================================  =================  ===============
+Ports                                Setup at ss (ns)   Hold at ff (ns)
+===================================  =================  ===============
+slot, cmd_valid, cmd_code, cmd_data  4.168              0.115
+opd_s_*                              4.334              0.096
+opd_n_*                              3.735              0.080
+scan_en, scan_in                     4.922              0.061
+rst_n                                5.192              0.098
+cmd_ready                            5.044              0.153
+sts_*                                4.935              0.156
+res_s_*                              4.672              0.146
+res_n_*                              3.330              0.252
+scan_out                             4.669              0.153
+===================================  =================  ===============
+
+In ``shift`` mode the hold slacks are the same and every setup slack is 30 ns
+larger.
 
 2.3 Stand-alone constraints
 ---------------------------
 
 The project's constraints find the register whose clock arrives nearest the
-budget origin when they are read, through a procedure of the sign-off installation,
-and count every port delay from that register as a reference pin. The
-hand-off constraints name that register instead, so that they stand alone.
-The register and the origin differ between corners. The timer also credits
-each port path with the clock path that the reference register shares with
-the port register (reconvergence pessimism removal), which depends on where
-the named register sits in the tree. A register chosen once for all three
-corners moved the top's scan output slacks by up to 0.49 ns at ss against
-the lookup of that corner, on the database of run T5. The hand-off therefore
-has one constraint file for each level, mode and corner. Its header names
-the register and gives the origin measured on the build, and the rest is the
-text of the source constraints with their reasons.
+budget origin when they are read, through a procedure of the sign-off
+installation, and count every port delay from that register as a reference
+pin. The hand-off constraints name that register instead, so that they stand
+alone. The register and the origin differ between corners. The timer also
+credits each port path with the clock path that the reference register
+shares with the port register (reconvergence pessimism removal), which
+depends on where the named register sits in the tree. A register chosen once
+for all three corners moved the top's scan output slacks by up to 0.49 ns at
+ss against the lookup of that corner, on the database of run T5. The
+hand-off therefore has one constraint file for each level, mode and corner.
+Its header names the register and gives the origin measured on the build,
+and the rest is the text of the source constraints with their reasons.
+
+Thousands of registers lie within a picosecond of the origin, so a timer
+whose delays differ by a picosecond finds another register. ``make handoff``
+therefore resolves the lookup in OpenROAD, the timer that sign-off runs, on
+the routed DEF with the sign-off parasitics, and it fails unless the
+register is the one that the sign-off run's own constraints name for that
+mode and corner. The router's timer, whose delays differ by up to 2.1 ps,
+found another register at every corner, and that moved the top's output
+slacks by up to 0.26 ns at ss (runs HV2a and HV2b).
 
 ``make handoff`` times every level, mode and corner with the stand-alone file
-and with the source constraints on the routed database. It fails if the
-worst setup or hold slack of any port, or the level's worst slacks, differ
-by more than 1 ps, if the endpoint counts differ, or if a file sources
-anything or looks the arrival up. On the layouts of release 1.0 the 12 files
-agree with a largest difference of 0.000 ps. ``make handoff-bad`` shows the check
-failing on a file with one input delay 2 ps off and on the lane's source
-constraints, which still source that procedure.
+and with the source constraints. It fails if the worst setup or hold slack
+of any port, the level's worst slacks or the mean clock arrival differ by
+more than 1 ps, if the endpoint counts differ, or if a file sources anything
+or looks the arrival up (``reports/sdc_check.rpt``). It then holds each
+stand-alone session to its sign-off run's report (``reports/signoff_check.rpt``):
+the worst setup and hold slack, the mean clock arrival, and every port path
+that the report names as the worst of its check, within 0.1 ps plus half the
+last digit that the report prints. The following table gives the result of
+run HV3 on the layouts and parasitics of runs L9 and T10.
+
+==========================  ===========  =======================================
+Comparison                  Rows         Largest difference
+==========================  ===========  =======================================
+Stand-alone against source  12 files     0.000 ps
+Set against sign-off        90 of 90     0.395 ps, a slack that sign-off prints
+                                         to 1 ps (``opd_n_valid``, 35.254 ns)
+Figures to 1 fs             36 of 36     0.001 ps
+==========================  ===========  =======================================
+
+The figures to 1 fs are the worst setup and hold slacks and the mean clock
+arrival of each level, mode and corner. ``make handoff-bad`` shows these
+checks failing on a file with one input delay 2 ps off, on the lane's source
+constraints, which still source the lookup, on the lane timed at ss with its
+ff parasitics (setup 111 ps and clock arrival 154 ps off), on the top timed at
+ss with the flow's own extraction (clock arrival 107 ps and setup 118 ps
+off), on the lane's SPEF read on the top, on a lane SPEF that lacks one
+loaded net and on a lane session at ss given the register of the sign-off run
+at ff.
+
+Note that the port slacks depend on how a timer reads an output delay with
+a reference pin. Sign-off's timer takes the late clock arrival at the pin
+and gives no reconvergence credit. The router's timer takes the early
+arrival with credit, and on the same files its output slacks were 0.07 to
+0.45 ns lower, with the worst at 0.477 ns of setup at the top's outputs and
+0.076 ns of hold at the lane's outputs (``reports/view_timer_check.rpt``).
+An SoC timer that reads the files as the router's does will see the lower
+figures, which all stay positive.
 
 3. Reset and scan
 =================
@@ -325,19 +394,20 @@ their clock pins are not counted in the budget origin.
 6. Hand-off set
 ===============
 
-``make handoff`` writes two hand-off sets. ``build/handoff/frozen`` holds
-the signed-off design from ``build/kcp_lane`` and ``build/kcp_top``, and
-``build/handoff/eco`` the ECO build, with the lane as signed off and the
-top from ``build/kcp_top_eco``. Each set is copied from, or written on, the
-routed databases as they stand, and it never rebuilds a level. Its parasitics are the extraction of each level's whole
-sign-off run, from ``build/signoff/kcp_lane`` and ``build/signoff/kcp_top``
-(``build/signoff/kcp_top_eco`` for the ECO build's top).
-A missing build, view or sign-off run fails the set, and every missing file
-is named. So does a sign-off run that left a check out (a run with
-``--only``, which also writes parasitics) or that judged another DEF or GDS
-than the build now holds. Release 1.0, with its ECO build, is handed off by
-this target at its own commit, 1a24c07. The following table lists the files
-of each level (LEVEL is ``kcp_lane`` or ``kcp_top``).
+``make handoff`` writes the hand-off set of the signed-off design to
+``build/handoff/release`` from ``build/kcp_lane`` and ``build/kcp_top``. The
+set is copied from, or written on, the routed layouts as they stand, and it
+never rebuilds a level. Its parasitics are the extraction of each level's
+whole sign-off run, from ``build/signoff/kcp_lane`` and
+``build/signoff/kcp_top``, and every timing session of the set reads them,
+one corner a session. A missing build, view or sign-off run fails the set,
+and every missing file is named. So does a sign-off run that left a check
+out (a run with ``--only``, which also writes parasitics) or that judged
+another DEF or GDS than the build now holds, and a SPEF that names another
+level or leaves a loaded net without parasitics. An ECO build is written as
+a set of its own by naming its builds and sign-off runs in the variables
+``HANDOFF_BUILD_LEVEL`` and ``HANDOFF_SIGNOFF_LEVEL``. The following table
+lists the files of each level (LEVEL is ``kcp_lane`` or ``kcp_top``).
 
 =============================  ==============================================  ============================================
 File                           Content                                         Made from
@@ -349,29 +419,39 @@ LEVEL.lef                      abstract                                        l
 LEVEL.v                        routed netlist, with the lane as a macro at     the flow's final netlist
                                the top
 LEVEL_pg.v                     routed netlist with supply connections          written from the final database
-LEVEL_CORNER.lib               timing view of one corner                       lane: the lane flow's view; top: written
-                                                                               from the final database with that corner's
+LEVEL_CORNER.lib               timing view of one corner                       written by the router from the final
+                                                                               database with that corner's sign-off
                                                                                parasitics, one corner a session
 LEVEL_CORNER.spef              parasitics, ss with the kit's maximum rules,    the extraction of the level's whole
                                ff with its minimum and tt with its nominal     sign-off run
 LEVEL_MODE_CORNER.sdc          stand-alone constraints (section 2.3)           the sign-off constraints, resolved on the
-                                                                               final database
-reports/sdc_check.rpt          comparison of section 2.3                       ``make handoff``
+                                                                               routed DEF in sign-off's timer
+reports/sdc_check.rpt          stand-alone against source (section 2.3)        ``make handoff``
+reports/signoff_check.rpt      set against sign-off (section 2.3)              ``make handoff``
+reports/view_timer_check.rpt   the views' timer against sign-off               ``make handoff``
+reports/port_slacks.rpt        tables of sections 2.1 and 2.2                  ``make handoff-port-slacks``
 reports/port_arrival.rpt       table of section 1.1                            ``make port-arrival``
 MANIFEST                       every file with its checksum, size and source   ``make handoff``
 =============================  ==============================================  ============================================
 
-The timing views are written from the functional constraints of their
-corner without input drivers, which would fold the driver of the clock port
-into every arc. They give each port's window against the ``clk`` pin, so the
-top's insertion appears in them (at ss, ``s_axis_tlast`` has a setup of about
-−3.5 ns and a hold of about 4.8 ns). Their area is the placed cell and macro
-area, and the abstracts give the outline.
+The timing views are written from the stand-alone functional constraints of
+their corner without input drivers, which would fold the driver of the clock
+port into every arc. The router writes them, since its views keep an early
+and a late clock-to-output arc at each output and the pulse-width and period
+checks. They give each port's window against the ``clk`` pin, so the top's
+insertion appears in them (at ss, ``s_axis_tlast`` has a setup of about
+−1.75 ns and a hold of about 3.16 ns). Their area is the placed cell and
+macro area, and the abstracts give the outline. The router's timer is held
+to the sign-off reports on the same files too (``reports/view_timer_check.rpt``).
+On the layouts of runs L9 and T10 its mean clock arrivals, its input port
+paths and those worst slacks that no output path sets agree within 2.1 ps,
+and its output slacks stand apart for the reason given in section 2.3. No
+view holds a port delay.
 
-The timing views, the port slacks of section 2, the comparison of section
-2.3 and the port arrival of section 1.1 are still computed with the flow's
-own extraction of the build (section 8), while the SPEF files of the set are
-sign-off's.
+The lane's views of the set are written from the lane's sign-off parasitics.
+The top's flow, its sign-off and its own views read the lane views of the
+lane flow instead, which rest on the flow's extraction, so that the top's
+figures are those of its sign-off run. The two lane views differ (section 8).
 
 The MANIFEST also names the commit of each build's inputs. Every stage of the
 flow records the content hash of its inputs, and the manifest gives the
@@ -383,12 +463,9 @@ names its level, with total capacitance in the order ff, tt, ss.
 ``make handoff-bad`` shows these checks failing on a set whose lane SPEF
 files of ss and ff are swapped, on one whose lane GDS is the top's and on a
 lane sign-off report that lists a check as not run. ``make handoff`` wrote
-both sets of release 1.2 from the build of its release run (runs L9, T10
-and ET3) in 2.6 minutes. Each holds 34 files besides the MANIFEST, 614 MB.
-The frozen set's MANIFEST records both verdicts as PASS, and the ECO set's
-records PASS for the lane and OPEN for the ECO top, whose two open rows
-are the sign-off command's (README, section 2). The set of release 1.0
-(runs L5 and T6), which held the flow's SPEF files, was 758 MB.
+the set of run HV3 on the layouts of runs L9 and T10 in 4.4 minutes at 4
+threads. It holds 37 files besides the MANIFEST, 614 MB, and its MANIFEST
+records both verdicts as PASS.
 
 7. Diagonal floor
 =================
@@ -420,10 +497,10 @@ build, whose figures stand in the run record of the ECO (runs E7 and ET1).
 8. Open items
 =============
 
-Both levels sign off in release 1.0 (runs L5 and T6) and in release 1.1
-(runs L8 and T9). The following table lists every open item with its
-figure. The rows of the pending list (``signoff/pending``) stand under
-their keys.
+Both levels sign off in release 1.0 (runs L5 and T6), in release 1.1
+(runs L8 and T9) and in release 1.2 (runs L9 and T10). The following table
+lists every open item with its figure. The rows of the pending list
+(``signoff/pending``) stand under their keys.
 
 ================================  ==========================================================  =====================
 Item                              Figure                                                      Source
@@ -433,15 +510,20 @@ Workload power                    release 1.1 draws 18.66 mW a lane, 201.82 mW f
                                   19.0, 205.0 and 45.0 mW
 lane_utilization                  the lane's cells fill 60.99% of the outline held from       ``signoff/pending``
                                   release 1.0, against 60%
-Timing views and port figures     the top's timing views, the port slacks of section 2, the   section 6
-                                  comparison of section 2.3 and the port arrival of section
-                                  1.1 use the flow's extraction, whose top tree at ss is
-                                  136 ps slower than sign-off's (run T6), while the SPEF
-                                  files are sign-off's
-Reference register credit         the sign-off constraints' port slacks include the           section 2.3
-                                  reconvergence credit of the register that the lookup
-                                  names, and another choice of register moved the scan
-                                  output slacks by up to 0.49 ns at ss
+Lane views of the top             the top's flow, sign-off and views read lane views from     section 6, run HV3
+                                  the lane flow's extraction; against the set's lane views,
+                                  from sign-off parasitics, their clock-to-output is up to
+                                  0.10 ns earlier at ss (``res_n_valid``) and their minimum
+                                  period 0.10 ns longer; the top was not timed again with
+                                  the set's lane views
+Reference register credit         the port slacks include the reconvergence credit of the     section 2.3
+                                  register that the lookup names, and another choice moved
+                                  the scan output slacks by up to 0.49 ns at ss (run T5) and
+                                  the top's output slacks by up to 0.26 ns (runs HV2a, HV2b)
+Output delays with a reference    a timer that reads them from the early clock arrival with   section 2.3
+pin                               credit, as the router's does, gives output slacks up to
+                                  0.45 ns lower than sign-off's, at worst 0.477 ns of setup
+                                  and 0.076 ns of hold (run HV3)
 ================================  ==========================================================  =====================
 
 9. Erratum of release 1.1
