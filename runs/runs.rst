@@ -71,6 +71,10 @@ ET2m   top ECO   83c4c6c  mutants       n/a       n/a         n/a       n/a     
 L9     kcp_lane  d33d3af  sign-off      +0.979    0           +0.061    0         0           717.5 x 840.5 um            kcp_release_1_2.rst (PASS)
 T10    kcp_top   d33d3af  sign-off      +0.122    0           +0.096    0         0           3,169.4 x 2,184.16 um       kcp_release_1_2.rst (PASS)
 ET3    top ECO   d33d3af  sign-off      +0.122    0           +0.096    0         0           3,169.4 x 2,184.16 um       kcp_release_1_2.rst (OPEN, tool rows)
+HV1    hand-off  60fba06  hand-off set  +0.239    n/a         +0.101    n/a       n/a         top origin 5.949 ns at ss   kcp_handoff_views.rst (flow's SPEF)
+HV2a   hand-off  60fba06  hand-off set  +0.120    n/a         +0.096    n/a       n/a         outputs up to 0.45 ns off   kcp_handoff_views.rst (not landed)
+HV2b   hand-off  60fba06  hand-off set  +0.120    n/a         +0.096    n/a       n/a         outputs up to 0.45 ns off   kcp_handoff_views.rst (not landed)
+HV3    hand-off  d2a6c4e  hand-off set  +0.122    n/a         +0.096    n/a       n/a         top origin 5.840 ns at ss   kcp_handoff_views.rst (90 of 90 agree)
 =====  ========  =======  ============  ========  ==========  ========  ========  ==========  ==========================  ====================================
 
 Hold is the worst hold slack at ff_n40C_1v95, placed or from sign-off. For
@@ -119,6 +123,14 @@ sign-off run of the ECO top on the build, and ET2m its mutant check again
 after the power bench was mended. L9, T10 and ET3 are the whole sign-off
 runs of ``make signoff`` from a clean checkout of the release commit of
 1.2, which rebuilt both levels from their RTL and the ECO top on T10.
+
+HV1 to HV3 are runs of ``make handoff`` on copies of the builds and sign-off
+runs of L9 and T10. Their WNS and hold are the top's in ``func`` mode at ss
+and ff as the set's sessions time them: HV1 with the flow's extraction in
+the router's timer, HV2a and HV2b with the sign-off parasitics in the
+router's timer (working tree on 60fba06, with this timer's own reference
+registers and with sign-off's), and HV3 with the sign-off parasitics in
+sign-off's timer.
 
 T5's overflow read 0 in this table and is corrected to the 2,079 edges of
 its record (run record of T6, section 4), which counts them as T6's 2,284
