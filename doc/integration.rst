@@ -511,9 +511,9 @@ Workload power                    release 1.1 draws 18.66 mW a lane, 201.82 mW f
 lane_utilization                  the lane's cells fill 60.99% of the outline held from       ``signoff/pending``
                                   release 1.0, against 60%
 Lane views of the top             the top's flow, sign-off and views read lane views from     section 6, run HV3
-                                  the lane flow's extraction; against the set's lane views,
-                                  from sign-off parasitics, their clock-to-output is up to
-                                  0.10 ns earlier at ss (``res_n_valid``) and their minimum
+                                  the lane flow's extraction; against the set's lane views,   (one comparison of
+                                  from sign-off parasitics, their clock-to-output is up to    the first table
+                                  0.10 ns earlier at ss (``res_n_valid``) and their minimum   entries)
                                   period 0.10 ns longer; the top was not timed again with
                                   the set's lane views
 Reference register credit         the port slacks include the reconvergence credit of the     section 2.3

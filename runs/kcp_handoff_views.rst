@@ -105,19 +105,19 @@ of HV1 byte for byte.
 The following table gives figures before and after, at ss for setup and ff
 for hold, in ``func`` mode.
 
-==================================  =================  =================  ============
-Figure                              HV1                HV3                L9, T10
-==================================  =================  =================  ============
-Top budget origin at ss (ns)        5.949              5.840              5.840
-Top setup WNS (ns)                  +0.239             +0.122             +0.122
-Top hold WNS (ns)                   +0.101             +0.096             +0.096
-Top ``scan_in[14]`` setup (ns)      0.303              0.122              0.122
-Top ``m_axis_tdata[21]`` setup (ns) 0.567              0.708              0.708
-Top ``scan_out[0]`` hold at ss (ns) 1.129              1.602              1.602
-Lane setup WNS (ns)                 +0.882             +0.979             +0.979
-Lane hold WNS (ns)                  +0.065             +0.061             +0.061
-Lane ``res_n_data[28]`` setup (ns)  3.212              3.330              3.330
-==================================  =================  =================  ============
+====================================  =================  =================  ============
+Figure                                HV1                HV3                L9, T10
+====================================  =================  =================  ============
+Top budget origin at ss (ns)          5.949              5.840              5.840
+Top setup WNS (ns)                    +0.239             +0.122             +0.122
+Top hold WNS (ns)                     +0.101             +0.096             +0.096
+Top ``scan_in[14]`` setup (ns)        0.303              0.122              0.122
+Top ``m_axis_tdata[21]`` setup (ns)   0.567              0.708              0.708
+Top ``scan_out[0]`` hold at ss (ns)   1.129              1.602              1.602
+Lane setup WNS (ns)                   +0.882             +0.979             +0.979
+Lane hold WNS (ns)                    +0.065             +0.061             +0.061
+Lane ``res_n_data[28]`` setup (ns)    3.212              3.330              3.330
+====================================  =================  =================  ============
 
 4. Bad inputs
 =============
