@@ -17,6 +17,7 @@ from compare_port_slacks import Unreadable, read_report
 # moves these figures by tens of picoseconds or more. The router's timer, which
 # writes the views, was seen up to 2.1 ps from sign-off's.
 TOLERANCE_PS = {"signoff": 0.1, "router": 3.0}
+TIMER_NAMES = {"signoff": "sign-off's timer", "router": "the router's timer"}
 
 # Slack items of the run by the port that they start or end at, and the side
 PORT_CHECKS = {
@@ -164,7 +165,7 @@ def main():
     args = parser.parse_args()
 
     tolerance_ps = TOLERANCE_PS[args.timer]
-    lines = [f"Hand-off timing in the {args.timer} timer against the sign-off runs",
+    lines = [f"Hand-off timing in {TIMER_NAMES[args.timer]} against the sign-off runs",
              f"Tolerance {tolerance_ps:.1f} ps, widened by half the last digit of a slack that the report rounds.",
              "Hand-off figures are from the port slack sessions with the set's constraints and parasitics."]
     if args.outputs_apart:
