@@ -78,6 +78,10 @@ PB4    kcp_top   b09cfce  bad inputs    n/a       n/a         n/a       n/a     
 FT1    kcp_lane  6c9948d  RTL bench     n/a       n/a         n/a       n/a       n/a         FMA test, lane testbench    kcp_fma_tests.rst (pass)
 FT2    kcp_lane  6c9948d  bad input     n/a       n/a         n/a       n/a       n/a         c_lost out of the sticky    kcp_fma_tests.rst (both failed)
 FT3    kcp_lane  6c9948d  mutants       n/a       n/a         n/a       n/a       n/a         29 of 30, 20 of 20          kcp_fma_tests.rst (partial, pass)
+HV1    hand-off  60fba06  hand-off set  +0.239    n/a         +0.101    n/a       n/a         top origin 5.949 ns at ss   kcp_handoff_views.rst (flow's SPEF)
+HV2a   hand-off  60fba06  hand-off set  +0.120    n/a         +0.096    n/a       n/a         outputs up to 0.45 ns off   kcp_handoff_views.rst (not landed)
+HV2b   hand-off  60fba06  hand-off set  +0.120    n/a         +0.096    n/a       n/a         outputs up to 0.45 ns off   kcp_handoff_views.rst (not landed)
+HV3    hand-off  d2a6c4e  hand-off set  +0.122    n/a         +0.096    n/a       n/a         top origin 5.840 ns at ss   kcp_handoff_views.rst (90 of 90 agree)
 =====  ========  =======  ============  ========  ==========  ========  ========  ==========  ==========================  ====================================
 
 Hold is the worst hold slack at ff_n40C_1v95, placed or from sign-off. For
@@ -139,6 +143,14 @@ the simulator on the RTL, and FT2 on a copy of the RTL whose stage 4 sticky
 bit leaves out ``c_lost``. FT3 ran the lane's sign-off command with its
 lock, design, coverage and mutant checks, which run the lane testbench in
 Verilator.
+
+HV1 to HV3 are runs of ``make handoff`` on copies of the builds and sign-off
+runs of L9 and T10. Their WNS and hold are the top's in ``func`` mode at ss
+and ff as the set's sessions time them: HV1 with the flow's extraction in
+the router's timer, HV2a and HV2b with the sign-off parasitics in the
+router's timer (working tree on 60fba06, with this timer's own reference
+registers and with sign-off's), and HV3 with the sign-off parasitics in
+sign-off's timer.
 
 T5's overflow read 0 in this table and is corrected to the 2,079 edges of
 its record (run record of T6, section 4), which counts them as T6's 2,284
