@@ -6,8 +6,10 @@
 # undecided run fails. Neither make check nor make signoff runs these.
 
 FORMAL_DIR    := build/formal
-FORMAL_PROVED := lane_miter:lane_job_end:job_end lane_miter:lane_start_ready:start_ready
-FORMAL_BAD    := lane_miter:lane_reset_hold:reset_hold lane_miter:lane_kstep_set:kstep_set
+FORMAL_PROVED := lane_miter:lane_job_end:job_end lane_miter:lane_start_ready:start_ready \
+                 chol_miter:chol_forward_c:forward_c chol_miter:chol_last_452:last_452
+FORMAL_BAD    := lane_miter:lane_reset_hold:reset_hold lane_miter:lane_kstep_set:kstep_set \
+                 chol_miter:chol_forward_a:forward_a chol_miter:chol_last_8:last_8
 
 .PHONY: mutant-proofs
 

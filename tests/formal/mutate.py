@@ -78,6 +78,14 @@ MUTANTS = {
             (LAST, LAST.replace("9'(PROGRAM_LENGTH - 1)", "(9'(PROGRAM_LENGTH - 1) ^ 9'd8)")),
         ]),
     ],
+    # Bad input: last at address 8, in the first seed step
+    "chol_last_8": [
+        ("rtl/kcp_cholesky.sv", "kcp_cholesky_mutant.sv", [CHOLESKY_MODULE, PROGRAM_USE]),
+        ("rtl/kcp_chol_program.sv", "kcp_chol_program_mutant.sv", [
+            PROGRAM_MODULE,
+            (LAST, LAST.replace("9'(PROGRAM_LENGTH - 1)", "9'd8")),
+        ]),
+    ],
     # Bad input for the forwarding lemma: address 60 reads on port c the
     # destination of the multiply-add at address 54
     "chol_program_c": [

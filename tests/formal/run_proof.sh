@@ -13,6 +13,7 @@ root=../..
 work=$root/build/formal
 
 python3 mutate.py "$2" $work/mutants/"$2" --root $root
+python3 chol_tables.py $work/chol_tables.svh --root $root
 
 status=0
 timeout 1300 sby -f -d $work/"$1"_"$3" "$1".sby "$3" > $work/"$1"_"$3".log 2>&1 || status=$?
