@@ -540,3 +540,130 @@ general registers with results that differ between the copies, so a proof
 also needs every general word written before it is read again. Survivor 19
 needs an invariant that counts granted words against program addresses,
 which was not written.
+
+9. Release 1.3
+==============
+
+Survivors 5 and 19 of section 8 are now proved equivalent at the Cholesky
+unit's outputs, under the assumptions of section 9.2. They stay survivors of
+the sign-off's mutant check, whose own per-mutant proof of each is still
+undecided, and no test at the top's ports can catch either of them.
+
+9.1 What a test can see
+-----------------------
+
+Survivor 19 changes no output of the unit in any cycle under the
+assumptions of section 9.2, as the proof of section 9.3 shows. Survivor 5
+does change one. A reset of at least four
+cycles that starts in the cycle with program counter 35, while the
+multiply-add's output holds its result for the zero word at address 27,
+loads every general register with that result. It differs between the RTL and the
+mutant, because only the RTL took port c of that word from the forward. The
+registers that load in reset then carry it to ``p0_wdata``. A simulation of
+the unit beside its mutant, with the real multiply-add and outside the
+repository, gave the following lines.
+
+.. code-block:: text
+
+   cycle 76: reset from pc 35, fma_result gold 3e54fe57 mutant 4036fff5
+   cycle 80 rst_n 1 p0_req 0 p0_we 0 p0_wdata gold 3e54fe57 mutant 4036fff5
+   cycle 139 rst_n 1 p0_req 0 p0_we 0 p0_wdata gold 3e54fe57 mutant 4036fff5
+
+The word stays on ``p0_wdata`` with ``p0_we`` low until the next request. In
+the top it reaches a bank's data register only with a read grant, and the
+SRAM ignores its data pins during a read. The register words are written
+before they are read again in every job, because the read phase writes words
+0 to 35, the program reads the seed words and word 41 only after writing
+them, and it never reads word 42. Neither mutant can therefore be caught by
+a bench of the top, and the mutant check runs no bench of the unit alone, so
+no extra bench was added. Section 3.4 missed the reset case.
+
+9.2 Method
+----------
+
+The Cholesky miter of section 8.1 now carries register correspondence
+invariants, proved in the same k-induction of depth 4 on smtbmc with Z3.
+They are stated against the program counter, through tables that
+``tests/formal/chol_tables.py`` writes from the program at each run: the
+operation in each pipeline stage, the register words that are live (read
+again before they are written) and the output words of each S⁻¹ tile
+fetched so far. For survivor 5, every control register is equal in both
+copies, and a register word, an operand, a queue entry or ``p0_wdata`` is
+equal where it is live or in use. For survivor 19, every register but the
+state and the program counter is equal. The mutant's four extra zero words
+leave the RTL in FINISH with the counter at 449 while the mutant's counter
+runs from 449 to 452, and the last output word (tile 2) is then still on
+its way, so the RTL cannot see ``finished`` before the mutant reaches
+FINISH.
+
+The earlier runs were also undecided for another reason. The synthesis
+front end turns the program's case statements into ROM memories, and
+k-induction leaves a memory's contents free, so the first induction
+counterexample fetched a word at address 431 that the program does not
+hold. The script now maps the ROMs to logic.
+
+The following table gives the assumptions beyond those of section 8.1.
+
+========  =====================================================  ==================================================================
+Survivor  Assumption                                             Reason
+========  =====================================================  ==================================================================
+5         ``p0_wdata`` is compared only while ``p0_we`` is       the top writes the word to a bank only with a write grant
+          high
+19        the output queue never overflows                       It is the unit's own assertion. The unit pushes one word a cycle
+                                                                 at addresses 401 to 448, and the top grants each at once unless a
+                                                                 lane result beat takes the bank. No beat comes before the last
+                                                                 word, since a job that reads S⁻¹ computes for at least 64 cycles
+                                                                 after its first S⁻¹ tile is ready.
+========  =====================================================  ==================================================================
+
+Both assumptions rest on reading the RTL of the top and on the
+specification, not on a proof of the top.
+
+The bad inputs keep the invariants, since a difference at an output needs
+the whole program, which no bounded check reaches. They run one job with
+fixed data and check 104 steps. ``chol_forward_a`` drops the forward into
+port a, which the multiply-add at address 8 needs, and ``chol_last_8`` ends
+the program at address 8.
+
+9.3 Results
+-----------
+
+The following table gives each proof and bad input, from run MP1 of ``make
+mutant-proofs`` on commit 693e42d and the second solver's run MP2.
+
+========  ==============  =====================================================  ======  ===================================
+Survivor  Task            Verdict                                                Time    State
+========  ==============  =====================================================  ======  ===================================
+5         forward_c       ``successful proof by k-induction``                    393 s   proved equivalent, ``p0_wdata``
+                                                                                         while ``p0_we``
+5         forward_c_yices ``successful proof by k-induction``, Yices             63 s    the same on a second solver
+5         forward_a       ``failed assertion ... chol_miter.sv:298 step 99``     153 s   must fail, failed on
+                                                                                         ``operand_near[0]``
+19        last_452        ``successful proof by k-induction``                    586 s   proved equivalent at every output
+19        last_452_yices  ``successful proof by k-induction``, Yices             169 s   the same on a second solver
+19        last_8          ``failed assertion ... chol_miter.sv:431 step 97``     49 s    must fail, failed on the state
+========  ==============  =====================================================  ======  ===================================
+
+The whole run of ``make mutant-proofs``, with the lane's proofs and bad
+inputs, took 26.5 minutes and printed ``mutant proofs: 0 failed``.
+
+The following table gives each survivor's state before and after.
+
+========  ==========================================  ==============================================
+Survivor  Release 1.2 (section 8.2)                   Release 1.3
+========  ==========================================  ==============================================
+5         abc pdr stopped at 700 s, frame 43          equivalent at the unit's outputs, ``p0_wdata``
+                                                      while ``p0_we``, 393 s
+19        abc pdr stopped at 700 s, frame 52          equivalent at every output of the unit, 586 s
+========  ==========================================  ==============================================
+
+9.4 Open items
+--------------
+
+The sign-off's mutant check still lists 5 and 19 among the top's survivors,
+since its own proof of each stops undecided and no bench can catch them.
+The check was not run again, because no bench changed. The equivalence of
+survivor 5 at the top rests on the SRAM ignoring its data pins in a read,
+and that of 19 on the top keeping the queue from overflowing, neither of
+which was proved. The free tasks of the earlier attempt, and the forwarding
+lemma, were not run again.

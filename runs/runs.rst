@@ -71,6 +71,9 @@ ET2m   top ECO   83c4c6c  mutants       n/a       n/a         n/a       n/a     
 L9     kcp_lane  d33d3af  sign-off      +0.979    0           +0.061    0         0           717.5 x 840.5 um            kcp_release_1_2.rst (PASS)
 T10    kcp_top   d33d3af  sign-off      +0.122    0           +0.096    0         0           3,169.4 x 2,184.16 um       kcp_release_1_2.rst (PASS)
 ET3    top ECO   d33d3af  sign-off      +0.122    0           +0.096    0         0           3,169.4 x 2,184.16 um       kcp_release_1_2.rst (OPEN, tool rows)
+MP1    kcp_top   693e42d  mutant proof  n/a       n/a         n/a       n/a       n/a         survivors 5 and 19 proved   kcp_mutants.rst (section 9)
+MP2    kcp_top   693e42d  mutant proof  n/a       n/a         n/a       n/a       n/a         5 and 19 again on Yices     kcp_mutants.rst (section 9)
+MP3    kcp_top   693e42d  unit sim      n/a       n/a         n/a       n/a       n/a         5 changes p0_wdata          kcp_mutants.rst (section 9.1)
 =====  ========  =======  ============  ========  ==========  ========  ========  ==========  ==========================  ====================================
 
 Hold is the worst hold slack at ff_n40C_1v95, placed or from sign-off. For
@@ -119,6 +122,12 @@ sign-off run of the ECO top on the build, and ET2m its mutant check again
 after the power bench was mended. L9, T10 and ET3 are the whole sign-off
 runs of ``make signoff`` from a clean checkout of the release commit of
 1.2, which rebuilt both levels from their RTL and the ECO top on T10.
+
+MP1 is a run of ``make mutant-proofs`` on the Cholesky miter's register
+correspondence, with the lane's proofs and all four bad inputs. MP2 ran
+the two Cholesky proofs on a second solver, and MP3 simulated the
+Cholesky unit beside survivor 5 outside the repository, with a reset timed
+at the forward of address 27.
 
 T5's overflow read 0 in this table and is corrected to the 2,079 edges of
 its record (run record of T6, section 4), which counts them as T6's 2,284
