@@ -82,6 +82,9 @@ HV1    hand-off  60fba06  hand-off set  +0.239    n/a         +0.101    n/a     
 HV2a   hand-off  60fba06  hand-off set  +0.120    n/a         +0.096    n/a       n/a         outputs up to 0.45 ns off   kcp_handoff_views.rst (not landed)
 HV2b   hand-off  60fba06  hand-off set  +0.120    n/a         +0.096    n/a       n/a         outputs up to 0.45 ns off   kcp_handoff_views.rst (not landed)
 HV3    hand-off  d2a6c4e  hand-off set  +0.122    n/a         +0.096    n/a       n/a         top origin 5.840 ns at ss   kcp_handoff_views.rst (90 of 90 agree)
+MP1    kcp_top   693e42d  mutant proof  n/a       n/a         n/a       n/a       n/a         survivors 5 and 19 proved   kcp_mutants.rst (section 9)
+MP2    kcp_top   693e42d  mutant proof  n/a       n/a         n/a       n/a       n/a         5 and 19 again on Yices     kcp_mutants.rst (section 9)
+MP3    kcp_top   693e42d  unit sim      n/a       n/a         n/a       n/a       n/a         5 changes p0_wdata          kcp_mutants.rst (section 9.1)
 =====  ========  =======  ============  ========  ==========  ========  ========  ==========  ==========================  ====================================
 
 Hold is the worst hold slack at ff_n40C_1v95, placed or from sign-off. For
@@ -151,6 +154,12 @@ the router's timer, HV2a and HV2b with the sign-off parasitics in the
 router's timer (working tree on 60fba06, with this timer's own reference
 registers and with sign-off's), and HV3 with the sign-off parasitics in
 sign-off's timer.
+
+MP1 is a run of ``make mutant-proofs`` on the Cholesky miter's register
+correspondence, with the lane's proofs and all four bad inputs. MP2 ran
+the two Cholesky proofs on a second solver, and MP3 simulated the
+Cholesky unit beside survivor 5 outside the repository, with a reset timed
+at the forward of address 27.
 
 T5's overflow read 0 in this table and is corrected to the 2,079 edges of
 its record (run record of T6, section 4), which counts them as T6's 2,284
