@@ -5,7 +5,7 @@
 // The result register takes a free value at every edge. The miter ties the
 // results of the two copies where both sampled equal operands six edges
 // earlier, as the RTL's six unconditional register stages do.
-module kcp_fma (
+module kcp_chol_fma (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        in_valid,

@@ -1,5 +1,5 @@
 // ---------------------------------------------------------------------------
-// fma_miter.sv : release 1.2 multiply-add against the current one
+// fma_miter.sv : the lane's multiply-add against the Cholesky unit's
 // ---------------------------------------------------------------------------
 
 module fma_miter (
@@ -16,7 +16,7 @@ module fma_miter (
   logic [31:0] reference_result;
   logic [31:0] current_result;
 
-  kcp_fma_1_2 u_reference (
+  kcp_chol_fma u_reference (
     .clk        (clk),
     .rst_n      (rst_n),
     .in_valid   (in_valid),

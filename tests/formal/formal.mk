@@ -41,24 +41,16 @@ mutant-proofs:
 	test $$failed -eq 0
 
 # ------------------------------------------------------------------------------
-# Multiply-add of release 1.3 against release 1.2
+# Multiply-add of the lane against the Cholesky unit's
 # ------------------------------------------------------------------------------
-# Release 1.3 keeps only 32 bits and a sticky bit of stage 4. The miter must
-# end in a k-induction proof, and the bad input, whose sticky bit leaves out
-# bit 41, in a failed assertion. make check runs it.
+# The lane's multiply-add keeps only 32 bits and a sticky bit of stage 4, and
+# the Cholesky unit keeps release 1.2's. The miter must end in a k-induction
+# proof, and the bad input, whose sticky bit leaves out bit 41, in a failed
+# assertion. make check runs it.
 
-FMA_REFERENCE := tests/formal/kcp_fma_1_2.sv
-FMA_BAD       := $(FORMAL_DIR)/fma_bad/kcp_fma.sv
+FMA_BAD := $(FORMAL_DIR)/fma_bad/kcp_fma.sv
 
-.PHONY: fma-proof fma-reference
-
-fma-reference:
-	{ printf '%s\n' '// ---------------------------------------------------------------------------' \
-	    '// kcp_fma_1_2.sv : multiply-add of release 1.2, reference of fma_miter' \
-	    '// ---------------------------------------------------------------------------' '' \
-	    '// Written by make fma-reference (tests/formal/formal.mk) from rtl/kcp_fma.sv' \
-	    '// of commit d33d3af, with the module renamed.' ''; \
-	  git show d33d3af:rtl/kcp_fma.sv | tail -n +4 | sed 's/^module kcp_fma (/module kcp_fma_1_2 (/'; } > $(FMA_REFERENCE)
+.PHONY: fma-proof
 
 $(FMA_BAD): rtl/kcp_fma.sv
 	@mkdir -p $(@D)
@@ -68,7 +60,7 @@ $(FMA_BAD): rtl/kcp_fma.sv
 fma-proof: $(FMA_BAD)
 	@mkdir -p $(FORMAL_DIR)
 	@failed=0; \
-	timeout 1000 sby -f -d $(FORMAL_DIR)/fma_miter_current tests/formal/fma_miter.sby current \
+	(cd tests/formal && timeout 1000 sby -f -d ../../$(FORMAL_DIR)/fma_miter_current fma_miter.sby current) \
 	    > $(FORMAL_DIR)/fma_miter_current.log 2>&1 || true; \
 	if grep -q 'successful proof by k-induction' $(FORMAL_DIR)/fma_miter_current.log && \
 	   grep -q 'DONE (PASS' $(FORMAL_DIR)/fma_miter_current.log; then \
@@ -76,7 +68,7 @@ fma-proof: $(FMA_BAD)
 	else \
 	    echo "FAIL proof of the multiply-add: no k-induction proof, see $(FORMAL_DIR)/fma_miter_current.log"; failed=1; \
 	fi; \
-	timeout 1000 sby -f -d $(FORMAL_DIR)/fma_miter_bad tests/formal/fma_miter.sby bad \
+	(cd tests/formal && timeout 1000 sby -f -d ../../$(FORMAL_DIR)/fma_miter_bad fma_miter.sby bad) \
 	    > $(FORMAL_DIR)/fma_miter_bad.log 2>&1 || true; \
 	if grep -q 'failed assertion' $(FORMAL_DIR)/fma_miter_bad.log && \
 	   grep -q 'DONE (FAIL' $(FORMAL_DIR)/fma_miter_bad.log; then \

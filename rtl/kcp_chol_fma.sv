@@ -1,12 +1,13 @@
 // ---------------------------------------------------------------------------
-// kcp_fma_1_2.sv : multiply-add of release 1.2, reference of fma_miter
+// kcp_chol_fma.sv : Cholesky unit's pipelined FP32 fused multiply-add
 // ---------------------------------------------------------------------------
 
-// Written by make fma-reference (tests/formal/formal.mk) from rtl/kcp_fma.sv
-// of commit d33d3af, with the module renamed.
+// The multiply-add of release 1.2, with all 74 bits of the coarse shift in
+// stage 4. The lane's kcp_fma keeps 32 of them and a sticky bit, which gives
+// the same results. The Cholesky unit keeps this one, so that the top's
+// logic stays as it was signed off in release 1.2.
 
-
-module kcp_fma_1_2 (
+module kcp_chol_fma (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        in_valid,
