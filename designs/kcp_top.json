@@ -16,7 +16,6 @@
     "rtl/kcp_packet_input.sv",
     "rtl/kcp_packet_output.sv",
     "rtl/kcp_packet.sv",
-    "rtl/kcp_chol_fma.sv",
     "rtl/kcp_rsqrt_seed.sv",
     "rtl/kcp_chol_program.sv",
     "rtl/kcp_chol_registers.sv",

@@ -247,11 +247,11 @@ R6-8   minor     R5-6 in the shared checks file would change    The row runs in 
                  the lane's sign-off bench, which L8 ran, and   four lanes, and the lane's own bench and run                                            not in the lane
                  R5-6 in the top power bench alone leaves the   L8 do not cover it.                                                                     bench
                  lane's own bench without it.
-R7-1   moderate  The Cholesky unit holds the same multiply-add  Release 1.3 changes both levels. The top gets   Whole sign-off of the lane and the top  open
-                 (u_cholesky.u_fma), so the change also takes   its whole sign-off and its own checks on the    on the release 1.3 commit, make
-                 42 flops out of the top and changes the top's  new RTL, and the lane's views are rebuilt       own-checks (scan shift through all
-                 netlist, its stage 4 paths and its sixteen     before the top's flat timing and flat clock     sixteen chains, flat timing)
-                 chains. The plan's proofs name the lane's      checks read them.
+R7-1   moderate  The Cholesky unit holds the same multiply-add  Release 1.3 changes both levels. The top gets   Whole sign-off of the lane and the top  not landed: the
+                 (u_cholesky.u_fma), so the change also takes   its whole sign-off and its own checks on the    on the release 1.3 commit, make         top did not close
+                 42 flops out of the top and changes the top's  new RTL, and the lane's views are rebuilt       own-checks (scan shift through all      with the new lane
+                 netlist, its stage 4 paths and its sixteen     before the top's flat timing and flat clock     sixteen chains, flat timing)            (lane area record,
+                 chains. The plan's proofs name the lane's      checks read them.                                                                       section 8)
                  equivalence and the two benches only, and
                  nothing of the top's sign-off.
 R7-2   moderate  No sign-off bench sees the addend bits lost    The lane testbench's vectors get 128            make fma-bench-bad: the FMA vector      met, runs FT1 to
@@ -267,20 +267,20 @@ R7-2   moderate  No sign-off bench sees the addend bits lost    The lane testben
                  sign-off runs it. The default draws put no
                  mutant on the sticky, but a draw with another
                  seed can.
-R7-3   moderate  The 59.98% (351,824 um²) comes from the RTL    Three trials through the scan swap, each read   Outline check at the scan swap          open
-                 change and the higher synthesis effort         with the area script and the outline check:     (351,349 to 352,503 um²), lane
-                 together, and no run of the run table made     the new RTL at medium effort, release 1.2 at    sign-off setup and hold at every
-                 it. The area record estimates the RTL change   high effort, and both. The chosen one goes      corner, CI run time
-                 at 3,000 to 3,600 um² of the 5,913 um²         through routing and sign-off with a run
+R7-3   moderate  The 59.98% (351,824 um²) comes from the RTL    Three trials through the scan swap, each read   Outline check at the scan swap          met in the lane
+                 change and the higher synthesis effort         with the area script and the outline check:     (351,349 to 352,503 um²), lane          area record,
+                 together, and no run of the run table made     the new RTL at medium effort, release 1.2 at    sign-off setup and hold at every        section 6; the
+                 it. The area record estimates the RTL change   high effort, and both. The chosen one goes      corner, CI run time                     change did not
+                 at 3,000 to 3,600 um² of the 5,913 um²         through routing and sign-off with a run                                                 land
                  reached, so 2,300 um² or more would be the     record. The effort setting goes into tools/ in
                  effort's, and nothing measures either share.   a commit of its own, with the synthesis run
                  Setup +0.942 ns and hold +0.044 ns are the     time that it costs against CI's 30 minutes.
                  flow's own timing, where L9's sign-off gave
                  +0.979 and +0.061 ns.
-R7-4   minor     The plan's k-induction did not decide here.    The miter compares out_valid and out_result in  The miter's PASS line and the FAIL of   open
-                 On smtbmc with Z3 the base case held to step   every cycle from the sixth edge and runs on     its bad task (step 6, in 62 s on
-                 7 in 32 s, but the induction step was still    abc pdr with aigsmt Z3, which proved it here    smtbmc and 147 s on abc pdr here)
-                 open at the 1,500 s time-out. The plan also    in 462 s. A task with c_lost left out of the
+R7-4   minor     The plan's k-induction did not decide here.    The miter compares out_valid and out_result in  The miter's PASS line and the FAIL of   met on the change
+                 On smtbmc with Z3 the base case held to step   every cycle from the sixth edge and runs on     its bad task (step 6, in 62 s on        (82 s), which did
+                 7 in 32 s, but the induction step was still    abc pdr with aigsmt Z3, which proved it here    smtbmc and 147 s on abc pdr here)       not land; the
+                 open at the 1,500 s time-out. The plan also    in 462 s. A task with c_lost left out of the                                            miter left with it
                  names no bad input and no first compared       new sticky must fail. The release 1.2
                  cycle, and both copies start from free         multiply-add is written from the release
                  states, so their outputs agree only from the   commit under another module name by the
@@ -457,4 +457,7 @@ The chains are stitched by placement and the scan shift simulation traces
 each netlist, so scan needs only the runs of R7-1. The new flop has no reset, like the
 other data stages, and the six register stages on which the Cholesky miter
 rests stay. Nothing was synthesized or laid out for the review, and no
-netlist was checked.
+netlist was checked. The change was taken through the lane's sign-off afterwards
+(run L11, SIGNOFF PASS), but the top did not close with that lane's views,
+so it did not land and the lane stays as in release 1.2 (run record of the
+lane area, section 8). Row R7-2's vectors and bench stay.

@@ -562,10 +562,9 @@ two end corridors of 80 um fill the bank rows' width:
 60% utilization: the placed lane (24,497 cells, 352,320 um² of cells after
 the scan swap) needs a core of 707.0 x 829.6 um, so the lane is
 717.5 x 840.5 um. That outline is held, since the die is within 523 um² of
-its area goal and the channels within 0.44 um of their limit. In release
-1.3 the lane's 24,666 cells after the scan swap take 351,824 um², 59.98% of
-its core of 586,544 um² (run L10). The plan's 3,150 x 2,100 um die held a lane 700 um tall,
-which would have had to be 896 um wide. The south band was first 220 um
+its area goal and the channels within 0.44 um of their limit. The plan's
+3,150 x 2,100 um die held a lane 700 um tall, which would have had to be
+896 um wide. The south band was first 220 um
 tall, but global routing of the clocked top could not finish in it (run T3),
 since it holds most of the top's logic and every east-west bus, so it is
 280 um. The die is a stack of five rows, listed here from south to north.

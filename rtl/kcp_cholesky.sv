@@ -38,7 +38,7 @@ module kcp_cholesky (
   localparam int          FMA_LATENCY    = 6;
 
   // Stage k of the issue pipeline holds the multiply-add issued k cycles ago.
-  // Stage 1 is the cycle in which kcp_chol_fma samples its operands, and stage 7
+  // Stage 1 is the cycle in which kcp_fma samples its operands, and stage 7
   // the cycle in which its result is on out_result.
   localparam int WRITEBACK = FMA_LATENCY + 1;
 
@@ -341,7 +341,7 @@ module kcp_cholesky (
 
   // A result issued seven words back is on out_result while the register
   // file still holds the old value, so it is taken here. One issued six
-  // words back arrives a cycle later and is taken in front of kcp_chol_fma.
+  // words back arrives a cycle later and is taken in front of kcp_fma.
   logic [3:0]       write_match;
   logic [3:0]       near_match;
   logic [3:0][31:0] operand_next;
@@ -417,7 +417,7 @@ module kcp_cholesky (
     end
   end
 
-  kcp_chol_fma u_fma (
+  kcp_fma u_fma (
     .clk        (unit_clk),
     .rst_n      (rst_n),
     .in_valid   (issue_valid[1]),

@@ -482,8 +482,9 @@ Three attempts were made, each at a cause found in sections 3.1 and 3.3:
    Registering 32 bits and one sticky bit took 84 registers off and, with
    high effort, 5,913 um² in all: 59.98%, in the band.
 
-The third, with the first, was taken. Adding the second as well would put
-the lane at about 59.75%, under the band. The change keeps the function:
+The third, with the first, was taken through layout and the lane's
+sign-off. Adding the second as well would put the lane at about 59.75%,
+under the band. The change keeps the function:
 the miter of the multiply-add against release 1.2's proves it by
 k-induction (``make fma-proof``), its review gave rows R7-1 to R7-4 of the
 review table, and the lane's vectors gained roundings that only the lost
@@ -533,7 +534,58 @@ utilization                                 60.99%       59.98%        66.19%   
 =====================================  ===========  ===========  ============  ============
 
 The outline check judges the scan-swap column: 59.98% lies in its band,
-and ``lane_utilization`` leaves the pending list. The floor and drain
+and the lane of run L11 gave ``SIGNOFF PASS`` (28 checks; setup +1.211 ns,
+hold +0.058 ns, 17.661 mW, insertion 2.653 ns, clock pin slew 137.5 ps at
+tt). It did not land, as section 8 explains, and ``lane_utilization``
+stays on the pending list with the lane of release 1.2. The floor and drain
 classes moved although their RTL did not, since synthesis maps the whole
 lane anew and splits shared cells by cone. Hold buffers rose from 134 to
 208 cells, and the routed area still fell by 7,610 um².
+
+8. The top with the new lane
+============================
+
+The top was laid out again with the lane of run L11 and did not close, so
+the change was taken back and the lane and top of release 1.2 stay. The
+following table gives the top's runs. Each used the lane's views of its
+time; T11 to T11d the narrowed multiply-add in the Cholesky unit too, and
+E1, E4 and E5 release 1.2's there. Figures are the flow's, at global route,
+at ss.
+
+=====  ==========================================  =========  ==========  =========  ==========  =============================================
+Run    Change against release 1.2's top            WNS (ns)   TNS (ns)    Insertion  Skew (ns)   End
+=====  ==========================================  =========  ==========  =========  ==========  =============================================
+T10    none (release 1.2)                          -0.452     -2.3        6.608      0.589       closed, SIGNOFF PASS
+T11    L10 lane, narrowed unit                     -3.6       n/a         7.118      1.105       stopped in the timing ECO, not converging
+T11b   L11 lane, narrowed unit                     n/a        n/a         7.567      1.677       stopped at global route
+T11c   T11b and regions joined in passes           n/a        n/a         6.593      0.750       (global route only)
+T11d   as T11c, whole flow                         -3.633     -70.6       6.593      0.750       timing ECO stopped: GRT-0232, congestion
+E1     as T11d, release 1.2's unit                 -1.605     -180.6      6.343      0.531       timing ECO diverged: -1.05, then -1.70,
+                                                                                                 -2.73, -2.54, -4.00 after each reroute
+E4     as E1, delay cells join their tap's region  -1.283     -46.4       6.347      0.529       (global route only)
+       in place of joins in passes
+E5     as E4, rotation registers in a north region -2.112     -79.7       6.380      0.417       whole flow not finished in the session
+=====  ==========================================  =========  ==========  =========  ==========  =============================================
+
+Two faults were found and fixed on the way. The lane's insertion rose with
+the narrowed stage (2.563 to 2.848 ns) and the top's tree balances its
+registers to it; leaving the gate-to-gate nets unbuffered brought it to
+2.653 ns. The early-copy balance put a delay cell 610 um from its clock
+gate, which made a bank strip 1.2 ns late (T11b), and a delay cell that
+joins its tap's region mended that (E4). Both fixes left with the change,
+since the lane and top of release 1.2 do not meet either fault.
+
+What stayed is the failing paths at global route: the north bank writes,
+from the rotation counter and the north captures through the select of
+four lanes' data into the north strips (u_bank_write.north_write), and the
+command data from the packet interface to lane 3. In release 1.2 those
+paths met the clock after the timing ECO, from -0.45 ns at global route.
+Any change of the lane's views moves the top's synthesis and placement, and
+in these runs the select logic of the north writes landed away from the
+north strips, on wires through the crowded mouths of the lane row's
+channels (above 150% of the routing that detailed routing can fill near
+x = 1,600 um, against 142% in T10). The top's placement has no guide for
+that logic, since only registers have regions, and the timing ECO's buffers
+added to the congestion that caused the misses. A guide for the select
+logic, or a wider channel that the die's area goal does not allow, is the
+fix that this points to, and it was not tried.

@@ -66,25 +66,17 @@ proc inside_region {inst region} {
 # A cell outside every region that stands inside the region of most of its
 # loads joins that region, if the region has room. In a full region it would
 # be legalized far along the region, and outside it stays near its loads.
-# Passes repeat until none joins, so that a chain of cells in front of a
-# register of the region joins whole: two delay cells in front of a strip's
-# clock gate, of which only the second joined, put the first 610 um away.
 proc join_regions {} {
     set joined 0
-    set pass_joined 1
-    while {$pass_joined} {
-        set pass_joined 0
-        foreach inst [[ord::get_db_block] getInsts] {
-            if {[$inst getRegion] ne "NULL" || [[$inst getMaster] isBlock]} {
-                continue
-            }
-            set region [load_region $inst]
-            if {$region ne "NULL" && [region_has_room $region] && [inside_region $inst $region]} {
-                $region addInst $inst
-                incr pass_joined
-            }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getRegion] ne "NULL" || [[$inst getMaster] isBlock]} {
+            continue
         }
-        incr joined $pass_joined
+        set region [load_region $inst]
+        if {$region ne "NULL" && [region_has_room $region] && [inside_region $inst $region]} {
+            $region addInst $inst
+            incr joined
+        }
     }
     puts "legalize: $joined cells joined the region of their loads"
     return $joined

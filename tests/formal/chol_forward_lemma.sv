@@ -105,7 +105,7 @@ module chol_forward_lemma (
     end
   end
 
-  // A multiply-add sampled by kcp_chol_fma never takes port c from the result
+  // A multiply-add sampled by kcp_fma never takes port c from the result
   // six words back.
   always_comb begin
     if (dut.issue_valid[1]) begin
