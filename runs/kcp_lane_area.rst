@@ -456,7 +456,7 @@ release 1.2 RTL, goal area                                     8,950    301,742
 release 1.2 RTL, high effort                                   8,950    299,249
 release 1.2 RTL, maximum effort                                8,950    299,221     355,216        60.56%
 release 1.2 RTL, high effort, 8 tries                          8,950    298,957
-release 1.2 RTL, clock relaxed to 12 or 13 ns for synthesis    8,950    301,074,
+release 1.2 RTL, clock of 12 or 13 ns for synthesis           8,950    301,074,
                                                                         300,463
 release 1.2 RTL, no cells of drive 8 and above                 8,950    302,394
 stage 3 sum plus one from the sum, maximum effort              8,950    297,348     353,343        60.24%
@@ -549,7 +549,7 @@ The top was laid out again with the lane of run L11 and did not close, so
 the change was taken back and the lane and top of release 1.2 stay. The
 following table gives the top's runs. Each used the lane's views of its
 time; T11 to T11d the narrowed multiply-add in the Cholesky unit too, and
-E1, E4 and E5 release 1.2's there. Figures are the flow's, at global route,
+T11e, T11f and T11g release 1.2's there. Figures are the flow's, at global route,
 at ss.
 
 =====  ==========================================  =========  ==========  =========  ==========  =============================================
@@ -560,11 +560,12 @@ T11    L10 lane, narrowed unit                     -3.6       n/a         7.118 
 T11b   L11 lane, narrowed unit                     n/a        n/a         7.567      1.677       stopped at global route
 T11c   T11b and regions joined in passes           n/a        n/a         6.593      0.750       (global route only)
 T11d   as T11c, whole flow                         -3.633     -70.6       6.593      0.750       timing ECO stopped: GRT-0232, congestion
-E1     as T11d, release 1.2's unit                 -1.605     -180.6      6.343      0.531       timing ECO diverged: -1.05, then -1.70,
+T11e   as T11d, release 1.2's unit                 -1.605     -180.6      6.343      0.531       timing ECO diverged: -1.05, then -1.70,
                                                                                                  -2.73, -2.54, -4.00 after each reroute
-E4     as E1, delay cells join their tap's region  -1.283     -46.4       6.347      0.529       (global route only)
-       in place of joins in passes
-E5     as E4, rotation registers in a north region -2.112     -79.7       6.380      0.417       whole flow not finished in the session
+T11f   as T11e, delay cells join the region        -1.283     -46.4       6.347      0.529       (global route only)
+       of their tap, not joins in passes
+T11g   as T11f, rotation registers in a            -2.112     -79.7       6.380      0.417       whole flow not finished in the session
+       north region
 =====  ==========================================  =========  ==========  =========  ==========  =============================================
 
 Two faults were found and fixed on the way. The lane's insertion rose with
@@ -572,7 +573,7 @@ the narrowed stage (2.563 to 2.848 ns) and the top's tree balances its
 registers to it; leaving the gate-to-gate nets unbuffered brought it to
 2.653 ns. The early-copy balance put a delay cell 610 um from its clock
 gate, which made a bank strip 1.2 ns late (T11b), and a delay cell that
-joins its tap's region mended that (E4). Both fixes left with the change,
+joins its tap's region mended that (T11f). Both fixes left with the change,
 since the lane and top of release 1.2 do not meet either fault.
 
 What stayed is the failing paths at global route: the north bank writes,

@@ -631,18 +631,18 @@ the program at address 8.
 The following table gives each proof and bad input, from run MP1 of ``make
 mutant-proofs`` on commit 693e42d and the second solver's run MP2.
 
-========  ==============  =====================================================  ======  ===================================
-Survivor  Task            Verdict                                                Time    State
-========  ==============  =====================================================  ======  ===================================
-5         forward_c       ``successful proof by k-induction``                    393 s   proved equivalent, ``p0_wdata``
-                                                                                         while ``p0_we``
-5         forward_c_yices ``successful proof by k-induction``, Yices             63 s    the same on a second solver
-5         forward_a       ``failed assertion ... chol_miter.sv:298 step 99``     153 s   must fail, failed on
-                                                                                         ``operand_near[0]``
-19        last_452        ``successful proof by k-induction``                    586 s   proved equivalent at every output
-19        last_452_yices  ``successful proof by k-induction``, Yices             169 s   the same on a second solver
-19        last_8          ``failed assertion ... chol_miter.sv:431 step 97``     49 s    must fail, failed on the state
-========  ==============  =====================================================  ======  ===================================
+========  ================  =====================================================  ======  ===================================
+Survivor  Task              Verdict                                                Time    State
+========  ================  =====================================================  ======  ===================================
+5         forward_c         ``successful proof by k-induction``                    393 s   proved equivalent, ``p0_wdata``
+                                                                                           while ``p0_we``
+5         forward_c_yices   ``successful proof by k-induction``, Yices             63 s    the same on a second solver
+5         forward_a         ``failed assertion ... chol_miter.sv:298 step 99``     153 s   must fail, failed on
+                                                                                           ``operand_near[0]``
+19        last_452          ``successful proof by k-induction``                    586 s   proved equivalent at every output
+19        last_452_yices    ``successful proof by k-induction``, Yices             169 s   the same on a second solver
+19        last_8            ``failed assertion ... chol_miter.sv:431 step 97``     49 s    must fail, failed on the state
+========  ================  =====================================================  ======  ===================================
 
 The whole run of ``make mutant-proofs``, with the lane's proofs and bad
 inputs, took 26.5 minutes and printed ``mutant proofs: 0 failed``.

@@ -85,6 +85,13 @@ HV3    hand-off  d2a6c4e  hand-off set  +0.122    n/a         +0.096    n/a     
 MP1    kcp_top   693e42d  mutant proof  n/a       n/a         n/a       n/a       n/a         survivors 5 and 19 proved   kcp_mutants.rst (section 9)
 MP2    kcp_top   693e42d  mutant proof  n/a       n/a         n/a       n/a       n/a         5 and 19 again on Yices     kcp_mutants.rst (section 9)
 MP3    kcp_top   693e42d  unit sim      n/a       n/a         n/a       n/a       n/a         5 changes p0_wdata          kcp_mutants.rst (section 9.1)
+L10    kcp_lane  9ecd768  sign-off      +1.069    0           +0.047    0         0           59.98% at the scan swap     kcp_lane_area.rst (record only failed)
+L11    kcp_lane  62f742e  sign-off      +1.211    0           +0.058    0         0           59.98% at the scan swap     kcp_lane_area.rst (PASS, not landed)
+T11    kcp_top   9ecd768  routed trial  -3.6      n/a         n/a       n/a       n/a         skew 1.105 ns at GR         kcp_lane_area.rst (stopped)
+T11d   kcp_top   02b3d16  routed trial  -3.633    -70.6       +0.097    86,303    n/a         skew 0.750 ns at GR         kcp_lane_area.rst (GRT-0232)
+T11e   kcp_top   6cd3664  routed trial  -1.605    -180.6      +0.093    77,612    n/a         skew 0.531 ns at GR         kcp_lane_area.rst (ECO diverged)
+T11f   kcp_top   6cd3664  GR trial      -1.283    -46.4       +0.096    75,138    n/a         skew 0.529 ns at GR         kcp_lane_area.rst (not landed)
+T11g   kcp_top   6cd3664  GR trial      -2.112    -79.7       +0.092    n/a       n/a         skew 0.417 ns at GR         kcp_lane_area.rst (not landed)
 =====  ========  =======  ============  ========  ==========  ========  ========  ==========  ==========================  ====================================
 
 Hold is the worst hold slack at ff_n40C_1v95, placed or from sign-off. For
