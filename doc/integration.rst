@@ -498,7 +498,8 @@ build, whose figures stand in the run record of the ECO (runs E7 and ET1).
 =============
 
 Both levels sign off in release 1.0 (runs L5 and T6), in release 1.1
-(runs L8 and T9) and in release 1.2 (runs L9 and T10). The following table
+(runs L8 and T9), in release 1.2 (runs L9 and T10) and in release 1.3 (runs
+L12 and T12, on the layouts of release 1.2). The following table
 lists every open item with its figure. The rows of the pending list
 (``signoff/pending``) stand under their keys.
 
@@ -508,8 +509,10 @@ Item                              Figure                                        
 Workload power                    release 1.1 draws 18.66 mW a lane, 201.82 mW for the block  specification 8.4,
                                   and 42.80 mW in the top's own cells, within the goals of    runs L8 and T9
                                   19.0, 205.0 and 45.0 mW
-lane_utilization                  the lane's cells fill 60.99% of the outline held from       ``signoff/pending``
-                                  release 1.0, against 60%
+lane_utilization                  the lane's cells fill 60.99% of the outline held from       ``signoff/pending``,
+                                  release 1.0, against 60%; a narrower multiply-add stage     run record of the
+                                  gave 59.98% (run L11), but the top did not close with that  lane area
+                                  lane, so it did not land
 Lane views of the top             the top's flow, sign-off and views read lane views from     section 6, run HV3
                                   the lane flow's extraction; against the set's lane views,   (one comparison of
                                   from sign-off parasitics, their clock-to-output is up to    the first table

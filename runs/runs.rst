@@ -92,6 +92,12 @@ T11d   kcp_top   02b3d16  routed trial  -3.633    -70.6       +0.097    86,303  
 T11e   kcp_top   6cd3664  routed trial  -1.605    -180.6      +0.093    77,612    n/a         skew 0.531 ns at GR         kcp_lane_area.rst (ECO diverged)
 T11f   kcp_top   6cd3664  GR trial      -1.283    -46.4       +0.096    75,138    n/a         skew 0.529 ns at GR         kcp_lane_area.rst (not landed)
 T11g   kcp_top   6cd3664  GR trial      -2.112    -79.7       +0.092    n/a       n/a         skew 0.417 ns at GR         kcp_lane_area.rst (not landed)
+LR0    kcp_lane  60fba06  release bars  +0.979    0           +0.061    0         0           717.5 x 840.5 um            kcp_release_1_3.rst (PASS)
+TR0    kcp_top   60fba06  release bars  +0.122    0           +0.096    0         0           3,169.4 x 2,184.16 um       kcp_release_1_3.rst (levels failed)
+L12    kcp_lane  71766ed  sign-off      +0.979    0           +0.061    0         0           717.5 x 840.5 um            kcp_release_1_3.rst (PASS)
+T12    kcp_top   71766ed  sign-off      +0.122    0           +0.096    0         0           3,169.4 x 2,184.16 um       kcp_release_1_3.rst (PASS)
+L13    kcp_lane  71766ed  release       +0.979    0           +0.061    0         0           717.5 x 840.5 um            kcp_release_1_3.rst (PASS)
+T13    kcp_top   71766ed  release       +0.122    0           +0.096    0         0           3,169.4 x 2,184.16 um       kcp_release_1_3.rst (PASS)
 =====  ========  =======  ============  ========  ==========  ========  ========  ==========  ==========================  ====================================
 
 Hold is the worst hold slack at ff_n40C_1v95, placed or from sign-off. For
