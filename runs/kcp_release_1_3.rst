@@ -124,5 +124,7 @@ sign-off (run L11) but did not land, since the top did not close with its
 views (run record of the lane area, section 8), so ``lane_utilization``
 stays on the pending list. The top's flow and sign-off read the lane views
 that the lane flow writes from its own extraction. The test command was
-run once in a clean clone of 71766ed while the release run was going (23
-items passed in 27.2 minutes), not alone.
+run in a clean clone of 71766ed while the release run was going (23 items
+passed in 27.2 minutes), and alone in a clean clone of 1824d8f, the commit
+that declares the release (``check: 23 passed, 0 failed`` in 27.9
+minutes).
