@@ -398,9 +398,12 @@ module kcp_fma (
   assign coarse_exp     = stage3_window_exp - $signed({3'b000, leading_byte, 3'b000});
 
   // stage 4 registers
-  logic [WINDOW-1:0] stage4_coarse;
+  // Stage 5 takes its fraction and guard from the top 32 bits for every fine
+  // shift of 0 to 7, and the bits below only through the sticky OR, so they
+  // are kept as one sticky bit.
+  logic [31:0]       stage4_coarse;
   logic signed [9:0] stage4_exp;
-  logic              stage4_c_lost;
+  logic              stage4_sticky;
   logic              stage4_sign;
   logic              stage4_zero;
   logic              stage4_invalid;
@@ -409,9 +412,9 @@ module kcp_fma (
   logic              stage4_zero_sign;
 
   always_ff @(posedge clk) begin
-    stage4_coarse    <= coarse;
+    stage4_coarse    <= coarse[WINDOW-1 -: 32];
     stage4_exp       <= coarse_exp;
-    stage4_c_lost    <= stage3_c_lost;
+    stage4_sticky    <= coarse[WINDOW-33:0] != '0 || stage3_c_lost;
     stage4_sign      <= stage3_sign;
     stage4_zero      <= magnitude_zero;
     stage4_invalid   <= stage3_invalid;
@@ -425,7 +428,7 @@ module kcp_fma (
   // -------------------------------------------------------------------------
 
   logic [2:0]        fine_shift;
-  logic [WINDOW-2:0] normalized;
+  logic [30:0]       normalized;
   logic [22:0]       fraction;
   logic              guard;
   logic              sticky;
@@ -435,7 +438,7 @@ module kcp_fma (
   always_comb begin
     fine_shift = 3'd7;
     for (int position = 0; position < 8; position++) begin
-      if (stage4_coarse[WINDOW-8+position]) begin
+      if (stage4_coarse[24+position]) begin
         fine_shift = 3'(7 - position);
       end
     end
@@ -443,10 +446,10 @@ module kcp_fma (
 
   // The leading one is dropped. Every nonzero magnitude has it, and a zero
   // magnitude takes the zero result in stage 6.
-  assign normalized     = (WINDOW-1)'(stage4_coarse << fine_shift);
-  assign fraction       = normalized[WINDOW-2 -: 23];
-  assign guard          = normalized[WINDOW-25];
-  assign sticky         = normalized[WINDOW-26:0] != '0 || stage4_c_lost;
+  assign normalized     = 31'(stage4_coarse << fine_shift);
+  assign fraction       = normalized[30 -: 23];
+  assign guard          = normalized[7];
+  assign sticky         = normalized[6:0] != '0 || stage4_sticky;
   assign round_up       = guard && (sticky || fraction[0]);
   assign normalized_exp = stage4_exp - $signed({7'd0, fine_shift});
 

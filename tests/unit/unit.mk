@@ -83,7 +83,7 @@ LANE_VECTORS := tests/cases/lane/lane_vectors.hex
 LANE_RTL     := $(call json,designs/kcp_lane.json,d["files"])
 
 FMA_BAD_DIR      := $(FMA_DIR)/c_lost
-FMA_BAD_EDIT     := s/ || stage4_c_lost;$$/;/
+FMA_BAD_EDIT     := s/ || stage3_c_lost;$$/;/
 FMA_BAD_MESSAGE  := a c31996df b 39c00000 c 92be7c80: got bd66624e, expected bd66624f
 LANE_BAD_MESSAGE := job 26 (record 35): column 0 element (0, 0) is bbfbc83c, expected bbfbc83d
 
