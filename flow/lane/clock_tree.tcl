@@ -43,6 +43,23 @@ foreach gate [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlc
 }
 puts "clock_tree: $word_gates word gates held at sdlclkp_4"
 
+# Gate nets
+# A set or tile gate drives only the word gates below it, whose clock pins
+# have no slew target, so the net is held unbuffered. A buffer there made the
+# deepest branch (set gate, word gate, leaf) one stage longer, and the lane's
+# insertion is the latency that the top's tree balances to.
+set gate_nets 0
+foreach gate [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*"] {
+    set output [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]
+    set loads [get_pins -of_objects $output -filter "direction == input"]
+    set gate_loads [lsearch -all -inline [lmap load $loads {get_property [get_cells -of_objects $load] ref_name}] *sdlclkp*]
+    if {[llength $loads] > 0 && [llength $gate_loads] == [llength $loads]} {
+        set_dont_touch $output
+        incr gate_nets
+    }
+}
+puts "clock_tree: $gate_nets gate nets that drive gates alone left unbuffered"
+
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 -buf_list $clock_buffers \
     -max_skew $max_skew -max_slew $max_slew -sink_clustering_size 32
 report_cts -out_file $reports/4_1_cts.rpt

@@ -236,6 +236,13 @@ proc insert_delay {tap cell} {
     $input connect $delayed
     $tap setDoNotTouch 1
     $delay setDoNotTouch 1
+
+    # A delay cell joins its tap's region, or legalization would move it out
+    # of a full bank strip and away from the tap (610 um in run T11b).
+    set region [$tap getRegion]
+    if {$region ne "NULL"} {
+        $region addInst $delay
+    }
     return $delay
 }
 
