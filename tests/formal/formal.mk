@@ -4,7 +4,8 @@
 # Each proof must end in a k-induction proof, and each bad input, the same
 # miter against a mutant that changes an output, in a failed assertion. An
 # undecided run fails. Neither make check nor make signoff runs these; make
-# check runs the proof of the multiply-add below.
+# check runs the proof of the multiply-add and the elaboration of every miter
+# below.
 
 FORMAL_DIR    := build/formal
 FORMAL_PROVED := lane_miter:lane_job_end:job_end lane_miter:lane_start_ready:start_ready \
@@ -77,3 +78,59 @@ fma-proof: $(FMA_BAD)
 	    echo "FAIL bad input of the multiply-add proof gave no counterexample"; failed=1; \
 	fi; \
 	test $$failed -eq 0
+
+# ------------------------------------------------------------------------------
+# Elaboration of every miter
+# ------------------------------------------------------------------------------
+# formal-elaborate sets up each task of each .sby file in tests/formal as the
+# prover would and runs the task's script up to the model, with no proof. A
+# task that is not set up, not elaborated or not found in its file fails.
+# The bad input runs the same check on a copy of tests/formal whose Cholesky
+# multiply-add model is empty, and must fail exactly the tasks of the files
+# that list that model, each on the missing kcp_fma. make check runs both.
+
+ELABORATE_DIR       := build/formal_elaborate
+ELABORATE_BAD_DIR   := build/formal_elaborate_bad
+ELABORATE_BAD_ROOT  := $(ELABORATE_BAD_DIR)/root
+ELABORATE_BAD_MODEL := chol_fma_model.sv
+ELABORATE_BAD_ERROR := unknown module 'kcp_fma'
+
+.PHONY: formal-elaborate formal-elaborate-bad
+
+formal-elaborate: $(FMA_BAD)
+	@python3 tests/formal/elaborate.py --formal tests/formal --work $(ELABORATE_DIR) --jobs $(THREADS)
+
+formal-elaborate-bad: $(FMA_BAD)
+	@rm -rf $(ELABORATE_BAD_DIR)
+	@mkdir -p $(ELABORATE_BAD_ROOT)/tests $(dir $(ELABORATE_BAD_ROOT)/$(FMA_BAD))
+	@cp -r tests/formal $(ELABORATE_BAD_ROOT)/tests/formal
+	@ln -s $(abspath rtl) $(ELABORATE_BAD_ROOT)/rtl
+	@cp $(FMA_BAD) $(ELABORATE_BAD_ROOT)/$(FMA_BAD)
+	@: > $(ELABORATE_BAD_ROOT)/tests/formal/$(ELABORATE_BAD_MODEL)
+	@log=$(ELABORATE_BAD_DIR)/elaborate.log; \
+	if python3 tests/formal/elaborate.py --formal $(ELABORATE_BAD_ROOT)/tests/formal \
+	       --work $(ELABORATE_BAD_DIR)/work --jobs $(THREADS) > $$log 2>&1; then \
+	    echo "FAIL bad input $(ELABORATE_BAD_MODEL): every miter elaborated, see $$log"; false; \
+	fi; \
+	expected=0; failed=0; \
+	for sby in tests/formal/*.sby; do \
+	    miter=$$(basename $$sby .sby); \
+	    tasks=$$(cd tests/formal && sby --dumptasks $$miter.sby); \
+	    test -n "$$tasks" || { echo "FAIL bad input $(ELABORATE_BAD_MODEL): no tasks in $$sby"; failed=1; }; \
+	    for task in $$tasks; do \
+	        if grep -q "^$(ELABORATE_BAD_MODEL)\b" $$sby; then \
+	            expected=$$((expected + 1)); \
+	            grep -q -F "FAIL elaboration of $$miter task $$task: " $$log && \
+	            grep -F "FAIL elaboration of $$miter task $$task: " $$log | grep -q -F "$(ELABORATE_BAD_ERROR)" || \
+	                { echo "FAIL bad input $(ELABORATE_BAD_MODEL): no failure of $$miter task $$task on $(ELABORATE_BAD_ERROR)"; failed=1; }; \
+	        else \
+	            grep -q -F "PASS elaboration of $$miter task $$task " $$log || \
+	                { echo "FAIL bad input $(ELABORATE_BAD_MODEL): $$miter task $$task did not pass"; failed=1; }; \
+	        fi; \
+	    done; \
+	done; \
+	grep '^FAIL' $$log | head -n 2; \
+	tail -n 1 $$log; \
+	test $$expected -gt 0 || { echo "FAIL bad input $(ELABORATE_BAD_MODEL): no .sby file lists it"; failed=1; }; \
+	test $$failed -eq 0 || { echo "see $$log"; false; }; \
+	echo "PASS bad input $(ELABORATE_BAD_MODEL) failed the $$expected tasks that read it, as expected"
