@@ -104,15 +104,16 @@ reason = "the interface takes no input word while a response is leaving (interfa
 density = true
 
 # Clock gate enables in reset and idle stretches, held operands and reserved
-# JOB bits, over a short load, step and readback
+# JOB bits, over a short load, step and readback. Both extra benches carry the
+# Cholesky output queue check.
 [[extra_bench]]
 top      = "kcp_top_power_tb"
-files    = ["tests/unit/kcp_power_checks.sv", "tests/unit/kcp_top_power_tb.sv"]
+files    = ["tests/unit/kcp_cholesky_queue_check.sv", "tests/unit/kcp_power_checks.sv", "tests/unit/kcp_top_power_tb.sv"]
 plusargs = ["+case=tests/cases/top_power/top_power.hex"]
 
 # STEP_START in every cycle around a failing step's irq, and NONFINITE
 # through a pivot drain with CHECK on
 [[extra_bench]]
 top      = "kcp_top_pivot_tb"
-files    = ["tests/unit/kcp_top_pivot_tb.sv"]
+files    = ["tests/unit/kcp_cholesky_queue_check.sv", "tests/unit/kcp_top_pivot_tb.sv"]
 plusargs = ["+test=irq_offsets", "+test=drain_check"]

@@ -13,7 +13,7 @@
 
 PIVOT_DIR    := build/checks/pivot_bench
 PIVOT_TOP    := kcp_top_pivot_tb
-PIVOT_BENCH  := tests/unit/kcp_top_pivot_tb.sv
+PIVOT_BENCH  := tests/unit/kcp_cholesky_queue_check.sv tests/unit/kcp_top_pivot_tb.sv
 PIVOT_RUNS   := irq_offsets drain_check
 PIVOT_RTL    := $(call json,designs/kcp_top.json,d["files"])
 PIVOT_FAULTS := end_at_once nonfinite_kept
@@ -140,4 +140,73 @@ fma-bench-bad: $(FMA_DIR)/libraries.f
 	        echo "FAIL bad input c_lost: no line with '$$message', see $$log"; failed=$$((failed + 1)); \
 	    fi; \
 	done; \
+	test $$failed -eq 0
+
+# ------------------------------------------------------------------------------
+# Cholesky output queue check
+# ------------------------------------------------------------------------------
+# Both extra benches of the top bind kcp_cholesky_queue_check.sv into the
+# Cholesky unit. It stops a run when the output queue would take a word with
+# all its entries held and none leaving, which the Cholesky miter's proof of
+# survivor 19 assumes never happens. queue-bench runs the power bench and both
+# pivot bench runs on rtl/, and each must pass with the check bound.
+# queue-bench-bad runs them on a copy of rtl/ whose arbiter never grants a
+# Cholesky write, and each must stop on the check's message. make check runs
+# both.
+
+QUEUE_DIR     := build/checks/queue_bench
+QUEUE_CHECK   := tests/unit/kcp_cholesky_queue_check.sv
+QUEUE_RUNS    := power irq_offsets drain_check
+QUEUE_BOUND   := queue check: bound to
+QUEUE_MESSAGE := BENCH FAIL Cholesky output queue overflow
+
+power_top         := kcp_top_power_tb
+power_bench       := $(QUEUE_CHECK) tests/unit/kcp_power_checks.sv tests/unit/kcp_top_power_tb.sv
+power_arg         := +case=tests/cases/top_power/top_power.hex
+irq_offsets_top   := $(PIVOT_TOP)
+irq_offsets_bench := $(PIVOT_BENCH)
+irq_offsets_arg   := +test=irq_offsets
+drain_check_top   := $(PIVOT_TOP)
+drain_check_bench := $(PIVOT_BENCH)
+drain_check_arg   := +test=drain_check
+
+QUEUE_BAD_FILE    := rtl/kcp_bank_write.sv
+QUEUE_BAD_EDIT    := s/assign chol_p0_grant = chol_p0_req \&\& !occupied\[chol_p0_bank\];/assign chol_p0_grant = chol_p0_req \&\& !occupied[chol_p0_bank] \&\& !chol_p0_we;/
+QUEUE_BAD_DIR     := $(QUEUE_DIR)/no_write_grant
+
+.PHONY: queue-bench queue-bench-bad
+
+$(QUEUE_DIR)/libraries.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(CELL_MODELS) > $@
+
+queue-bench: $(QUEUE_DIR)/libraries.f
+	@$(foreach run,$(QUEUE_RUNS),printf '%s\n' $(SRAM_MODEL) $(PIVOT_RTL) $($(run)_bench) > $(QUEUE_DIR)/$(run).f &&) true
+	@failed=0; \
+	$(foreach run,$(QUEUE_RUNS),log=$(QUEUE_DIR)/$(run).log; \
+	if tools/sim_run.sh $($(run)_top) $(QUEUE_DIR)/$(run).f $< $$log $($(run)_arg) \
+	   && grep -q '^BENCH PASS$$' $$log && ! grep -q 'BENCH FAIL' $$log \
+	   && test "$$(grep -c '^$(QUEUE_BOUND) ' $$log)" -eq 1; then \
+	    echo "PASS queue check, $($(run)_top) $(run): at most $$(grep '^queue check: [0-9]' $$log | tail -n 1 | sed 's/^queue check: //')"; \
+	else \
+	    grep 'BENCH FAIL\|^queue check' $$log | head -n 3; echo "FAIL queue check, $($(run)_top) $(run), see $$log"; failed=$$((failed + 1)); \
+	fi;) \
+	test $$failed -eq 0
+
+queue-bench-bad: $(QUEUE_DIR)/libraries.f
+	@rm -rf $(QUEUE_BAD_DIR) && mkdir -p $(QUEUE_BAD_DIR)
+	@cp -r rtl $(QUEUE_BAD_DIR)/rtl
+	@sed -e '$(QUEUE_BAD_EDIT)' $(QUEUE_BAD_FILE) > $(QUEUE_BAD_DIR)/$(QUEUE_BAD_FILE)
+	@! cmp -s $(QUEUE_BAD_FILE) $(QUEUE_BAD_DIR)/$(QUEUE_BAD_FILE) || { echo "FAIL bad input no_write_grant: the edit changed nothing"; false; }
+	@$(foreach run,$(QUEUE_RUNS),printf '%s\n' $(SRAM_MODEL) $(addprefix $(QUEUE_BAD_DIR)/,$(PIVOT_RTL)) $($(run)_bench) > $(QUEUE_BAD_DIR)/$(run).f &&) true
+	@failed=0; \
+	$(foreach run,$(QUEUE_RUNS),log=$(QUEUE_BAD_DIR)/$(run).log; \
+	if tools/sim_run.sh $($(run)_top) $(QUEUE_BAD_DIR)/$(run).f $< $$log $($(run)_arg); then \
+	    echo "FAIL bad input no_write_grant: $($(run)_top) $(run) passed, see $$log"; failed=$$((failed + 1)); \
+	elif grep -q -F -- '$(QUEUE_MESSAGE)' $$log && ! grep -q '^BENCH PASS$$' $$log; then \
+	    grep -F -- '$(QUEUE_MESSAGE)' $$log | head -n 1; \
+	    echo "PASS bad input no_write_grant stopped $($(run)_top) $(run), as expected"; \
+	else \
+	    echo "FAIL bad input no_write_grant: no line with '$(QUEUE_MESSAGE)' in $($(run)_top) $(run), see $$log"; failed=$$((failed + 1)); \
+	fi;) \
 	test $$failed -eq 0
