@@ -285,6 +285,25 @@ R7-4   minor     The plan's k-induction did not decide here.    The miter compar
                  cycle, and both copies start from free         multiply-add is written from the release
                  states, so their outputs agree only from the   commit under another module name by the
                  sixth edge.                                    proof's make target.
+R8-1   serious   The revert of the area change (71766ed,        The model is back under the RTL's module name   make mutant-proofs: 4 proofs and 4 bad  met, runs MP4, FE1
+                 release 1.3) left the Cholesky miter's         kcp_fma. make formal-elaborate sets up every    inputs as expected, 0 failed (MP4,      and FE2
+                 multiply-add model empty, so the miter         task of every miter as the prover does and      27.0 min). make formal-elaborate: 17
+                 stopped at elaboration on unknown module       runs its script with no proof, taking the       of 17 tasks (FE1, 10.9 s). make
+                 kcp_fma and make mutant-proofs could not       tasks from the .sby files. Its bad input, a     formal-elaborate-bad: the 10 Cholesky
+                 prove survivors 5 and 19. No check elaborated  copy with the model empty, must fail exactly    tasks failed (FE2, 5.2 s)
+                 the miters, so none failed.                    the tasks that read the model, on kcp_fma.
+                                                                make check runs both.
+R8-4   moderate  Survivor 19's proof assumes that the output    A check bound into the Cholesky unit in both    make queue-bench: three runs passed,    met, runs QC1, QC2
+                 queue never overflows. Only the unit's own     extra benches of the top stops the run on a     at most 1 of 4 entries held (QC1,       and QS1; checked
+                 assertion states it, which the miter removes   push into a full queue with no pop, and logs    6.0 s). make queue-bench-bad: all       by simulation, not
+                 and no bad input had exercised. On a copy      that it is bound. Its bad input is that         three stopped on the check (QC2,        proven
+                 whose arbiter never grants a Cholesky write,   arbiter copy, and make check runs both. The     2.4 s). Sign-off coverage and mutant
+                 that assertion reports each overflow while     notes on the equivalence proofs of mutants      checks with the check, 27 of 30 and 19
+                 the pivot bench runs on to its watchdog.       (section 3.1) show from the SRAM model that     of 20 (QS1)
+                 Survivor 5's assumption (p0_wdata compared     port 0 writes its registered data word only
+                 only while p0_we is high) is not stated        with csb0 and web0 low, and that the top
+                 against the SRAM model.                        drives web0 low for the unit only at a grant
+                                                                with p0_we high.
 =====  ========  =============================================  ==============================================  ======================================  ==================
 
 2. Changes after review

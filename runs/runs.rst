@@ -98,6 +98,12 @@ L12    kcp_lane  71766ed  sign-off      +0.979    0           +0.061    0       
 T12    kcp_top   71766ed  sign-off      +0.122    0           +0.096    0         0           3,169.4 x 2,184.16 um       kcp_release_1_3.rst (PASS)
 L13    kcp_lane  71766ed  release       +0.979    0           +0.061    0         0           717.5 x 840.5 um            kcp_release_1_3.rst (PASS)
 T13    kcp_top   71766ed  release       +0.122    0           +0.096    0         0           3,169.4 x 2,184.16 um       kcp_release_1_3.rst (PASS)
+MP4    kcp_top   5749a8b  mutant proof  n/a       n/a         n/a       n/a       n/a         survivors 5 and 19 proved   kcp_miter_checks.rst (0 failed)
+FE1    miters    81040d4  elaboration   n/a       n/a         n/a       n/a       n/a         17 of 17 miter tasks        kcp_miter_checks.rst (pass)
+FE2    miters    81040d4  bad input     n/a       n/a         n/a       n/a       n/a         empty multiply-add model    kcp_miter_checks.rst (10 failed)
+QC1    kcp_top   81040d4  RTL bench     n/a       n/a         n/a       n/a       n/a         queue check, three runs     kcp_miter_checks.rst (pass)
+QC2    kcp_top   81040d4  bad input     n/a       n/a         n/a       n/a       n/a         no Cholesky write grant     kcp_miter_checks.rst (3 stopped)
+QS1    kcp_top   81040d4  mutants       n/a       n/a         n/a       n/a       n/a         27 of 30, 19 of 20          kcp_miter_checks.rst (partial, pass)
 =====  ========  =======  ============  ========  ==========  ========  ========  ==========  ==========================  ====================================
 
 Hold is the worst hold slack at ff_n40C_1v95, placed or from sign-off. For
@@ -173,6 +179,15 @@ correspondence, with the lane's proofs and all four bad inputs. MP2 ran
 the two Cholesky proofs on a second solver, and MP3 simulated the
 Cholesky unit beside survivor 5 outside the repository, with a reset timed
 at the forward of address 27.
+
+MP4 is a run of ``make mutant-proofs``, the first since the Cholesky
+miter's multiply-add model was restored. FE1 elaborated every task of every
+miter, and FE2 ran the same check on a copy whose Cholesky multiply-add
+model is empty. QC1 ran the top's power bench and both pivot bench runs in
+the simulator with the output queue check, QC2 the same on a copy of the RTL
+whose arbiter never grants a Cholesky write, and QS1 the top's design,
+coverage and mutant checks of the sign-off command, which run both benches
+in Verilator.
 
 T5's overflow read 0 in this table and is corrected to the 2,079 edges of
 its record (run record of T6, section 4), which counts them as T6's 2,284
