@@ -1,0 +1,277 @@
+.. ---------------------------------------------------------------------------
+.. release_notes.rst : releases, their commits and figures
+.. ---------------------------------------------------------------------------
+
+=========================
+Azores-KCP release notes
+=========================
+
+Azores-KCP has had four releases, from 1.0, the frozen design and its ECO
+build, to 1.3. Each release is rebuilt from its commit with ``make
+signoff``. The releases are given newest first, each with what it changed,
+the runs that signed it off and what stayed open, and section 5 gives their
+figures against the targets.
+
+1. Release 1.3
+==============
+
+Release 1.3 is commit 71766ed. It keeps the layouts of release 1.2: its RTL,
+constraints and flow scripts are those of d33d3af, and the release run
+rebuilt both levels to the same DEFs byte for byte. The release moves
+release 1.2's tests into the main line, times the hand-off on the sign-off
+parasitics, adds benches for review rows R6-3, R6-7 and R7-2, and proves the
+top's mutant survivors 5 and 19. The lane's area change that the release was
+for did not land, so ``lane_utilization`` stays open.
+
+Lane area. The area by class was measured first (run record of the lane
+area, sections 2 and 3), and three attempts followed, each at a cause:
+synthesis effort, the duplicated adder of the multiply-add's stage 3, and
+the 74-bit stage 4 register, of which stage 5 reads 42 bits only through the
+sticky OR. The third, with high effort, put the lane at 59.98% of its core,
+in the outline check's band, and that lane signed off (run L11, ``SIGNOFF
+PASS``, setup +1.211 ns, hold +0.058 ns, 17.66 mW). The top did not close
+with that lane's views. Its timing ECO stopped on congestion or diverged,
+with the north bank writes 1.3 to 3.6 ns short at global route (runs T11 to
+T11g), so the change was taken back. The following table gives the lane's
+cell area by class after the scan swap, which the outline check judges, for
+release 1.2 (run L9, also release 1.3) and for the trial lane of run L11
+(um²).
+
+=====================================  ===========  ============  ===========  ============
+Class                                  L9, swap     L11, swap     L9, routed   L11, routed
+=====================================  ===========  ============  ===========  ============
+scan registers (all flops)               235,321.9     233,121.1    235,417.0     233,282.5
+clock gates                                4,864.7       4,864.7      5,472.7       5,466.5
+operand isolation                            113.4         114.5        117.8         121.1
+multiply-add columns and accumulators     53,842.7      51,722.7     54,045.2      51,986.5
+result tiles and drain                     5,074.4       4,815.2      5,039.8       4,783.3
+diagonal floor                             3,602.8       3,194.1      3,620.5       3,224.9
+operand tiles and command decode          53,212.2      52,328.7     52,087.0      51,236.6
+lane control                               1,682.2       1,640.3      1,674.1       1,602.3
+hold, repair, scan enable buffers              0.0           0.0     14,615.2      13,763.2
+clock tree buffers                             0.0           0.0     16,170.5      15,183.3
+tie cells and anything else                   22.5          22.5          0.0           0.0
+total                                    357,736.8     351,823.7    388,259.9     380,650.1
+utilization                                 60.99%        59.98%       66.19%        64.90%
+=====================================  ===========  ============  ===========  ============
+
+The release run, ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of
+71766ed with an empty build folder and an empty HOME, took 61.2 minutes and
+ended ``signoff: 0 failed``, with ``SIGNOFF PASS kcp_lane`` (run L12, 28
+checks), ``SIGNOFF PASS kcp_top`` (run T12, 30 checks) and the own checks 7
+of 7. Both DEFs equal release 1.2's, and the recorded figures did not
+change. ``signoff run --release`` then gave ``SIGNOFF PASS kcp_lane`` (run
+L13, 29 checks) and ``SIGNOFF PASS kcp_top`` (run T13, 31 checks, its
+``levels`` and ``record`` bars among them). The pending list held one row,
+``lane_utilization``, which the project's outline check reads and the
+command does not. ``make handoff`` wrote the set ``release`` of that build
+in 4.0 minutes, and its comparison agrees with the sign-off reports on 90 of
+90 rows. The run record of release 1.3 gives the verdict lines.
+
+Beside the layouts the release changes the following:
+
+- Tests. The top's testbench with the run ``pivot_end``, its six case files,
+  the cycle model's pivot step end and the power bench's third step are in
+  the main line, and the lock compares them. The ECO top's sign-off
+  configuration is retired with its two tool rows, and ``make check`` runs
+  the ECO stage on the unchanged sources, where it must move no cell.
+- Review rows R6-3 and R6-7. An extra bench of the top, the pivot bench,
+  sends the STEP_START behind a failing step in every cycle from 8 before to
+  8 after its ``irq``, and runs the drain with CHECK on (runs PB1 to PB4,
+  run record of the pivot bench).
+- Review row R7-2. The lane's vectors gained multiply-adds whose rounding
+  only the addend bits below the window or bits 41:0 of the coarse magnitude
+  decide, and ``make check`` runs the multiply-add vector test (``make
+  fma-bench``); both fail on a multiply-add without ``c_lost`` in its sticky
+  (runs FT1 to FT3, on the narrowed unit). On the release's unit ``make
+  fma-bench`` passed and ``make fma-bench-bad`` failed both benches, as it
+  must.
+- Mutant survivors 5 and 19 of the top. ``make mutant-proofs`` proves both
+  equivalent in the Cholesky miter, with register correspondence against
+  tables of the program, under two stated assumptions (runs MP1 to MP3, the
+  mutant record, section 9). The sign-off command's mutant check still
+  counts them as survivors.
+- Hand-off. The views, stand-alone constraints and port figures of the
+  hand-off are timed on the sign-off runs' parasitics, the port figures in
+  OpenROAD as sign-off times them, and 90 of 90 compared rows agree with the
+  sign-off reports (run HV3, run record of the hand-off timing). The
+  integration notes' port figures (sections 1.1, 2, 2.3 and 6) come from
+  that set.
+
+Open: ``lane_utilization`` (60.99%, with the trial's 59.98% and what held it
+back in the lane area record, section 8); the top's flow and sign-off read
+lane views from the lane flow's extraction, which differ from the hand-off's
+lane views by up to 0.10 ns (the integration notes, section 8); survivors 5
+and 19 rest on two assumptions that were not proved; review rows R7-1, R7-3
+and R7-4 belong to the change that did not land. The test command passed 23
+items in 27.9 minutes in a clean clone of 1824d8f with nothing else running.
+
+2. Release 1.2
+==============
+
+Release 1.2 is commit d33d3af. Later commits change documents and add the
+proofs of two mutant survivors (``make mutant-proofs``), which neither
+``make check`` nor ``make signoff`` runs. The release answers review row
+R5-2, the end of a step with a pivot error. Release 1.1's interface document
+ended such a step at once, while the lanes' phase 6 jobs run on, so that a
+STEP_START behind it would read stale K. Tests on the RTL and the routed
+netlist of release 1.1 showed that the block already ends the step only once
+those jobs have drained and holds any STEP_START until then, so the fault
+was in the documents (run record of the step end). The step end is now
+stated once, in the specification (section 4.4) and the interface document
+(sections 2.5 and 5), and the integration notes give an erratum for release
+1.1 (section 9).
+
+The ECO build carries the change as the requirements ask of a late change.
+The RTL, tests and scripts of release 1.1 stay as they are, and ``eco/``
+holds patches of the cycle model and the benches, which make applies to a
+copy. The top's testbench gains the run ``pivot_end`` (a STEP_START behind a
+failing step at 15 offsets across its drain, a reset in the drain and the
+host's wait for ``irq``), and the power bench a step with a pivot error and
+the idle rows of review R5-6 and R5-7. The top's ECO stage ran on T9's
+routed database. Its plan found no changed endpoint, it moved or resized 0
+of 37,419 placed cells, and the ECO top's DEF equals T9's byte for byte. The
+patches change no file of the lane, whose DEF equals L8's, so L8's sign-off
+stands for all four instances and only the top has an ECO configuration.
+
+``make signoff SIGNOFF_FLAGS=--record`` was called once in a clean clone of
+d33d3af with an empty build folder and ended ``signoff: 0 failed`` after
+99.1 minutes (run record of release 1.2). It rebuilt both levels from their
+RTL and signed them off again (``SIGNOFF PASS kcp_lane``, run L9, and
+``SIGNOFF PASS kcp_top``, run T10), with the own checks passing. It then
+built the ECO top on T10's layout and signed it off with its own
+configuration (run ET3), which gave ``SIGNOFF OPEN kcp_top_eco``: 29 checks
+passed, and only the sign-off command's ``frozen`` check and the moved-cell
+goal that reads it stay open. That check stops with "frozen.start is the
+final layout itself", since an ECO that changes nothing gives its start
+again, so both stand in the pending list as rows of the command (reasons
+starting "tool:"). The project's move and pin check stands in for them, and
+the own checks of the ECO build passed, 9 of 9. The ECO build is therefore
+not signed off by the command, while every other check of it passed. ``make
+handoff`` wrote the frozen and ECO sets from the same build.
+
+Closed: R5-2 in the documents and its tests, R5-6 and R5-7, whose rows pass
+on the RTL of release 1.1, and the review of the fix plan, whose findings
+R6-1 to R6-8 stand in the review table with their tests. ``locked_cells``
+left the pending list, since the locked cell bar is a ceiling at twice each
+level's estimate and the size rows report the estimates. The test command
+runs its independent items side by side and took 32.3 minutes on a clean
+clone of d33d3af and 28.9 minutes on one of 0eed96d, against 45.7 minutes
+for release 1.1 (run record of the step end, section 6).
+
+Release 1.2 is rebuilt from commit d33d3af with ``make signoff``, which
+there also builds and signs off its ECO build. Its open items were the ECO
+top's ``frozen`` check and its moved-cell goal, which the command could not
+measure on an ECO that changes nothing, the lane's utilization
+(``lane_utilization``), the top's mutant survivors 5 and 19, review rows
+R6-3 and R6-7 and the hand-off's timing views, which use the flow's
+extraction (the integration notes, section 8).
+
+Since release 1.2 the main line holds its tests: the top's testbench with
+the run ``pivot_end`` and its six case files, the cycle model's pivot step
+end and the power bench's third step, which the ECO build had applied as
+patches. The ECO top's sign-off configuration is retired, since its ECO
+changed nothing, and so are its two rows of the pending list. The ECO stage,
+its move and pin check and their bad inputs stay, for the next late change,
+and ``make check`` runs them on the unchanged sources, where the stage must
+move no cell.
+
+3. Release 1.1
+==============
+
+Release 1.1 is commit 80ea2d8, and it is rebuilt from that commit with
+``make signoff``, which gave ``SIGNOFF PASS`` in runs L8 and T9 (run record
+of release 1.1). Its RTL holds the diagonal floor and the clock gating and
+operand isolation of the specification (sections 8.3 and 8.4), and its
+second column in the tables of section 5 gives its figures. Its interface
+document misstates the step end after a pivot error, which the integration
+notes give as the erratum of release 1.1 (section 9), with the practice that
+avoids its one effect at the ports.
+
+4. Release 1.0
+==============
+
+Release 1.0 is the frozen design and its ECO build at commit 1a24c07, and it
+is rebuilt from that commit with ``make signoff``, which there builds and
+signs off both builds (``SIGNOFF PASS`` in runs L5, T6, E7 and ET1). Its run
+records stay in ``runs/``, and the first column of the table of section 5
+gives its figures.
+
+5. Targets and results by release
+=================================
+
+The following table gives each target of the requirements against the
+figures of release 1.0 (its ECO build, which carried the floor, where the
+figure differs), of release 1.1, of release 1.2 (its ECO build) and of
+release 1.3. Paths that touch the banks rest on their typical-only timing
+view and are estimates.
+
+==================================  ========================  ================================  ================================  ================================  ================================
+Target                              Limit                     Release 1.0 (E7, ET1)             Release 1.1 (L8, T9)              Release 1.2 (L9, ET3)             Release 1.3 (L12, T12)
+==================================  ========================  ================================  ================================  ================================  ================================
+Setup, func, ss_100C_1v60, 5% OCV   slack >= 0 at 10 ns       lane +0.765, top +0.089 ns        lane +0.979, top +0.122 ns        lane +0.979, top +0.122 ns        lane +0.979, top +0.122 ns
+Hold, ff_n40C_1v95                  slack >= 0                lane +0.081, top +0.106 ns        lane +0.061, top +0.096 ns        lane +0.061, top +0.096 ns        lane +0.061, top +0.096 ns
+Flat setup, ss, and hold, ff        slack >= 0                +0.105, +0.094 ns                 +0.241, +0.091 ns                 +0.241, +0.091 ns                 +0.241, +0.091 ns
+Scan shift at 25 MHz                slack >= 0 at 40 ns       lane +30.76, top +3.85 ns         lane +30.98, top +4.51 ns         lane +30.98, top +4.51 ns         lane +30.98, top +4.51 ns
+Clock insertion, both levels, ss    at most 6.8 ns            6.152 ns, late derate             6.566 ns, late derate             6.566 ns, late derate             6.566 ns, late derate
+Clock skew, both levels, ss         at most 0.8 ns            0.514 ns                          0.572 ns                          0.572 ns                          0.572 ns
+Clock pin slew at tt (sign-off)     at most 150 ps            lane 132, top 122 ps              lane 129, top 117 ps              lane 129, top 117 ps              lane 129, top 117 ps
+Workload power, one lane            at most 19.0 mW           22.23 mW                          18.66 mW                          18.66 mW                          18.66 mW
+Workload power, block               at most 205.0 mW          229.75 mW                         201.82 mW                         201.82 mW                         201.82 mW
+Workload power, top's own cells     at most 45.0 mW           56.47 mW                          42.80 mW                          42.80 mW                          42.80 mW
+Step of 24 states, 8 measurements   at most 5,500 cycles      5,091 cycles                      5,091 cycles                      5,091 cycles                      5,091 cycles
+Die                                 under 7 mm², about 3:2    3,169.4 x 2,184.16 um, 1.451:1    unchanged                         unchanged                         unchanged
+Lane utilization                    60%                       60.07%, frozen placement          60.99% (listed)                   60.99% (listed)                   60.99% (listed; 59.98% in L11)
+Channels between lanes              at most 40 um             39.56 um, no cells                39.56 um, no cells                39.56 um, no cells                39.56 um, no cells
+Bank read to lane operand           at most 4 cycles          4                                 4                                 4                                 4
+Lane result to bank write           at most 4 cycles          3                                 3                                 3                                 3
+Static IR drop, lane plus top       3% per rail               0.082% VPWR, 0.074% VGND          0.079% VPWR, 0.070% VGND          0.079% VPWR, 0.070% VGND          0.079% VPWR, 0.070% VGND
+Lane size, after synthesis          about 21,000 cells        25,059                            25,186                            25,186                            25,186
+Top size, after synthesis           about 25,000 cells        25,432                            24,805                            24,805                            24,805
+Layers                              lane met1-4, top met1-5   as the limit                      as the limit                      as the limit                      as the limit
+Line and branch coverage            90% each                  lane 100, 100%; top 99.8, 99.7%   lane 100, 97.3%; top 99.8, 99.5%  lane 100, 97.3%; top 99.8, 99.5%  lane 100, 97.3%; top 99.8, 99.5%
+Toggle coverage (own check)         85%                       98.3% (frozen design)             98.4%                             98.4%                             98.4%
+Mutants caught                      26 of 30, 14 of 20        lane 28, 17; top 27, 20           lane 29, 20; top 27, 19           lane 29, 20; top 27, 19           lane 29, 20; top 27, 19
+==================================  ========================  ================================  ================================  ================================  ================================
+
+Release 1.0's figures are those of runs E7 and ET1 and ``make
+own-checks-eco`` (the frozen design's, L5 and T6, stand in the run table),
+release 1.1's those of runs L8 and T9 and of the own checks of the same
+``make signoff`` call, and release 1.2's those of runs L9 and ET3 and of the
+own checks of the ECO build in the call that made them, and release 1.3's
+those of runs L12 and T12 and of the own checks of the same ``make signoff``
+call. Releases 1.2 and 1.3 keep the layouts of release 1.1 byte for byte, so
+their figures are 1.1's. The mutant counts are those of each level's
+testbenches together; by the top-level testbench alone the lane's are 27 of
+30 and 15 of 20, and the top's 25 of 30 and 18 of 20 in release 1.1 and 26
+of 30 and 18 of 20 in release 1.2.
+
+The size rows give the requirements' cell figures, which are estimates,
+against the project's own count after synthesis. The sign-off limits hold
+each level's cells under a ceiling of twice its estimate, which guards
+against runaway growth, since synthesis settings alone move the count by
+about half.
+
+The skew row is the project's flat clock check, which takes the midway
+arrivals over every flop, latch and macro clock pin of both levels, as the
+specification's limit on skew across both levels requires. The sign-off
+command's own ``clock_skew_ns`` of the top (0.804 ns in T6, 0.779 ns in T9)
+counts only the top's own registers and its scan lockup latches, as the
+integration notes explain in section 1.
+
+The following table gives the workload power by part, at tt_025C_1v80 over
+the whole workload run, from the sign-off power reports of runs T6 and E7,
+of runs T9 and L8, of runs ET3 and L9 and of runs T12 and L12 (mW).
+
+=========================================  ===============  ===============  ===============  ===============
+Part                                       Release 1.0      Release 1.1      Release 1.2      Release 1.3
+=========================================  ===============  ===============  ===============  ===============
+Eight banks, Liberty plus 5.0 mW each      84.4             84.4             84.4             84.4
+Four lanes                                 88.9 (E7)        74.7             74.7             74.7
+Top clock network                          22.5             20.3             20.3             20.3
+Top registers                              16.3             9.0              9.0              9.0
+Top logic                                  17.6             13.5             13.5             13.5
+Block                                      229.8 (ET1)      201.82           201.82           201.82
+=========================================  ===============  ===============  ===============  ===============
+
+The saving of each fix is given in the run record of release 1.1 power.
