@@ -285,6 +285,9 @@ R7-4   minor     The plan's k-induction did not decide here.    The miter compar
                  cycle, and both copies start from free         multiply-add is written from the release
                  states, so their outputs agree only from the   commit under another module name by the
                  sixth edge.                                    proof's make target.
+R8-5   minor     The README is 24.7k characters and carries     The release history moves to the release        Character count of the README           met, 8,261
+                 four releases' history.                        notes, one section per release, and the                                                 characters
+                                                                README keeps the current release's targets.
 =====  ========  =============================================  ==============================================  ======================================  ==================
 
 2. Changes after review
