@@ -187,17 +187,25 @@ $(PLACED_REPORT): $(STAMPS)/3_5_placed_timing.stamp
 	@cat $@
 
 # Parasitics of the routed level at each corner
+# Extraction runs in OpenROAD on the routed DEF, as sign-off's does, so that
+# the views and routed timing see sign-off's parasitics.
 SPEF_CORNERS  := ss ff tt
 FINAL_SPEF    := $(foreach corner,$(SPEF_CORNERS),$(FINAL_DB:.odb=_$(corner).spef))
 ROUTED_REPORT := $(REPORTS)/6_3_routed_timing.rpt
 
+EXTRACT_VERSION := $(strip $(shell openroad -version 2>&1))
+EXTRACT_WORDS   := "$(EXTRACT_VERSION)" $(TECH_LEF) $(CELL_LEF) $(RCX_MAX) $(RCX_MIN) $(RCX_NOM)
+
+# Usage: $(call run_extract,DEF,LOG)
+run_extract = IN=$(1) openroad -exit -no_splash -no_init -threads $(THREADS) -log $(2) flow/common/extract.tcl \
+    > /dev/null || { tail -n 20 $(2); false; }
+
 $(STAMPS)/6_2_extract.stamp: $(FINAL_DB) $(KIT_VIEWS) $(LEVEL_INPUTS) FORCE
-	@scripts/stamp.sh $@ $(FINAL_DB) flow/common/extract.tcl flow/common/load.tcl $(KIT_VIEWS) $(LEVEL_INPUTS) -- \
-	    $(PNR_WORDS) $(RCX_MAX) $(RCX_MIN) $(RCX_NOM)
+	@scripts/stamp.sh $@ $(FINAL_DEF) flow/common/extract.tcl $(KIT_VIEWS) $(LEVEL_INPUTS) -- $(EXTRACT_WORDS)
 
 $(FINAL_SPEF) &: $(STAMPS)/6_2_extract.stamp
 	@echo "extraction of $(LEVEL)"
-	@$(call run_pnr,flow/common/extract.tcl,$(FINAL_DB),none,$(LOGS)/6_2_extract.log)
+	@$(call run_extract,$(FINAL_DEF),$(LOGS)/6_2_extract.log)
 
 # Routed timing in each sign-off mode
 $(STAMPS)/6_3_routed_timing.stamp: $(FINAL_SPEF) $(KIT_VIEWS) $(LEVEL_INPUTS) FORCE

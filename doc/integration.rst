@@ -293,10 +293,12 @@ arrival of each level, mode and corner. ``make handoff-bad`` shows these
 checks failing on a file with one input delay 2 ps off, on the lane's source
 constraints, which still source the lookup, on the lane timed at ss with its
 ff parasitics (setup 111 ps and clock arrival 154 ps off), on the top timed at
-ss with the flow's own extraction (clock arrival 107 ps and setup 118 ps
-off), on the lane's SPEF read on the top, on a lane SPEF that lacks one
-loaded net and on a lane session at ss given the register of the sign-off run
-at ff.
+ss with its typical parasitics (clock arrival 189 ps and setup 324 ps off in
+a hand run of that session and comparison on the set of run HV3), on the
+lane's SPEF read on the top, on a lane SPEF that lacks one loaded net and on
+a lane session at ss given the register of the sign-off run at ff. The top
+timed with the flow's own extraction was the bad input until the flow
+extracted as sign-off does (run VP1), and it now gives sign-off's figures.
 
 Note that the port slacks depend on how a timer reads an output delay with
 a reference pin. Sign-off's timer takes the late clock arrival at the pin
@@ -450,8 +452,13 @@ view holds a port delay.
 
 The lane's views of the set are written from the lane's sign-off parasitics.
 The top's flow, its sign-off and its own views read the lane views of the
-lane flow instead, which rest on the flow's extraction, so that the top's
-figures are those of its sign-off run. The two lane views differ (section 8).
+lane flow instead, so that the top's figures are those of its sign-off run.
+The flow extracts each routed level in OpenROAD on its DEF with sign-off's
+extractor and settings, so on the same layout its SPEF files have sign-off's
+values on every net and its lane views equal the set's (run VP1). The lane
+views of release 1.2, which the top of releases 1.2 and 1.3 was laid out and
+signed off with, came from the router's own extraction and differ
+(section 8).
 
 The MANIFEST also names the commit of each build's inputs. Every stage of the
 flow records the content hash of its inputs, and the manifest gives the
@@ -513,12 +520,15 @@ lane_utilization                  the lane's cells fill 60.99% of the outline he
                                   release 1.0, against 60%; a narrower multiply-add stage     run record of the
                                   gave 59.98% (run L11), but the top did not close with that  lane area
                                   lane, so it did not land
-Lane views of the top             the top's flow, sign-off and views read lane views from     section 6, run HV3
-                                  the lane flow's extraction; against the set's lane views,   (one comparison of
-                                  from sign-off parasitics, their clock-to-output is up to    the first table
-                                  0.10 ns earlier at ss (``res_n_valid``) and their minimum   entries)
-                                  period 0.10 ns longer; the top was not timed again with
-                                  the set's lane views
+Lane views of the top             the top of releases 1.2 and 1.3 was laid out and signed     section 6, run VP2
+                                  off with lane views from the router's extraction; against
+                                  the set's lane views their clock-to-output is up to
+                                  0.10 ns earlier at ss (``res_n_valid``) and their minimum
+                                  period 0.10 ns longer; the routed top timed with the set's
+                                  lane views gives a setup WNS of +0.103 ns at ss, against
+                                  +0.122 ns, and the same hold; the flow now writes views
+                                  equal to the set's, and the top is not yet rebuilt or
+                                  signed off with them
 Reference register credit         the port slacks include the reconvergence credit of the     section 2.3
                                   register that the lookup names, and another choice moved
                                   the scan output slacks by up to 0.49 ns at ss (run T5) and

@@ -153,12 +153,11 @@ ECO_SPEF := $(foreach corner,$(SPEF_CORNERS),$(ECO_FINAL_DB:.odb=_$(corner).spef
 ECO_ROUTED_REPORT := $(ECO_REPORTS)/6_3_routed_timing.rpt
 
 $(ECO_STAMPS)/extract.stamp: $(ECO_FINAL_DB) $(KIT_VIEWS) $(ECO_LEVEL_INPUTS) FORCE
-	@scripts/stamp.sh $@ $(ECO_FINAL_DB) flow/common/extract.tcl flow/common/load.tcl $(KIT_VIEWS) $(ECO_LEVEL_INPUTS) -- \
-	    $(PNR_WORDS) $(RCX_MAX) $(RCX_MIN) $(RCX_NOM)
+	@scripts/stamp.sh $@ $(ECO_FINAL_DEF) flow/common/extract.tcl $(KIT_VIEWS) $(ECO_LEVEL_INPUTS) -- $(EXTRACT_WORDS)
 
 $(ECO_SPEF) &: $(ECO_STAMPS)/extract.stamp
 	@echo "extraction of the $(LEVEL) ECO"
-	@$(ECO_VIEW_ENV) $(call run_pnr,flow/common/extract.tcl,$(ECO_FINAL_DB),none,$(ECO_LOGS)/6_2_extract.log)
+	@$(ECO_VIEW_ENV) $(call run_extract,$(ECO_FINAL_DEF),$(ECO_LOGS)/6_2_extract.log)
 
 $(ECO_STAMPS)/routed_timing.stamp: $(ECO_SPEF) $(KIT_VIEWS) $(ECO_LEVEL_INPUTS) FORCE
 	@scripts/stamp.sh $@ $(ECO_FINAL_DB) $(ECO_SPEF) flow/common/report_timing.tcl flow/common/load.tcl \

@@ -3,12 +3,12 @@
 # ------------------------------------------------------------------------------
 # Every file is copied from, or written on, the routed database of its level as
 # it stands, and the parasitics from the level's whole sign-off run. Every
-# timing session reads those parasitics, not the flow's own extraction, whose
-# delays differ. Nothing here asks the flow to rebuild a level, so a missing
-# build or view fails the set. make handoff writes one set, release, from the
-# signed-off builds; a late change's ECO build can be written as a set of its
-# own by naming its builds and runs in the HANDOFF_BUILD_ and HANDOFF_SIGNOFF_
-# variables.
+# timing session reads those files, which sign-off timed, and not the flow's
+# own extraction, whose values equal them on the same DEF. Nothing here asks
+# the flow to rebuild a level, so a missing build or view fails the set.
+# make handoff writes one set, release, from the signed-off builds; a late
+# change's ECO build can be written as a set of its own by naming its builds
+# and runs in the HANDOFF_BUILD_ and HANDOFF_SIGNOFF_ variables.
 
 HANDOFF_ROOT    ?= build/handoff
 HANDOFF_SET     ?= release
@@ -295,7 +295,7 @@ handoff-port-slacks: $(HANDOFF_PORT_GROUPS)
 # own port constraints, which still look the arrival up, a set whose lane
 # parasitics of ss and ff are swapped, a set whose lane GDS is the top's, a
 # lane sign-off run that left a check out, lane timing with the ff parasitics
-# at ss, top timing with the flow's own ss extraction, the lane's parasitics
+# at ss, top timing with the typical parasitics at ss, the lane's parasitics
 # read on the top, lane parasitics that lack one loaded net, and a lane
 # session at ss given the reference register of the sign-off run at ff.
 
@@ -341,9 +341,9 @@ handoff-bad: $(SET_WORK)/slacks/kcp_lane_func_ss_100C_1v60_source.rpt $(SET_DIR)
 	@echo "lane timing at ss with the ff parasitics"
 	@$(call handoff_bad_slacks,kcp_lane,$(call handoff_spef,kcp_lane,ff_n40C_1v95),$(HANDOFF_BAD)/corner.rpt)
 	@$(call expect_failure,$(call handoff_bad_compare,kcp_lane,$(HANDOFF_BAD)/corner.rpt,$(HANDOFF_BAD)/corner_check.rpt),$(HANDOFF_BAD)/corner_check.log,setup WNS .*FAIL)
-	@echo "top timing at ss with the flow's own extraction"
-	@$(call handoff_bad_slacks,kcp_top,$(TOP_BUILD)/6_final_ss.spef,$(HANDOFF_BAD)/flow.rpt)
-	@$(call expect_failure,$(call handoff_bad_compare,kcp_top,$(HANDOFF_BAD)/flow.rpt,$(HANDOFF_BAD)/flow_check.rpt),$(HANDOFF_BAD)/flow_check.log,clock arrival clk (mean) .*FAIL)
+	@echo "top timing at ss with the typical parasitics"
+	@$(call handoff_bad_slacks,kcp_top,$(call handoff_spef,kcp_top,tt_025C_1v80),$(HANDOFF_BAD)/typical.rpt)
+	@$(call expect_failure,$(call handoff_bad_compare,kcp_top,$(HANDOFF_BAD)/typical.rpt,$(HANDOFF_BAD)/typical_check.rpt),$(HANDOFF_BAD)/typical_check.log,clock arrival clk (mean) .*FAIL)
 	@$(call expect_failure,$(call handoff_bad_slacks,kcp_top,$(call handoff_spef,kcp_lane,ss_100C_1v60),$(HANDOFF_BAD)/level.rpt),$(HANDOFF_BAD)/level_check.log,describes .kcp_lane.)
 	@awk '/^\*D_NET / { nets++ } nets == 1000 && !/^\*END/ { next } nets == 1000 && /^\*END/ { nets++; next } { print }' \
 	    $(call handoff_spef,kcp_lane,ss_100C_1v60) > $(HANDOFF_BAD)/missing_net.spef
