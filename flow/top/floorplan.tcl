@@ -419,6 +419,108 @@ foreach {place pattern bits offset count} $region_groups {
 
 close $region_report
 
+# North write select
+# Each north bank's write register takes the word of one of the four lanes'
+# north captures, or of the client stage in the south band. Left free, the
+# placer put part of that select in the south band beside the client stage,
+# so the selected bits crossed the lane row twice through the channels'
+# crowded mouths, and those paths missed by up to 1.3 ns at global route
+# (run record of the north bank writes). The logic cells that serve one
+# north bank alone therefore keep a region in the north band, in front of
+# the gap west of that bank, through which its write wires climb to the
+# strip. Cells shared by several banks (the rotation decode) stay free.
+
+set band_bottom [expr {$lane_y + $lane_height}]
+set band_top    [expr {$north_bank_y - $read_depth}]
+set front_top   [expr {$band_bottom + $front_depth}]
+set select_width 240.0
+
+proc select_front {bank} {
+    lassign [lindex $::bank_places $bank] x y orient
+    list [expr {$x - $::bank_gap}] $::front_top [expr {$x + $::select_width}] $::band_top
+}
+
+# Register and gate inputs that the write of north bank 4 + index loads
+proc north_write_inputs {index} {
+    set inputs {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        if {[regexp "^u_bank_write\\.north_write\\\[$index\\\]\\.(data|addr|u_gate)" $name]
+            || [regexp "^u_bank_write\\.north_(csb0|web0)\\\[$index\\\]" $name]} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} {
+                    lappend inputs $iterm
+                }
+            }
+        }
+    }
+    return $inputs
+}
+
+# Logic cells in the fan-in cone of some inputs, up to registers, macros
+# and blocks
+proc logic_cone {iterms} {
+    set cone [dict create]
+    while {[llength $iterms]} {
+        set iterm [lindex $iterms end]
+        set iterms [lrange $iterms 0 end-1]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach driver [$net getITerms] {
+            set inst [$driver getInst]
+            set master [$inst getMaster]
+            if {![$driver isOutputSignal] || [$master isSequential] || [$master isBlock]
+                || [dict exists $cone [$inst getName]]} {
+                continue
+            }
+            dict set cone [$inst getName] $inst
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal]} {
+                    lappend iterms $input
+                }
+            }
+        }
+    }
+    return $cone
+}
+
+set select_owner [dict create]
+foreach index {0 1 2 3} {
+    dict for {name inst} [logic_cone [north_write_inputs $index]] {
+        dict lappend select_owner $name $index
+    }
+}
+set select_regions [dict create]
+set select_counts [dict create]
+dict for {name owners} $select_owner {
+    if {[llength $owners] != 1} {
+        continue
+    }
+    set bank [expr {$owners + 4}]
+    if {![dict exists $select_regions $bank]} {
+        set region [odb::dbRegion_create $block north_select_$bank]
+        $region setRegionType INCLUSIVE
+        lassign [select_front $bank] x1 y1 x2 y2
+        odb::dbBox_create $region [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
+        dict set select_regions $bank $region
+    }
+    [dict get $select_regions $bank] addInst [$block findInst $name]
+    dict incr select_counts $bank
+}
+set region_report [open $reports/floorplan_regions.rpt a]
+foreach bank {4 5 6 7} {
+    if {![dict exists $select_counts $bank] || [dict get $select_counts $bank] < 41} {
+        error "floorplan: the write select of bank $bank has too few cells of its own"
+    }
+    puts $region_report [format "%-14s %-44s %5d" north_select_$bank "logic of bank $bank's write select alone" \
+        [dict get $select_counts $bank]]
+}
+puts $region_report [format "%-14s %-44s %5d" none "logic shared by north bank writes" \
+    [llength [lsearch -all -not [lmap owners [dict values $select_owner] {llength $owners}] 1]]]
+close $region_report
+
 # North band density
 # The north band holds only the north crossbar half and the north bank write
 # logic, a small share of its area. Left open, its free rows draw in south band
@@ -427,40 +529,42 @@ close $region_report
 # placement removes them once it is done.
 set north_band_density 5.0
 
-set band_bottom [expr {$lane_y + $lane_height}]
-set band_top    [expr {$north_bank_y - $read_depth}]
-set front_top   [expr {$band_bottom + $front_depth}]
-
-set open_spans [list [list $core_left $core_right]]
-foreach region [$block getRegions] {
-    foreach box [$region getBoundaries] {
-        set west [microns [$box xMin]]
-        set east [microns [$box xMax]]
-        if {[microns [$box yMin]] >= $front_top || [microns [$box yMax]] <= $band_bottom} {
-            continue
-        }
-        set next {}
-        foreach span $open_spans {
-            lassign $span left right
-            if {$east <= $left || $west >= $right} {
-                lappend next $span
+# Spans of the core's width that no region covers between two heights
+proc open_spans {y1 y2} {
+    set spans [list [list $::core_left $::core_right]]
+    foreach region [[ord::get_db_block] getRegions] {
+        foreach box [$region getBoundaries] {
+            set west [microns [$box xMin]]
+            set east [microns [$box xMax]]
+            if {[microns [$box yMin]] >= $y2 || [microns [$box yMax]] <= $y1} {
                 continue
             }
-            if {$west > $left} {
-                lappend next [list $left $west]
+            set next {}
+            foreach span $spans {
+                lassign $span left right
+                if {$east <= $left || $west >= $right} {
+                    lappend next $span
+                    continue
+                }
+                if {$west > $left} {
+                    lappend next [list $left $west]
+                }
+                if {$east < $right} {
+                    lappend next [list $east $right]
+                }
             }
-            if {$east < $right} {
-                lappend next [list $east $right]
-            }
+            set spans $next
         }
-        set open_spans $next
     }
+    return $spans
 }
 
-set caps [list [list $core_left $front_top $core_right $band_top]]
-foreach span $open_spans {
-    lassign $span left right
-    lappend caps [list $left $band_bottom $right $front_top]
+set caps {}
+foreach {y1 y2} [list $band_bottom $front_top $front_top $band_top] {
+    foreach span [open_spans $y1 $y2] {
+        lassign $span left right
+        lappend caps [list $left $y1 $right $y2]
+    }
 }
 foreach cap $caps {
     lassign $cap x1 y1 x2 y2

@@ -6,6 +6,7 @@ source flow/common/load.tcl
 source flow/common/clock_report.tcl
 source flow/top/clock_levels.tcl
 source flow/top/legalize.tcl
+source flow/top/north_writes.tcl
 set ::clock_tree_built 1
 load_stage
 source flow/top/settings.tcl
@@ -107,6 +108,7 @@ source tools/route_hooks.tcl
 hold_nets_on_layers [late_long_nets 0.5 300] met3-met5
 global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
+report_north_writes $reports/5_1_north_writes.rpt ss
 
 set summary [open $reports/5_1_global_route_timing.rpt w]
 puts $summary [format "%-8s %10s %12s %8s" check "worst (ns)" "total (ns)" corner]

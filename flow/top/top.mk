@@ -64,7 +64,7 @@ export EXTRA_LIBS_TT := $(SRAM_LIB) $(call lane_lib,tt_025C_1v80)
 LEVEL_INPUTS := $(TOP_VIEWS)
 CTS_INPUTS    := flow/top/clock_levels.tcl flow/top/legalize.tcl
 GROUTE_INPUTS := flow/common/clock_report.tcl flow/top/clock_levels.tcl flow/top/legalize.tcl \
-                 flow/common/late_nets.tcl tools/route_hooks.tcl
+                 flow/common/late_nets.tcl flow/top/north_writes.tcl tools/route_hooks.tcl
 ROUTE_INPUTS  := $(GROUTE_INPUTS)
 ECO_INPUTS    := $(GROUTE_INPUTS) flow/top/eco_rounds.tcl
 ELECTRICAL_INPUTS := flow/top/legalize.tcl flow/top/eco_rounds.tcl
