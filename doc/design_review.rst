@@ -304,6 +304,9 @@ R8-4   moderate  Survivor 19's proof assumes that the output    A check bound in
                  only while p0_we is high) is not stated        with csb0 and web0 low, and that the top
                  against the SRAM model.                        drives web0 low for the unit only at a grant
                                                                 with p0_we high.
+R8-5   minor     The README is 24.7k characters and carries     The release history moves to the release        Character count of the README           met, 8,261
+                 four releases' history.                        notes, one section per release, and the                                                 characters
+                                                                README keeps the current release's targets.
 =====  ========  =============================================  ==============================================  ======================================  ==================
 
 2. Changes after review
