@@ -79,14 +79,20 @@ set hold_margin -0.001
 set electrical_margin 20
 
 # Each whole route moves slack by a few tenths of a ns either way, so the
-# stage keeps the best clean round: no slew or load miss first, then the best
-# setup slack. A round whose route leaves a router violation ends the rounds.
+# stage keeps the best round. A round that meets setup beats one that misses
+# it, since the electrical ECO that follows repairs slew and load misses but
+# not setup: in run T14e the routed layout, 0.167 ns short with no slew
+# miss, was kept over rounds with 0.18 to 0.25 ns to spare and one to nine
+# slew or load misses. Among rounds that meet setup, fewer electrical misses
+# come first, then the better slack. A round whose route leaves a router
+# violation ends the rounds.
 proc round_score {} {
-    set score [worst_slack -max -scene ss]
-    if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
-        set score [expr {$score - 10.0}]
+    set slack [worst_slack -max -scene ss]
+    set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    if {$slack < 0.0} {
+        return [expr {$slack - 1000.0}]
     }
-    return $score
+    expr {min($slack, 0.999) - $electrical}
 }
 
 set eco_rounds 5
