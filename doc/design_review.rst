@@ -293,6 +293,23 @@ R8-1   serious   The revert of the area change (71766ed,        The model is bac
                  prove survivors 5 and 19. No check elaborated  copy with the model empty, must fail exactly    tasks failed (FE2, 5.2 s)
                  the miters, so none failed.                    the tasks that read the model, on kcp_fma.
                                                                 make check runs both.
+R8-2   serious   The north bank write select has no placement   The logic cells that serve one north bank's     North write report at global route      met for the north
+                 guide. In T11f part of it sat in the south     write alone get a region in the north band,     with L9's lane views (T14b9) and with   writes (+0.736,
+                 band beside the client stage, with the north   300 um wide, from the gap west of the bank to   the narrowed lane's views from the      +1.327 and +1.030
+                 rotation counter, so the selected bits         240 um over it, and the decode that several     flow (T14b) and from sign-off's         ns); overflow
+                 crossed the lane row up to three times         banks share stays free. The global route stage  extraction (T14e); whole sign-off of    total 11% over
+                 through the mouths of channel 2 (164% of what  reports each bank's worst write path, its cell  the top (T15)                           T10's, and T14b's
+                 detailed routing can fill), and the north      and wire delay, and where its select cells                                              last route 2 edges
+                 writes missed by up to 1.283 ns at global      stand.                                                                                  short
+                 route. Any change of the lane views moves
+                 that logic, so the top did not close with the
+                 narrowed lane (T11 to T11g).
+R8-3   moderate  The top's flow and sign-off read lane views    The flow's extraction runs in OpenROAD on the   Views written from release 1.2's lane   met, largest arc
+                 from the lane flow's extraction, which differ  routed DEF with sign-off's settings, so the     against the hand-off set's at all arcs  difference 0.000
+                 from the hand-off's views on sign-off's        views that the top reads equal the hand-off's.  and three corners (VP1), and release    ns (VP1); top
+                 parasitics by up to 0.10 ns, while the top's   The router's extractor gave the lane 11.4%      1.2's top timed with them in sign-      setup +0.103 ns
+                 setup slack is +0.122 ns.                      more capacitance at ss, and none of its         off's timer (VP2)                       with the new views
+                                                                options closed the gap.                                                                 (VP2)
 R8-4   moderate  Survivor 19's proof assumes that the output    A check bound into the Cholesky unit in both    make queue-bench: three runs passed,    met, runs QC1, QC2
                  queue never overflows. Only the unit's own     extra benches of the top stops the run on a     at most 1 of 4 entries held (QC1,       and QS1; checked
                  assertion states it, which the miter removes   push into a full queue with no pop, and logs    6.0 s). make queue-bench-bad: all       by simulation, not

@@ -562,7 +562,9 @@ two end corridors of 80 um fill the bank rows' width:
 60% utilization: the placed lane (24,497 cells, 352,320 um² of cells after
 the scan swap) needs a core of 707.0 x 829.6 um, so the lane is
 717.5 x 840.5 um. That outline is held, since the die is within 523 um² of
-its area goal and the channels within 0.44 um of their limit. The plan's
+its area goal and the channels within 0.44 um of their limit. From release
+1.4 the lane's cells after the scan swap take 351,824 um², 59.98% of its
+core of 586,544 um² (run L15). The plan's
 3,150 x 2,100 um die held a lane 700 um tall, which would have had to be
 896 um wide. The south band was first 220 um
 tall, but global routing of the clocked top could not finish in it (run T3),
@@ -604,6 +606,14 @@ about 160 wires in all against about 310 usable tracks. The north banks'
 port 0 read data returns through the west corridor. The port 0 request bus
 leaves the client stage in the south band and crosses where placement puts
 it.
+
+The select of each north bank's write register, which takes one lane's
+north capture word or the client word, has a region in the north band
+300 um wide, from the gap west of the bank, through which the write wires
+climb to the bank's strip, to 240 um over the bank. Only the cells that
+serve one bank are held there. Left free, part of the select sat in the
+south band beside the client stage, and the selected bits crossed the lane
+row twice (run record of the north bank writes).
 
 10. Diagonal floor
 ==================
