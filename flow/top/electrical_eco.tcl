@@ -67,6 +67,81 @@ for {set round 1} {$round <= $rounds && [electrical_misses] > 0} {incr round} {
 if {[electrical_misses] > 0} {
     puts $summary "slew or load misses left after $rounds rounds"
 }
+
+# ------------------------------------------------------------------------------
+# Clock pin slew
+# ------------------------------------------------------------------------------
+# Sign-off holds every register clock pin to 150 ps of slew at tt, a corner
+# that this session does not load. 0.20 ns at ss on this session's own
+# extraction stands for it with margin: in run T14f the one pin over the
+# limit, a lone register in the strip level between two bank strips 436 um
+# from its leaf buffer, read 0.228 ns here, and 0.262 ns at ss and 0.155 ns
+# at tt on sign-off's extraction, where the next worst pin read 0.184 and
+# 0.118 ns. The leaf buffer that drives a pin over the bound is sized up, and
+# its nets are routed again.
+set clock_pin_slew 0.20
+set clock_sizes {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
+                 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+
+proc slow_clock_leaves {} {
+    set leaves [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {![$iterm isInputSignal] || ![$master isSequential] || [string match *sdlclkp* [$master getName]]} {
+                continue
+            }
+            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            set slew [get_property $pin slew_max_rise]
+            if {$slew > $::clock_pin_slew} {
+                set driver [$net getFirstOutput]
+                if {$driver ne "NULL"} {
+                    dict set leaves [[$driver getInst] getName] [list [get_full_name $pin] $slew]
+                }
+            }
+        }
+    }
+    return $leaves
+}
+
+set leaves [slow_clock_leaves]
+if {[dict size $leaves]} {
+    set before [net_prints $block]
+    global_route -start_incremental
+    legalize_begin
+    dict for {name worst} $leaves {
+        set inst [$block findInst $name]
+        set size [lsearch $clock_sizes [[$inst getMaster] getName]]
+        if {$size < 0 || $size == [llength $clock_sizes] - 1 || [$inst isDoNotTouch]} {
+            error "electrical_eco: [lindex $worst 0] has [format %.3f [lindex $worst 1]] ns of clock slew, and its driver $name cannot be sized up"
+        }
+        replace_cell $name [lindex $clock_sizes [expr {$size + 1}]]
+        puts $summary [format "clock    %s %.3f ns at ss: %s sized to %s" [lindex $worst 0] [lindex $worst 1] \
+            $name [lindex $clock_sizes [expr {$size + 1}]]]
+    }
+    legalize "clock slew" $reports/5_4_sink_moves.rpt 0
+    file delete $reports/5_4_route_drc.rpt
+    set changed [changed_nets $block $before]
+    foreach name $changed {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    route_with_antennas $reports/5_4_route_drc.rpt $reports/5_4_antennas.rpt
+    set violations [route_violations $reports/5_4_route_drc.rpt]
+    read_extraction $scratch
+    puts $summary "[timing_line "clock"]  nets changed [llength $changed]  router violations $violations"
+    set left [slow_clock_leaves]
+    if {[dict size $left]} {
+        close $summary
+        error "electrical_eco: clock pins over $clock_pin_slew ns at ss after sizing: [dict values $left]"
+    }
+}
 close $summary
 
 report_checks -path_delay max -scenes ss -group_path_count 5 -fields {slew capacitance fanout} \
