@@ -328,14 +328,15 @@ else
 	@echo "the lane has an ECO stage of its own"
 endif
 
-# Each must fail: a report one cell over its limit, a start with one pin moved,
+# Each must fail: a report one cell over its own limit, a start with one pin moved,
 # and a patched copy with one lane file changed.
 ECO_BAD := build/checks/eco_bad
 
 eco-check-bad: $(ECO_SOURCE_STAMP)
 	@rm -rf $(ECO_BAD) && mkdir -p $(ECO_BAD)
-	@awk '/^moved and resized/ { $$NF = 749 } /^limit, 2% of placed cells/ { $$NF = 748 } { print }' \
-	    build/kcp_top_eco/reports/eco_layout.rpt > $(ECO_BAD)/eco_layout.rpt
+	@awk 'NR == FNR { if (/^limit, 2% of placed cells/) limit = $$NF; next } \
+	      /^moved and resized/ { $$NF = limit + 1 } { print }' \
+	    build/kcp_top_eco/reports/eco_layout.rpt build/kcp_top_eco/reports/eco_layout.rpt > $(ECO_BAD)/eco_layout.rpt
 	@$(call expect_failure,python3 eco/eco_check.py moves --report $(ECO_BAD)/eco_layout.rpt,$(ECO_BAD)/moves.log,over the limit)
 	@awk '/^PINS / { pins = 1 } pins && !done && / FIXED \( / { sub(/ FIXED \( [0-9]+/, "&0"); done = 1 } { print }' \
 	    build/kcp_top/6_final.def > $(ECO_BAD)/start.def
