@@ -364,7 +364,7 @@ ECO_CHECK_ITEMS := eco-routed-slack eco-route-check eco-equiv eco-layout-check e
 
 SOURCE_JOB  = $(subst $(space),;,$(foreach level,$(CHECK_LEVELS),$(call job_group,$(level),signoff-source)) \
                   $(call job_group,kcp_lane,fma-proof fma-bench formal-elaborate formal-elaborate-bad) \
-                  $(call job_group,kcp_top,queue-bench queue-bench-bad))
+                  $(call job_group,kcp_top,queue-bench queue-bench-bad bank-write-equiv))
 LAYOUT_JOB  = $(subst $(space),;,$(foreach level,$(CHECK_LEVELS),$(call job_group,$(level),$(call layout_items_of,$(level)))) \
                   $(foreach level,$(ECO_LEVELS),$(call job_group,$(level),$(ECO_CHECK_ITEMS))))
 

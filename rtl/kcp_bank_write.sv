@@ -154,30 +154,35 @@ module kcp_bank_write (
   // Lane of each pair at the bank write register
   // -------------------------------------------------------------------------
 
-  // The north half keeps its own copy of the rotation counter.
-  logic [1:0] north_rotation;
+  // Each north bank keeps the lane that it takes next in a register of its
+  // own, counted down with the rotation. Its decode then stands beside the
+  // bank's select in the north band, and no net from one counter toggles
+  // across all four selects in every cycle.
+  logic [3:0][1:0] north_write_owner;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      north_rotation <= 2'd0;
-    end else begin
-      north_rotation <= north_rotation + 2'd1;
+    for (int c = 0; c < 4; c++) begin
+      if (!rst_n) begin
+        north_write_owner[c] <= 2'(c) - 2'd1;
+      end else begin
+        north_write_owner[c] <= north_write_owner[c] - 2'd1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (north_rotation == rot);
+      for (int c = 0; c < 4; c++) begin
+        assert (north_write_owner[c] == 2'(c) - rot - 2'd1);
+      end
     end
   end
 
   logic [3:0][1:0] write_owner;
-  logic [3:0][1:0] north_write_owner;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      write_owner[c]       = 2'(c) - rot - 2'd1;
-      north_write_owner[c] = 2'(c) - north_rotation - 2'd1;
+      write_owner[c] = 2'(c) - rot - 2'd1;
     end
   end
 

@@ -428,7 +428,8 @@ close $region_report
 # (run record of the north bank writes). The logic cells that serve one
 # north bank alone therefore keep a region in the north band, in front of
 # the gap west of that bank, through which its write wires climb to the
-# strip. Cells shared by several banks (the rotation decode) stay free.
+# strip, with the bank's owner register. Cells shared by several banks stay
+# free.
 
 set band_bottom [expr {$lane_y + $lane_height}]
 set band_top    [expr {$north_bank_y - $read_depth}]
@@ -509,6 +510,17 @@ dict for {name owners} $select_owner {
     [dict get $select_regions $bank] addInst [$block findInst $name]
     dict incr select_counts $bank
 }
+# Each bank's owner register, which its select decodes, joins the region.
+set owners [registers_by_place {^u_bank_write\.north_write_owner\[(\d+)\]} 2 4]
+if {[dict size $owners] != 4} {
+    error "floorplan: found the owner registers of [dict size $owners] north banks, not 4"
+}
+dict for {bank insts} $owners {
+    foreach inst $insts {
+        [dict get $select_regions $bank] addInst $inst
+    }
+}
+
 set region_report [open $reports/floorplan_regions.rpt a]
 foreach bank {4 5 6 7} {
     if {![dict exists $select_counts $bank] || [dict get $select_counts $bank] < 41} {

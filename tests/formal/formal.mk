@@ -134,3 +134,41 @@ formal-elaborate-bad: $(FMA_BAD)
 	test $$expected -gt 0 || { echo "FAIL bad input $(ELABORATE_BAD_MODEL): no .sby file lists it"; failed=1; }; \
 	test $$failed -eq 0 || { echo "see $$log"; false; }; \
 	echo "PASS bad input $(ELABORATE_BAD_MODEL) failed the $$expected tasks that read it, as expected"
+
+# ------------------------------------------------------------------------------
+# Bank write against release 1.3's
+# ------------------------------------------------------------------------------
+# Each north bank keeps its owner lane in a register of its own, where release
+# 1.3 decoded it from one rotation counter. The induction must prove every
+# matched register and wire, and the bad input, whose owner registers reset
+# one lane late, must leave some unproven. make check runs it.
+
+BANK_WRITE_DIR   := $(FORMAL_DIR)/bank_write
+BANK_WRITE_FILES := tests/formal/bank_write_equiv.ys tests/formal/bank_write_reference.sv \
+                    tests/formal/kcp_clock_gate_model.sv
+BANK_WRITE_BAD   := s/north_write_owner\[c\] <= 2'(c) - 2'd1;/north_write_owner[c] <= 2'(c);/
+
+.PHONY: bank-write-equiv
+
+bank-write-equiv: rtl/kcp_bank_write.sv $(BANK_WRITE_FILES)
+	@rm -rf $(BANK_WRITE_DIR) && mkdir -p $(BANK_WRITE_DIR)/current $(BANK_WRITE_DIR)/bad
+	@cp $(BANK_WRITE_FILES) rtl/kcp_bank_write.sv $(BANK_WRITE_DIR)/current/
+	@cp $(BANK_WRITE_FILES) $(BANK_WRITE_DIR)/bad/
+	@sed "$(BANK_WRITE_BAD)" rtl/kcp_bank_write.sv > $(BANK_WRITE_DIR)/bad/kcp_bank_write.sv
+	@! cmp -s rtl/kcp_bank_write.sv $(BANK_WRITE_DIR)/bad/kcp_bank_write.sv || \
+	    { echo "FAIL bank-write-equiv: the bad input equals the RTL"; false; }
+	@failed=0; \
+	(cd $(BANK_WRITE_DIR)/current && timeout 600 yosys -q -l equiv.log bank_write_equiv.ys) > /dev/null 2>&1 || true; \
+	if grep -q 'Equivalence successfully proven' $(BANK_WRITE_DIR)/current/equiv.log && \
+	   grep -q 'north_write_owner_gold' $(BANK_WRITE_DIR)/current/equiv.log; then \
+	    echo "PASS proof of the bank write against release 1.3, north_write_owner matched"; \
+	else \
+	    echo "FAIL proof of the bank write: not proven, see $(BANK_WRITE_DIR)/current/equiv.log"; failed=1; \
+	fi; \
+	(cd $(BANK_WRITE_DIR)/bad && timeout 600 yosys -q -l equiv.log bank_write_equiv.ys) > /dev/null 2>&1 || true; \
+	if grep -q 'Unproven .*north_write_owner_gold' $(BANK_WRITE_DIR)/bad/equiv.log; then \
+	    echo "PASS bad input of the bank write proof left north_write_owner unproven, as expected"; \
+	else \
+	    echo "FAIL bad input of the bank write proof: north_write_owner not left unproven"; failed=1; \
+	fi; \
+	test $$failed -eq 0
