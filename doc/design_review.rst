@@ -247,12 +247,12 @@ R6-8   minor     R5-6 in the shared checks file would change    The row runs in 
                  the lane's sign-off bench, which L8 ran, and   four lanes, and the lane's own bench and run                                            not in the lane
                  R5-6 in the top power bench alone leaves the   L8 do not cover it.                                                                     bench
                  lane's own bench without it.
-R7-1   moderate  The Cholesky unit holds the same multiply-add  Release 1.3 changes both levels. The top gets   Whole sign-off of the lane and the top  not landed: the
-                 (u_cholesky.u_fma), so the change also takes   its whole sign-off and its own checks on the    on the release 1.3 commit, make         top did not close
-                 42 flops out of the top and changes the top's  new RTL, and the lane's views are rebuilt       own-checks (scan shift through all      with the new lane
-                 netlist, its stage 4 paths and its sixteen     before the top's flat timing and flat clock     sixteen chains, flat timing)            (lane area record,
-                 chains. The plan's proofs name the lane's      checks read them.                                                                       section 8)
-                 equivalence and the two benches only, and
+R7-1   moderate  The Cholesky unit holds the same multiply-add  Release 1.3 changes both levels. The top gets   Whole sign-off of the lane and the top  met in release
+                 (u_cholesky.u_fma), so the change also takes   its whole sign-off and its own checks on the    on the release 1.3 commit, make own-    1.4: whole sign-
+                 42 flops out of the top and changes the top's  new RTL, and the lane's views are rebuilt       checks (scan shift through all sixteen  off of both levels
+                 netlist, its stage 4 paths and its sixteen     before the top's flat timing and flat clock     chains, flat timing)                    and the own checks
+                 chains. The plan's proofs name the lane's      checks read them.                                                                       on the release
+                 equivalence and the two benches only, and                                                                                              commit (L15, T15)
                  nothing of the top's sign-off.
 R7-2   moderate  No sign-off bench sees the addend bits lost    The lane testbench's vectors get 128            make fma-bench-bad: the FMA vector      met, runs FT1 to
                  below the window. A copy of the new RTL        multiply-adds whose tie in the window is        test and the lane testbench failed on   FT3
@@ -267,24 +267,24 @@ R7-2   moderate  No sign-off bench sees the addend bits lost    The lane testben
                  sign-off runs it. The default draws put no
                  mutant on the sticky, but a draw with another
                  seed can.
-R7-3   moderate  The 59.98% (351,824 um²) comes from the RTL    Three trials through the scan swap, each read   Outline check at the scan swap          met in the lane
-                 change and the higher synthesis effort         with the area script and the outline check:     (351,349 to 352,503 um²), lane          area record,
-                 together, and no run of the run table made     the new RTL at medium effort, release 1.2 at    sign-off setup and hold at every        section 6; the
-                 it. The area record estimates the RTL change   high effort, and both. The chosen one goes      corner, CI run time                     change did not
-                 at 3,000 to 3,600 um² of the 5,913 um²         through routing and sign-off with a run                                                 land
-                 reached, so 2,300 um² or more would be the     record. The effort setting goes into tools/ in
-                 effort's, and nothing measures either share.   a commit of its own, with the synthesis run
+R7-3   moderate  The 59.98% (351,824 um²) comes from the RTL    Three trials through the scan swap, each read   Outline check at the scan swap          met: 59.98% at the
+                 change and the higher synthesis effort         with the area script and the outline check:     (351,349 to 352,503 um²), lane sign-    scan swap in L14
+                 together, and no run of the run table made     the new RTL at medium effort, release 1.2 at    off setup and hold at every corner, CI  and the release
+                 it. The area record estimates the RTL change   high effort, and both. The chosen one goes      run time                                run L15, lane
+                 at 3,000 to 3,600 um² of the 5,913 um²         through routing and sign-off with a run                                                 setup +1.211 and
+                 reached, so 2,300 um² or more would be the     record. The effort setting goes into tools/ in                                          hold +0.058 ns by
+                 effort's, and nothing measures either share.   a commit of its own, with the synthesis run                                             sign-off
                  Setup +0.942 ns and hold +0.044 ns are the     time that it costs against CI's 30 minutes.
                  flow's own timing, where L9's sign-off gave
                  +0.979 and +0.061 ns.
-R7-4   minor     The plan's k-induction did not decide here.    The miter compares out_valid and out_result in  The miter's PASS line and the FAIL of   met on the change
-                 On smtbmc with Z3 the base case held to step   every cycle from the sixth edge and runs on     its bad task (step 6, in 62 s on        (82 s), which did
-                 7 in 32 s, but the induction step was still    abc pdr with aigsmt Z3, which proved it here    smtbmc and 147 s on abc pdr here)       not land; the
-                 open at the 1,500 s time-out. The plan also    in 462 s. A task with c_lost left out of the                                            miter left with it
-                 names no bad input and no first compared       new sticky must fail. The release 1.2
-                 cycle, and both copies start from free         multiply-add is written from the release
-                 states, so their outputs agree only from the   commit under another module name by the
-                 sixth edge.                                    proof's make target.
+R7-4   minor     The plan's k-induction did not decide here.    The miter compares out_valid and out_result in  The miter's PASS line and the FAIL of   met: make fma-
+                 On smtbmc with Z3 the base case held to step   every cycle from the sixth edge and is proved   its bad task (step 6, in 62 s on        proof passes in
+                 7 in 32 s, but the induction step was still    by k-induction on smtbmc with Z3. A task with   smtbmc and 147 s on abc pdr here)       make check on the
+                 open at the 1,500 s time-out. The plan also    c_lost left out of the new sticky must fail.                                            release commit,
+                 names no bad input and no first compared       Release 1.2's multiply- add stands in                                                   and its bad task
+                 cycle, and both copies start from free         tests/formal/fma_reference.sv under another                                             fails
+                 states, so their outputs agree only from the   module name.
+                 sixth edge.
 R8-1   serious   The revert of the area change (71766ed,        The model is back under the RTL's module name   make mutant-proofs: 4 proofs and 4 bad  met, runs MP4, FE1
                  release 1.3) left the Cholesky miter's         kcp_fma. make formal-elaborate sets up every    inputs as expected, 0 failed (MP4,      and FE2
                  multiply-add model empty, so the miter         task of every miter as the prover does and      27.0 min). make formal-elaborate: 17
@@ -293,17 +293,18 @@ R8-1   serious   The revert of the area change (71766ed,        The model is bac
                  prove survivors 5 and 19. No check elaborated  copy with the model empty, must fail exactly    tasks failed (FE2, 5.2 s)
                  the miters, so none failed.                    the tasks that read the model, on kcp_fma.
                                                                 make check runs both.
-R8-2   serious   The north bank write select has no placement   The logic cells that serve one north bank's     North write report at global route      met for the north
-                 guide. In T11f part of it sat in the south     write alone get a region in the north band,     with L9's lane views (T14b9) and with   writes (+0.736,
-                 band beside the client stage, with the north   300 um wide, from the gap west of the bank to   the narrowed lane's views from the      +1.327 and +1.030
-                 rotation counter, so the selected bits         240 um over it, and the decode that several     flow (T14b) and from sign-off's         ns); overflow
-                 crossed the lane row up to three times         banks share stays free. The global route stage  extraction (T14e); whole sign-off of    total 11% over
-                 through the mouths of channel 2 (164% of what  reports each bank's worst write path, its cell  the top (T15)                           T10's, and T14b's
-                 detailed routing can fill), and the north      and wire delay, and where its select cells                                              last route 2 edges
-                 writes missed by up to 1.283 ns at global      stand.                                                                                  short
-                 route. Any change of the lane views moves
-                 that logic, so the top did not close with the
-                 narrowed lane (T11 to T11g).
+R8-2   serious   The north bank write select has no placement   The logic cells that serve one north bank's     North write report at global route      met: north writes
+                 guide. In T11f part of it sat in the south     write alone get a region in the north band,     with L9's lane views (T14h9) and with   +0.946, +1.059 and
+                 band beside the client stage, with the north   300 um wide, from the gap west of the bank to   the narrowed lane's views from the      +0.900 ns, WNS at
+                 rotation counter, so the selected bits         240 um over it. Each north bank keeps its       flow (T14ha) and from sign-off's        global route
+                 crossed the lane row up to three times         owner lane in a register of its own in that     extraction (T14h); make bank-write-     −0.026 to +0.223
+                 through the mouths of channel 2 (164% of what  region, in place of the one rotation counter's  equiv and its bad input; whole sign-    ns against −0.452,
+                 detailed routing can fill), and the north      decode, whose nets across all four regions      off of the top (T15)                    no edge short; the
+                 writes missed by up to 1.283 ns at global      toggled in every cycle and put the top's own                                            router's overflow
+                 route. Any change of the lane views moves      cells at 45.02 mW (T14g). make bank-write-                                              total is 3% to 29%
+                 that logic, so the top did not close with the  equiv proves the change by induction. The                                               over T10's
+                 narrowed lane (T11 to T11g).                   global route stage reports each bank's worst
+                                                                write path.
 R8-3   moderate  The top's flow and sign-off read lane views    The flow's extraction runs in OpenROAD on the   Views written from release 1.2's lane   met, largest arc
                  from the lane flow's extraction, which differ  routed DEF with sign-off's settings, so the     against the hand-off set's at all arcs  difference 0.000
                  from the hand-off's views on sign-off's        views that the top reads equal the hand-off's.  and three corners (VP1), and release    ns (VP1); top

@@ -611,9 +611,12 @@ The select of each north bank's write register, which takes one lane's
 north capture word or the client word, has a region in the north band
 300 um wide, from the gap west of the bank, through which the write wires
 climb to the bank's strip, to 240 um over the bank. Only the cells that
-serve one bank are held there. Left free, part of the select sat in the
-south band beside the client stage, and the selected bits crossed the lane
-row twice (run record of the north bank writes).
+serve one bank are held there, with the bank's owner register: a two-bit
+register for each north bank that holds (c − k − 1) mod 4, the lane whose
+result bank c + 4 takes, and counts down with k, so that its decode stays
+in the region. Left free, part of the select sat in the south band beside
+the client stage, and the selected bits crossed the lane row twice (run
+record of the north bank writes).
 
 10. Diagonal floor
 ==================

@@ -590,3 +590,31 @@ that logic, since only registers have regions, and the timing ECO's buffers
 added to the congestion that caused the misses. A guide for the select
 logic, or a wider channel that the die's area goal does not allow, is the
 fix that this points to, and it was not tried.
+
+9. Release 1.4
+==============
+
+Release 1.4 brings the change back, with the north bank write select of
+the top held in the north band (run record of the north bank writes), and
+the top closed with the narrowed lane. One multiply-add module serves the
+lane and the Cholesky unit, and its proof against release 1.2's takes the
+reference from ``tests/formal/fma_reference.sv``. What L11 and T11f needed
+came back as it was: the narrowed stage 4 with ``make fma-proof``, high
+synthesis effort for the lane, the lane's unbuffered gate-to-gate clock
+nets, and the top's delay cell that joins its tap's region (in place of
+T11c's joins in passes).
+
+The lane rebuilt on 339410c (run L14) equals L11: 24,666 cells and
+351,823.7 um² after the scan swap (59.98%), and 208 hold buffers of
+889.6 um² after routing. Its sign-off passed every check but ``record``,
+whose figures were those of release 1.3 (setup +1.211 ns, hold +0.058 ns,
+17.661 mW, 28 checks passed). Only the lane's views changed after L11: the
+flow now extracts in OpenROAD with sign-off's settings (run record of the
+lane view parasitics), so the views that the top reads equal the hand-off
+set's. The top of run T14e met every north write path at global route by
+1.030 ns or more, with a worst slack of −0.270 ns against T10's −0.452 ns.
+Two faults of the top's flow were found on the way to sign-off and fixed
+at their cause: the timing ECO kept the routed layout, 0.167 ns short,
+over rounds that met setup with a slew miss (run T14f), and a lone return
+data register in the strip level hung 436 um from its clock leaf and broke
+the clock pin slew limit at tt with 155.29 ps (T14f's sign-off).

@@ -95,6 +95,18 @@ stays free. The floorplan report lists 89 to 96 cells a bank. The north
 band's density cap leaves the regions out. After the fix the south band
 holds 0 to 7 of a bank's own cells, and channel 2 is clear.
 
+The regions met the paths but raised the top's power (section 5): the
+decode of the one north rotation counter fanned out to all four selects,
+now about 3 mm apart, and toggled in every cycle. Each north bank therefore
+keeps the lane that it takes in an owner register of its own, which counts
+down with the rotation and stands in the bank's region, so each decode is
+local (``rtl/kcp_bank_write.sv``). ``make bank-write-equiv`` proves the bank
+write equal to release 1.3's by induction over every matched register and
+wire, ``north_write_owner`` included, and fails on a copy whose owner
+registers reset one lane late. The top's testbench, the pivot bench and the
+queue check passed on the new RTL. With the owner registers each region
+holds 143 to 150 cells of its own bank, and 100 cells stay shared.
+
 .. image:: images/north_writes_t14e.png
    :width: 640
    :alt: T14e congestion with each bank's select cells in its region
@@ -129,12 +141,26 @@ T14b    L14a, 1.4       yes      +1.327 (b)   n/a         last route   2, at the
                                                           failed       of B0 and B1
 T14e    L14b, 1.4       yes      +1.030       −0.270,     84,137       0, 137%        1,131
                                               −0.434
+T14h9   L9, owners      yes      +0.946       −0.026,     98,215       0, 130%        749
+                                              −0.031
+T14ha   L14a, owners    yes      +1.059       +0.141, 0   83,614       0, 142%        1,266
+T14h    L14b, owners    yes      +0.900       +0.223, 0   77,939       0, 124%        1,063
 ======  ==============  =======  ===========  ==========  ===========  =============  ===========
 
 (a) global route made again on the clock tree database, with no repair;
 (b) the stage with its last route's overflow accepted.
 
-With the regions every north write path meets setup with each set of
+The rows "owners" are the top of this release, with the owner registers
+of section 3 (commit f02ee57). With it every north write path meets setup
+with each of the three sets of views, by at least 0.900 ns, the whole worst
+slack at global route is better than T10's (−0.026, +0.141 and +0.223 ns
+against −0.452 ns), and no gcell edge is short of free tracks, which is the
+overflow of the run table, as in T10. The router's total of tracks above
+the adjusted capacity is higher than T10's with every set of views, by
+2.7% with the views that the top uses (T14h), 10% with L14a and 29% with
+L9's, where the tightest gcell is lower in two of the three.
+
+With the regions alone every north write path meets setup with each set of
 views, by at least 0.736 ns. With the views that the top now uses (T14e)
 and with release 1.2's (T14b9), the whole worst slack at global route is
 better than T10's (−0.270 and +0.096 against −0.452 ns) and no edge is short.
@@ -147,7 +173,40 @@ regions mend the north writes (+1.327 ns), but the last
 global route of T14b ended two gcell edges one track short at the west
 edge of bank B1, so that combination does not route.
 
-5. Trials not kept
+5. Power
+========
+
+The top's sign-off runs T14f and T14g, on the regions alone, passed every
+check but the records and the power goal of the top's own cells, at 45.017
+and 45.023 mW against 45.0 mW. T14f had also failed the clock pin slew
+limit at tt on one pin (155.29 ps against 150 ps): a lone return data
+register in the strip level between two bank strips hung 436 um from its
+leaf buffer, which the electrical ECO now sizes up (T14g). The sign-off's
+power by instance put the rise in the repair buffers that drive the north
+write selects, 2.956 mW against 0.748 mW in T10, most of them on the
+rotation decode. The following table gives the power of the top's own
+cells by group (mW, sign-off power check at tt on the workload run).
+
+======================  ==========  ==========  ==========
+Group                   T10         T14g        T14h
+======================  ==========  ==========  ==========
+clock tree               18.066      18.893      16.851
+repair buffers           11.304      12.259       8.633
+north write select        0.748       2.956       0.491
+(buffers in the band)
+crossbar                  3.381       3.369       3.365
+clock gates               2.206       2.289       2.243
+unnamed logic             2.125       2.448       2.223
+the other units           5.718       5.765       5.803
+total                    42.800      45.023      39.118
+======================  ==========  ==========  ==========
+
+The row of the north write select is part of the repair buffers, counted
+for the buffers in the north band whose fan-out reaches a north write
+register. With the owner registers (T14h) the top's own cells draw
+39.118 mW, 3.7 mW under release 1.2's.
+
+6. Trials not kept
 ==================
 
 - A fixed limit of 100 rounds for both global routes of the stage (T14c)
@@ -162,7 +221,7 @@ edge of bank B1, so that combination does not route.
   WFULL) kept every other cell out of the band and the first global route
   failed at 307%.
 
-6. Not run or not checked
+7. Not run or not checked
 =========================
 
 The T10 and T11f rows come from their global route stage run again with

@@ -104,6 +104,22 @@ FE2    miters    81040d4  bad input     n/a       n/a         n/a       n/a     
 QC1    kcp_top   81040d4  RTL bench     n/a       n/a         n/a       n/a       n/a         queue check, three runs     kcp_miter_checks.rst (pass)
 QC2    kcp_top   81040d4  bad input     n/a       n/a         n/a       n/a       n/a         no Cholesky write grant     kcp_miter_checks.rst (3 stopped)
 QS1    kcp_top   81040d4  mutants       n/a       n/a         n/a       n/a       n/a         27 of 30, 19 of 20          kcp_miter_checks.rst (partial, pass)
+VP1    kcp_lane  2bcd79c  views         n/a       n/a         n/a       n/a       n/a         views equal the set's       kcp_lane_view_parasitics.rst
+VP2    kcp_top   2bcd79c  timing        +0.103    0           +0.096    n/a       n/a         release 1.2 top, new views  kcp_lane_view_parasitics.rst
+L14    kcp_lane  339410c  sign-off      +1.211    0           +0.058    0         0           717.5 x 840.5 um, 59.98%    kcp_lane_area.rst (record failed)
+T14a   kcp_top   5749a8b  GR trial      n/a       n/a         n/a       failed    n/a         no regions, L14a views      kcp_top_north_writes.rst
+X1     kcp_top   5749a8b  GR trial      -3.140    -15.95      +0.072    0         n/a         no regions, L9 views        kcp_top_north_writes.rst
+T14b   kcp_top   7bca6ef  GR trial      n/a       n/a         n/a       2         n/a         regions, L14a views         kcp_top_north_writes.rst
+T14b9  kcp_top   7bca6ef  GR trial      +0.096    0           +0.061    0         n/a         regions, L9 views           kcp_top_north_writes.rst
+T14c   kcp_top   7bca6ef  GR trial      n/a       n/a         n/a       2         n/a         100 rounds, L14a views      kcp_top_north_writes.rst (not kept)
+T14d   kcp_top   7bca6ef  GR trial      n/a       n/a         n/a       failed    n/a         density 0.55, L14a views    kcp_top_north_writes.rst (not kept)
+W480   kcp_top   7bca6ef  GR trial      -0.497    -28.98      +0.070    0         n/a         regions 480 um, L14b views  kcp_top_north_writes.rst (not kept)
+WFULL  kcp_top   7bca6ef  GR trial      n/a       n/a         n/a       failed    n/a         regions bank wide           kcp_top_north_writes.rst (not kept)
+T14e   kcp_top   7bca6ef  routed trial  -0.160    -0.789      +0.053    0         0           regions, L14b views         kcp_top_north_writes.rst
+T14f   kcp_top   3971534  sign-off      +0.208    0           +0.055    0         0           own cells 45.017 mW         kcp_top_north_writes.rst (clocks, goals)
+T14g   kcp_top   2642214  sign-off      +0.206    0           +0.055    0         0           own cells 45.023 mW         kcp_top_north_writes.rst (goals)
+T14h9  kcp_top   f02ee57  GR trial      -0.026    -0.031      +0.094    0         n/a         owners, L9 views            kcp_top_north_writes.rst
+T14ha  kcp_top   f02ee57  GR trial      +0.141    0           +0.032    0         n/a         owners, L14a views          kcp_top_north_writes.rst
 =====  ========  =======  ============  ========  ==========  ========  ========  ==========  ==========================  ====================================
 
 Hold is the worst hold slack at ff_n40C_1v95, placed or from sign-off. For
@@ -197,3 +213,16 @@ record gives only the edges short of free tracks. T5's log is no longer at
 hand to confirm the 2,079, and T4's record gives no overflow figure against
 which its 0 could be checked. The lane's log of L4 reads no edge short of
 tracks in either count.
+
+VP1 wrote the lane's views from release 1.2's routed lane with the
+extraction in OpenROAD and compared them with the hand-off set of HV3, and
+VP2 timed release 1.2's routed top with them in sign-off's timer. L14 is the
+lane's whole sign-off on the lane of 339410c, which failed only the record
+of release 1.3's figures. T14a to T14ha are trials of the top, each with
+the lane views that its record names (L9 from release 1.2's lane, L14a and
+L14b from the narrowed lane, by the router's extraction and by sign-off's),
+on the commit given or in a working tree on it. Their WNS, TNS and hold are
+the global route stage's, their overflow the gcell edges short of free
+tracks after its last route ("failed": the first route ended in that
+error), and T14e's figures are the flow's routed ones. T14f and T14g are
+whole sign-off runs of the top, with the figures of sign-off's slack check.

@@ -27,18 +27,3 @@ kcp_top,setup_slack_ns,0.121792
 kcp_top,synth_cells,24805
 kcp_top,timed_endpoints,28494
 kcp_top,wire_length_um,4.44697e+06
-kcp_top_eco,bench_step_cycles,5091
-kcp_top_eco,cell_area_um2,400165
-kcp_top_eco,core_area_um2,6.80974e+06
-kcp_top_eco,die_area_um2,6.92248e+06
-kcp_top_eco,excepted_endpoints,8
-kcp_top_eco,exceptions,4
-kcp_top_eco,hold_slack_ns,0.09625
-kcp_top_eco,max_delays_ns,5
-kcp_top_eco,own_cells_power_mw,42.8001
-kcp_top_eco,period_ns,10
-kcp_top_eco,power_mw,201.824
-kcp_top_eco,setup_slack_ns,0.121792
-kcp_top_eco,synth_cells,24805
-kcp_top_eco,timed_endpoints,28494
-kcp_top_eco,wire_length_um,4.44697e+06
