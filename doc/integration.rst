@@ -24,8 +24,11 @@ runs L9 and T10 sign the same layouts off again. The clock table of section
 (section 1.1), the port slacks (sections 2.1 and 2.2), the check of the
 stand-alone constraints (section 2.3), the hand-off set (section 6) and the
 open items on the hand-off give figures of the set that ``make handoff``
-writes on the layouts of release 1.2 with the parasitics of runs L9 and T10
-(run HV3). Section 9 gives the erratum of release 1.1.
+writes on the layouts of release 1.4 with the parasitics of runs L15 and
+T15 (run HV4), unless they name run HV3 on the layouts of release 1.2.
+Release 1.4 narrows the multiply-add of both levels and places the north
+bank writes of the top anew (runs L15 and T15). Section 9 gives the erratum
+of release 1.1.
 
 1. Clock
 ========
@@ -54,20 +57,24 @@ through every lane port. The lockup latches carry only scan data, in shift
 at 25 MHz, where each is open while the clock is low. The following table
 gives the figures at ss.
 
-=====================  ==============  ===========  ===============  ==================
-Build                  Flat insertion  Flat skew    Sign-off skew,   Sign-off skew, top
-                       (late)          (midway)     top              without latches
-=====================  ==============  ===========  ===============  ==================
-Release 1.0 (L5, T6)   6.088 ns        0.452 ns     0.804 ns         0.571 ns
-Release 1.1 (L8, T9)   6.566 ns        0.572 ns     0.779 ns         not read
-=====================  ==============  ===========  ===============  ==================
+=======================  ==============  ===========  ===============  ==================
+Build                    Flat insertion  Flat skew    Sign-off skew,   Sign-off skew, top
+                         (late)          (midway)     top              without latches
+=======================  ==============  ===========  ===============  ==================
+Release 1.0 (L5, T6)     6.088 ns        0.452 ns     0.804 ns         0.571 ns
+Release 1.1 (L8, T9)     6.566 ns        0.572 ns     0.779 ns         not read
+Release 1.4 (L15, T15)   6.277 ns        0.506 ns     0.791 ns         not read
+=======================  ==============  ===========  ===============  ==================
 
 The flat figures are those of the flat check on the layouts of runs L5 and
-T6, and of L8 and T9. The sign-off figures are ``clock_skew_ns`` of runs T6
-and T9, and the figure without latches is taken from the clock arrivals at
+T6, of L8 and T9, and of L15 and T15. The sign-off figures are
+``clock_skew_ns`` of runs T6, T9 and T15, and the figure without latches is taken from the clock arrivals at
 ss that T6 lists for each sink (it was not read for T9). The lane's own
-sign-off figure was 0.245 ns in runs L5 and L8, within the lane's share of
-0.3 ns.
+sign-off figure was 0.245 ns in runs L5 and L8, within the plan's share of
+0.3 ns for a lane, and 0.302 ns in run L15, 2 ps over that share. The
+specification limits the flat figure over both levels, 0.506 ns in L15 and
+T15, and the lane's sign-off holds its port registers within 0.3 ns of
+their mean arrival (0.149 ns at ss in L15).
 
 1.1 Clock arrival at the port registers
 ---------------------------------------
@@ -88,26 +95,26 @@ The following table gives the origin and the arrival at the port registers,
 midway between early and late, in ns from the clock edge at the ``clk`` pin.
 ``make port-arrival`` measures it on the routed top with the parasitics of
 the top's sign-off run and writes it to ``reports/port_arrival.rpt`` of the
-set, with the build and its commit. The figures are those of run HV3 (the
-layout of run T10). The registers of a group are those that its inputs
+set, with the build and its commit. The figures are those of run HV4 (the
+layout of run T15). The registers of a group are those that its inputs
 reach or that drive its outputs.
 
 =========================  ================  ================  ================
 Registers                  ss_100C_1v60      tt_025C_1v80      ff_n40C_1v95
 =========================  ================  ================  ================
-Budget origin              5.840             3.224             2.112
-Command stream in (158)    5.840 to 5.935    3.223 to 3.296    2.108 to 2.148
-Command ready out (2)      5.787 to 5.856    3.208 to 3.234    2.116 to 2.120
-Response ready in (140)    5.704 to 6.045    3.152 to 3.338    2.059 to 2.196
-Response stream out (35)   5.704 to 6.045    3.152 to 3.338    2.059 to 2.196
-Interrupt out (1)          5.841             3.223             2.108
-Scan out (16)              5.685 to 6.168    3.131 to 3.408    2.042 to 2.237
+Budget origin              5.736             3.154             2.063
+Command stream in (158)    5.613 to 5.920    3.100 to 3.282    2.033 to 2.163
+Command ready out (2)      5.636 to 5.877    3.113 to 3.260    2.042 to 2.146
+Response ready in (140)    5.627 to 5.828    3.096 to 3.231    2.025 to 2.130
+Response stream out (35)   5.704 to 5.877    3.137 to 3.260    2.065 to 2.146
+Interrupt out (1)          5.623             3.096             2.027
+Scan out (16)              5.584 to 5.912    3.057 to 3.267    1.990 to 2.143
 =========================  ================  ================  ================
 
-The stream registers lie between 0.136 ns before and 0.205 ns after the
+The stream registers lie between 0.123 ns before and 0.184 ns after the
 origin at ss. The origin equals the clock arrival figure of sign-off's own
-report of run T10 at every corner and mode to 1 fs (section 2.3), and
-sign-off's port skew check finds its 315 port registers within 0.328 ns of
+report of run T15 at every corner and mode to 1 fs (section 2.3), and
+sign-off's port skew check finds its 315 port registers within 0.185 ns of
 it at ss, against its limit of 0.5 ns. The flow's own extraction put the
 origin 107 ps later at ss, and it was the source of this table until run
 HV3 (run record of the hand-off views).
@@ -162,25 +169,25 @@ from an input port to an output port. The following table gives the worst
 port slack in ``func`` mode on the routed top with the set's stand-alone
 constraints and sign-off parasitics, as ``make handoff`` times it and
 ``make handoff-port-slacks`` prints it (``reports/port_slacks.rpt`` of the
-set, run HV3 on the layout of run T10).
+set, run HV4 on the layout of run T15).
 
 ================================  =================  ===============
 Ports                             Setup at ss (ns)   Hold at ff (ns)
 ================================  =================  ===============
-s_axis_tdata, tvalid, tlast       0.476              0.256
-s_axis_tready                     0.951              0.605
-m_axis_tready                     0.356              0.211
-m_axis_tdata, tvalid, tlast       0.708              0.553
-irq                               1.808              0.788
-scan_en, scan_in                  0.122              0.336
-scan_out                          0.848              0.524
-rst_n                             4.507
+s_axis_tdata, tvalid, tlast       0.717              0.160
+s_axis_tready                     2.116              0.454
+m_axis_tready                     0.689              0.208
+m_axis_tdata, tvalid, tlast       1.907              0.419
+irq                               1.841              0.590
+scan_en, scan_in                  0.606              0.352
+scan_out                          1.253              0.482
+rst_n                             4.795
 ================================  =================  ===============
 
 In ``shift`` mode the hold slacks are the same, and every setup slack but
-that of the ``rst_n`` bound is 30 ns larger. The worst setup slack of the
-top, 0.122 ns at ss, is that of ``scan_in[14]`` into lane 3, which sign-off
-reports as its worst setup path of run T10.
+that of the ``rst_n`` bound is 30 ns larger. The worst port setup slack of
+the top, 0.606 ns at ss, is that of the scan inputs. The top's worst setup
+path of run T15, 0.361 ns, lies inside the Cholesky unit.
 
 2.2 Lane
 --------
@@ -222,21 +229,21 @@ within the same 3.0 ns (specification, section 8.5). One abstract and one set
 of budgets serve all four lane positions. The following table gives the
 worst port slack of the lane in ``func`` mode on its own layout with the
 set's stand-alone constraints and sign-off parasitics (``reports/port_slacks.rpt``
-of the set, run HV3 on the layout of run L9).
+of the set, run HV4 on the layout of run L15).
 
 ===================================  =================  ===============
 Ports                                Setup at ss (ns)   Hold at ff (ns)
 ===================================  =================  ===============
-slot, cmd_valid, cmd_code, cmd_data  4.168              0.115
-opd_s_*                              4.334              0.096
-opd_n_*                              3.735              0.080
-scan_en, scan_in                     4.922              0.061
-rst_n                                5.192              0.098
-cmd_ready                            5.044              0.153
-sts_*                                4.935              0.156
-res_s_*                              4.672              0.146
-res_n_*                              3.330              0.252
-scan_out                             4.669              0.153
+slot, cmd_valid, cmd_code, cmd_data  4.038              0.119
+opd_s_*                              4.203              0.079
+opd_n_*                              3.657              0.079
+scan_en, scan_in                     4.808              0.058
+rst_n                                5.227              0.097
+cmd_ready                            5.217              0.189
+sts_*                                4.655              0.178
+res_s_*                              4.669              0.165
+res_n_*                              3.092              0.316
+scan_out                             4.636              0.146
 ===================================  =================  ===============
 
 In ``shift`` mode the hold slacks are the same and every setup slack is 30 ns
@@ -277,14 +284,14 @@ stand-alone session to its sign-off run's report (``reports/signoff_check.rpt``)
 the worst setup and hold slack, the mean clock arrival, and every port path
 that the report names as the worst of its check, within 0.1 ps plus half the
 last digit that the report prints. The following table gives the result of
-run HV3 on the layouts and parasitics of runs L9 and T10.
+run HV4 on the layouts and parasitics of runs L15 and T15.
 
 ==========================  ===========  =======================================
 Comparison                  Rows         Largest difference
 ==========================  ===========  =======================================
 Stand-alone against source  12 files     0.000 ps
-Set against sign-off        90 of 90     0.395 ps, a slack that sign-off prints
-                                         to 1 ps (``opd_n_valid``, 35.254 ns)
+Set against sign-off        89 of 89     0.475 ps (the top's output setup at
+                                         ``m_axis_tvalid`` in shift at ff)
 Figures to 1 fs             36 of 36     0.001 ps
 ==========================  ===========  =======================================
 
@@ -442,11 +449,12 @@ port into every arc. The router writes them, since its views keep an early
 and a late clock-to-output arc at each output and the pulse-width and period
 checks. They give each port's window against the ``clk`` pin, so the top's
 insertion appears in them (at ss, ``s_axis_tlast`` has a setup of about
-−1.75 ns and a hold of about 3.16 ns). Their area is the placed cell and
+−3.03 ns and a hold of about 4.47 ns in the set of run HV4). Their area is the placed cell and
 macro area, and the abstracts give the outline. The router's timer is held
 to the sign-off reports on the same files too (``reports/view_timer_check.rpt``).
-On the layouts of runs L9 and T10 its mean clock arrivals, its input port
-paths and those worst slacks that no output path sets agree within 2.1 ps,
+On the layouts of runs L15 and T15 its mean clock arrivals, its input port
+paths and those worst slacks that no output path sets agree within 2.4 ps
+(61 rows, run HV4),
 and its output slacks stand apart for the reason given in section 2.3. No
 view holds a port delay.
 
@@ -455,10 +463,10 @@ The top's flow, its sign-off and its own views read the lane views of the
 lane flow instead, so that the top's figures are those of its sign-off run.
 The flow extracts each routed level in OpenROAD on its DEF with sign-off's
 extractor and settings, so on the same layout its SPEF files have sign-off's
-values on every net and its lane views equal the set's (run VP1). The lane
-views of release 1.2, which the top of releases 1.2 and 1.3 was laid out and
-signed off with, came from the router's own extraction and differ
-(section 8).
+values on every net and its lane views equal the set's (run VP1). The top
+of release 1.4 is laid out and signed off with such views. The lane views of
+release 1.2, which the top of releases 1.2 and 1.3 was laid out and signed
+off with, came from the router's own extraction and differ (section 8).
 
 The MANIFEST also names the commit of each build's inputs. Every stage of the
 flow records the content hash of its inputs, and the manifest gives the
@@ -470,8 +478,8 @@ names its level, with total capacitance in the order ff, tt, ss.
 ``make handoff-bad`` shows these checks failing on a set whose lane SPEF
 files of ss and ff are swapped, on one whose lane GDS is the top's and on a
 lane sign-off report that lists a check as not run. ``make handoff`` wrote
-the set of run HV3 on the layouts of runs L9 and T10 in 4.4 minutes at 4
-threads. It holds 37 files besides the MANIFEST, 614 MB, and its MANIFEST
+the set of run HV4 on the layouts of runs L15 and T15 in 3.9 minutes at 4
+threads. It holds 37 files besides the MANIFEST, 597 MB, and its MANIFEST
 records both verdicts as PASS.
 
 7. Diagonal floor
@@ -505,30 +513,21 @@ build, whose figures stand in the run record of the ECO (runs E7 and ET1).
 =============
 
 Both levels sign off in release 1.0 (runs L5 and T6), in release 1.1
-(runs L8 and T9), in release 1.2 (runs L9 and T10) and in release 1.3 (runs
-L12 and T12, on the layouts of release 1.2). The following table
-lists every open item with its figure. The rows of the pending list
-(``signoff/pending``) stand under their keys.
+(runs L8 and T9), in release 1.2 (runs L9 and T10), in release 1.3 (runs
+L12 and T12, on the layouts of release 1.2) and in release 1.4 (runs L15
+and T15). The pending list (``signoff/pending``) is empty. The following
+table lists every open item with its figure.
 
 ================================  ==========================================================  =====================
 Item                              Figure                                                      Source
 ================================  ==========================================================  =====================
-Workload power                    release 1.1 draws 18.66 mW a lane, 201.82 mW for the block  specification 8.4,
-                                  and 42.80 mW in the top's own cells, within the goals of    runs L8 and T9
+Workload power                    release 1.4 draws 17.66 mW a lane, 194.13 mW for the block  specification 8.4,
+                                  and 39.12 mW in the top's own cells, within the goals of    runs L15 and T15
                                   19.0, 205.0 and 45.0 mW
-lane_utilization                  the lane's cells fill 60.99% of the outline held from       ``signoff/pending``,
-                                  release 1.0, against 60%; a narrower multiply-add stage     run record of the
-                                  gave 59.98% (run L11), but the top did not close with that  lane area
-                                  lane, so it did not land
-Lane views of the top             the top of releases 1.2 and 1.3 was laid out and signed     section 6, run VP2
-                                  off with lane views from the router's extraction; against
-                                  the set's lane views their clock-to-output is up to
-                                  0.10 ns earlier at ss (``res_n_valid``) and their minimum
-                                  period 0.10 ns longer; the routed top timed with the set's
-                                  lane views gives a setup WNS of +0.103 ns at ss, against
-                                  +0.122 ns, and the same hold; the flow now writes views
-                                  equal to the set's, and the top is not yet rebuilt or
-                                  signed off with them
+Global route overflow             with the north write regions the router's total of tracks   run record of the
+                                  above the adjusted capacity at global route is 3% to 29%    north bank writes,
+                                  above release 1.2's for the three sets of lane views        section 4
+                                  tried, with no gcell edge short of free tracks
 Reference register credit         the port slacks include the reconvergence credit of the     section 2.3
                                   register that the lookup names, and another choice moved
                                   the scan output slacks by up to 0.49 ns at ss (run T5) and
@@ -536,8 +535,13 @@ Reference register credit         the port slacks include the reconvergence cred
 Output delays with a reference    a timer that reads them from the early clock arrival with   section 2.3
 pin                               credit, as the router's does, gives output slacks up to
                                   0.45 ns lower than sign-off's, at worst 0.477 ns of setup
-                                  and 0.076 ns of hold (run HV3)
+                                  and 0.076 ns of hold (run HV3, on release 1.2's layouts)
 ================================  ==========================================================  =====================
+
+The lane views that the top of releases 1.2 and 1.3 read came from the
+router's extraction and differed from the set's by up to 0.10 ns (run VP2).
+The top of release 1.4 is laid out and signed off with lane views written
+from the extraction in OpenROAD, which equal the set's (run VP1).
 
 9. Erratum of release 1.1
 =========================

@@ -6,13 +6,64 @@
 Azores-KCP release notes
 =========================
 
-Azores-KCP has had four releases, from 1.0, the frozen design and its ECO
-build, to 1.3. Each release is rebuilt from its commit with ``make
+Azores-KCP has had five releases, from 1.0, the frozen design and its ECO
+build, to 1.4. Each release is rebuilt from its commit with ``make
 signoff``. The releases are given newest first, each with what it changed,
-the runs that signed it off and what stayed open, and section 5 gives their
+the runs that signed it off and what stayed open, and section 6 gives their
 figures against the targets.
 
-1. Release 1.3
+1. Release 1.4
+==============
+
+Release 1.4 is commit 2dc3da1. It lands the lane's area change that release
+1.3 took back, so the lane fills 59.98% of its held core and
+``lane_utilization`` leaves the pending list, and it fixes at their cause
+the top's north bank writes, which had kept the top from closing with that
+lane. The release runs are given in the run record of release 1.4.
+
+Lane. Stage 4 of the multiply-add keeps 32 bits and a sticky bit, proved
+equal to release 1.2's by ``make fma-proof``, and the lane is synthesized at
+high effort, which the tools notes give. One multiply-add module serves the
+lane and the Cholesky unit. The lane's gate-to-gate clock nets are left
+unbuffered, which keeps its insertion at 2.653 ns. The lane of run L15 has
+24,665 cells after synthesis and 351,824 um² after the scan swap, 59.98% of
+its core (run record of the lane area, sections 6, 7 and 9).
+
+Top. Each north bank's write select has a region in the north band in
+front of the gap west of the bank, and each north bank keeps its owner lane
+in a register of its own there, in place of the decode of one rotation
+counter; ``make bank-write-equiv`` proves the bank write equal to release
+1.3's. The delay cell of a bank strip's clock joins its tap's region. At
+global route every north write path meets setup by 0.900 ns or more with
+the lane views of release 1.2 and of this release, and the whole worst
+slack is −0.026 to +0.223 ns against release 1.2's −0.452 ns (run record of
+the north bank writes). The timing ECO keeps the round that meets setup
+with the fewest electrical misses, and the electrical ECO sizes up a clock
+leaf whose register pins are over the clock pin slew bound.
+
+Views and extraction. Each routed level is extracted in OpenROAD on its DEF
+with sign-off's settings, so the lane views that the top reads equal the
+hand-off set's (run record of the lane view parasitics, runs VP1 and VP2).
+
+Checks. ``make check`` elaborates every miter in ``tests/formal`` and fails
+on an empty multiply-add model (``make formal-elaborate``), runs the
+Cholesky output queue check in both extra benches of the top with its bad
+input (``make queue-bench``), and runs ``make fma-proof`` and ``make
+bank-write-equiv``. The notes on the proofs of mutants state survivor 5's
+assumption against the SRAM model (section 3.1). The README is short, and
+this document holds the history of the releases.
+
+Figures (sign-off runs L15 and T15 of the release call): setup lane
++1.211, top +0.361 ns; hold lane +0.058, top +0.035 ns; power 17.66 mW a
+lane, 194.13 mW for the block and 39.12 mW in the top's own cells; mutants
+lane 29 of 30 and 20 of 20, top 27 of 30 and 19 of 20 (section 6).
+
+Open: the router's overflow total at global route is above release 1.2's
+by 3% to 29% with the three sets of lane views, with no gcell edge short;
+survivor 19's assumption is checked by simulation in the extra benches, not
+proved.
+
+2. Release 1.3
 ==============
 
 Release 1.3 is commit 71766ed. It keeps the layouts of release 1.2: its RTL,
@@ -106,7 +157,7 @@ and 19 rest on two assumptions that were not proved; review rows R7-1, R7-3
 and R7-4 belong to the change that did not land. The test command passed 23
 items in 27.9 minutes in a clean clone of 1824d8f with nothing else running.
 
-2. Release 1.2
+3. Release 1.2
 ==============
 
 Release 1.2 is commit d33d3af. Later commits change documents and add the
@@ -176,63 +227,63 @@ its move and pin check and their bad inputs stay, for the next late change,
 and ``make check`` runs them on the unchanged sources, where the stage must
 move no cell.
 
-3. Release 1.1
+4. Release 1.1
 ==============
 
 Release 1.1 is commit 80ea2d8, and it is rebuilt from that commit with
 ``make signoff``, which gave ``SIGNOFF PASS`` in runs L8 and T9 (run record
 of release 1.1). Its RTL holds the diagonal floor and the clock gating and
 operand isolation of the specification (sections 8.3 and 8.4), and its
-second column in the tables of section 5 gives its figures. Its interface
+second column in the tables of section 6 gives its figures. Its interface
 document misstates the step end after a pivot error, which the integration
 notes give as the erratum of release 1.1 (section 9), with the practice that
 avoids its one effect at the ports.
 
-4. Release 1.0
+5. Release 1.0
 ==============
 
 Release 1.0 is the frozen design and its ECO build at commit 1a24c07, and it
 is rebuilt from that commit with ``make signoff``, which there builds and
 signs off both builds (``SIGNOFF PASS`` in runs L5, T6, E7 and ET1). Its run
-records stay in ``runs/``, and the first column of the table of section 5
+records stay in ``runs/``, and the first column of the table of section 6
 gives its figures.
 
-5. Targets and results by release
+6. Targets and results by release
 =================================
 
 The following table gives each target of the requirements against the
 figures of release 1.0 (its ECO build, which carried the floor, where the
-figure differs), of release 1.1, of release 1.2 (its ECO build) and of
-release 1.3. Paths that touch the banks rest on their typical-only timing
+figure differs), of release 1.1, of release 1.2 (its ECO build), of
+release 1.3 and of release 1.4. Paths that touch the banks rest on their typical-only timing
 view and are estimates.
 
-==================================  ========================  ================================  ================================  ================================  ================================
-Target                              Limit                     Release 1.0 (E7, ET1)             Release 1.1 (L8, T9)              Release 1.2 (L9, ET3)             Release 1.3 (L12, T12)
-==================================  ========================  ================================  ================================  ================================  ================================
-Setup, func, ss_100C_1v60, 5% OCV   slack >= 0 at 10 ns       lane +0.765, top +0.089 ns        lane +0.979, top +0.122 ns        lane +0.979, top +0.122 ns        lane +0.979, top +0.122 ns
-Hold, ff_n40C_1v95                  slack >= 0                lane +0.081, top +0.106 ns        lane +0.061, top +0.096 ns        lane +0.061, top +0.096 ns        lane +0.061, top +0.096 ns
-Flat setup, ss, and hold, ff        slack >= 0                +0.105, +0.094 ns                 +0.241, +0.091 ns                 +0.241, +0.091 ns                 +0.241, +0.091 ns
-Scan shift at 25 MHz                slack >= 0 at 40 ns       lane +30.76, top +3.85 ns         lane +30.98, top +4.51 ns         lane +30.98, top +4.51 ns         lane +30.98, top +4.51 ns
-Clock insertion, both levels, ss    at most 6.8 ns            6.152 ns, late derate             6.566 ns, late derate             6.566 ns, late derate             6.566 ns, late derate
-Clock skew, both levels, ss         at most 0.8 ns            0.514 ns                          0.572 ns                          0.572 ns                          0.572 ns
-Clock pin slew at tt (sign-off)     at most 150 ps            lane 132, top 122 ps              lane 129, top 117 ps              lane 129, top 117 ps              lane 129, top 117 ps
-Workload power, one lane            at most 19.0 mW           22.23 mW                          18.66 mW                          18.66 mW                          18.66 mW
-Workload power, block               at most 205.0 mW          229.75 mW                         201.82 mW                         201.82 mW                         201.82 mW
-Workload power, top's own cells     at most 45.0 mW           56.47 mW                          42.80 mW                          42.80 mW                          42.80 mW
-Step of 24 states, 8 measurements   at most 5,500 cycles      5,091 cycles                      5,091 cycles                      5,091 cycles                      5,091 cycles
-Die                                 under 7 mm², about 3:2    3,169.4 x 2,184.16 um, 1.451:1    unchanged                         unchanged                         unchanged
-Lane utilization                    60%                       60.07%, frozen placement          60.99% (listed)                   60.99% (listed)                   60.99% (listed; 59.98% in L11)
-Channels between lanes              at most 40 um             39.56 um, no cells                39.56 um, no cells                39.56 um, no cells                39.56 um, no cells
-Bank read to lane operand           at most 4 cycles          4                                 4                                 4                                 4
-Lane result to bank write           at most 4 cycles          3                                 3                                 3                                 3
-Static IR drop, lane plus top       3% per rail               0.082% VPWR, 0.074% VGND          0.079% VPWR, 0.070% VGND          0.079% VPWR, 0.070% VGND          0.079% VPWR, 0.070% VGND
-Lane size, after synthesis          about 21,000 cells        25,059                            25,186                            25,186                            25,186
-Top size, after synthesis           about 25,000 cells        25,432                            24,805                            24,805                            24,805
-Layers                              lane met1-4, top met1-5   as the limit                      as the limit                      as the limit                      as the limit
-Line and branch coverage            90% each                  lane 100, 100%; top 99.8, 99.7%   lane 100, 97.3%; top 99.8, 99.5%  lane 100, 97.3%; top 99.8, 99.5%  lane 100, 97.3%; top 99.8, 99.5%
-Toggle coverage (own check)         85%                       98.3% (frozen design)             98.4%                             98.4%                             98.4%
-Mutants caught                      26 of 30, 14 of 20        lane 28, 17; top 27, 20           lane 29, 20; top 27, 19           lane 29, 20; top 27, 19           lane 29, 20; top 27, 19
-==================================  ========================  ================================  ================================  ================================  ================================
+==================================  ========================  ================================  ================================  ================================  ================================  ================================
+Target                              Limit                     Release 1.0 (E7, ET1)             Release 1.1 (L8, T9)              Release 1.2 (L9, ET3)             Release 1.3 (L12, T12)            Release 1.4 (L15, T15)
+==================================  ========================  ================================  ================================  ================================  ================================  ================================
+Setup, func, ss_100C_1v60, 5% OCV   slack >= 0 at 10 ns       lane +0.765, top +0.089 ns        lane +0.979, top +0.122 ns        lane +0.979, top +0.122 ns        lane +0.979, top +0.122 ns        lane +1.211, top +0.361 ns
+Hold, ff_n40C_1v95                  slack >= 0                lane +0.081, top +0.106 ns        lane +0.061, top +0.096 ns        lane +0.061, top +0.096 ns        lane +0.061, top +0.096 ns        lane +0.058, top +0.035 ns
+Flat setup, ss, and hold, ff        slack >= 0                +0.105, +0.094 ns                 +0.241, +0.091 ns                 +0.241, +0.091 ns                 +0.241, +0.091 ns                 +0.360, +0.035 ns
+Scan shift at 25 MHz                slack >= 0 at 40 ns       lane +30.76, top +3.85 ns         lane +30.98, top +4.51 ns         lane +30.98, top +4.51 ns         lane +30.98, top +4.51 ns         lane +31.21, top +4.79 ns
+Clock insertion, both levels, ss    at most 6.8 ns            6.152 ns, late derate             6.566 ns, late derate             6.566 ns, late derate             6.566 ns, late derate             6.277 ns, late derate
+Clock skew, both levels, ss         at most 0.8 ns            0.514 ns                          0.572 ns                          0.572 ns                          0.572 ns                          0.506 ns
+Clock pin slew at tt (sign-off)     at most 150 ps            lane 132, top 122 ps              lane 129, top 117 ps              lane 129, top 117 ps              lane 129, top 117 ps              lane 138, top 120 ps
+Workload power, one lane            at most 19.0 mW           22.23 mW                          18.66 mW                          18.66 mW                          18.66 mW                          17.66 mW
+Workload power, block               at most 205.0 mW          229.75 mW                         201.82 mW                         201.82 mW                         201.82 mW                         194.13 mW
+Workload power, top's own cells     at most 45.0 mW           56.47 mW                          42.80 mW                          42.80 mW                          42.80 mW                          39.12 mW
+Step of 24 states, 8 measurements   at most 5,500 cycles      5,091 cycles                      5,091 cycles                      5,091 cycles                      5,091 cycles                      5,091 cycles
+Die                                 under 7 mm², about 3:2    3,169.4 x 2,184.16 um, 1.451:1    unchanged                         unchanged                         unchanged                         unchanged
+Lane utilization                    60%                       60.07%, frozen placement          60.99% (listed)                   60.99% (listed)                   60.99% (listed; 59.98% in L11)    59.98%
+Channels between lanes              at most 40 um             39.56 um, no cells                39.56 um, no cells                39.56 um, no cells                39.56 um, no cells                39.56 um, no cells
+Bank read to lane operand           at most 4 cycles          4                                 4                                 4                                 4                                 4
+Lane result to bank write           at most 4 cycles          3                                 3                                 3                                 3                                 3
+Static IR drop, lane plus top       3% per rail               0.082% VPWR, 0.074% VGND          0.079% VPWR, 0.070% VGND          0.079% VPWR, 0.070% VGND          0.079% VPWR, 0.070% VGND          0.081% VPWR, 0.075% VGND
+Lane size, after synthesis          about 21,000 cells        25,059                            25,186                            25,186                            25,186                            24,665
+Top size, after synthesis           about 25,000 cells        25,432                            24,805                            24,805                            24,805                            24,731
+Layers                              lane met1-4, top met1-5   as the limit                      as the limit                      as the limit                      as the limit                      as the limit
+Line and branch coverage            90% each                  lane 100, 100%; top 99.8, 99.7%   lane 100, 97.3%; top 99.8, 99.5%  lane 100, 97.3%; top 99.8, 99.5%  lane 100, 97.3%; top 99.8, 99.5%  lane 100, 97.3%; top 99.8, 99.5%
+Toggle coverage (own check)         85%                       98.3% (frozen design)             98.4%                             98.4%                             98.4%                             98.4%
+Mutants caught                      26 of 30, 14 of 20        lane 28, 17; top 27, 20           lane 29, 20; top 27, 19           lane 29, 20; top 27, 19           lane 29, 20; top 27, 19           lane 29, 20; top 27, 19
+==================================  ========================  ================================  ================================  ================================  ================================  ================================
 
 Release 1.0's figures are those of runs E7 and ET1 and ``make
 own-checks-eco`` (the frozen design's, L5 and T6, stand in the run table),
@@ -240,7 +291,8 @@ release 1.1's those of runs L8 and T9 and of the own checks of the same
 ``make signoff`` call, and release 1.2's those of runs L9 and ET3 and of the
 own checks of the ECO build in the call that made them, and release 1.3's
 those of runs L12 and T12 and of the own checks of the same ``make signoff``
-call. Releases 1.2 and 1.3 keep the layouts of release 1.1 byte for byte, so
+call, and release 1.4's those of runs L15 and T15 and of the own checks of
+the same call. Releases 1.2 and 1.3 keep the layouts of release 1.1 byte for byte, so
 their figures are 1.1's. The mutant counts are those of each level's
 testbenches together; by the top-level testbench alone the lane's are 27 of
 30 and 15 of 20, and the top's 25 of 30 and 18 of 20 in release 1.1 and 26
@@ -255,23 +307,25 @@ about half.
 The skew row is the project's flat clock check, which takes the midway
 arrivals over every flop, latch and macro clock pin of both levels, as the
 specification's limit on skew across both levels requires. The sign-off
-command's own ``clock_skew_ns`` of the top (0.804 ns in T6, 0.779 ns in T9)
+command's own ``clock_skew_ns`` of the top (0.804 ns in T6, 0.779 ns in T9,
+0.791 ns in T15)
 counts only the top's own registers and its scan lockup latches, as the
 integration notes explain in section 1.
 
 The following table gives the workload power by part, at tt_025C_1v80 over
 the whole workload run, from the sign-off power reports of runs T6 and E7,
-of runs T9 and L8, of runs ET3 and L9 and of runs T12 and L12 (mW).
+of runs T9 and L8, of runs ET3 and L9, of runs T12 and L12 and of runs T15
+and L15 (mW).
 
-=========================================  ===============  ===============  ===============  ===============
-Part                                       Release 1.0      Release 1.1      Release 1.2      Release 1.3
-=========================================  ===============  ===============  ===============  ===============
-Eight banks, Liberty plus 5.0 mW each      84.4             84.4             84.4             84.4
-Four lanes                                 88.9 (E7)        74.7             74.7             74.7
-Top clock network                          22.5             20.3             20.3             20.3
-Top registers                              16.3             9.0              9.0              9.0
-Top logic                                  17.6             13.5             13.5             13.5
-Block                                      229.8 (ET1)      201.82           201.82           201.82
-=========================================  ===============  ===============  ===============  ===============
+=========================================  ===============  ===============  ===============  ===============  ===============
+Part                                       Release 1.0      Release 1.1      Release 1.2      Release 1.3      Release 1.4
+=========================================  ===============  ===============  ===============  ===============  ===============
+Eight banks, Liberty plus 5.0 mW each      84.4             84.4             84.4             84.4             84.4
+Four lanes                                 88.9 (E7)        74.7             74.7             74.7             70.6
+Top clock network                          22.5             20.3             20.3             20.3             19.1
+Top registers                              16.3             9.0              9.0              9.0              9.0
+Top logic                                  17.6             13.5             13.5             13.5             11.0
+Block                                      229.8 (ET1)      201.82           201.82           201.82           194.13
+=========================================  ===============  ===============  ===============  ===============  ===============
 
 The saving of each fix is given in the run record of release 1.1 power.

@@ -120,6 +120,15 @@ T14f   kcp_top   3971534  sign-off      +0.208    0           +0.055    0       
 T14g   kcp_top   2642214  sign-off      +0.206    0           +0.055    0         0           own cells 45.023 mW         kcp_top_north_writes.rst (goals)
 T14h9  kcp_top   f02ee57  GR trial      -0.026    -0.031      +0.094    0         n/a         owners, L9 views            kcp_top_north_writes.rst
 T14ha  kcp_top   f02ee57  GR trial      +0.141    0           +0.032    0         n/a         owners, L14a views          kcp_top_north_writes.rst
+T14h   kcp_top   f02ee57  sign-off      +0.361    0           +0.035    0         0           own cells 39.118 mW         kcp_top_north_writes.rst (levels, record)
+L15    kcp_lane  2dc3da1  sign-off      +1.211    0           +0.058    0         0           717.5 x 840.5 um, 59.98%    kcp_release_1_4.rst (PASS)
+T15    kcp_top   2dc3da1  sign-off      +0.361    0           +0.035    0         0           3,169.4 x 2,184.16 um       kcp_release_1_4.rst (PASS)
+L16    kcp_lane  2dc3da1  release       +1.211    0           +0.058    0         0           717.5 x 840.5 um            kcp_release_1_4.rst (PASS)
+T16    kcp_top   2dc3da1  release       +0.361    0           +0.035    0         0           3,169.4 x 2,184.16 um       kcp_release_1_4.rst (PASS)
+HV4    kcp_top   2dc3da1  hand-off      n/a       n/a         n/a       n/a       n/a         set release, 597 MB         kcp_release_1_4.rst (89 of 89 agree)
+MP5    kcp_top   2dc3da1  mutant proof  n/a       n/a         n/a       n/a       n/a         survivors 5 and 19 proved   kcp_release_1_4.rst (0 failed)
+C14a   both      6ccd26b  test command  n/a       n/a         n/a       n/a       n/a         28 of 29 items              kcp_release_1_4.rst (eco-check-bad)
+C14b   both      2dc3da1  test command  n/a       n/a         n/a       n/a       n/a         29 of 29 items, 21.4 min    kcp_release_1_4.rst (pass)
 =====  ========  =======  ============  ========  ==========  ========  ========  ==========  ==========================  ====================================
 
 Hold is the worst hold slack at ff_n40C_1v95, placed or from sign-off. For
@@ -226,3 +235,10 @@ the global route stage's, their overflow the gcell edges short of free
 tracks after its last route ("failed": the first route ended in that
 error), and T14e's figures are the flow's routed ones. T14f and T14g are
 whole sign-off runs of the top, with the figures of sign-off's slack check.
+
+T14h is the whole sign-off run of the top on the main build at f02ee57,
+whose layout the release call rebuilt byte for byte. L15 and T15 are the
+whole sign-off runs of ``make signoff`` from a clean checkout of the release
+commit of 1.4, L16 and T16 its ``signoff run --release`` runs on the same
+build, HV4 the hand-off set of that build, MP5 ``make mutant-proofs`` and
+C14a and C14b the test command, each in a clean checkout of its own.
