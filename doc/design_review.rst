@@ -323,8 +323,11 @@ R8-4   moderate  Survivor 19's proof assumes that the output    A check bound in
                  against the SRAM model.                        drives web0 low for the unit only at a grant
                                                                 with p0_we high.
 R8-5   minor     The README is 24.7k characters and carries     The release history moves to the release        Character count of the README           met, 8,261
-                 four releases' history.                        notes, one section per release, and the                                                 characters
+                 four releases' history.                        notes, one section per release, and the                                                 characters, and
                                                                 README keeps the current release's targets.
+                                                                                                                                                        10,489 with the
+                                                                                                                                                        1.4 column and
+                                                                                                                                                        the area table
 =====  ========  =============================================  ==============================================  ======================================  ==================
 
 2. Changes after review
