@@ -83,7 +83,10 @@ while the release call was going and ended ``check: 29 passed, 0 failed``
 in 21.4 minutes (run C14b). A run of it on 6ccd26b (C14a) had failed one
 item, the bad input of the ECO move check, whose fixed limit of 748 no
 longer matched the top's 37,366 placed cells; the input now takes the
-report's own limit (commit 5e388e3).
+report's own limit (commit 5e388e3). On f7b10f3, which declares the
+release and changes only documents, the test command ran with nothing else
+on the machine and ended ``check: 29 passed, 0 failed`` in 21.5 minutes (run
+C14c).
 
 2. Figures
 ==========
@@ -120,5 +123,5 @@ setup slack rises with the north write regions and the owner registers.
 3. Not run or not checked
 =========================
 
-The release call, the test command's run and the mutant proofs shared the
-machine, so their times are not their times alone.
+The release call, the test command's run C14b and the mutant proofs
+shared the machine, so their times are not their times alone.

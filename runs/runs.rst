@@ -129,6 +129,7 @@ HV4    kcp_top   2dc3da1  hand-off      n/a       n/a         n/a       n/a     
 MP5    kcp_top   2dc3da1  mutant proof  n/a       n/a         n/a       n/a       n/a         survivors 5 and 19 proved   kcp_release_1_4.rst (0 failed)
 C14a   both      6ccd26b  test command  n/a       n/a         n/a       n/a       n/a         28 of 29 items              kcp_release_1_4.rst (eco-check-bad)
 C14b   both      2dc3da1  test command  n/a       n/a         n/a       n/a       n/a         29 of 29 items, 21.4 min    kcp_release_1_4.rst (pass)
+C14c   both      f7b10f3  test command  n/a       n/a         n/a       n/a       n/a         29 of 29 items, 21.5 min    kcp_release_1_4.rst (pass, alone)
 =====  ========  =======  ============  ========  ==========  ========  ========  ==========  ==========================  ====================================
 
 Hold is the worst hold slack at ff_n40C_1v95, placed or from sign-off. For
@@ -241,4 +242,5 @@ whose layout the release call rebuilt byte for byte. L15 and T15 are the
 whole sign-off runs of ``make signoff`` from a clean checkout of the release
 commit of 1.4, L16 and T16 its ``signoff run --release`` runs on the same
 build, HV4 the hand-off set of that build, MP5 ``make mutant-proofs`` and
-C14a and C14b the test command, each in a clean checkout of its own.
+C14a to C14c the test command, each in a clean checkout of its own, C14c
+with nothing else running.
