@@ -14,7 +14,8 @@ the ports of ``kcp_top`` or at the ports of a ``kcp_lane`` instance, and is
 stated fully enough to verify from.
 
 Each lane clamps the diagonal of the updated covariance to a floor that the
-host writes with a lane configuration packet (section 8).
+host writes with a lane configuration packet (section 8). Release 1.5 adds
+the OVERRUN error flag to the top as an ECO (section 5).
 
 1. Top-level ports
 ==================
@@ -155,7 +156,8 @@ Word    Bits     Content
 ======  =======  ===============================================================
 status  [31:24]  event count
 status  [23:16]  last event number handled (from IRQ_CLEAR)
-status  [13:8]   error flags (section 5)
+status  [14]     error flag 6, OVERRUN (section 5), 0 in the frozen design
+status  [13:8]   error flags 5 to 0 (section 5)
 status  [2]      copy of P that is current (0 or 1)
 status  [1]      a step is running
 status  [0]      irq
@@ -164,11 +166,16 @@ cycles  [15:0]   cycles of the last step that ended, from the cycle its
                  saturating at 65,535
 ======  =======  ===============================================================
 
+Bits [15] and [7:3] of the status word and bits [31:16] of the cycle word
+read 0.
+
 The interface handles one packet at a time. While a response cannot be
 delivered because ``m_axis_tready`` is low, the interface accepts no further
 input word (``s_axis_tready`` stays low) until the response's last word has
-been transferred. The contents of a STATUS response are taken when its
-header is decoded.
+been transferred. A STATUS response reports every field as it is held in
+the cycle in which its header is decoded, OVERRUN included. An event, flag
+or count that the edge at the end of that cycle records shows in a later
+STATUS only.
 
 2.5 Acceptance and stalls
 -------------------------
@@ -242,8 +249,12 @@ the register map. Other addresses are field errors.
 =======  ======  ==========  =====================================================
 Address  Name    Access      Description
 =======  ======  ==========  =====================================================
-0x00     ERROR   write 1     bits [5:0]: a 1 clears that error flag (section 5)
+0x00     ERROR   write 1     bits [6:0]: a 1 clears that error flag (section 5),
+                             and bits [31:7] are ignored
 =======  ======  ==========  =====================================================
+
+In the frozen design of release 1.5 the ERROR register clears bits [5:0]
+only, and bit 6 is ignored like bits [31:7].
 
 The error flags, event count and handled event number are read through the
 STATUS response.
@@ -252,7 +263,8 @@ STATUS response.
 ===============================
 
 The following table lists the error flags. A flag is set when its error is
-found and stays set until cleared through the ERROR register or by reset.
+found and stays set until cleared through the ERROR register or by reset. A
+flag that is set in the cycle of a write that clears it stays set.
 
 ===  =========  ============================================================================
 Bit  Flag       Set when
@@ -265,17 +277,20 @@ Bit  Flag       Set when
 3    FIELD      a header or register address held a field out of range
 4    SHORT      TLAST came before the last word of a packet
 5    LONG       the last word of a packet came without TLAST
+6    OVERRUN    the event count reached or passed the last event number handled, so that
+                256 or more events are unhandled (5.1), in the ECO build of release 1.5 only
 ===  =========  ============================================================================
 
-Each step end and each packet error (flags 2 to 5) is an event. The event
-count is an 8-bit counter that advances by one for each event, wrapping from
-255 to 0; if two events fall in one cycle it advances by two. ``irq`` is high
-whenever the event count differs from the last event number handled, which
-reset sets to 0 and IRQ_CLEAR sets to its header's bits [7:0]. A host clears
-the interrupt by sending the event count it has read and handled. An event
-that arrives after that count was read leaves ``irq`` high. If 256 events go
-unhandled the counts match again and ``irq`` falls; a host must not let this
-happen.
+Each step end and each packet error (flags 2 to 5) is an event. A cycle
+holds at most one step end and one packet error, so it holds 0, 1 or 2
+events. The event count is an 8-bit counter that advances by the number of
+events in each cycle, wrapping from 255 to 0. ``irq`` is high whenever the
+event count differs from the last event number handled, which reset sets to
+0 and IRQ_CLEAR sets to its header's bits [7:0]. A host clears the interrupt
+by sending the event count it has read and handled. An event that arrives
+after that count was read leaves ``irq`` high. When 256 events are
+unhandled the counts are equal again and ``irq`` falls. The OVERRUN flag
+records this (section 5.1).
 
 After a pivot error no further job is given to the lanes, the jobs that
 they hold run to their end, and the step then ends as section 2.5 states. The
@@ -287,8 +302,7 @@ step has ended when it does.
 A NONFINITE result does not stop the step. After a pivot error the lanes
 finish their jobs on undefined S⁻¹ data, so NONFINITE is undefined from the
 error until the host clears it. This includes the report of a step that was
-started behind the failing one without a clear in between. A flag that is
-set in the cycle of a write that clears it stays set.
+started behind the failing one without a clear in between.
 
 Packet errors are handled as follows.
 
@@ -304,6 +318,78 @@ Packet errors are handled as follows.
   following words up to and including the next word with TLAST are discarded.
   For a class without payload, LONG is recorded when the header is decoded,
   so a STATUS without TLAST reports the flags from before its own error.
+
+5.1 Overrun
+-----------
+
+OVERRUN (flag 6) is part of the top that the ECO of release 1.5 builds. The
+frozen design of release 1.5, which is the base layout of that ECO, keeps
+the logic of release 1.4 and lacks the flag. In the frozen design status
+bit 14 reads 0 and bit 6 of an ERROR write has no effect, so a host that
+lets 256 events go unhandled is never told, and it must not let this
+happen. The rest of section 5 holds for both.
+
+At each rising edge of ``clk``, let c be the event count before the edge
+and d the number of events in the cycle that the edge ends (0, 1 or 2).
+Let h be the last event number handled after that cycle's IRQ_CLEAR, which
+is the IRQ_CLEAR header's bits [7:0] if an IRQ_CLEAR header is decoded in
+the cycle and the held number otherwise. The edge sets OVERRUN when either
+of the following holds:
+
+- d >= 1 and h = (c + 1) mod 256
+- d = 2 and h = (c + 2) mod 256
+
+The count then becomes equal to h or passes it, which leaves 256 or more
+events unhandled. OVERRUN is not an event. It does not advance the event
+count, and the event count, ``irq`` and every other flag behave as in
+release 1.4. With 256 events unhandled ``irq`` is therefore low and OVERRUN
+is set. OVERRUN is cleared by an ERROR write with bit 6 set and by reset.
+
+The following table gives the outcome at the limit. u is the number of
+unhandled events that the counts show before the edge, (c − h) mod 256,
+with h as above.
+
+====================================  ===  ===  ===========  =====================
+Case                                  u    d    OVERRUN      After the edge
+====================================  ===  ===  ===========  =====================
+255th unhandled event                 254  1    not set      u = 255, ``irq`` high
+256th unhandled event                 255  1    set          u = 0, ``irq`` low
+257th unhandled event                 0    1    as it was    u = 1, ``irq`` high
+Two events, 253 unhandled             253  2    not set      u = 255
+Two events, 254 unhandled             254  2    set          u = 0
+Two events, 255 unhandled             255  2    set          u = 1
+====================================  ===  ===  ===========  =====================
+
+In the last row the count passes h to leave 257 events unhandled. After the
+256th event OVERRUN stays set until it is cleared. Cleared with the events
+still unhandled, it is set again when the count next reaches or passes h,
+256 events after it last did.
+
+The following table gives the outcome of the cases that meet at the flag.
+
+======================================================  ==================================================
+Case                                                    Outcome
+======================================================  ==================================================
+IRQ_CLEAR in the cycle of an event                      h is the IRQ_CLEAR's number, as for ``irq``, so
+                                                        an IRQ_CLEAR with the event count held in that
+                                                        cycle leaves 1 event unhandled and does not set
+                                                        OVERRUN
+IRQ_CLEAR without TLAST                                 its LONG event falls in the cycle of the
+                                                        IRQ_CLEAR and is compared with the new h
+IRQ_CLEAR with a number that the count has not reached  the counts show 256 − ((h − c) mod 256) unhandled
+                                                        events, and OVERRUN is set by the event that
+                                                        brings the count to h or past it
+ERROR write with bit 6 in a cycle that sets OVERRUN     OVERRUN stays set
+ERROR write with bit 6 in any other cycle               OVERRUN is cleared, also in the cycle of an event
+                                                        that does not set it
+ERROR write whose payload word lacks TLAST              its LONG event falls in the cycle of the write
+ERROR write of 0xFFFFFFC0                               clears OVERRUN alone and leaves flags 0 to 5 as
+                                                        they are
+Reset                                                   clears OVERRUN with the other flags (section 3)
+======================================================  ==================================================
+
+The hardware cannot tell a handled number ahead of the count from many
+unhandled events, so a host must only send an event count that it has read.
 
 6. Meeting cases
 ================
