@@ -2,8 +2,8 @@
 # ---------------------------------------------------------------------------
 # selftest.py : checks of the reference model and the Cholesky program
 # ---------------------------------------------------------------------------
-"""Checks of the reference model, the Cholesky program, the diagonal floor
-and the cycle model.
+"""Checks of the reference model, the Cholesky program, the diagonal floor,
+the cycle model and the event logic.
 
     python3 model/selftest.py          # exit status 1 on any failure
     python3 model/selftest.py --quick  # fewer random cases
@@ -15,6 +15,7 @@ import ctypes.util
 import math
 import os
 import random
+import subprocess
 import sys
 import traceback
 from fractions import Fraction
@@ -26,6 +27,7 @@ import kcp_fp32 as fp
 import kcp_model as km
 import kcp_chol_gen as chol
 import kcp_schedule as sched
+import kcp_events as ke
 
 CHECKS = []
 
@@ -858,6 +860,413 @@ def cycle_model_pivot():
 
 
 # ---------------------------------------------------------------------------
+# Event, flag and overrun checks
+# ---------------------------------------------------------------------------
+
+OVERRUN_BIT = 1 << ke.OVERRUN
+HANDLED_STARTS = (0, 1, 100, 254, 255)
+
+
+def prepared(handled, unhandled, overrun=True):
+    """Event logic after an IRQ_CLEAR of `handled` and `unhandled` events,
+    with every flag but CLASS clear."""
+    logic = ke.EventLogic(overrun)
+    for _ in range(handled):
+        logic.clock(ke.Cycle(packet_error=ke.CLASS))
+    logic.clock(ke.Cycle(irq_clear=handled))
+    logic.clock(ke.Cycle(error_write=0x7F))
+    for _ in range(unhandled):
+        logic.clock(ke.Cycle(packet_error=ke.CLASS))
+    return logic
+
+
+def expect_state(bad, name, logic, unhandled, overrun, irq=None):
+    if irq is None:
+        irq = int(unhandled != 0)
+    got = (logic.unhandled(), logic.flag(ke.OVERRUN), logic.irq)
+    if got != (unhandled, int(overrun), irq):
+        bad.append('%s: unhandled %d, OVERRUN %d, irq %d; expected %d, %d, %d'
+                   % ((name,) + got + (unhandled, int(overrun), irq)))
+
+
+@check
+def overrun_single_events():
+    bad = []
+    for start in HANDLED_STARTS:
+        name = 'handled %d' % start
+        logic = prepared(start, 254)
+        expect_state(bad, name + ', 254 unhandled', logic, 254, False)
+        logic.clock(ke.Cycle(packet_error=ke.CLASS))
+        expect_state(bad, name + ', 255 unhandled', logic, 255, False)
+        logic.clock(ke.Cycle(step_end=True))
+        expect_state(bad, name + ', 256 unhandled', logic, 0, True)
+        if logic.count != start:
+            bad.append('%s: count %d after 256 events' % (name, logic.count))
+        logic.clock(ke.Cycle(packet_error=ke.FIELD))
+        expect_state(bad, name + ', 257 unhandled', logic, 1, True)
+
+        # cleared with the events unhandled, set again 256 events later
+        logic.clock(ke.Cycle(error_write=OVERRUN_BIT))
+        expect_state(bad, name + ', cleared at 257', logic, 1, False)
+        for _ in range(254):
+            logic.clock(ke.Cycle(packet_error=ke.CLASS))
+        expect_state(bad, name + ', 511 unhandled', logic, 255, False)
+        logic.clock(ke.Cycle(packet_error=ke.CLASS))
+        expect_state(bad, name + ', 512 unhandled', logic, 0, True)
+    return bad
+
+
+@check
+def overrun_two_events():
+    bad = []
+    for start in HANDLED_STARTS:
+        for unhandled, want in ((252, False), (253, False), (254, True), (255, True)):
+            name = 'handled %d, two events at %d unhandled' % (start, unhandled)
+            logic = prepared(start, unhandled)
+            logic.clock(ke.Cycle(step_end=True, packet_error=ke.SHORT))
+            expect_state(bad, name, logic, (unhandled + 2) % 256, want)
+            if logic.count != (start + unhandled + 2) % 256:
+                bad.append('%s: count %d' % (name, logic.count))
+    return bad
+
+
+@check
+def overrun_irq_clear_in_event_cycle():
+    bad = []
+    for start in HANDLED_STARTS:
+        # The held number would set the flag, and the new number does not.
+        for unhandled in (0, 10, 254, 255):
+            name = 'handled %d, %d unhandled, clear with the count' % (start, unhandled)
+            logic = prepared(start, unhandled)
+            logic.clock(ke.Cycle(step_end=True, irq_clear=logic.count))
+            expect_state(bad, name + ' at a step end', logic, 1, False)
+            logic = prepared(start, unhandled)
+            logic.clock(ke.Cycle(packet_error=ke.LONG, irq_clear=logic.count))
+            expect_state(bad, name + ' and its own LONG', logic, 1, False)
+            if not logic.flag(ke.LONG):
+                bad.append('%s: LONG not set' % name)
+
+        # a number one ahead, taken in the cycle of an event
+        logic = prepared(start, 3)
+        logic.clock(ke.Cycle(step_end=True, irq_clear=(logic.count + 1) % 256))
+        expect_state(bad, 'handled %d, clear one ahead at a step end' % start, logic, 0, True)
+        logic = prepared(start, 3)
+        logic.clock(ke.Cycle(step_end=True, packet_error=ke.LONG,
+                             irq_clear=(logic.count + 2) % 256))
+        expect_state(bad, 'handled %d, clear two ahead at two events' % start, logic, 0, True)
+    return bad
+
+
+@check
+def overrun_error_write_in_set_cycle():
+    bad = []
+    for start in HANDLED_STARTS:
+        name = 'handled %d' % start
+        logic = prepared(start, 255)
+        logic.clock(ke.Cycle(step_end=True, error_write=OVERRUN_BIT))
+        expect_state(bad, name + ', clear in the cycle of the 256th event', logic, 0, True)
+
+        logic = prepared(start, 255)
+        logic.clock(ke.Cycle(packet_error=ke.LONG, error_write=0x7F))
+        expect_state(bad, name + ', full clear with its own LONG as the 256th', logic, 0, True)
+        if logic.flags != OVERRUN_BIT | (1 << ke.LONG):
+            bad.append('%s: flags %s after a full clear with its own LONG'
+                       % (name, format(logic.flags, '07b')))
+
+        # an event that does not set it leaves the clear to act
+        logic.clock(ke.Cycle(step_end=True, error_write=OVERRUN_BIT))
+        expect_state(bad, name + ', clear in the cycle of the 257th event', logic, 1, False)
+        logic.clock(ke.Cycle(packet_error=ke.LONG, error_write=0xFFFFFFFF))
+        if logic.flags != 1 << ke.LONG:
+            bad.append('%s: flags %s after a write of all ones with its own LONG'
+                       % (name, format(logic.flags, '07b')))
+    logic = prepared(0, 256)
+    logic.clock(ke.Cycle(error_write=OVERRUN_BIT))
+    expect_state(bad, 'clear without an event', logic, 0, False)
+    return bad
+
+
+def all_flags(overrun=True):
+    logic = prepared(0, 255, overrun)
+    logic.clock(ke.Cycle(step_end=True, pivot=True, packet_error=ke.FIELD, nonfinite=True))
+    logic.clock(ke.Cycle(packet_error=ke.SHORT))
+    logic.clock(ke.Cycle(packet_error=ke.LONG))
+    return logic
+
+
+@check
+def overrun_error_write_bits():
+    bad = []
+    for payload, left in ((0xFFFFFFC0, 0x3F), (0x00000040, 0x3F), (0x0000003F, OVERRUN_BIT),
+                          (0xFFFFFF80, 0x7F), (0x00000000, 0x7F), (0xFFFFFFFF, 0x00),
+                          (0x80000001, 0x7E), (0x00000041, 0x3E)):
+        logic = all_flags()
+        if logic.flags != 0x7F:
+            bad.append('flags %s before the write' % format(logic.flags, '07b'))
+        logic.clock(ke.Cycle(error_write=payload))
+        if logic.flags != left:
+            bad.append('ERROR write %08x leaves %s, expected %s'
+                       % (payload, format(logic.flags, '07b'), format(left, '07b')))
+    return bad
+
+
+@check
+def overrun_handled_ahead():
+    bad = []
+    for start in (0, 7, 250):
+        for ahead in (1, 2, 5, 128, 255):
+            name = 'count %d, handled %d ahead' % (start, ahead)
+            logic = prepared(start, 0)
+            logic.clock(ke.Cycle(irq_clear=(start + ahead) % 256))
+            expect_state(bad, name, logic, 256 - ahead, False)
+            for _ in range(ahead - 1):
+                logic.clock(ke.Cycle(step_end=True))
+            expect_state(bad, name + ', one short', logic, 255, False)
+            logic.clock(ke.Cycle(step_end=True))
+            expect_state(bad, name + ', count reaches it', logic, 0, True)
+
+            # two events a cycle reach it or step over it
+            logic = prepared(start, 0)
+            logic.clock(ke.Cycle(irq_clear=(start + ahead) % 256))
+            for _ in range((ahead - 1) // 2):
+                logic.clock(ke.Cycle(step_end=True, packet_error=ke.CLASS))
+            odd = ahead % 2
+            expect_state(bad, name + ', pairs, one short', logic, 254 + odd, False)
+            logic.clock(ke.Cycle(step_end=True, packet_error=ke.CLASS))
+            expect_state(bad, name + ', pairs, reached or passed', logic, odd, True)
+    return bad
+
+
+@check
+def overrun_reset():
+    bad = []
+    logic = all_flags()
+    logic.clock(ke.Cycle(irq_clear=77))
+    logic.clock(ke.Cycle(reset=True))
+    if (logic.count, logic.handled, logic.flags, logic.irq, logic.status_word()) != (0, 0, 0, 0, 0):
+        bad.append('after reset: count %d, handled %d, flags %s, irq %d, status %08x'
+                   % (logic.count, logic.handled, format(logic.flags, '07b'), logic.irq,
+                      logic.status_word()))
+    for _ in range(255):
+        logic.clock(ke.Cycle(packet_error=ke.CLASS))
+    expect_state(bad, '255 events after reset', logic, 255, False)
+    logic.clock(ke.Cycle(packet_error=ke.CLASS))
+    expect_state(bad, '256 events after reset', logic, 0, True)
+    for word in ('reset step', 'reset clear=1', 'reset error=0x40', 'reset nonfinite', 'reset long'):
+        try:
+            ke.parse_line(word)
+            bad.append('%r taken as a cycle' % word)
+        except ValueError:
+            pass
+    return bad
+
+
+@check
+def overrun_status_word():
+    bad = []
+    logic = all_flags()
+    logic.clock(ke.Cycle(irq_clear=0x5A))
+    want = (logic.count << 24) | (0x5A << 16) | (1 << 14) | (0x3F << 8) | 1
+    if logic.status_word() != want:
+        bad.append('status %08x, expected %08x' % (logic.status_word(), want))
+    if logic.status_word(copy=1, running=1) != want | 6:
+        bad.append('copy and running bits: %08x' % logic.status_word(copy=1, running=1))
+    for flag in range(7):
+        logic = ke.EventLogic()
+        logic.flags = 1 << flag
+        bit = 14 if flag == ke.OVERRUN else 8 + flag
+        if logic.status_word() != 1 << bit:
+            bad.append('flag %d alone gives status %08x' % (flag, logic.status_word()))
+    return bad
+
+
+@check
+def overrun_frozen_design():
+    bad = []
+    logic = all_flags(overrun=False)
+    if logic.flags != 0x3F or logic.status_word() & 0xC000:
+        bad.append('frozen design: flags %s, status %08x'
+                   % (format(logic.flags, '07b'), logic.status_word()))
+    logic.clock(ke.Cycle(error_write=0xFFFFFFC0))
+    if logic.flags != 0x3F:
+        bad.append('frozen design: ERROR write of ffffffc0 leaves %s' % format(logic.flags, '07b'))
+
+    rng = random.Random(31)
+    eco = ke.EventLogic()
+    frozen = ke.EventLogic(overrun=False)
+    overruns = 0
+    for index in range(6000):
+        cycle = random_event_cycle(rng, eco.count)
+        eco.clock(cycle)
+        frozen.clock(cycle)
+        overruns += eco.flag(ke.OVERRUN)
+        if ((frozen.count, frozen.handled, frozen.irq, frozen.flags)
+                != (eco.count, eco.handled, eco.irq, eco.flags & 0x3F)):
+            bad.append('cycle %d: frozen %08x, ECO %08x' % (index, frozen.status_word(), eco.status_word()))
+        if frozen.status_word() & (1 << 14):
+            bad.append('cycle %d: frozen status bit 14 set' % index)
+    if not overruns:
+        bad.append('the random cycles never set OVERRUN')
+    return bad
+
+
+def random_event_cycle(rng, count):
+    """One random cycle. IRQ_CLEAR and reset are rare, so that runs of 256
+    unhandled events are common."""
+    if rng.random() < 0.001:
+        return ke.Cycle(reset=True)
+    step_end = rng.random() < 0.4
+    fields = {'step_end': step_end, 'pivot': step_end and rng.random() < 0.2,
+              'nonfinite': rng.random() < 0.05}
+    if rng.random() < 0.5:
+        fields['packet_error'] = rng.choice(ke.PACKET_ERRORS)
+    decoded = rng.random()
+    if decoded < 0.002:
+        fields['irq_clear'] = rng.getrandbits(8)
+    elif decoded < 0.005:
+        fields['irq_clear'] = count
+    elif decoded < 0.015:
+        fields['error_write'] = rng.choice([0x40, 0x7F, 0xFFFFFFC0, rng.getrandbits(32)])
+    if 'irq_clear' in fields or 'error_write' in fields:
+        if 'packet_error' in fields:
+            fields['packet_error'] = ke.LONG
+    return ke.Cycle(**fields)
+
+
+class ReferenceEvents:
+    """The rule as the count stepping through each number up to its new
+    value, with one flag a list entry and the status word built as text."""
+
+    def __init__(self, overrun=True):
+        self.overrun = overrun
+        self.restart()
+
+    def restart(self):
+        self.count = 0
+        self.handled = 0
+        self.flags = [False] * 7
+
+    def edge(self, cycle):
+        if cycle.reset:
+            self.restart()
+            return
+        events = int(cycle.step_end) + int(cycle.packet_error is not None)
+        if cycle.irq_clear is not None:
+            self.handled = cycle.irq_clear
+        steps = [(self.count + k) % 256 for k in range(1, events + 1)]
+        found = set()
+        if cycle.step_end and cycle.pivot:
+            found.add(0)
+        if cycle.nonfinite:
+            found.add(1)
+        if cycle.packet_error is not None:
+            found.add(cycle.packet_error)
+        if self.overrun and self.handled in steps:
+            found.add(6)
+        written = cycle.error_write if cycle.error_write is not None else 0
+        for flag in range(7 if self.overrun else 6):
+            if (written >> flag) & 1:
+                self.flags[flag] = False
+        for flag in found:
+            self.flags[flag] = True
+        self.count = (self.count + events) % 256
+
+    def status(self):
+        flags = ''.join('1' if self.flags[flag] else '0' for flag in range(5, -1, -1))
+        text = '{:08b}{:08b}0{:d}{}00000{}{:d}'.format(self.count, self.handled, self.flags[6], flags,
+                                                       '00', self.count != self.handled)
+        return int(text, 2)
+
+
+@check
+def overrun_random_against_reference(count):
+    rng = random.Random(32)
+    bad = []
+    for overrun in (True, False):
+        model = ke.EventLogic(overrun)
+        reference = ReferenceEvents(overrun)
+        sets = 0
+        for index in range(count):
+            cycle = random_event_cycle(rng, model.count)
+            before = model.flag(ke.OVERRUN)
+            model.clock(cycle)
+            reference.edge(cycle)
+            sets += model.flag(ke.OVERRUN) and not before
+            if model.status_word() != reference.status():
+                bad.append('overrun %s, cycle %d %r: status %08x, reference %08x'
+                           % (overrun, index, cycle, model.status_word(), reference.status()))
+                break
+        if overrun and sets < count // 2000:
+            bad.append('OVERRUN set only %d times in %d random cycles' % (sets, count))
+    return bad
+
+
+CYCLE_FILE = """# 256 unhandled events, then the cases of one cycle
+254 class
+step long            # two events at 254 unhandled
+idle
+error=0x40
+2 step
+clear=1 step         # clear with the count held
+pivot field nonfinite
+error=0xFFFFFFC0
+reset
+"""
+
+
+@check
+def overrun_cycle_file():
+    bad = []
+    cycles = ke.read_cycles(CYCLE_FILE.splitlines())
+    want = ([ke.Cycle(packet_error=ke.CLASS)] * 254 +
+            [ke.Cycle(step_end=True, packet_error=ke.LONG), ke.Cycle(),
+             ke.Cycle(error_write=0x40), ke.Cycle(step_end=True), ke.Cycle(step_end=True),
+             ke.Cycle(irq_clear=1, step_end=True),
+             ke.Cycle(step_end=True, pivot=True, packet_error=ke.FIELD, nonfinite=True),
+             ke.Cycle(error_write=0xFFFFFFC0), ke.Cycle(reset=True)])
+    read = [repr(cycle) for cycle in cycles]
+    listed = [repr(cycle) for cycle in want]
+    if read != listed:
+        first = next((i for i, (a, b) in enumerate(zip(read, listed)) if a != b), min(len(read), len(listed)))
+        bad.append('cycle file read as %d cycles, expected %d, first difference at cycle %d'
+                   % (len(read), len(listed), first))
+    words = ke.status_words(cycles)
+    expected = {253: 0xFE000401, 254: 0x00006400, 255: 0x00006400, 256: 0x00002400,
+                257: 0x01002401, 258: 0x02002401, 259: 0x03012401, 260: 0x05012F01,
+                261: 0x05012F01, 262: 0x00000000}
+    for index, word in expected.items():
+        if index >= len(words) or words[index] != word:
+            bad.append('cycle %d: status %s, expected %08x'
+                       % (index, '%08x' % words[index] if index < len(words) else 'none', word))
+    frozen = ke.status_words(cycles, overrun=False)
+    if frozen[254] != 0x00002400 or frozen[256] != 0x00002400 or frozen[261] != 0x05012F01:
+        bad.append('frozen design: status %08x, %08x, %08x' % (frozen[254], frozen[256], frozen[261]))
+
+    script = os.path.join(HERE, 'kcp_events.py')
+    for flags, reference in (([], words), (['--frozen'], frozen)):
+        run = subprocess.run([sys.executable, script] + flags, input=CYCLE_FILE,
+                             capture_output=True, text=True)
+        printed = run.stdout.split()
+        if run.returncode != 0 or printed != ['%08x' % word for word in reference]:
+            bad.append('kcp_events.py %s: exit %d, %d lines, first difference at %s'
+                       % (' '.join(flags), run.returncode, len(printed),
+                          next((i for i, (a, b) in enumerate(zip(printed, reference))
+                                if a != '%08x' % b), None)))
+    for line in ('clear=3 error=1', 'class field', 'step pivot', 'short clear=0', 'bogus',
+                 'clear=256', 'error=0x100000000'):
+        try:
+            ke.parse_line(line)
+            bad.append('%r taken as a cycle' % line)
+        except ValueError:
+            pass
+    run = subprocess.run([sys.executable, script], input='class\nclass field\n',
+                         capture_output=True, text=True)
+    if run.returncode == 0:
+        bad.append('kcp_events.py passed a cycle with two packet errors')
+    return bad
+
+
+# ---------------------------------------------------------------------------
 # Runner
 # ---------------------------------------------------------------------------
 
@@ -874,6 +1283,7 @@ def main():
         'program_against_loops': 40 if args.quick else 400,
         'step_against_flat': 3 if args.quick else 8,
         'floor_comparison': 2000 if args.quick else 20000,
+        'overrun_random_against_reference': 20000 if args.quick else 200000,
     }
     passed = failed = 0
     for function in CHECKS:
