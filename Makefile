@@ -418,4 +418,5 @@ FORCE:
 -include eco/eco.mk
 -include tests/formal/formal.mk
 -include tests/unit/unit.mk
+-include tests/unit/overrun.mk
 -include flow/common/handoff.mk
