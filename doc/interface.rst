@@ -256,8 +256,10 @@ Address  Name    Access      Description
 In the frozen design of release 1.5 the ERROR register clears bits [5:0]
 only, and bit 6 is ignored like bits [31:7].
 
-The error flags, event count and handled event number are read through the
-STATUS response.
+A REG_WRITE takes effect at the edge that ends the cycle in which its
+payload word is decoded. A LONG error found on that word is an event of the
+same cycle. The error flags, event count and handled event number are read
+through the STATUS response.
 
 5. Errors, events and interrupt
 ===============================
