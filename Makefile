@@ -62,6 +62,7 @@ EXTRA_GDS     :=
 # Further files that every stage of the level reads (macro views), hashed by
 # content into each stamp
 LEVEL_INPUTS :=
+SPARE_INPUTS ?=
 CTS_INPUTS   ?=
 GROUTE_INPUTS ?=
 ECO_INPUTS    ?=
@@ -130,7 +131,7 @@ endef
 $(eval $(call layout_stage,2_1_floorplan,$(FLOORPLAN_DB),$(SYNTH_NETLIST),floorplan.tcl))
 $(eval $(call layout_stage,2_2_scan_swap,$(SCAN_DB),$(FLOORPLAN_DB),scan_swap.tcl))
 $(eval $(call layout_stage,3_1_place_global,$(GLOBAL_DB),$(SCAN_DB),place_global.tcl))
-$(eval $(call layout_stage,3_2_scan_chains,$(CHAINS_DB),$(GLOBAL_DB),scan_chains.tcl))
+$(eval $(call layout_stage,3_2_scan_chains,$(CHAINS_DB),$(GLOBAL_DB),scan_chains.tcl,flow/common/spare_cells.tcl $(SPARE_INPUTS)))
 $(eval $(call layout_stage,3_3_repair,$(REPAIR_DB),$(CHAINS_DB),repair.tcl,flow/common/scan_enable.tcl))
 $(eval $(call layout_stage,3_4_place_detail,$(PLACED_DB),$(REPAIR_DB),place_detail.tcl))
 

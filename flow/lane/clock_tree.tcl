@@ -64,6 +64,9 @@ clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 -buf_list $clock_buffe
     -max_skew $max_skew -max_slew $max_slew -sink_clustering_size 32
 report_cts -out_file $reports/4_1_cts.rpt
 
+# The spare flops are sinks now, and no repair may size or move them.
+set_dont_touch [get_cells spare_*_flop]
+
 # ------------------------------------------------------------------------------
 # Port budgets and repair
 # ------------------------------------------------------------------------------

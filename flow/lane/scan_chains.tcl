@@ -10,6 +10,16 @@ set block [ord::get_db_block]
 set chains 4
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+# The clusters go in before the chains are stitched, so that each spare flop
+# joins a chain like every other scan flop. Its D takes the cluster's tie and
+# its scan enable the scan_en net, and the stitch below gives it SCD.
+
+source flow/common/spare_cells.tcl
+insert_spares [dict create core [list [spare_core]]] $::env(REPORT_DIR)/3_2_spare_cells.rpt
+
+# ------------------------------------------------------------------------------
 # Order
 # ------------------------------------------------------------------------------
 # The flops are cut into four vertical strips of equal count, one chain each,

@@ -312,6 +312,9 @@ clock_tree_synthesis -clk_nets $tap_nets -buf_list $leaf_buffers \
     -root_buf sky130_fd_sc_hd__clkbuf_16 -max_skew $leaf_skew -apply_ndr none
 report_cts -out_file $reports/4_1_cts.rpt
 
+# The spare flops are sinks now, and no repair may size or move them.
+set_dont_touch [get_cells spare_*_flop]
+
 # The tree builder legalizes the registers that it drives, so later moves
 # count from here.
 legalize_begin

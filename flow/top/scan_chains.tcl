@@ -15,6 +15,17 @@ set chains_per_lane 4
 set lockup_master   sky130_fd_sc_hd__dlxtn_1
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+# The clusters go in before the chains are stitched, so that each spare flop
+# joins a chain like every other scan flop. Its D takes the cluster's tie and
+# its scan enable the scan_en net, and the stitch below gives it SCD.
+
+source flow/common/spare_cells.tcl
+source flow/top/spare_places.tcl
+insert_spares [spare_places] $::env(REPORT_DIR)/3_2_spare_cells.rpt
+
+# ------------------------------------------------------------------------------
 # Structure
 # ------------------------------------------------------------------------------
 # Chain 4L+i enters at scan_in[4L+i], which the netlist already joins to lane

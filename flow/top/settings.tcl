@@ -13,3 +13,31 @@ set_routing_layers -signal met1-met5 -clock met3-met5
 # lane.
 set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0 \
     sky130_fd_sc_hd__a21boi_0 sky130_fd_sc_hd__o21ai_0} -left 1 -right 1
+
+# Spare cells
+# Each mix lists its kinds by function and cell, the flop first. Every logic
+# cell must lie within spare_reach um of a spare flop. Full clusters stand in
+# the south band west of the first channel, over the packet interface, and
+# small ones everywhere else. The strip, gap and band edge regions of the
+# banks hold their registers at a tenth of their area and stay open to
+# spares; every other region is closed to them.
+set spare_mixes {
+    full  {flop sdfxtp_1 inv inv_4 buf buf_4 nand2 nand2_1 nor2 nor2_1 xnor2 xnor2_1
+           a21oi a21oi_1 o21ai o21ai_1 mux2 mux2_1 delay dlygate4sd3_1 diode diode_2}
+    small {flop sdfxtp_1 inv inv_2 nand2 nand2_1 nor2 nor2_1}
+}
+set spare_reach 100.0
+set spare_open_regions {edge_strip_* east_gap_* band_edge_*}
+# Region letter, place, rows, columns, mixes in turn, and whether a point
+# needs logic within reach. Repair puts repeaters in the corridors and gaps
+# after the spares are placed, so every point there gets a cluster.
+set spare_grids {
+    s south_west 2  6 full  logic
+    s south_east 2 18 small logic
+    n north_low  1 19 small logic
+    n north_high 1 19 small logic
+    e strips     1 17 small logic
+    c corridors  5  1 small always
+    c bank_ends  3  1 small always
+    g gaps       2  1 small always
+}

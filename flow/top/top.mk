@@ -62,6 +62,7 @@ export EXTRA_LIBS_FF := $(SRAM_LIB) $(call lane_lib,ff_n40C_1v95)
 export EXTRA_LIBS_TT := $(SRAM_LIB) $(call lane_lib,tt_025C_1v80)
 
 LEVEL_INPUTS := $(TOP_VIEWS)
+SPARE_INPUTS  := flow/top/spare_places.tcl
 CTS_INPUTS    := flow/top/clock_levels.tcl flow/top/legalize.tcl
 GROUTE_INPUTS := flow/common/clock_report.tcl flow/top/clock_levels.tcl flow/top/legalize.tcl \
                  flow/common/late_nets.tcl flow/top/north_writes.tcl tools/route_hooks.tcl
