@@ -76,6 +76,7 @@ proc spare_map {open_regions} {
             spare_add_span [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
     }
+    set ::spare_regions {}
     foreach region [$block getRegions] {
         set open 0
         foreach pattern $open_regions {
@@ -84,10 +85,25 @@ proc spare_map {open_regions} {
             }
         }
         if {$open} {
+            lappend ::spare_regions $region
             continue
         }
         foreach box [$region getBoundaries] {
             spare_add_span [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+}
+
+# A spare inside an open region joins it, so that a repair beside the spare
+# (an antenna buffer at its input, say) is placed in the region too.
+proc spare_join_region {inst} {
+    lassign [spare_box $inst] x1 y1 x2 y2
+    foreach region $::spare_regions {
+        foreach box [$region getBoundaries] {
+            if {$x1 >= [$box xMin] && $x2 <= [$box xMax] && $y1 >= [$box yMin] && $y2 <= [$box yMax]} {
+                $region addInst $inst
+                return
+            }
         }
     }
 }
@@ -144,46 +160,76 @@ proc spare_take {width target_x target_y window} {
 # Clusters
 # ------------------------------------------------------------------------------
 
-# Logic cells by 100 um bins, for the test of logic near a grid point
-proc spare_logic_bins {} {
+# Cells by 100 um bins, each as {x y clock}: logic cells, or the registers
+# with the net on their clock pin
+proc spare_bins {kind} {
     set bins [dict create]
     set size [spare_dbu 100.0]
     foreach inst [[ord::get_db_block] getInsts] {
-        if {![spare_is_logic $inst]} {
+        set clock ""
+        if {$kind eq "registers"} {
+            set master [$inst getMaster]
+            set pin [$inst findITerm CLK]
+            if {![$master isSequential] || [string match *dlclkp* [$master getName]] || $pin eq "NULL"
+                || [$pin getNet] eq "NULL" || [string match spare_* [$inst getName]]} {
+                continue
+            }
+            set clock [$pin getNet]
+        } elseif {![spare_is_logic $inst]} {
             continue
         }
         lassign [spare_box $inst] x1 y1 x2 y2
         set x [expr {($x1 + $x2) / 2}]
         set y [expr {($y1 + $y2) / 2}]
-        dict lappend bins [list [expr {$x / $size}] [expr {$y / $size}]] [list $x $y]
+        dict lappend bins [list [expr {$x / $size}] [expr {$y / $size}]] [list $x $y $clock]
     }
     return $bins
 }
 
-# Distance in um from a point to the nearest logic cell centre, up to 300 um
-proc spare_nearest_logic {bins x y} {
+# Nearest item of the bins to a point within 300 um: {distance_um clock}, or
+# {inf {}} where there is none
+proc spare_nearest {bins x y} {
     set size [spare_dbu 100.0]
     set best inf
+    set clock {}
     for {set i -3} {$i <= 3} {incr i} {
         for {set j -3} {$j <= 3} {incr j} {
             set key [list [expr {int($x / $size) + $i}] [expr {int($y / $size) + $j}]]
             if {![dict exists $bins $key]} {
                 continue
             }
-            foreach point [dict get $bins $key] {
-                set best [expr {min($best, hypot([lindex $point 0] - $x, [lindex $point 1] - $y))}]
+            foreach item [dict get $bins $key] {
+                set distance [expr {hypot([lindex $item 0] - $x, [lindex $item 1] - $y)}]
+                if {$distance < $best} {
+                    set best $distance
+                    set clock [lindex $item 2]
+                }
             }
         }
     }
-    expr {$best == inf ? inf : [spare_um $best]}
+    list [expr {$best == inf ? inf : [spare_um $best]}] $clock
+}
+
+# The clock of the register nearest to a spare flop. The flop hangs on the
+# leaf that serves its neighbours, free or gated, since a branch of its own
+# to each spare flop costs more clock power than the levels' goals leave. A
+# flop with no register within 300 um, in a corridor, takes the free clock.
+proc spare_flop_clock {registers inst} {
+    lassign [spare_box $inst] x1 y1 x2 y2
+    lassign [spare_nearest $registers [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] distance clock
+    if {$clock eq ""} {
+        set clock [[[ord::get_db_block] findBTerm clk] getNet]
+    }
+    return $clock
 }
 
 # Creates one cluster around a grid point: the flop as near the point as the
-# rows allow, the other cells as near the flop. Returns {flop_x flop_y} in um.
+# rows allow, the other cells as near the flop. Returns the flop's place in
+# um and its clock net.
 # The tie cell stands between the two kinds that follow the flop, with one
 # site free on each side: conb_1 breaks the kit's npc.2 rule beside several
 # cells, and its fixed neighbours keep the placer from filling those sites.
-proc spare_cluster {name mix point clock_net enable_net} {
+proc spare_cluster {name mix point registers enable_net} {
     set db    [ord::get_db]
     set block [ord::get_db_block]
     lassign $point x y
@@ -226,6 +272,7 @@ proc spare_cluster {name mix point clock_net enable_net} {
             $inst setOrient $orient
             $inst setLocation $site_x $row_y
             $inst setPlacementStatus LOCKED
+            spare_join_region $inst
             incr site_x [$master getWidth]
             if {$kind eq "tie"} {
                 incr site_x $step
@@ -244,7 +291,7 @@ proc spare_cluster {name mix point clock_net enable_net} {
                 } elseif {$kind eq "flop"} {
                     switch $pin {
                         D   { $iterm connect $tie_net }
-                        CLK { $iterm connect $clock_net }
+                        CLK { $iterm connect [spare_flop_clock $registers $inst] }
                         SCE { $iterm connect $enable_net }
                     }
                 } elseif {[$mterm getIoType] eq "INPUT"} {
@@ -256,7 +303,7 @@ proc spare_cluster {name mix point clock_net enable_net} {
                 lassign [spare_box $inst] x1 y1 x2 y2
                 set target_x [expr {($x1 + $x2) / 2}]
                 set target_y [expr {($y1 + $y2) / 2}]
-                set flop_at [list [spare_um $target_x] [spare_um $target_y]]
+                set flop_at [list [spare_um $target_x] [spare_um $target_y] [[[$inst findITerm CLK] getNet] getName]]
             }
             lappend ::spare_insts $inst
         }
@@ -275,10 +322,9 @@ proc spare_cluster {name mix point clock_net enable_net} {
 
 proc insert_spares {places report_file} {
     set block [ord::get_db_block]
-    set clock_net  [[$block findBTerm clk] getNet]
     set enable_net [[$block findBTerm scan_en] getNet]
-    if {$clock_net eq "NULL" || $enable_net eq "NULL"} {
-        error "spare_cells: clk or scan_en drives no net"
+    if {$enable_net eq "NULL"} {
+        error "spare_cells: scan_en drives no net"
     }
 
     # Placement holds the scan enable as one net until its tree is built. The
@@ -287,7 +333,8 @@ proc insert_spares {places report_file} {
     $enable_net setDoNotTouch 0
 
     spare_map $::spare_open_regions
-    set bins [spare_logic_bins]
+    set logic [spare_bins logic]
+    set registers [spare_bins registers]
     set ::spare_insts {}
     set clusters {}
     set numbers [dict create]
@@ -301,14 +348,14 @@ proc insert_spares {places report_file} {
                 for {set column 0} {$column < $columns} {incr column} {
                     set x [expr {$x1 + ($column + 0.5) * ($x2 - $x1) / $columns}]
                     set y [expr {$y1 + ($row + 0.5) * ($y2 - $y1) / $rows}]
-                    set nearest [spare_nearest_logic $bins [spare_dbu $x] [spare_dbu $y]]
+                    set nearest [lindex [spare_nearest $logic [spare_dbu $x] [spare_dbu $y]] 0]
                     if {$keep ne "always" && $nearest > $::spare_reach} {
                         continue
                     }
                     set mix [lindex $mixes [expr {($row + $column) % [llength $mixes]}]]
                     dict incr numbers $letter
                     set name [format "spare_%s%03d" $letter [expr {[dict get $numbers $letter] - 1}]]
-                    set flop [spare_cluster $name $mix [list $x $y] $clock_net $enable_net]
+                    set flop [spare_cluster $name $mix [list $x $y] $registers $enable_net]
                     lappend clusters [list $name $place $mix $x $y {*}$flop $nearest]
                 }
             }
@@ -361,12 +408,12 @@ proc spare_report {clusters file} {
     puts $report [format "%d clusters, %d spare cells and %d ties beside %d placed logic cells" \
         [llength $clusters] $cells $ties $logic]
     puts $report ""
-    puts $report [format "%-12s %-12s %-6s %9s %9s %9s %9s %12s" cluster place mix "grid x" "grid y" \
-        "flop x" "flop y" "logic (um)"]
+    puts $report [format "%-12s %-12s %-6s %9s %9s %9s %9s %12s  %s" cluster place mix "grid x" "grid y" \
+        "flop x" "flop y" "logic (um)" "flop clock"]
     foreach cluster $clusters {
-        lassign $cluster name place mix x y flop_x flop_y nearest
-        puts $report [format "%-12s %-12s %-6s %9.2f %9.2f %9.2f %9.2f %12s" [string range $name 6 end] \
-            $place $mix $x $y $flop_x $flop_y [expr {$nearest == inf ? "none" : [format %.1f $nearest]}]]
+        lassign $cluster name place mix x y flop_x flop_y clock nearest
+        puts $report [format "%-12s %-12s %-6s %9.2f %9.2f %9.2f %9.2f %12s  %s" [string range $name 6 end] \
+            $place $mix $x $y $flop_x $flop_y [expr {$nearest == inf ? "none" : [format %.1f $nearest]}] $clock]
     }
     puts $report ""
     puts $report [format "%-22s %-32s %10s %10s %6s" instance master "x (um)" "y (um)" orient]
