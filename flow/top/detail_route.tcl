@@ -61,10 +61,15 @@ if {[check_antennas -report_file $reports/5_2_antennas.rpt] > 0} {
         }
         set gate [$iterm getInst]
         lassign [$gate getLocation] x y
+        # A spare flop is held from every repair, and its scan input takes
+        # the buffer like any other: the flop itself keeps its cell and place.
+        set held [$gate isDoNotTouch]
+        $gate setDoNotTouch 0
         set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 \
             -load_pins [list [sta::db_to_sta_pin $iterm]] \
             -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
             -buffer_name antenna_buffer -net_name antenna_net]
+        $gate setDoNotTouch $held
         if {[$gate getRegion] ne "NULL"} {
             [$gate getRegion] addInst [sta::sta_to_db_inst $buffer]
         }

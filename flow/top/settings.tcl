@@ -29,15 +29,15 @@ set spare_mixes {
 set spare_reach 100.0
 set spare_open_regions {edge_strip_* east_gap_* band_edge_*}
 # Region letter, place, rows, columns, mixes in turn, and whether a point
-# needs logic within reach. Repair puts repeaters in the corridors and gaps
-# after the spares are placed, so every point there gets a cluster.
+# needs logic within reach. Repair puts repeaters in the corridors, gaps and
+# strips after the spares are placed, so every point there gets a cluster.
 set spare_grids {
     s south_west 2  6 full  logic
     s south_east 2 18 small logic
     n north_low  1 19 small logic
     n north_high 1 19 small logic
-    e strips     1 17 small logic
-    c corridors  5  1 small always
+    e strips     1 17 small always
+    c corridors  6  1 small always
     c bank_ends  3  1 small always
-    g gaps       2  1 small always
+    g gaps       3  1 small always
 }
