@@ -67,6 +67,45 @@ report_cts -out_file $reports/4_1_cts.rpt
 # The spare flops are sinks now, and no repair may size or move them.
 set_dont_touch [get_cells spare_*_flop]
 
+# Far leaves
+# The builder can stand a leaf beside its parent and reach its registers over
+# one long wire: in a trial of the lane with spare cells a leaf of the root
+# gate drove its 12 registers from 350 um away, at 151 ps of slew at tt, over
+# the 150 ps limit. A leaf whose registers all lie over 150 um from it moves
+# to their middle, so that its input carries the long wire instead.
+set far_leaf 150.0
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set moved_leaves 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match *clkbuf_leaf_* [[$driver getInst] getName]]} {
+        continue
+    }
+    set leaf [$driver getInst]
+    lassign [$driver getAvgXY] found leaf_x leaf_y
+    set xs {}
+    set ys {}
+    set nearest inf
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+        set nearest [expr {min($nearest, hypot($x - $leaf_x, $y - $leaf_y) / $dbu)}]
+    }
+    if {[llength $xs] && $nearest > $far_leaf} {
+        $leaf setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        incr moved_leaves
+    }
+}
+puts "clock_tree: $moved_leaves leaves moved to the middle of their registers"
+
 # ------------------------------------------------------------------------------
 # Port budgets and repair
 # ------------------------------------------------------------------------------
