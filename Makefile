@@ -378,7 +378,7 @@ check:
 # Sign-off of the block: each level from its RTL to GDS and the sign-off
 # command, the lane first, since the top reads its views and its signed-off
 # GDS, then the project's own checks of what the command does not measure.
-OWN_CHECKS := fourstate scan-shift latency flat-timing outline-check ir-drop toggle-coverage
+OWN_CHECKS := fourstate scan-shift latency flat-timing outline-check ir-drop toggle-coverage spare-reports
 
 signoff:
 	@failed=0; \
@@ -405,6 +405,54 @@ own-checks:
 	done; \
 	echo "own checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+# The report reads the routed level, the record of the spares as they were
+# inserted and the level's last whole sign-off run as they stand, and never
+# asks the flow to rebuild them, so a missing or stale input fails.
+
+SPARE_DEF    ?= $(FINAL_DEF)
+SPARE_RUN    ?= build/signoff/$(LEVEL)
+SPARE_RECORD := $(REPORTS)/3_2_spare_cells.rpt
+SPARE_BAD    := $(BUILD)/spares_bad
+
+spare_report = python3 scripts/spare_report.py --level $(LEVEL) --def $(1) --record $(SPARE_RECORD) \
+    --settings $(FLOW_DIR)/settings.tcl --signoff $(2) \
+    $(foreach lef,$(TECH_LEF) $(CELL_LEF) $(EXTRA_LEFS),--lef $(lef)) --report $(3)
+
+.PHONY: spare-report spare-reports spare-report-bad
+
+spare-report: $(CELL_LEF)
+	$(call spare_report,$(SPARE_DEF),$(SPARE_RUN),$(REPORTS)/spares.rpt)
+
+spare-reports:
+	$(MAKE) --no-print-directory LEVEL=kcp_lane spare-report
+	$(MAKE) --no-print-directory LEVEL=kcp_top spare-report
+
+# Faults, each in a copy of the routed level, on the first cluster of the
+# record and the first scan flop of the layout:
+#   moved    the spare flop 10 um east
+#   resized  the spare nand2 as nand2_2
+#   rewired  one input of the spare nand2 taken off its tie
+#   far      a scan flop 150 um west of the die
+#   no_run   no sign-off run to read the power from
+spare_first = $(shell awk '$$1 ~ /^spare_.*_flop$$/ { sub(/_flop$$/, "", $$1); print $$1; exit }' $(SPARE_RECORD))
+
+spare-report-bad: $(CELL_LEF)
+	@rm -rf $(SPARE_BAD) && mkdir -p $(SPARE_BAD)
+	awk '$$1 == "-" && $$2 == "$(spare_first)_flop" { $$7 += 10000 } { print }' $(SPARE_DEF) > $(SPARE_BAD)/moved.def
+	@$(call expect_failure,$(call spare_report,$(SPARE_BAD)/moved.def,$(SPARE_RUN),$(SPARE_BAD)/moved.rpt),$(SPARE_BAD)/moved.log,$(spare_first)_flop moved from)
+	awk '$$1 == "-" && $$2 == "$(spare_first)_nand2" { $$3 = "sky130_fd_sc_hd__nand2_2" } { print }' $(SPARE_DEF) > $(SPARE_BAD)/resized.def
+	@$(call expect_failure,$(call spare_report,$(SPARE_BAD)/resized.def,$(SPARE_RUN),$(SPARE_BAD)/resized.rpt),$(SPARE_BAD)/resized.log,$(spare_first)_nand2 is a sky130_fd_sc_hd__nand2_2)
+	sed 's/ ( $(spare_first)_nand2 A )//' $(SPARE_DEF) > $(SPARE_BAD)/rewired.def
+	@$(call expect_failure,$(call spare_report,$(SPARE_BAD)/rewired.def,$(SPARE_RUN),$(SPARE_BAD)/rewired.rpt),$(SPARE_BAD)/rewired.log,$(spare_first)_nand2/A is on no net)
+	awk '!done && $$1 == "-" && $$3 ~ /__sdfxtp_/ && $$2 !~ /^spare_/ { $$7 = -150000; done = 1 } { print }' \
+	    $(SPARE_DEF) > $(SPARE_BAD)/far.def
+	@$(call expect_failure,$(call spare_report,$(SPARE_BAD)/far.def,$(SPARE_RUN),$(SPARE_BAD)/far.rpt),$(SPARE_BAD)/far.log,from the nearest spare flop)
+	@$(call expect_failure,$(call spare_report,$(SPARE_DEF),$(SPARE_BAD)/no_run,$(SPARE_BAD)/no_run.rpt),$(SPARE_BAD)/no_run.log,cannot read $(SPARE_BAD)/no_run/report.json)
+	@rm -f $(SPARE_BAD)/*.def
 
 clean-level:
 	rm -rf $(BUILD)
