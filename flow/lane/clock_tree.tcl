@@ -72,7 +72,10 @@ set_dont_touch [get_cells spare_*_flop]
 # one long wire: in a trial of the lane with spare cells a leaf of the root
 # gate drove its 12 registers from 350 um away, at 151 ps of slew at tt, over
 # the 150 ps limit. A leaf whose registers all lie over 150 um from it moves
-# to their middle, so that its input carries the long wire instead.
+# to their middle, so that its input carries the long wire instead, and a
+# parent that drives this leaf alone takes the leaf's cell to drive that
+# wire. Moved without it, the registers came 0.09 ns late, the latest of the
+# lane, and the top's views moved with them.
 set far_leaf 150.0
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -101,6 +104,12 @@ foreach net [$block getNets] {
     }
     if {[llength $xs] && $nearest > $far_leaf} {
         $leaf setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        set input [[$leaf findITerm A] getNet]
+        set parent [$input getFirstOutput]
+        if {$parent ne "NULL" && [llength [$input getITerms]] == 2
+            && [string match *clkbuf_* [[[$parent getInst] getMaster] getName]]} {
+            [$parent getInst] swapMaster [$leaf getMaster]
+        }
         incr moved_leaves
     }
 }
