@@ -338,7 +338,6 @@ def main():
         check_connections(layout, macros, record, results)
         check_ties(layout, macros, sites, results)
         logic, worst = check_reach(layout, macros, reach, results)
-        power, level_mw = read_power(arguments.signoff, arguments.level, arguments.def_path)
 
         # Counts
         spares = {name: layout["components"][name] for name in record if name in layout["components"]}
@@ -370,6 +369,7 @@ def main():
                        f"{100 * (placed - spare_area) / core:.2f}% without their {spare_area:.0f} um2")
 
         # Power
+        power, level_mw = read_power(arguments.signoff, arguments.level, arguments.def_path)
         absent = sorted(name for name in spares if name not in power)
         if absent:
             raise Unreadable(f"the power file of {arguments.signoff} has no row for {absent[0]} "
