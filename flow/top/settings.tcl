@@ -19,8 +19,8 @@ set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0 
 # cell must lie within spare_reach um of a spare flop. Full clusters stand in
 # the south band west of the first channel, over the packet interface, and
 # small ones everywhere else. The strip, gap and band edge regions of the
-# banks hold their registers at a tenth of their area and stay open to
-# spares; every other region is closed to them.
+# banks, whose cells fill 12% of them or less (run T17d), stay open to
+# spares. Every other region is closed to them.
 set spare_mixes {
     full  {flop sdfxtp_1 inv inv_4 buf buf_4 nand2 nand2_1 nor2 nor2_1 xnor2 xnor2_1
            a21oi a21oi_1 o21ai o21ai_1 mux2 mux2_1 delay dlygate4sd3_1 diode diode_2}
