@@ -130,6 +130,16 @@ MP5    kcp_top   2dc3da1  mutant proof  n/a       n/a         n/a       n/a     
 C14a   both      6ccd26b  test command  n/a       n/a         n/a       n/a       n/a         28 of 29 items              kcp_release_1_4.rst (eco-check-bad)
 C14b   both      2dc3da1  test command  n/a       n/a         n/a       n/a       n/a         29 of 29 items, 21.4 min    kcp_release_1_4.rst (pass)
 C14c   both      f7b10f3  test command  n/a       n/a         n/a       n/a       n/a         29 of 29 items, 21.5 min    kcp_release_1_4.rst (pass, alone)
+L17a   kcp_lane  465626a  sign-off      +1.288    0           +0.057    0         0           spares on the free clock    kcp_spares.rst (electrical, record)
+T17a   kcp_top   465626a  sign-off      +0.137    0           +0.050    n/a       0           block 205.06 mW             kcp_spares.rst (levels, goals, record)
+L17b   kcp_lane  86bc035  sign-off      +1.080    0           +0.062    0         0           spares on nearest leaves    kcp_spares.rst (clocks)
+L17c   kcp_lane  2d197fd  sign-off      +1.274    0           +0.057    0         0           far leaf moved              kcp_spares.rst (PASS)
+T17c   kcp_top   2d197fd  GR trial      n/a       n/a         n/a       failed    n/a         L17c views                  kcp_spares.rst (not kept)
+X17c   kcp_top   2d197fd  GR trial      n/a       n/a         n/a       failed    n/a         L17c views, no spares       kcp_spares.rst (not kept)
+L17    kcp_lane  39b771a  sign-off      +1.269    0           +0.064    0         0           717.5 x 840.5 um            kcp_spares.rst (PASS)
+X17    kcp_top   39b771a  GR trial      -0.222    -0.824      +0.043    n/a       n/a         L17 views, no spares        kcp_spares.rst (not kept)
+T17d   kcp_top   39b771a  routed trial  -0.077    -0.077      +0.068    n/a       n/a         stopped in electrical ECO   kcp_spares.rst (flow figures)
+T17e   kcp_top   39b771a  routed trial  -0.078    -0.078      +0.068    n/a       n/a         far register moved          kcp_spares.rst (flow, not kept)
 =====  ========  =======  ============  ========  ==========  ========  ========  ==========  ==========================  ====================================
 
 Hold is the worst hold slack at ff_n40C_1v95, placed or from sign-off. For
