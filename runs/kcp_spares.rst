@@ -79,6 +79,29 @@ was sized to clkbuf_16. That register stands 320 um from its leaf. A
 trial that moved it to the nearest other leaf below the same tap (T17e)
 read 0.234 ns and was not kept.
 
+To read the top's figures on the final grid, the stage was run once more
+with its final clock pin check left out by hand (T17f, not a deliverable
+and not committed), and sign-off ran its slack, power, clocks and
+electrical checks on that layout (``--only``, so the verdict is PARTIAL).
+All four passed.
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 114 s
+   PASS  slack        48 of 48 items passed, 114 s
+   PASS  clocks       10 of 10 items passed, 173 s
+   figures: power_mw=200.14 period_ns=10 setup_slack_ns=0.17399 hold_slack_ns=0.07178
+
+Setup is +0.174 ns at ss and hold +0.072 ns at ff, on a data path
+(``north_select[1]`` to ``north_launch[1]``), against +0.035 ns on a scan
+input in release 1.4. The clock reads 5.830 ns of latency, 0.716 ns of skew
+and 131 ps of slew at tt. The block draws 200.14 mW of its 205.0 mW goal,
+and the top's own cells 44.68 mW of their 45.0 mW goal (clock 23.52,
+sequential 9.33 and combinational 11.84 mW), against 39.12 mW in release
+1.4. The spares themselves draw 0.30 mW. Where the other 5.3 mW comes from
+was not measured: no top without spares on the lane views of L17 was
+signed off.
+
 4. Global route overflow
 ========================
 
@@ -96,9 +119,11 @@ their share.
 5. Open
 =======
 
-- The top is not signed off. Its setup after the electrical ECO and its
-  clock pin bound are open, and neither the top's hold at ff nor its skew
-  was measured by sign-off on a top with the final grid.
+- The top is not signed off. The electrical ECO stops on one clock pin
+  (0.2001 ns at ss against its 0.20 ns bound) and leaves the flow's setup
+  at −0.077 ns, and no whole sign-off ran on a top with the final grid.
+- The top's own cells draw 44.68 mW of 45.0 mW in T17f, 5.6 mW over release
+  1.4, with the cause of 5.3 mW of it not found.
 - The project's own checks that read both levels (flat timing, summed
   drop, scan shift, four-state, latency) were not run on a pair of final
   layouts. The outline check passed with the lane of L17.

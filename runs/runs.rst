@@ -140,6 +140,7 @@ L17    kcp_lane  39b771a  sign-off      +1.269    0           +0.064    0       
 X17    kcp_top   39b771a  GR trial      -0.222    -0.824      +0.043    n/a       n/a         L17 views, no spares        kcp_spares.rst (not kept)
 T17d   kcp_top   39b771a  routed trial  -0.077    -0.077      +0.068    n/a       n/a         stopped in electrical ECO   kcp_spares.rst (flow figures)
 T17e   kcp_top   39b771a  routed trial  -0.078    -0.078      +0.068    n/a       n/a         far register moved          kcp_spares.rst (flow, not kept)
+T17f   kcp_top   39b771a  sign-off      +0.174    0           +0.072    n/a       n/a         own cells 44.68 mW          kcp_spares.rst (partial, pass)
 =====  ========  =======  ============  ========  ==========  ========  ========  ==========  ==========================  ====================================
 
 Hold is the worst hold slack at ff_n40C_1v95, placed or from sign-off. For
