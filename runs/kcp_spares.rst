@@ -53,22 +53,21 @@ slew at tt 136 ps.
 ==========
 
 The following table gives the sign-off figures of the lane against release
-1.4 (run L15) and those of the top's last builds. Top figures marked flow
-are the flow's own extraction.
+1.4 (run L15) and those of the top's first and last trials.
 
-=================================  ==============  ==============  ========================
-Figure                             L15 (1.4)       L17             Top, T17a / T17d
-=================================  ==============  ==============  ========================
-Verdict                            PASS            PASS            FAIL / not signed off
-Setup at ss (ns)                   +1.211          +1.269          +0.137 / −0.078 flow
-Hold at ff (ns)                    +0.058          +0.064          +0.050 / +0.068 flow
-Clock latency at ss (ns)           2.653           2.615           5.809 / n/a
-Clock skew, sign-off (ns)          0.302           0.301           0.971 / n/a
-Clock slew at tt (ps)              138             136             136 / n/a
-Workload power (mW)                17.66           17.77           205.06 block, 44.99 own
-Static drop (%)                    0.013           0.015           0.070 / n/a
-Placed cells                       27,669          27,937          38,558 / n/a
-=================================  ==============  ==============  ========================
+=================================  ==============  ==============  ==========================
+Figure                             L15 (1.4)       L17             Top, T17a / T17f
+=================================  ==============  ==============  ==========================
+Verdict                            PASS            PASS            FAIL / PARTIAL, 4 passed
+Setup at ss (ns)                   +1.211          +1.269          +0.137 / +0.174
+Hold at ff (ns)                    +0.058          +0.064          +0.050 / +0.072
+Clock latency at ss (ns)           2.653           2.615           5.809 / 5.830
+Clock skew, sign-off (ns)          0.302           0.301           0.971 / 0.716
+Clock slew at tt (ps)              138             136             136 / 131
+Workload power (mW)                17.66           17.77           205.06 / 200.14, block
+Static drop (%)                    0.013           0.015           0.070 / not run
+Placed cells                       27,669          27,937          38,558 / not run
+=================================  ==============  ==============  ==========================
 
 T17d is the top of commit 39b771a, on the views of L17.
 Its timing ECO kept round 5 (+0.233 ns of setup, +0.068 ns of hold, 5 slew
