@@ -15,15 +15,22 @@ set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0 
     sky130_fd_sc_hd__a21boi_0 sky130_fd_sc_hd__o21ai_0} -left 1 -right 1
 
 # Spare cells
-# Each mix lists its kinds by function and cell, the flop first. Every logic
+# Each mix lists its kinds by function and cell, the flop first; a second or
+# third cell of one function takes a name ending in x2 or x3. Every logic
 # cell must lie within spare_reach um of a spare flop. Full clusters stand in
 # the south band west of the first channel, over the packet interface, and
-# small ones everywhere else. The strip, gap and band edge regions of the
+# small ones everywhere else. A full cluster holds three nand2 and three nor2,
+# two each of a21oi, o21ai and inverters, since a change of the interface's
+# registers maps onto some 60 to 80 such cells (an 8-bit comparison with its
+# set and clear), which twelve clusters of one cell each could not hold
+# within reach of its pins. The strip, gap and band edge regions of the
 # banks hold their registers at a tenth of their area and stay open to
 # spares; every other region is closed to them.
 set spare_mixes {
     full  {flop sdfxtp_1 inv inv_4 buf buf_4 nand2 nand2_1 nor2 nor2_1 xnor2 xnor2_1
-           a21oi a21oi_1 o21ai o21ai_1 mux2 mux2_1 delay dlygate4sd3_1 diode diode_2}
+           a21oi a21oi_1 o21ai o21ai_1 mux2 mux2_1 delay dlygate4sd3_1 diode diode_2
+           invx2 inv_2 nand2x2 nand2_1 nand2x3 nand2_1 nor2x2 nor2_1 nor2x3 nor2_1
+           a21oix2 a21oi_1 o21aix2 o21ai_1}
     small {flop sdfxtp_1 inv inv_2 nand2 nand2_1 nor2 nor2_1}
 }
 set spare_reach 100.0
