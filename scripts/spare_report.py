@@ -341,7 +341,8 @@ def main():
 
         # Counts
         spares = {name: layout["components"][name] for name in record if name in layout["components"]}
-        kinds = Counter(re.sub(r"x\d+$", "", SPARE.match(name)["kind"]) for name in spares)
+        named = [SPARE.match(name)["kind"] for name in spares]
+        kinds = Counter(kind[:-2] if re.search(r"x\d$", kind) and kind[:-2] in named else kind for kind in named)
         regions = Counter(SPARE.match(name)["region"] for name in spares if not name.endswith("_tie"))
         clusters = Counter(SPARE.match(name)["region"] for name in spares if name.endswith("_tie"))
         cells = sum(count for kind, count in kinds.items() if kind != "tie")
