@@ -358,15 +358,16 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 routes_of       = $(wildcard flow/$(patsubst kcp_%,%,$(1))/detail_route.tcl)
-layout_items_of = $(if $(call routes_of,$(1)),flow views routed-slack route-check signoff-early floorplan-check equiv,\
-                      flow views placed-slack signoff-early floorplan-check equiv)
+layout_items_of = $(if $(call routes_of,$(1)),flow views routed-slack route-check signoff-early floorplan-check equiv \
+                      spare-check,flow views placed-slack signoff-early floorplan-check equiv)
 job_group       = $(1):$(subst $(space),$(comma),$(strip $(2)))
 ECO_CHECK_ITEMS := eco-routed-slack eco-route-check eco-equiv eco-layout-check eco-lane-check eco-check-bad
 
 SOURCE_JOB  = $(subst $(space),;,$(foreach level,$(CHECK_LEVELS),$(call job_group,$(level),signoff-source)) \
                   $(call job_group,kcp_lane,fma-proof fma-bench formal-elaborate formal-elaborate-bad) \
-                  $(call job_group,kcp_top,queue-bench queue-bench-bad bank-write-equiv))
+                  $(call job_group,kcp_top,queue-bench queue-bench-bad bank-write-equiv overrun-bench-bad))
 LAYOUT_JOB  = $(subst $(space),;,$(foreach level,$(CHECK_LEVELS),$(call job_group,$(level),$(call layout_items_of,$(level)))) \
+                  $(call job_group,kcp_top,spare-check-bad) \
                   $(foreach level,$(ECO_LEVELS),$(call job_group,$(level),$(ECO_CHECK_ITEMS))))
 
 check:
@@ -417,15 +418,22 @@ SPARE_DEF    ?= $(FINAL_DEF)
 SPARE_RUN    ?= build/signoff/$(LEVEL)
 SPARE_RECORD := $(REPORTS)/3_2_spare_cells.rpt
 SPARE_BAD    := $(BUILD)/spares_bad
+SPARE_OPTION ?= --signoff $(SPARE_RUN)
 
+# Usage: $(call spare_report,DEF,--signoff RUN or --no-power,REPORT)
 spare_report = python3 scripts/spare_report.py --level $(LEVEL) --def $(1) --record $(SPARE_RECORD) \
-    --settings $(FLOW_DIR)/settings.tcl --signoff $(2) \
+    --settings $(FLOW_DIR)/settings.tcl $(2) \
     $(foreach lef,$(TECH_LEF) $(CELL_LEF) $(EXTRA_LEFS),--lef $(lef)) --report $(3)
 
-.PHONY: spare-report spare-reports spare-report-bad
+.PHONY: spare-report spare-reports spare-report-bad spare-check spare-check-bad
 
 spare-report: $(CELL_LEF)
-	$(call spare_report,$(SPARE_DEF),$(SPARE_RUN),$(REPORTS)/spares.rpt)
+	$(call spare_report,$(SPARE_DEF),--signoff $(SPARE_RUN),$(REPORTS)/spares.rpt)
+
+# The test command's layouts have no sign-off run, so its check leaves the
+# power out and says so.
+spare-check: $(FINAL_DB) $(CELL_LEF)
+	$(call spare_report,$(SPARE_DEF),--no-power,$(REPORTS)/spares_check.rpt)
 
 spare-reports:
 	$(MAKE) --no-print-directory LEVEL=kcp_lane spare-report
@@ -443,16 +451,20 @@ spare_first = $(shell awk '$$1 ~ /^spare_.*_flop$$/ { sub(/_flop$$/, "", $$1); p
 spare-report-bad: $(CELL_LEF)
 	@rm -rf $(SPARE_BAD) && mkdir -p $(SPARE_BAD)
 	awk '$$1 == "-" && $$2 == "$(spare_first)_flop" { $$7 += 10000 } { print }' $(SPARE_DEF) > $(SPARE_BAD)/moved.def
-	@$(call expect_failure,$(call spare_report,$(SPARE_BAD)/moved.def,$(SPARE_RUN),$(SPARE_BAD)/moved.rpt),$(SPARE_BAD)/moved.log,$(spare_first)_flop moved from)
+	@$(call expect_failure,$(call spare_report,$(SPARE_BAD)/moved.def,$(SPARE_OPTION),$(SPARE_BAD)/moved.rpt),$(SPARE_BAD)/moved.log,$(spare_first)_flop moved from)
 	awk '$$1 == "-" && $$2 == "$(spare_first)_nand2" { $$3 = "sky130_fd_sc_hd__nand2_2" } { print }' $(SPARE_DEF) > $(SPARE_BAD)/resized.def
-	@$(call expect_failure,$(call spare_report,$(SPARE_BAD)/resized.def,$(SPARE_RUN),$(SPARE_BAD)/resized.rpt),$(SPARE_BAD)/resized.log,$(spare_first)_nand2 is a sky130_fd_sc_hd__nand2_2)
+	@$(call expect_failure,$(call spare_report,$(SPARE_BAD)/resized.def,$(SPARE_OPTION),$(SPARE_BAD)/resized.rpt),$(SPARE_BAD)/resized.log,$(spare_first)_nand2 is a sky130_fd_sc_hd__nand2_2)
 	sed 's/ ( $(spare_first)_nand2 A )//' $(SPARE_DEF) > $(SPARE_BAD)/rewired.def
-	@$(call expect_failure,$(call spare_report,$(SPARE_BAD)/rewired.def,$(SPARE_RUN),$(SPARE_BAD)/rewired.rpt),$(SPARE_BAD)/rewired.log,$(spare_first)_nand2/A is on no net)
+	@$(call expect_failure,$(call spare_report,$(SPARE_BAD)/rewired.def,$(SPARE_OPTION),$(SPARE_BAD)/rewired.rpt),$(SPARE_BAD)/rewired.log,$(spare_first)_nand2/A is on no net)
 	awk '!done && $$1 == "-" && $$3 ~ /__sdfxtp_/ && $$2 !~ /^spare_/ { $$7 = -150000; done = 1 } { print }' \
 	    $(SPARE_DEF) > $(SPARE_BAD)/far.def
-	@$(call expect_failure,$(call spare_report,$(SPARE_BAD)/far.def,$(SPARE_RUN),$(SPARE_BAD)/far.rpt),$(SPARE_BAD)/far.log,from the nearest spare flop)
-	@$(call expect_failure,$(call spare_report,$(SPARE_DEF),$(SPARE_BAD)/no_run,$(SPARE_BAD)/no_run.rpt),$(SPARE_BAD)/no_run.log,cannot read $(SPARE_BAD)/no_run/report.json)
+	@$(call expect_failure,$(call spare_report,$(SPARE_BAD)/far.def,$(SPARE_OPTION),$(SPARE_BAD)/far.rpt),$(SPARE_BAD)/far.log,from the nearest spare flop)
+	@$(call expect_failure,$(call spare_report,$(SPARE_DEF),--signoff $(SPARE_BAD)/no_run,$(SPARE_BAD)/no_run.rpt),$(SPARE_BAD)/no_run.log,cannot read $(SPARE_BAD)/no_run/report.json)
 	@rm -f $(SPARE_BAD)/*.def
+
+# The same faults with the power left out, as the test command runs them
+spare-check-bad: $(FINAL_DB)
+	@$(MAKE) --no-print-directory spare-report-bad SPARE_OPTION=--no-power
 
 clean-level:
 	rm -rf $(BUILD)

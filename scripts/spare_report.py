@@ -16,6 +16,11 @@ sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "checks"))
 import floorplan_check as floorplan
 from floorplan_check import TURNED, Results, Unreadable
 
+
+class NoPower(Exception):
+    pass
+
+
 # Cells that are no logic: taps, fill and decap, end caps and antenna diodes
 PHYSICAL = ("CORE WELLTAP", "CORE SPACER", "CORE ENDCAP", "ENDCAP", "CORE ANTENNACELL")
 FILL = "CORE SPACER"
@@ -318,7 +323,9 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True, help="the routed level")
     parser.add_argument("--record", required=True, help="the insertion record of the spare stage")
     parser.add_argument("--settings", required=True, help="the level's flow settings, which give the reach")
-    parser.add_argument("--signoff", required=True, help="the folder of the level's last whole sign-off run")
+    group = parser.add_mutually_exclusive_group(required=True)
+    group.add_argument("--signoff", help="the folder of the level's last whole sign-off run")
+    group.add_argument("--no-power", action="store_true", help="leave the power out, for a layout with no sign-off run")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--report")
     arguments = parser.parse_args()
@@ -370,6 +377,12 @@ def main():
                        f"{100 * (placed - spare_area) / core:.2f}% without their {spare_area:.0f} um2")
 
         # Power
+        # Without a sign-off run (the test command's layouts have none) the
+        # power is left out, and the report says so.
+        if arguments.no_power:
+            summary.append("workload power of the spares: not read, since --no-power names no sign-off run")
+            summary.append(f"farthest logic cell from a spare flop: {worst[1]} at {worst[0]:.1f} um")
+            raise NoPower()
         power, level_mw = read_power(arguments.signoff, arguments.level, arguments.def_path)
         absent = sorted(name for name in spares if name not in power)
         if absent:
@@ -384,6 +397,8 @@ def main():
         tree_mw = 1e3 * sum(power.get(name, 0.0) for name in tree)
         summary.append(f"clock cells that drive spare flops alone: {len(tree)}, {tree_mw:.4f} mW")
         summary.append(f"farthest logic cell from a spare flop: {worst[1]} at {worst[0]:.1f} um")
+    except NoPower:
+        results.lines.append(f"NOTE  {'power':<14} not read: no sign-off run was named")
     except Unreadable as error:
         results.failed += 1
         results.lines.append(f"FAIL  {'input':<14} {error}")
