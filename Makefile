@@ -300,7 +300,7 @@ FLOW_REPORT  := $(PLACED_REPORT)
 endif
 
 .PHONY: flow check-items signoff-source placed-slack routed-slack route-check signoff-early \
-        floorplan-check equiv signoff signoff-level signoff-slack own-checks
+        floorplan-check equiv signoff signoff-level signoff-slack own-checks eco-signoff own-checks-eco
 
 flow: $(FLOW_REPORT)
 
@@ -392,7 +392,47 @@ signoff:
 	    fi; \
 	done; \
 	$(MAKE) --no-print-directory own-checks || failed=$$((failed + 1)); \
+	for level in $(ECO_LEVELS); do \
+	    if $(MAKE) --no-print-directory LEVEL=$$level eco eco-signoff; then \
+	        echo "DONE sign-off of the $$level ECO"; \
+	    else \
+	        echo "FAIL sign-off of the $$level ECO"; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	$(MAKE) --no-print-directory own-checks-eco || failed=$$((failed + 1)); \
 	echo "signoff: $$failed failed"; \
+	test $$failed -eq 0
+
+# Sign-off of an ECO level, with its own configuration
+eco-signoff: $(ECO_FINAL_GDS) $(ECO_FINAL_DB) $(ECO_SYNTH)
+	signoff run -j $(THREADS) signoff/$(LEVEL)_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/$(LEVEL)_eco
+
+# The base's own checks, run on the ECO layouts and netlists as they stand,
+# with the patched RTL and the ECO sign-off run, into folders of their own,
+# and the overrun bench on the ECO's routed netlist and, as its bad input, on
+# the base's.
+ECO_CHECKS := build/checks/eco
+ECO_OWN    := CHECK_FLOW=0 CHECK_DIR=$(ECO_CHECKS) \
+              LANE_NETLIST=build/kcp_lane/6_final.v TOP_NETLIST=build/kcp_top_eco/6_final.v \
+              FOURSTATE_DESIGN=designs/kcp_top_eco.json \
+              FLAT_LANE=build/kcp_lane FLAT_TOP=build/kcp_top_eco FLAT_DIR=$(ECO_CHECKS)/flat_timing \
+              OUTLINE_LANE_DEF=build/kcp_lane/6_final.def OUTLINE_TOP_DEF=build/kcp_top_eco/6_final.def \
+              OUTLINE_DIR=$(ECO_CHECKS)/outline IR_DIR=$(ECO_CHECKS)/ir_drop \
+              IR_LANE_RUN=build/signoff/kcp_lane IR_TOP_RUN=build/signoff/kcp_top_eco IR_TOP_VARIANT=_eco \
+              TOGGLE_DIR=$(ECO_CHECKS)/toggle TOGGLE_DESIGNS="designs/kcp_top_eco.json designs/kcp_lane.json"
+ECO_OWN_CHECKS := fourstate scan-shift latency flat-timing outline-check ir-drop toggle-coverage \
+                  overrun-gates overrun-gates-bad
+
+own-checks-eco:
+	@passed=0; failed=0; \
+	for item in $(ECO_OWN_CHECKS); do \
+	    if $(MAKE) --no-print-directory $(ECO_OWN) $$item; then \
+	        echo "PASS ECO $$item"; passed=$$((passed + 1)); \
+	    else \
+	        echo "FAIL ECO $$item"; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	echo "own checks of the ECO build: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 own-checks:
