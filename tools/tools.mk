@@ -30,6 +30,12 @@ EQUIV_VERSION := $(shell eqcheck --version 2>&1)
 # Usage: $(call run_synth,STAGE_DIR,REPORT_DIR,LOG)
 run_synth = STAGE_DIR=$(1) REPORT_DIR=$(2) $(SYNTH) $(SYNTH_SCRIPT) > $(3) 2>&1
 
+# Synthesis of an ECO cone onto the spare cells: every cell named in the
+# list file is kept out, and with no clock the cone is mapped for area.
+# Usage: $(call run_spare_synth,TOP,KEPT_OUT_LIST,OUT,LOG,FILES)
+run_spare_synth = $(SYNTH) --top $(1) --lib $(SLOW_LIB) --lef $(TECH_LEF) --goal area \
+                  $(foreach cell,$(file < $(2)),--dont-use $(cell)) -o $(3) $(5) > $(4) 2>&1
+
 # Reference for equivalence: the RTL as word-level cells, scan outputs removed.
 # Usage: $(call run_reference,TOP,OUT,REMOVED_PORTS,FILES)
 run_reference = $(SYNTH) ref --top $(1) --lib $(SLOW_LIB) -o $(2) \
