@@ -1,0 +1,377 @@
+# ------------------------------------------------------------------------------
+# spare_route.tcl: spare reconnection and its routing, metal only
+# ------------------------------------------------------------------------------
+
+source flow/common/load.tcl
+source tools/route_hooks.tcl
+set ::clock_tree_built 1
+
+# The session reads the signed-off DEF, with the stubs to pins that the edits
+# move already cut, since its wiring is spliced back into that same file.
+read_views
+read_def $::env(IN)
+read_constraints
+source flow/top/settings.tcl
+
+set_thread_count $::env(ROUTE_THREADS)
+set reports $::env(REPORT_DIR)
+set scratch $::env(SCRATCH)
+set block [ord::get_db_block]
+
+# New wire goes on met1 to met3, so that met4, via4 and met5 keep the
+# signed-off shapes. A net that cannot close there gets met4 in a second try,
+# and the route report says which and why. The router's own top layer stays
+# at met5, since it would route anew every kept net with wire above it.
+set low_layers   met1-met3
+set wider_layers met1-met4
+set top_layer    met5
+
+# ------------------------------------------------------------------------------
+# Procedures
+# ------------------------------------------------------------------------------
+
+# Pins of each signal net
+proc net_prints {block} {
+    set prints [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        foreach bterm [$net getBTerms] {
+            lappend pins port/[$bterm getName]
+        }
+        dict set prints [$net getName] [lsort $pins]
+    }
+    return $prints
+}
+
+# Layers of a net's wire
+proc wire_layers {net} {
+    set layers {}
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return $layers
+    }
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {![$shape isVia]} {
+            lappend layers [[$shape getTechLayer] getName]
+        }
+    }
+    lsort -unique $layers
+}
+
+# Violations in a router report, and the nets that they name
+proc route_violations {report} {
+    if {![file exists $report]} {
+        return {0 {}}
+    }
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    set nets {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+        lappend nets [string map {\\ {}} $name]
+    }
+    list [regexp -all -line {^\s*violation type} $text] [lsort -unique $nets]
+}
+
+proc route_changed {top reports} {
+    detailed_route -output_drc $reports/eco_route_drc.rpt -bottom_routing_layer met1 -top_routing_layer $top \
+        -bridge_antennas -verbose 1
+    route_violations $reports/eco_route_drc.rpt
+}
+
+# ------------------------------------------------------------------------------
+# Edits
+# ------------------------------------------------------------------------------
+# Each line makes a net or moves one pin of a spare or of a changed endpoint
+# to a net. Cells are neither made nor moved.
+
+set start_insts [llength [$block getInsts]]
+set before [net_prints $block]
+global_route -start_incremental
+
+set edits [open $::env(ECO_EDITS)]
+set count 0
+while {[gets $edits line] >= 0} {
+    set fields [split [string trim $line]]
+    if {![llength $fields]} {
+        continue
+    }
+    switch [lindex $fields 0] {
+        net {
+            if {[odb::dbNet_create $block [lindex $fields 1]] eq "NULL"} {
+                error "spare_route: net [lindex $fields 1] exists already"
+            }
+        }
+        connect {
+            lassign $fields kind name pin net_name
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                error "spare_route: no cell $name"
+            }
+            set iterm [$inst findITerm $pin]
+            set net [$block findNet $net_name]
+            if {$iterm eq "NULL" || $net eq "NULL"} {
+                error "spare_route: no pin $name/$pin or no net $net_name"
+            }
+            if {[$iterm getNet] eq "NULL" && [$iterm isOutputSignal]} {
+                lappend open_outputs $iterm
+            }
+            $iterm disconnect
+            $iterm connect $net
+        }
+        default {
+            error "spare_route: unknown edit: $line"
+        }
+    }
+    incr count
+}
+close $edits
+
+# A changed net keeps its wire, cut back where pins left it, and the router
+# adds the branches to its new pins. New nets, and those whose cut wire would
+# not have joined their pins, are routed whole.
+set whole {}
+set channel [open $::env(WHOLE_NETS)]
+foreach name [split [string trim [read $channel]] \n] {
+    if {$name ne ""} {
+        lappend whole $name
+    }
+}
+close $channel
+
+set changed {}
+set kept {}
+dict for {name pins} [net_prints $block] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+        continue
+    }
+    lappend changed $name
+    if {$name ni $whole && [[$block findNet $name] getWire] ne "NULL"} {
+        lappend kept $name
+    }
+}
+puts "spare_route: $count edits, [llength $changed] nets with other pins, [llength $kept] of them keep their wire"
+
+# ------------------------------------------------------------------------------
+# Timing at placement
+# ------------------------------------------------------------------------------
+# A first look at the patch paths at ss and ff on wires estimated from the
+# placement. The routed figures come from the extracted ECO layout.
+
+set patch_pins {}
+foreach name $changed {
+    foreach iterm [[$block findNet $name] getITerms] {
+        if {[string match spare_* [[$iterm getInst] getName]] && [$iterm isInputSignal]} {
+            lappend patch_pins [sta::db_to_sta_pin $iterm]
+        }
+    }
+}
+estimate_parasitics -placement
+set placed $reports/eco_placed_paths.rpt
+close [open $placed w]
+if {[llength $patch_pins]} {
+    report_checks -through $patch_pins -path_delay max -scenes ss -format end -group_path_count 20 >> $placed
+    report_checks -through $patch_pins -path_delay min -scenes ff -format end -group_path_count 20 >> $placed
+}
+
+# ------------------------------------------------------------------------------
+# Held wires
+# ------------------------------------------------------------------------------
+# Every routed net with wire on met4 or met5 turns special, its wires and vias
+# copied as special shapes, so that the router takes them as fixed and moves
+# none of them, and those layers keep their shapes. Nets on met1 to met3 alone
+# stay as they are, and the router may move them aside where a changed net
+# needs the room; the splice takes each net whose wiring came out different.
+# A held net over a spare output that the patch takes is told in the notes,
+# since it leaves the router less room to reach that pin.
+
+set bin 10000
+set pin_bins [dict create]
+foreach iterm [expr {[info exists open_outputs] ? $open_outputs : {}}] {
+    set box [$iterm getBBox]
+    for {set i [expr {[$box xMin] / $bin}]} {$i <= [$box xMax] / $bin} {incr i} {
+        for {set j [expr {[$box yMin] / $bin}]} {$j <= [$box yMax] / $bin} {incr j} {
+            dict lappend pin_bins [list $i $j] $iterm
+        }
+    }
+}
+
+proc covers {box pin_bins bin} {
+    set found {}
+    for {set i [expr {[$box xMin] / $bin}]} {$i <= [$box xMax] / $bin} {incr i} {
+        for {set j [expr {[$box yMin] / $bin}]} {$j <= [$box yMax] / $bin} {incr j} {
+            if {![dict exists $pin_bins [list $i $j]]} {
+                continue
+            }
+            foreach iterm [dict get $pin_bins [list $i $j]] {
+                set pin [$iterm getBBox]
+                if {[$box xMin] < [$pin xMax] && [$box xMax] > [$pin xMin] && [$box yMin] < [$pin yMax]
+                    && [$box yMax] > [$pin yMin]} {
+                    lappend found [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# A held net goes back to its own wire.
+proc release {block name held_wires} {
+    set net [$block findNet $name]
+    foreach special [$net getSWires] {
+        odb::dbSWire_destroy $special
+    }
+    $net clearSpecial
+    [dict get $held_wires $name] attach $net
+}
+
+set changed_set [dict create]
+foreach name $changed {
+    dict set changed_set $name 1
+}
+set held_wires [dict create]
+set covering [dict create]
+set shape [odb::dbShape]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    set name [$net getName]
+    if {[dict exists $changed_set $name]} {
+        if {$name ni $kept} {
+            odb::dbWire_destroy $wire
+        }
+        continue
+    }
+
+    set over {}
+    set upper 0
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            continue
+        }
+        set layer [[$shape getTechLayer] getName]
+        if {$layer eq "met1"} {
+            lappend over {*}[covers [$shape getBox] $pin_bins $bin]
+        } elseif {$layer in {met4 met5}} {
+            set upper 1
+        }
+    }
+    if {!$upper} {
+        continue
+    }
+    if {[llength $over]} {
+        dict set covering $name [lsort -unique $over]
+    }
+
+    set special [odb::dbSWire_create $net ROUTED]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            lassign [$shape getViaXY] x y
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            odb::dbSBox_create $special $via $x $y NONE
+        } else {
+            set box [$shape getBox]
+            odb::dbSBox_create $special [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+        }
+    }
+    $wire detach
+    dict set held_wires $name $wire
+    $net setSpecial
+}
+puts "spare_route: [dict size $held_wires] nets with met4 or met5 held, [dict size $covering] of them over a\
+    spare output that the patch takes"
+
+# ------------------------------------------------------------------------------
+# Route
+# ------------------------------------------------------------------------------
+# The changed nets are routed on met1 to met3. What is left after two routes
+# gives the changed nets that the violations name met4, in one more route.
+
+# Every net that the router may touch keeps to met1 to met3, but a changed net
+# whose kept wire reaches met4 or met5 keeps its own layers, so that the
+# router need not take that wire up.
+set wider {}
+if {[llength $changed]} {
+    set layer_nets [dict create met3 {} met4 {} met5 {}]
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set top [lindex [lsort [lsearch -all -inline -regexp [wire_layers $net] {^met\d$}]] end]
+        dict lappend layer_nets [expr {$top in {met4 met5} ? $top : "met3"}] $net
+    }
+    dict for {top nets} $layer_nets {
+        hold_nets_on_layers $nets met1-$top
+    }
+    global_route -end_incremental
+    lassign [route_changed $top_layer $reports] violations nets
+    if {$violations > 0} {
+        lassign [route_changed $top_layer $reports] violations nets
+    }
+    if {$violations > 0} {
+        set wider [lmap name $nets {expr {[dict exists $changed_set $name] ? $name : [continue]}}]
+        puts "spare_route: $violations violations on $low_layers; $wider_layers for [join $wider]"
+        global_route -start_incremental
+        hold_nets_on_layers [lmap name $wider {$block findNet $name}] $wider_layers
+        foreach name $wider {
+            set wire [[$block findNet $name] getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        global_route -end_incremental
+        lassign [route_changed $top_layer $reports] violations nets
+    }
+}
+
+if {[llength [$block getInsts]] != $start_insts} {
+    error "spare_route: routing added cells ([llength [$block getInsts]] against $start_insts)"
+}
+
+# ------------------------------------------------------------------------------
+# Output
+# ------------------------------------------------------------------------------
+# The held nets get their own wires back, so that the DEF is whole; the
+# splice takes the changed and moved nets from it.
+
+dict for {name wire} $held_wires {
+    release $block $name $held_wires
+}
+write_def $scratch.def
+
+set names [open $scratch.nets w]
+foreach name $changed {
+    puts $names $name
+}
+close $names
+set notes [open $scratch.notes w]
+foreach name $wider {
+    puts $notes "wider $name violations on $low_layers after two routes"
+}
+dict for {name pins} $covering {
+    puts $notes "covering $name held with met4 or met5, met1 over [join $pins {, }]"
+}
+foreach name $kept {
+    puts $notes "kept $name"
+}
+close $notes
