@@ -1,0 +1,681 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------------------
+# spare_plan.py: the ECO cone on spare cells
+# ------------------------------------------------------------------------------
+
+import argparse
+import json
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import cone_plan
+from cone_plan import KIT_PREFIX, Netlist, Unreadable, read_functions, read_lef
+from layout_def import DefError, Layout, cell_sizes
+
+SPARE_NAME = re.compile(r"^spare_([a-z]\d+)_([a-z0-9]+)$")
+MUX = KIT_PREFIX + "mux2_1"
+
+# Kinds that synthesis never maps the cone onto: the register and the tie
+# serve as such, the diode only repairs antennas, and a delay cell is only
+# for hold.
+NOT_LOGIC = ("flop", "tie", "diode", "delay")
+
+
+def fail(message):
+    print(f"spare_plan: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+def read_plan(path):
+    lines = []
+    for line in Path(path).read_text().splitlines():
+        fields = re.findall(r"\{([^{}]*)\}", line)
+        if fields:
+            lines.append(fields)
+    return lines
+
+
+def library(lef_paths, liberty):
+    cells = {}
+    for path in lef_paths:
+        read_lef(path, cells)
+    read_functions(liberty, cells)
+    return cells
+
+
+# ------------------------------------------------------------------------------
+# Spares
+# ------------------------------------------------------------------------------
+# A spare is free while each of its inputs sits on its cluster's tie net and
+# its outputs drive nothing.
+
+class Spare:
+    def __init__(self, name, cluster, kind, master, place):
+        self.name = name
+        self.cluster = cluster
+        self.kind = kind
+        self.master = master
+        self.place = place
+
+
+def spares(layout, cells, sizes):
+    pin_nets = layout.pin_nets()
+    loads = defaultdict(int)
+    for (owner, pin), net in pin_nets.items():
+        loads[net] += 1
+    found = []
+    used = []
+    for name, entry in sorted(layout.components.items()):
+        match = SPARE_NAME.match(name)
+        if not match:
+            continue
+        cluster, kind = match.groups()
+        master = entry["master"]
+        if master not in cells or master not in sizes:
+            fail(f"{name} is a {master}, which no LEF holds")
+        width, height = sizes[master]
+        place = (entry["x"] / layout.units + width / 2, entry["y"] / layout.units + height / 2)
+        spare = Spare(name, cluster, kind, master, place)
+        tie = f"spare_{cluster}_tie_lo"
+        cell = cells[master]
+        free = True
+        if kind == "flop":
+            free = pin_nets.get((name, "D")) == tie
+        elif kind != "tie":
+            for pin in cell.inputs():
+                free &= pin_nets.get((name, pin)) in (None, tie)
+            for pin in cell.outputs():
+                net = pin_nets.get((name, pin))
+                free &= net is None or loads[net] == 1
+        (found if free else used).append(spare)
+    if not found and not used:
+        fail(f"{layout.path} holds no spare cell")
+    return found, used
+
+
+# ------------------------------------------------------------------------------
+# Cone
+# ------------------------------------------------------------------------------
+# The plan's copied gates become one module of assignments from their Liberty
+# functions, so that synthesis maps them again onto the spare kinds alone.
+# Its inputs are nets of the layout and the outputs of new registers, its
+# outputs the data of new registers and the nets of changed endpoints. A new
+# register behind a clock gate gets a multiplexer from its own output in front
+# of its data, selected by the gate's enable, since the spare flop runs on the
+# free clock.
+
+def verilog(tree, names):
+    if isinstance(tree, str):
+        return names[tree]
+    if tree[0] == "constant":
+        return "1'b" + tree[1]
+    if tree[0] == "not":
+        return f"~{verilog(tree[1], names)}"
+    operator = " & " if tree[0] == "and" else " | "
+    return f"({verilog(tree[1], names)}{operator}{verilog(tree[2], names)})"
+
+
+class Cone:
+    def __init__(self, plan, layout, cells):
+        self.layout = layout
+        self.cells = cells
+        self.pin_nets = layout.pin_nets()
+        self.identifiers = {}
+        self.inputs = {}
+        self.outputs = {}
+        self.assigns = []
+        self.muxes = []
+        self.flops = {}
+        self.rewires = []
+        self.direct = []
+        self.new_nets = set()
+        self.build(plan)
+
+    def existing(self, kind, args):
+        if kind == "pin":
+            owner, pin = args
+            net = self.pin_nets.get((owner, pin))
+            if net is None:
+                raise Unreadable(f"the plan reads {owner}/{pin}, which drives no net in the layout")
+            return net
+        if kind == "port":
+            entry = self.layout.ports.get(args[0])
+            if entry is None or entry["net"] is None:
+                raise Unreadable(f"the plan reads port {args[0]}, which the layout lacks")
+            return entry["net"]
+        raise Unreadable(f"reference {kind} is not a layout net")
+
+    def name(self, kind, args):
+        """Identifier of a plan reference in the cone module."""
+        if kind == "new":
+            key = ("new", args[0])
+            if key not in self.identifiers:
+                self.identifiers[key] = f"n{len(self.identifiers)}"
+            return self.identifiers[key]
+        net = self.existing(kind, args)
+        key = ("net", net)
+        if key not in self.identifiers:
+            identifier = f"i{len(self.inputs)}"
+            self.identifiers[key] = identifier
+            self.inputs[identifier] = {"net": net}
+        return self.identifiers[key]
+
+    def build(self, plan):
+        masters = {}
+        pins = defaultdict(dict)
+        q_nets = {}
+        for fields in plan:
+            kind = fields[0]
+            if kind == "net":
+                self.new_nets.add(fields[1])
+            elif kind == "cell":
+                masters[fields[1]] = fields[2]
+            elif kind == "flop":
+                name, master, root = fields[1], fields[2], fields[3:]
+                enable = None
+                if root[0] == "gates":
+                    gate_pin, copies = root[1], root[2:]
+                    enable = self.existing("pin", (copies[0], "GATE"))
+                elif root[0] != "port":
+                    raise Unreadable(f"register {name} has clock root {' '.join(root)}")
+                self.flops[name] = {"master": master, "enable": enable, "gate_copies": root[2:] if enable else []}
+            elif kind == "connect":
+                owner, pin, reference = fields[1], fields[2], fields[3:]
+                if owner in self.flops:
+                    if pin == "Q":
+                        q_nets[reference[1]] = owner
+                    else:
+                        self.flops[owner].setdefault("inputs", {})[pin] = reference
+                else:
+                    pins[owner][pin] = reference
+            elif kind == "rewire":
+                self.rewires.append({"owner": fields[1], "pin": fields[2], "reference": fields[3:]})
+            else:
+                raise Unreadable(f"unknown plan line {' '.join(fields)}")
+
+        # The outputs of new registers enter the module like layout nets.
+        for net, flop in q_nets.items():
+            identifier = f"q{len(self.inputs)}"
+            self.identifiers[("new", net)] = identifier
+            self.inputs[identifier] = {"flop": flop}
+
+        for owner, master in masters.items():
+            cell = self.cells.get(master)
+            if cell is None:
+                raise Unreadable(f"copied cell {owner} is a {master}, which no LEF holds")
+            names = {pin: self.name(*split(reference)) for pin, reference in pins[owner].items()
+                     if pin in cell.inputs()}
+            for pin in cell.outputs():
+                if pin not in pins[owner]:
+                    continue
+                if pin not in cell.functions:
+                    raise Unreadable(f"{master}/{pin} has no function")
+                missing = [name for name in cell.inputs() if name not in names]
+                if missing:
+                    raise Unreadable(f"copied cell {owner} leaves {', '.join(missing)} open")
+                target = self.name(*split(pins[owner][pin]))
+                self.assigns.append(f"assign {target} = {verilog(cell.functions[pin], names)};")
+
+        for name, flop in self.flops.items():
+            inputs = flop.get("inputs", {})
+            if set(inputs) != {"D"}:
+                raise Unreadable(f"new register {name} has inputs {', '.join(sorted(inputs))}")
+            data = self.name(*split(inputs["D"]))
+            if flop["enable"] is not None:
+                enable = self.enable(flop["enable"])
+                own = self.identifiers[("new", self.q_net(q_nets, name))]
+                held = f"h{len(self.muxes)}"
+                self.muxes.append((held, own, data, enable))
+                data = held
+            self.output(data, {"flop": name, "pin": "D"})
+
+        for rewire in self.rewires:
+            source = self.name(*split(rewire["reference"]))
+            self.output(source, {"owner": rewire["owner"], "pin": rewire["pin"]})
+
+    def enable(self, net):
+        key = ("net", net)
+        if key not in self.identifiers:
+            identifier = f"i{len(self.inputs)}"
+            self.identifiers[key] = identifier
+            self.inputs[identifier] = {"net": net}
+        return self.identifiers[key]
+
+    @staticmethod
+    def q_net(q_nets, flop):
+        for net, owner in q_nets.items():
+            if owner == flop:
+                return net
+        raise Unreadable(f"new register {flop} drives no net")
+
+    def output(self, source, target):
+        """An endpoint's source: an output of the module, or a net that is
+        there already."""
+        if source in self.inputs:
+            self.direct.append({"source": self.inputs[source], "target": target})
+            return
+        for identifier, entry in self.outputs.items():
+            if entry["source"] == source:
+                entry["targets"].append(target)
+                return
+        self.outputs[f"o{len(self.outputs)}"] = {"source": source, "targets": [target]}
+
+    def module(self, top):
+        ports = [f"input {name}" for name in self.inputs] + [f"output {name}" for name in self.outputs]
+        wires = sorted({identifier for key, identifier in self.identifiers.items()
+                        if key[0] == "new" and identifier.startswith("n")} |
+                       {held for held, *_ in self.muxes})
+        lines = [f"module {top} ("]
+        lines.append(",\n".join(f"  {port}" for port in ports))
+        lines.append(");")
+        lines += [f"  wire {wire};" for wire in wires]
+        lines += [f"  {assign}" for assign in self.assigns]
+        for index, (held, own, data, enable) in enumerate(self.muxes):
+            lines.append(f"  {MUX} hold_{index} (.A0({own}), .A1({data}), .S({enable}), .X({held}));")
+        lines += [f"  assign {name} = {entry['source']};" for name, entry in self.outputs.items()]
+        lines.append("endmodule")
+        return "\n".join(lines) + "\n"
+
+
+def split(reference):
+    return reference[0], tuple(reference[1:])
+
+
+def cone(arguments):
+    cells = library(arguments.lef, arguments.liberty)
+    try:
+        layout = Layout(arguments.defin)
+        sizes = cell_sizes(arguments.lef)
+        free, used = spares(layout, cells, sizes)
+        built = Cone(read_plan(arguments.plan), layout, cells)
+    except (Unreadable, DefError, OSError) as error:
+        fail(error)
+
+    if built.muxes and not any(spare.master == MUX for spare in free):
+        fail("a new register behind a clock gate needs a free mux2 spare")
+    spare_masters = sorted({spare.master for spare in free if spare.kind not in NOT_LOGIC})
+    kept_out = sorted(name for name in cells if name.startswith(KIT_PREFIX) and name not in spare_masters)
+    Path(arguments.verilog).write_text(built.module(arguments.top))
+    Path(arguments.dont_use).write_text("\n".join(kept_out) + "\n")
+    Path(arguments.map).write_text(json.dumps({
+        "top": arguments.top,
+        "inputs": built.inputs,
+        "outputs": built.outputs,
+        "direct": built.direct,
+        "flops": built.flops,
+        "spare_masters": spare_masters,
+    }, indent=1) + "\n")
+    print(f"spare_plan: cone of {len(built.assigns)} gates and {len(built.muxes)} hold multiplexers, "
+          f"{len(built.inputs)} inputs, {len(built.outputs)} outputs, {len(built.direct)} direct endpoints; "
+          f"{len(free)} free spares, {len(used)} in use")
+
+
+# ------------------------------------------------------------------------------
+# Assignment
+# ------------------------------------------------------------------------------
+# Each cell of the mapped cone and each new register takes a free spare of
+# its function, and keeps the spare's master. A first pass puts the cells
+# with the most fixed pins first, each on the spare nearest those pins; passes
+# of moves and swaps then lower the sum of the patch nets' half-perimeters,
+# where a layout net counts from each new pin to its nearest old one.
+
+class Assignment:
+    def __init__(self, mapped, cone_map, layout, cells, sizes, free):
+        self.mapped = mapped
+        self.map = cone_map
+        self.layout = layout
+        self.cells = cells
+        self.pin_nets = layout.pin_nets()
+        self.pins_of = defaultdict(list)
+        for (owner, pin), net in self.pin_nets.items():
+            self.pins_of[net].append((owner, pin))
+        self.sizes = sizes
+        self.free = free
+        self.items = []
+        self.bound = {}
+        self.collect()
+
+    def place(self, owner):
+        if owner == "PIN":
+            return None
+        entry = self.layout.components[owner]
+        width, height = self.sizes[entry["master"]]
+        return (entry["x"] / self.layout.units + width / 2, entry["y"] / self.layout.units + height / 2)
+
+    def net_points(self, net):
+        points = []
+        for owner, pin in self.pins_of.get(net, []):
+            if owner == "PIN":
+                entry = self.layout.ports[pin]
+                points.append((entry["x"] / self.layout.units, entry["y"] / self.layout.units))
+            else:
+                points.append(self.place(owner))
+        if not points:
+            raise Unreadable(f"layout net {net} has no pin")
+        return points
+
+    def collect(self):
+        """Items to place (mapped cells and new registers) and the nets
+        between them, each with its fixed points and taps."""
+        self.feedthrough = {}
+        for name, instance in self.mapped.instances.items():
+            cell = self.mapped.cell(name)
+            if cell.kind == "buffer" and not any(spare.master == instance.master for spare in self.free):
+                self.feedthrough[instance.pins[cell.outputs()[0]]] = instance.pins[cell.inputs()[0]]
+                continue
+            self.items.append(("cell", name))
+        for flop in sorted(self.map["flops"]):
+            self.items.append(("flop", flop))
+
+        # Patch nets: module nets, each with its items, taps and fixed points
+        self.nets = defaultdict(lambda: {"items": set(), "tap": None, "fixed": []})
+        for name, instance in self.mapped.instances.items():
+            if ("cell", name) not in self.items:
+                continue
+            for pin, net in instance.pins.items():
+                self.nets[self.resolve(net)]["items"].add(("cell", name))
+        for identifier, entry in self.map["inputs"].items():
+            net = self.nets[identifier]
+            if "flop" in entry:
+                net["items"].add(("flop", entry["flop"]))
+            else:
+                net["tap"] = entry["net"]
+        for identifier, entry in self.map["outputs"].items():
+            for target in entry["targets"]:
+                if "flop" in target:
+                    self.nets[self.resolve(identifier)]["items"].add(("flop", target["flop"]))
+                else:
+                    self.nets[self.resolve(identifier)]["fixed"].append(self.place(target["owner"]))
+        for net in self.nets.values():
+            net["tap_points"] = self.net_points(net["tap"]) if net["tap"] else []
+        self.item_nets = defaultdict(list)
+        for name, net in self.nets.items():
+            for item in net["items"]:
+                self.item_nets[item].append(name)
+
+        self.candidates = {}
+        for item in self.items:
+            master = self.item_master(item)
+            function = self.cells[master].function
+            self.candidates[item] = [spare for spare in self.free
+                                     if self.cells[spare.master].function == function
+                                     and (item[0] == "flop") == (spare.kind == "flop")]
+        need = defaultdict(int)
+        have = {}
+        for item in self.items:
+            function = self.cells[self.item_master(item)].function
+            need[function] += 1
+            have[function] = len(self.candidates[item])
+        short = [f"{function} ({count} needed, {have[function]} free)" for function, count in need.items()
+                 if count > have[function]]
+        if short:
+            raise Unreadable("too few free spares: " + ", ".join(short))
+
+    def resolve(self, net):
+        while net in self.feedthrough:
+            net = self.feedthrough[net]
+        return net
+
+    def item_master(self, item):
+        kind, name = item
+        if kind == "flop":
+            return KIT_PREFIX + "sdfxtp_1"
+        return self.mapped.instances[name].master
+
+    def net_cost(self, name):
+        net = self.nets[name]
+        points = [self.bound[item].place for item in net["items"] if item in self.bound] + net["fixed"]
+        cost = 0.0
+        if net["tap"]:
+            for point in points:
+                cost += min(abs(point[0] - x) + abs(point[1] - y) for x, y in net["tap_points"])
+            return cost
+        if len(points) < 2:
+            return 0.0
+        xs = [point[0] for point in points]
+        ys = [point[1] for point in points]
+        return max(xs) - min(xs) + max(ys) - min(ys)
+
+    def item_cost(self, item):
+        return sum(self.net_cost(name) for name in self.item_nets[item])
+
+    def total(self):
+        return sum(self.net_cost(name) for name in self.nets)
+
+    def solve(self, passes=20):
+        taken = set()
+        fixed_pins = {item: sum(len(self.nets[name]["tap_points"]) > 0 or len(self.nets[name]["fixed"]) > 0
+                                for name in self.item_nets[item]) for item in self.items}
+        order = sorted(self.items, key=lambda item: (-fixed_pins[item], item))
+        for item in order:
+            best = None
+            for spare in self.candidates[item]:
+                if spare.name in taken:
+                    continue
+                self.bound[item] = spare
+                cost = self.item_cost(item)
+                if best is None or cost < best[0]:
+                    best = (cost, spare)
+            self.bound[item] = best[1]
+            taken.add(best[1].name)
+
+        for _ in range(passes):
+            improved = False
+            for item in self.items:
+                now = self.total()
+                current = self.bound[item]
+                holders = {spare.name: other for other, spare in self.bound.items()}
+                for spare in self.candidates[item]:
+                    if spare.name == current.name:
+                        continue
+                    other = holders.get(spare.name)
+                    if other is not None and current not in self.candidates[other]:
+                        continue
+                    self.bound[item] = spare
+                    if other is not None:
+                        self.bound[other] = current
+                    cost = self.total()
+                    if cost < now - 1e-6:
+                        now = cost
+                        improved = True
+                        if other is not None:
+                            holders[current.name] = other
+                        holders[spare.name] = item
+                        current = spare
+                    else:
+                        self.bound[item] = current
+                        if other is not None:
+                            self.bound[other] = spare
+            if not improved:
+                break
+
+    # Edits for the layout: new nets, then every pin that moves to a net
+    def edits(self):
+        lines = []
+        net_names = {}
+
+        def physical(identifier):
+            identifier = self.resolve(identifier)
+            if identifier in net_names:
+                return net_names[identifier]
+            entry = self.map["inputs"].get(identifier)
+            if entry is not None and "net" in entry:
+                name = entry["net"]
+            elif entry is not None:
+                spare = self.bound[("flop", entry["flop"])]
+                name = self.pin_nets.get((spare.name, "Q"))
+                if name is None:
+                    raise Unreadable(f"spare flop {spare.name} drives no net")
+            else:
+                name = f"eco_{identifier.strip('_')}"
+                if name in self.layout.entries:
+                    raise Unreadable(f"net {name} is in the layout already")
+                lines.append(f"net {name}")
+            net_names[identifier] = name
+            return name
+
+        for item in self.items:
+            spare = self.bound[item]
+            if item[0] == "flop":
+                continue
+            instance = self.mapped.instances[item[1]]
+            for pin, net in sorted(instance.pins.items()):
+                lines.append(f"connect {spare.name} {pin} {physical(net)}")
+        for identifier, entry in self.map["outputs"].items():
+            for target in entry["targets"]:
+                if "flop" in target:
+                    spare = self.bound[("flop", target["flop"])]
+                    lines.append(f"connect {spare.name} D {physical(identifier)}")
+                else:
+                    lines.append(f"connect {target['owner']} {target['pin']} {physical(identifier)}")
+        for entry in self.map["direct"]:
+            source = entry["source"]
+            net = source["net"] if "net" in source else \
+                self.pin_nets[(self.bound[("flop", source["flop"])].name, "Q")]
+            target = entry["target"]
+            owner = self.bound[("flop", target["flop"])].name if "flop" in target else target["owner"]
+            lines.append(f"connect {owner} {target['pin']} {net}")
+        return lines
+
+
+def assign(arguments):
+    cells = library(arguments.lef, arguments.liberty)
+    cone_map = json.loads(Path(arguments.map).read_text())
+    try:
+        layout = Layout(arguments.defin)
+        sizes = cell_sizes(arguments.lef)
+        free, used = spares(layout, cells, sizes)
+        mapped = Netlist(arguments.mapped, cells)
+        for name, instance in mapped.instances.items():
+            if instance.master not in cone_map["spare_masters"]:
+                raise Unreadable(f"mapped cell {name} is a {instance.master}, which is no spare kind")
+        assignment = Assignment(mapped, cone_map, layout, cells, sizes, free)
+        assignment.solve()
+        lines = assignment.edits()
+    except (Unreadable, DefError, OSError) as error:
+        fail(error)
+
+    Path(arguments.edits).write_text("\n".join(lines) + "\n")
+    Path(arguments.binding).write_text(json.dumps({
+        "cells": {item[1]: {"kind": item[0], "master": assignment.item_master(item),
+                            "spare": assignment.bound[item].name, "spare_master": assignment.bound[item].master}
+                  for item in assignment.items},
+        "endpoints": sorted({f"{target['owner']}/{target['pin']}" for entry in cone_map["outputs"].values()
+                             for target in entry["targets"] if "owner" in target} |
+                            {f"{entry['target']['owner']}/{entry['target']['pin']}" for entry in cone_map["direct"]
+                             if "owner" in entry["target"]}),
+    }, indent=1) + "\n")
+    used_by_master = defaultdict(int)
+    rows = []
+    for item in assignment.items:
+        spare = assignment.bound[item]
+        used_by_master[spare.master] += 1
+        rows.append((item[1], assignment.item_master(item), spare.name, spare.master, spare.place,
+                     assignment.item_cost(item)))
+    with open(arguments.report, "w") as report:
+        report.write(f"{'figure':<36} {'value':>10}\n")
+        report.write(f"{'patch cells':<36} {len(assignment.items):>10}\n")
+        report.write(f"{'free spares at the start':<36} {len(free):>10}\n")
+        report.write(f"{'spares in use at the start':<36} {len(used):>10}\n")
+        report.write(f"{'patch nets':<36} {len(assignment.nets):>10}\n")
+        report.write(f"{'half-perimeter sum (um)':<36} {assignment.total():>10.1f}\n")
+        report.write("\nSpares used by master\n")
+        for master, count in sorted(used_by_master.items()):
+            free_count = sum(1 for spare in free if spare.master == master)
+            report.write(f"    {master:<36} {count:>4} of {free_count:>4} free\n")
+        report.write("\nPatch cells\n")
+        report.write(f"    {'cell':<44} {'mapped as':<28} {'spare':<20} {'x (um)':>9} {'y (um)':>9} {'cost (um)':>9}\n")
+        for name, master, spare, spare_master, place, cost in rows:
+            report.write(f"    {name:<44} {master[len(KIT_PREFIX):]:<28} {spare:<20} {place[0]:>9.1f} "
+                         f"{place[1]:>9.1f} {cost:>9.1f}\n")
+    print(f"spare_plan: {len(assignment.items)} patch cells on spares, half-perimeter sum "
+          f"{assignment.total():.1f} um, {len(lines)} edits")
+
+
+# ------------------------------------------------------------------------------
+# Fit
+# ------------------------------------------------------------------------------
+# A mapping fits when no function needs more cells than there are free
+# spares of it. One that does not keeps those masters out of the next
+# synthesis, as long as an inverter, a buffer and a two-input NAND or NOR stay
+# in, which synthesis needs.
+
+ALWAYS_IN = ("inv", "buf", "nand2", "nor2")
+
+
+def fit(arguments):
+    cells = library(arguments.lef, arguments.liberty)
+    try:
+        layout = Layout(arguments.defin)
+        free, _ = spares(layout, cells, cell_sizes(arguments.lef))
+        mapped = Netlist(arguments.mapped, cells)
+    except (Unreadable, DefError, OSError) as error:
+        fail(error)
+    need = defaultdict(int)
+    for instance in mapped.instances.values():
+        need[cells[instance.master].function] += 1
+    have = defaultdict(int)
+    masters = defaultdict(set)
+    for spare in free:
+        if spare.kind not in NOT_LOGIC:
+            have[cells[spare.master].function] += 1
+            masters[cells[spare.master].function].add(spare.master)
+    short = sorted(function for function in need if need[function] > have[function])
+    summary = ", ".join(f"{function} {need[function]} of {have[function]}" for function in sorted(need))
+    if not short:
+        print(f"spare_plan: the mapping fits the free spares ({summary})")
+        return
+    blocked = [function for function in short if function in ALWAYS_IN]
+    if blocked:
+        fail(f"the mapping needs more {', '.join(blocked)} spares than are free ({summary})")
+    kept_out = set(Path(arguments.dont_use).read_text().split())
+    for function in short:
+        kept_out |= masters[function]
+    Path(arguments.dont_use).write_text("\n".join(sorted(kept_out)) + "\n")
+    print(f"spare_plan: too few free {', '.join(short)} spares ({summary}); synthesis again without them")
+    sys.exit(3)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    command = commands.add_parser("cone", help="the plan's cone as a module, and the cells kept out of its synthesis")
+    command.add_argument("--plan", required=True)
+    command.add_argument("--def", dest="defin", required=True, help="the signed-off layout")
+    command.add_argument("--lef", action="append", required=True)
+    command.add_argument("--liberty", required=True)
+    command.add_argument("--top", default="eco_patch")
+    command.add_argument("--verilog", required=True)
+    command.add_argument("--dont-use", required=True)
+    command.add_argument("--map", required=True)
+    command.set_defaults(run=cone)
+
+    command = commands.add_parser("fit", help="whether the mapped cone fits the free spares")
+    command.add_argument("--mapped", required=True)
+    command.add_argument("--def", dest="defin", required=True)
+    command.add_argument("--lef", action="append", required=True)
+    command.add_argument("--liberty", required=True)
+    command.add_argument("--dont-use", required=True, help="the synthesis' list of kept-out cells, extended here")
+    command.set_defaults(run=fit)
+
+    command = commands.add_parser("assign", help="spares for the mapped cone, and the layout's edits")
+    command.add_argument("--mapped", required=True)
+    command.add_argument("--map", required=True)
+    command.add_argument("--def", dest="defin", required=True)
+    command.add_argument("--lef", action="append", required=True)
+    command.add_argument("--liberty", required=True)
+    command.add_argument("--edits", required=True)
+    command.add_argument("--binding", required=True)
+    command.add_argument("--report", required=True)
+    command.set_defaults(run=assign)
+
+    arguments = parser.parse_args()
+    arguments.run(arguments)
+
+
+if __name__ == "__main__":
+    main()
