@@ -606,6 +606,63 @@ class Prover:
             raise Unreadable(f"the solver answered '{answer}'")
         return False
 
+    def equal_substituted(self, first_values, first, second_values, second, cut, substitute_values, substitute):
+        """Whether first equals second with the net cut of second's netlist
+        replaced by substitute of a third."""
+        a = self.name(first_values, first)
+        replacement = self.name(substitute_values, substitute)
+        self.substitutions = getattr(self, "substitutions", 0) + 1
+        prefix = f"s{self.substitutions}_"
+        names = {}
+
+        def define(net):
+            stack = [(net, False)]
+            while stack:
+                current, expanded = stack.pop()
+                if current in names:
+                    continue
+                if current == cut:
+                    names[current] = replacement
+                    continue
+                leaf = second_values.leaf(current)
+                if leaf is not None:
+                    names[current] = self.name(second_values, current)
+                    continue
+                owner, pin = second_values.netlist.drivers[current]
+                instance = second_values.netlist.instances[owner]
+                cell = second_values.netlist.cell(owner)
+                inputs = [instance.pins[name] for name in cell.inputs() if name in instance.pins]
+                if not expanded:
+                    stack.append((current, True))
+                    stack.extend((name, False) for name in inputs if name not in names)
+                    continue
+                pins = {name: names.get(instance.pins.get(name), "false") for name in cell.inputs()}
+                if cell.kind == "buffer":
+                    expression = pins[cell.inputs()[0]]
+                elif cell.kind == "inverter":
+                    expression = f"(not {pins[cell.inputs()[0]]})"
+                else:
+                    expression = smt(cell.functions[pin], pins)
+                symbol = f"{prefix}{len(names)}"
+                self.send(f"(define-fun {symbol} () Bool {expression})")
+                names[current] = symbol
+            return names[net]
+
+        b = define(second)
+        self.send(f"(push 1)\n(assert (not (= {a} {b})))\n(check-sat)\n(pop 1)")
+        self.process.stdin.flush()
+        answer = self.process.stdout.readline().strip()
+        if answer == "unsat":
+            self.proved += 1
+            return True
+        if answer == "sat":
+            self.refuted += 1
+        elif answer == "unknown":
+            self.undecided += 1
+        else:
+            raise Unreadable(f"the solver answered '{answer}'")
+        return False
+
     def close(self):
         self.process.stdin.close()
         self.process.wait()
@@ -649,6 +706,7 @@ class Planner:
         self.added = defaultdict(int)
         self.reused = defaultdict(int)
         self.taken = set(layout.drivers) | set(layout.loads)
+        self.cuts = []
 
     def emit(self, *fields):
         self.lines.append(" ".join("{" + str(field) + "}" for field in fields))
@@ -790,6 +848,162 @@ class Planner:
             self.realized[key] = reference
         return self.realized[key]
 
+    # --------------------------------------------------------------------------
+    # Cut points
+    # --------------------------------------------------------------------------
+    # A changed endpoint often differs from the layout's only through one net
+    # of its cone that it shares with others, such as the data word that every
+    # entry of a queue takes. Where the layout's net c reaches changed
+    # endpoints alone, and each of them, with c forced to 0 and to 1 in turn,
+    # takes its new function under one of the two, c is a point where the
+    # change can enter. A net of the patched netlist that agrees with the
+    # needed values wherever c matters, and that the solver proves right for
+    # each endpoint, then takes over c's loads, and those endpoints need no
+    # cone of their own.
+
+    CUT_DEPTH = 6
+
+    def forced(self, net, cut, value, memo):
+        if net == cut:
+            return value
+        if net in memo:
+            return memo[net]
+        if self.layout_values.leaf(net) is not None or cut not in self.fanin_of(net):
+            result = self.layout_values.pattern(net)
+        else:
+            owner, pin = self.layout.drivers[net]
+            instance = self.layout.instances[owner]
+            cell = self.layout.cell(owner)
+            inputs = {name: self.forced(instance.pins[name], cut, value, memo) if name in instance.pins else 0
+                      for name in cell.inputs()}
+            if cell.kind == "buffer":
+                result = inputs[cell.inputs()[0]]
+            elif cell.kind == "inverter":
+                result = ~inputs[cell.inputs()[0]] & MASK
+            else:
+                result = simulate(cell.functions[pin], inputs, MASK)
+        memo[net] = result
+        return result
+
+    def fanin_of(self, net):
+        """Logic nets in the layout cone of a net, down to registers."""
+        if not hasattr(self, "fanins"):
+            self.fanins = {}
+        if net in self.fanins:
+            return self.fanins[net]
+        found = set()
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            if current in found or self.layout_values.leaf(current) is not None:
+                continue
+            found.add(current)
+            owner, pin = self.layout.drivers[current]
+            instance = self.layout.instances[owner]
+            stack.extend(instance.pins[name] for name in self.layout.cell(owner).inputs() if name in instance.pins)
+        self.fanins[net] = found
+        return found
+
+    def reach(self, net, allowed):
+        """Endpoint pins that a layout net reaches through logic, or None
+        once it reaches one outside allowed."""
+        found = set()
+        seen = set()
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for owner, pin in self.layout.loads.get(current, []):
+                if owner == "port":
+                    return None
+                cell = self.layout.cell(owner)
+                if cell.kind in ("register", "macro"):
+                    if (owner, pin) not in allowed:
+                        return None
+                    found.add((owner, pin))
+                elif cell.kind != "physical":
+                    stack.extend(net for name, net in self.layout.instances[owner].pins.items()
+                                 if name in cell.outputs())
+        return found
+
+    def cut_points(self):
+        ends = {}
+        for owner, pin in self.changed_ends:
+            if owner == "port":
+                continue
+            old = self.layout.instances[self.layout_registers[owner]].pins.get(pin)
+            new = self.changed.instances[self.changed_registers[owner]].pins.get(pin)
+            if old is not None and new is not None:
+                ends[(self.layout_registers[owner], pin)] = (owner, old, new)
+        self.cuts = []
+        covered = set()
+        candidates = []
+        for layout_end, (owner, old, new) in sorted(ends.items()):
+            depth = {old: 0}
+            queue = [old]
+            while queue:
+                net = queue.pop(0)
+                if depth[net] >= self.CUT_DEPTH or self.layout_values.leaf(net) is not None:
+                    continue
+                driver, pin = self.layout.drivers[net]
+                instance = self.layout.instances[driver]
+                for name in self.layout.cell(driver).inputs():
+                    input_net = instance.pins.get(name)
+                    if input_net is not None and input_net not in depth and \
+                            self.layout_values.leaf(input_net) is None:
+                        depth[input_net] = depth[net] + 1
+                        queue.append(input_net)
+            candidates += [(net, level) for net, level in depth.items() if level > 0]
+        tried = set()
+        found = []
+        for net, level in sorted(candidates, key=lambda item: (-item[1], item[0])):
+            if net in tried:
+                continue
+            tried.add(net)
+            reached = self.reach(net, ends)
+            if not reached:
+                continue
+            care = 0
+            needed = 0
+            valid = True
+            for layout_end in reached:
+                owner, old, new = ends[layout_end]
+                low = self.forced(old, net, 0, {})
+                high = self.forced(old, net, MASK, {})
+                target = self.changed_values.pattern(new)
+                if (target ^ low) & (target ^ high):
+                    valid = False
+                    break
+                care |= low ^ high
+                needed |= (target ^ low) & (low ^ high)
+            if not valid or not care:
+                continue
+            found.append((len(reached), level, net, reached, care, needed))
+        for count, level, net, reached, care, needed in sorted(found, key=lambda item: (-item[0], -item[1], item[2])):
+            if reached & covered:
+                continue
+            substitute = self.substitute(net, reached, ends, care, needed)
+            if substitute is None:
+                continue
+            self.cuts.append((net, substitute, sorted(reached)))
+            covered |= reached
+        self.changed_ends = [end for end in self.changed_ends
+                             if end[0] == "port" or (self.layout_registers[end[0]], end[1]) not in covered]
+
+    def substitute(self, net, reached, ends, care, needed):
+        """The patched net that the solver proves in net's place for every
+        endpoint that it reaches, or None."""
+        matches = [other for other in sorted(self.changed.drivers)
+                   if self.changed_values.leaf(other) is None
+                   and (self.changed_values.pattern(other) ^ needed) & care == 0]
+        for other in matches[:CANDIDATES]:
+            if all(self.prover.equal_substituted(self.changed_values, ends[end][2], self.layout_values, ends[end][1],
+                                                 net, self.changed_values, other) for end in reached):
+                return other
+        return None
+
     def plan(self):
         self.compare()
         if self.gone_registers:
@@ -816,6 +1030,14 @@ class Planner:
             for pin in self.changed.cells[instance.master].inputs():
                 if pin not in CLOCK_PINS:
                     self.emit("connect", name, pin, *self.realize(instance.pins[pin]))
+
+        # Cut points take their substitutes; the endpoints behind them keep
+        # their cones.
+        self.cut_points()
+        for net, substitute, reached in self.cuts:
+            reference = self.realize(substitute)
+            for owner, pin in sorted(self.layout.loads.get(net, [])):
+                self.emit("rewire", owner, pin, *reference)
 
         # Changed endpoints move to their new cones.
         for owner, pin in self.changed_ends:
@@ -905,7 +1127,9 @@ def main():
         ("registers and macros, frozen", len(planner.frozen_registers)),
         ("registers and macros, patched", len(planner.changed_registers)),
         ("new registers", len(planner.new_registers)),
-        ("changed endpoints", len(planner.changed_ends)),
+        ("changed endpoints", len(planner.changed_ends) + sum(len(cut[2]) for cut in planner.cuts)),
+        ("  of them behind cut points", sum(len(cut[2]) for cut in planner.cuts)),
+        ("cut points", len(planner.cuts)),
         ("cells copied", sum(planner.added.values())),
         ("nets reused, equal structure", planner.reused["equal structure"]),
         ("nets reused, proved equal", planner.reused["proved equal"]),
@@ -925,10 +1149,14 @@ def main():
         report.write("\nNew registers\n")
         for base in planner.new_registers:
             report.write(f"    {planner.changed_registers[base]}\n")
-        report.write("\nChanged endpoints\n")
+        report.write("\nCut points (layout net, patched net in its place, endpoints behind it)\n")
+        for net, substitute, reached in planner.cuts:
+            report.write(f"    {net}  {substitute}  {' '.join(f'{owner}/{pin}' for owner, pin in reached)}\n")
+        report.write("\nChanged endpoints with cones of their own\n")
         for owner, pin in planner.changed_ends:
             report.write(f"    {owner}/{pin}\n")
-    print(f"cone_plan: {len(planner.new_registers)} new registers, {len(planner.changed_ends)} changed endpoints, "
+    print(f"cone_plan: {len(planner.new_registers)} new registers, {len(planner.cuts)} cut points, "
+          f"{len(planner.changed_ends)} changed endpoints with cones of their own, "
           f"{sum(planner.added.values())} cells copied, {prover.undecided} proofs undecided")
     return 0
 
