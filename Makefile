@@ -360,7 +360,8 @@ routes_of       = $(wildcard flow/$(patsubst kcp_%,%,$(1))/detail_route.tcl)
 layout_items_of = $(if $(call routes_of,$(1)),flow views routed-slack route-check signoff-early floorplan-check equiv,\
                       flow views placed-slack signoff-early floorplan-check equiv)
 job_group       = $(1):$(subst $(space),$(comma),$(strip $(2)))
-ECO_CHECK_ITEMS := eco-routed-slack eco-route-check eco-equiv eco-layout-check eco-lane-check eco-check-bad
+ECO_CHECK_ITEMS := eco-routed-slack eco-route-check eco-equiv eco-layout-check eco-spare-check eco-lane-check eco-check-bad \
+                   eco-spare-check-bad
 
 SOURCE_JOB  = $(subst $(space),;,$(foreach level,$(CHECK_LEVELS),$(call job_group,$(level),signoff-source)) \
                   $(call job_group,kcp_lane,fma-proof fma-bench formal-elaborate formal-elaborate-bad) \

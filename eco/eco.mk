@@ -49,7 +49,7 @@ $(ECO_LANE_LEF) $(ECO_LANE_GDS) $(foreach corner,$(CORNERS),$(call eco_lane_lib,
 endif
 endif
 
-.PHONY: eco eco-source eco-synth eco-plan eco-stage eco-views eco-gds eco-report eco-equiv \
+.PHONY: eco eco-source eco-synth eco-plan eco-spares eco-stage eco-layout-report eco-views eco-gds eco-report eco-equiv \
         eco-routed-report eco-scan-shift
 
 # ------------------------------------------------------------------------------
@@ -121,26 +121,82 @@ eco-plan: $(ECO_PLAN)
 # ------------------------------------------------------------------------------
 # ECO stage
 # ------------------------------------------------------------------------------
-# One stage on the level's signed-off database: the cones go in, dead logic
-# goes out, new cells are placed around the held ones and the changed nets are
-# routed again, then fill and the route checks.
+# Metal only, on the level's signed-off database and its spare cells. The
+# plan's cone is synthesized again onto the free spare kinds, and each patch
+# cell takes a free spare of its function near the pins that it joins. The
+# routing session moves pins of spares and of the changed endpoints, holds
+# every other wire and routes the changed nets on met1 to met3; their wiring
+# goes into the signed-off DEF, and a last session checks that and writes the
+# database. No cell is added, removed, moved or resized.
 
 ECO_FINAL_DB  := $(ECO_BUILD)/6_final.odb
 ECO_FINAL_DEF := $(ECO_FINAL_DB:.odb=.def)
 ECO_FINAL_GDS := $(ECO_FINAL_DB:.odb=.gds)
 
-$(ECO_STAMPS)/eco.stamp: $(ECO_PLAN) $(FINAL_DB) $(KIT_VIEWS) $(ECO_LEVEL_INPUTS) FORCE
-	@scripts/stamp.sh $@ $(ECO_PLAN) $(FINAL_DB) eco/eco_layout.tcl $(FLOW_COMMON) $(SDC_FILES) \
-	    $(KIT_VIEWS) $(ECO_LEVEL_INPUTS) -- $(PNR_WORDS)
+ECO_CONE     := $(ECO_BUILD)/patch_cone.v
+ECO_CONE_MAP := $(ECO_BUILD)/patch_cone.json
+ECO_KEPT_OUT := $(ECO_BUILD)/patch_kept_out.txt
+ECO_MAPPED   := $(ECO_BUILD)/patch_mapped.v
+ECO_EDITS    := $(ECO_BUILD)/patch_edits.txt
+ECO_BINDING  := $(ECO_BUILD)/patch_spares.json
+ECO_SCRATCH  := $(ECO_BUILD)/scratch/routed
+ECO_TRIMMED  := $(ECO_BUILD)/scratch/trimmed.def
+ECO_SPLICED  := $(ECO_BUILD)/scratch/spliced.def
+ECO_TECH_LEF := $(TECH_LEF)
+
+SPARE_PLAN_INPUTS := eco/spare_plan.py eco/cone_plan.py eco/layout_def.py
+
+# Cone as a module, with the cells that its synthesis keeps out
+$(ECO_STAMPS)/cone.stamp: $(ECO_PLAN) $(FINAL_DB) $(KIT_VIEWS) $(ECO_LEVEL_INPUTS) FORCE
+	@scripts/stamp.sh $@ $(ECO_PLAN) $(FINAL_DEF) $(SPARE_PLAN_INPUTS) $(ECO_LEFS) -- $(SLOW_LIB)
+
+$(ECO_CONE) $(ECO_CONE_MAP) $(ECO_KEPT_OUT) &: $(ECO_STAMPS)/cone.stamp
+	@mkdir -p $(ECO_REPORTS) $(ECO_LOGS)
+	python3 eco/spare_plan.py cone --plan $(ECO_PLAN) --def $(FINAL_DEF) $(foreach lef,$(ECO_LEFS),--lef $(lef)) \
+	    --liberty $(SLOW_LIB) --verilog $(ECO_CONE) --map $(ECO_CONE_MAP) --dont-use $(ECO_KEPT_OUT)
+
+# Cone on the spare kinds. A mapping that needs more of a kind than the
+# base has free is made again without that kind, four times at most.
+ECO_FIT_KEPT_OUT := $(ECO_BUILD)/patch_fit_kept_out.txt
+
+$(ECO_MAPPED): $(ECO_CONE) $(ECO_KEPT_OUT)
+	@echo "synthesis of the $(LEVEL) patch onto the spare cells"
+	@cp $(ECO_KEPT_OUT) $(ECO_FIT_KEPT_OUT)
+	@for attempt in 1 2 3 4; do \
+	    $(call run_spare_synth,eco_patch,$(ECO_FIT_KEPT_OUT),$@,$(ECO_LOGS)/patch_synth.log,$(ECO_CONE)) || \
+	        { tail -n 5 $(ECO_LOGS)/patch_synth.log; exit 1; }; \
+	    status=0; python3 eco/spare_plan.py fit --mapped $@ --def $(FINAL_DEF) $(foreach lef,$(ECO_LEFS),--lef $(lef)) \
+	        --liberty $(SLOW_LIB) --dont-use $(ECO_FIT_KEPT_OUT) || status=$$?; \
+	    [[ $$status == 3 ]] || exit $$status; \
+	done; echo "no mapping fits the free spares"; exit 1
+
+# Spares for the patch cells, and the edits
+$(ECO_EDITS) $(ECO_BINDING) &: $(ECO_MAPPED) $(ECO_CONE_MAP)
+	python3 eco/spare_plan.py assign --mapped $(ECO_MAPPED) --map $(ECO_CONE_MAP) --def $(FINAL_DEF) \
+	    $(foreach lef,$(ECO_LEFS),--lef $(lef)) --liberty $(SLOW_LIB) --edits $(ECO_EDITS) --binding $(ECO_BINDING) \
+	    --report $(ECO_REPORTS)/eco_spares.rpt
+
+eco-spares: $(ECO_EDITS)
+
+$(ECO_STAMPS)/eco.stamp: $(ECO_EDITS) $(FINAL_DB) $(KIT_VIEWS) $(ECO_LEVEL_INPUTS) FORCE
+	@scripts/stamp.sh $@ $(ECO_EDITS) $(FINAL_DEF) eco/spare_route.tcl eco/splice_def.py eco/layout_def.py \
+	    eco/spare_final.tcl tools/route_hooks.tcl $(FLOW_COMMON) $(SDC_FILES) $(KIT_VIEWS) $(ECO_LEVEL_INPUTS) -- $(PNR_WORDS)
 
 $(ECO_FINAL_DB): $(ECO_STAMPS)/eco.stamp
-	@mkdir -p $(ECO_REPORTS) $(ECO_LOGS)
+	@mkdir -p $(ECO_REPORTS) $(ECO_LOGS) $(dir $(ECO_SCRATCH))
 	@echo "ECO of $(LEVEL)"
 	@date +%s > $(ECO_LOGS)/6_eco.start
-	ECO_PLAN=$(ECO_PLAN) REPORT_DIR=$(ECO_REPORTS) $(ECO_VIEW_ENV) \
-	    $(call run_pnr,eco/eco_layout.tcl,$(FINAL_DB),$@,$(ECO_LOGS)/6_eco.log)
+	python3 eco/splice_def.py trim --base $(FINAL_DEF) --edits $(ECO_EDITS) $(foreach lef,$(ECO_LEFS),--lef $(lef)) \
+	    --tech-lef $(ECO_TECH_LEF) --out $(ECO_TRIMMED) --whole $(ECO_SCRATCH).whole --report $(ECO_REPORTS)/eco_stubs.rpt
+	ECO_EDITS=$(ECO_EDITS) WHOLE_NETS=$(ECO_SCRATCH).whole SCRATCH=$(ECO_SCRATCH) REPORT_DIR=$(ECO_REPORTS) $(ECO_VIEW_ENV) \
+	    $(call run_pnr,eco/spare_route.tcl,$(ECO_TRIMMED),none,$(ECO_LOGS)/6_1_route.log)
+	python3 eco/splice_def.py splice --base $(FINAL_DEF) --trimmed $(ECO_TRIMMED) --routed $(ECO_SCRATCH).def \
+	    --nets $(ECO_SCRATCH).nets --notes $(ECO_SCRATCH).notes --tech-lef $(ECO_TECH_LEF) --out $(ECO_SPLICED) \
+	    --report $(ECO_REPORTS)/eco_nets.rpt
+	REPORT_DIR=$(ECO_REPORTS) $(ECO_VIEW_ENV) \
+	    $(call run_pnr,eco/spare_final.tcl,$(ECO_SPLICED),$@,$(ECO_LOGS)/6_2_final.log)
 	@echo "$$(( $$(date +%s) - $$(cat $(ECO_LOGS)/6_eco.start) )) s" > $(ECO_LOGS)/6_eco.time
-	@cat $(ECO_REPORTS)/eco_layout.rpt
+	@cat $(ECO_REPORTS)/eco_route_check.rpt
 	@touch $@
 
 eco-stage: $(ECO_FINAL_DB)
@@ -173,6 +229,26 @@ $(ECO_ROUTED_REPORT): $(ECO_STAMPS)/routed_timing.stamp
 	@cat $@
 
 eco-routed-report: $(ECO_ROUTED_REPORT)
+
+# Paths through the patch on the extracted layout, and the stage's report:
+# the route checks, cells and nets of the stage, the spares taken and these
+# paths.
+ECO_PATHS_REPORT  := $(ECO_REPORTS)/eco_paths.rpt
+ECO_LAYOUT_REPORT := $(ECO_REPORTS)/eco_layout.rpt
+
+$(ECO_STAMPS)/paths.stamp: $(ECO_SPEF) $(KIT_VIEWS) $(ECO_LEVEL_INPUTS) FORCE
+	@scripts/stamp.sh $@ $(ECO_FINAL_DB) $(ECO_SPEF) eco/patch_paths.tcl flow/common/load.tcl \
+	    $(call mode_sdc,func) $(KIT_VIEWS) $(ECO_LEVEL_INPUTS) -- $(PNR_WORDS)
+
+$(ECO_PATHS_REPORT): $(ECO_STAMPS)/paths.stamp
+	@MODE=func SDC_FILES="$(call mode_sdc,func)" $(ECO_VIEW_ENV) \
+	    $(call run_pnr,eco/patch_paths.tcl,$(ECO_FINAL_DB),$@,$(ECO_LOGS)/6_5_paths.log)
+
+$(ECO_LAYOUT_REPORT): $(ECO_PATHS_REPORT)
+	@{ echo "$(LEVEL) metal-only ECO"; echo; cat $(ECO_REPORTS)/eco_route_check.rpt $(ECO_REPORTS)/eco_nets.rpt; \
+	   echo; cat $(ECO_REPORTS)/eco_spares.rpt; echo; cat $(ECO_PATHS_REPORT); } > $@
+
+eco-layout-report: $(ECO_LAYOUT_REPORT)
 
 # ------------------------------------------------------------------------------
 # GDS
@@ -275,8 +351,8 @@ eco-scan-shift: $(ECO_FINAL_DB)
 
 ECO_REPORT := $(ECO_REPORTS)/eco.rpt
 
-$(ECO_REPORT): $(ECO_FINAL_DB) $(ECO_ROUTED_REPORT) $(ROUTED_REPORT)
-	@{ cat $(ECO_REPORTS)/eco_layout.rpt; \
+$(ECO_REPORT): $(ECO_LAYOUT_REPORT) $(ECO_ROUTED_REPORT) $(ROUTED_REPORT)
+	@{ cat $(ECO_LAYOUT_REPORT); \
 	   echo; echo "Routed timing of the signed-off level"; sed 's/^/    /' $(ROUTED_REPORT); \
 	   echo; echo "Routed timing of the ECO"; sed 's/^/    /' $(ECO_ROUTED_REPORT); } > $@
 	@cat $@
@@ -299,7 +375,7 @@ eco-routed-slack: $(ECO_ROUTED_REPORT)
 	    { grep -q '^$(LEVEL)_eco_routed_slack ' signoff/pending && echo "listed in signoff/pending"; }
 
 # Router and antenna violations and unrouted nets of the ECO layout always fail.
-eco-route-check: $(ECO_FINAL_DB)
+eco-route-check: $(ECO_LAYOUT_REPORT)
 	@awk '/^router violations/ { found++; if ($$3 > 0) exit 1 } \
 	      /^antenna violations/ { found++; if ($$3 > 0) exit 1 } \
 	      /^unrouted nets/ { found++; if ($$3 > 0) exit 1 } END { exit found != 3 }' $(ECO_REPORTS)/eco_layout.rpt
@@ -343,3 +419,39 @@ eco-check-bad: $(ECO_SOURCE_STAMP)
 	@$(call expect_failure,python3 eco/eco_check.py pins --start $(ECO_BAD)/start.def --eco build/kcp_top_eco/6_final.def,$(ECO_BAD)/pins.log,pins differ)
 	@cp -r $(ECO_SOURCE) $(ECO_BAD)/src && echo "// changed" >> $(ECO_BAD)/src/rtl/kcp_lane.sv
 	@$(call expect_failure,python3 eco/eco_check.py untouched --copy $(ECO_BAD)/src $(LANE_SOURCES),$(ECO_BAD)/untouched.log,differs from its copy)
+
+# ------------------------------------------------------------------------------
+# Spares and metal
+# ------------------------------------------------------------------------------
+# The metal-only stage's own record: each patch cell on a free spare of its
+# function, pin moves only on spares taken and on the plan's endpoints, its
+# count of added, removed, moved and resized cells at zero, and a reason for
+# each net whose met4, via4 or met5 shapes changed. The sign-off command's
+# frozen check judges the layout itself.
+
+.PHONY: eco-spare-check eco-spare-check-bad
+
+ECO_SPARE_CHECK = python3 eco/eco_check.py spares --binding $(1) --edits $(2) --start $(FINAL_DEF) --report $(3)
+
+eco-spare-check: $(ECO_LAYOUT_REPORT)
+	@$(call ECO_SPARE_CHECK,$(ECO_BINDING),$(ECO_EDITS),$(ECO_LAYOUT_REPORT))
+
+# Each must fail: a report that counts one moved cell, one that counts a net
+# with other met4 shapes and names none, an edit on a cell that is neither a
+# spare nor an endpoint, and a patch cell bound to such a cell.
+ECO_SPARE_BAD := build/checks/eco_spare_bad
+
+eco-spare-check-bad: $(ECO_LAYOUT_REPORT)
+	@rm -rf $(ECO_SPARE_BAD) && mkdir -p $(ECO_SPARE_BAD)
+	@sed 's/^\(cells moved  *\)0$$/\11/' $(ECO_LAYOUT_REPORT) > $(ECO_SPARE_BAD)/moved.rpt
+	@$(call expect_failure,$(call ECO_SPARE_CHECK,$(ECO_BINDING),$(ECO_EDITS),$(ECO_SPARE_BAD)/moved.rpt),$(ECO_SPARE_BAD)/moved.log,counts 1 cells moved)
+	@awk '/^nets with other met4, via4, met5/ { $$NF = $$NF + 1 } { print }' $(ECO_LAYOUT_REPORT) > $(ECO_SPARE_BAD)/held.rpt
+	@$(call expect_failure,$(call ECO_SPARE_CHECK,$(ECO_BINDING),$(ECO_EDITS),$(ECO_SPARE_BAD)/held.rpt),$(ECO_SPARE_BAD)/held.log,are named with a reason)
+	@other=$$(awk '/^COMPONENTS/ { inside = 1; next } inside && $$1 == "-" && $$2 !~ /^spare_/ { print $$2; exit }' $(FINAL_DEF)); \
+	    { cat $(ECO_EDITS); echo "connect $$other A eco_bad"; } > $(ECO_SPARE_BAD)/edits.txt; \
+	    python3 -c 'import json, sys; binding = json.load(open(sys.argv[1])); \
+	        binding["cells"]["eco_bad"] = {"kind": "cell", "master": "sky130_fd_sc_hd__nand2_1", "spare": sys.argv[2], \
+	                                       "spare_master": "sky130_fd_sc_hd__nand2_1"}; \
+	        json.dump(binding, open(sys.argv[3], "w"))' $(ECO_BINDING) "$$other" $(ECO_SPARE_BAD)/binding.json
+	@$(call expect_failure,$(call ECO_SPARE_CHECK,$(ECO_BINDING),$(ECO_SPARE_BAD)/edits.txt,$(ECO_LAYOUT_REPORT)),$(ECO_SPARE_BAD)/edits.log,neither a spare taken nor a changed endpoint)
+	@$(call expect_failure,$(call ECO_SPARE_CHECK,$(ECO_SPARE_BAD)/binding.json,$(ECO_EDITS),$(ECO_LAYOUT_REPORT)),$(ECO_SPARE_BAD)/binding.log,which is no spare)
