@@ -707,6 +707,7 @@ class Planner:
         self.reused = defaultdict(int)
         self.taken = set(layout.drivers) | set(layout.loads)
         self.cuts = []
+        self.aliased = set()
 
     def emit(self, *fields):
         self.lines.append(" ".join("{" + str(field) + "}" for field in fields))
@@ -816,7 +817,23 @@ class Planner:
                 else:
                     found = self.copy_gate(instance, cell, pin)
         self.realized[net] = found
+        if found[0] == "pin":
+            self.alternatives(found)
         return found
+
+    def alternatives(self, reference):
+        """Other layout nets of the same structure as the net on a pin, such
+        as the buffered copies of a register's output, so that the layout may
+        take each branch from the nearest of them."""
+        owner, pin = reference[1], reference[2]
+        net = self.layout.instances[owner].pins.get(pin)
+        if net is None or reference in self.aliased:
+            return
+        self.aliased.add(reference)
+        others = [self.layout.drivers[other] for other in self.by_signature.get(self.layout_values.of(net), [])
+                  if other != net]
+        if others:
+            self.emit("same", owner, pin, *[field for driver in sorted(others) for field in driver])
 
     def copy_gate(self, instance, cell, pin):
         name = f"eco_cell_{next(self.counter)}"
