@@ -136,6 +136,7 @@ ECO_FINAL_GDS := $(ECO_FINAL_DB:.odb=.gds)
 ECO_CONE     := $(ECO_BUILD)/patch_cone.v
 ECO_CONE_MAP := $(ECO_BUILD)/patch_cone.json
 ECO_KEPT_OUT := $(ECO_BUILD)/patch_kept_out.txt
+ECO_CONE_SDC := $(ECO_BUILD)/patch_cone.sdc
 ECO_MAPPED   := $(ECO_BUILD)/patch_mapped.v
 ECO_EDITS    := $(ECO_BUILD)/patch_edits.txt
 ECO_BINDING  := $(ECO_BUILD)/patch_spares.json
@@ -146,24 +147,31 @@ ECO_TECH_LEF := $(TECH_LEF)
 
 SPARE_PLAN_INPUTS := eco/spare_plan.py eco/cone_plan.py eco/layout_def.py
 
-# Cone as a module, with the cells that its synthesis keeps out
-$(ECO_STAMPS)/cone.stamp: $(ECO_PLAN) $(FINAL_DB) $(KIT_VIEWS) $(ECO_LEVEL_INPUTS) FORCE
-	@scripts/stamp.sh $@ $(ECO_PLAN) $(FINAL_DEF) $(SPARE_PLAN_INPUTS) $(ECO_LEFS) -- $(SLOW_LIB)
+# Cone as a module, with the cells that its synthesis keeps out. Its paths
+# from the layout's nets to the endpoints are built for 2.0 ns at ss, which
+# took the overrun cone from 13 levels of spare cells to 9 for 4 more cells,
+# since the rest of the period goes to the wires between spares and to the
+# logic ahead of the cone.
+ECO_CONE_PERIOD := 2.0
 
-$(ECO_CONE) $(ECO_CONE_MAP) $(ECO_KEPT_OUT) &: $(ECO_STAMPS)/cone.stamp
+$(ECO_STAMPS)/cone.stamp: $(ECO_PLAN) $(FINAL_DB) $(KIT_VIEWS) $(ECO_LEVEL_INPUTS) FORCE
+	@scripts/stamp.sh $@ $(ECO_PLAN) $(FINAL_DEF) $(SPARE_PLAN_INPUTS) $(ECO_LEFS) -- $(SLOW_LIB) $(ECO_CONE_PERIOD)
+
+$(ECO_CONE) $(ECO_CONE_MAP) $(ECO_KEPT_OUT) $(ECO_CONE_SDC) &: $(ECO_STAMPS)/cone.stamp
 	@mkdir -p $(ECO_REPORTS) $(ECO_LOGS)
 	python3 eco/spare_plan.py cone --plan $(ECO_PLAN) --def $(FINAL_DEF) $(foreach lef,$(ECO_LEFS),--lef $(lef)) \
-	    --liberty $(SLOW_LIB) --verilog $(ECO_CONE) --map $(ECO_CONE_MAP) --dont-use $(ECO_KEPT_OUT)
+	    --liberty $(SLOW_LIB) --verilog $(ECO_CONE) --sdc $(ECO_CONE_SDC) --period $(ECO_CONE_PERIOD) \
+	    --map $(ECO_CONE_MAP) --dont-use $(ECO_KEPT_OUT)
 
 # Cone on the spare kinds. A mapping that needs more of a kind than the
 # base has free is made again without that kind, four times at most.
 ECO_FIT_KEPT_OUT := $(ECO_BUILD)/patch_fit_kept_out.txt
 
-$(ECO_MAPPED): $(ECO_CONE) $(ECO_KEPT_OUT)
+$(ECO_MAPPED): $(ECO_CONE) $(ECO_KEPT_OUT) $(ECO_CONE_SDC)
 	@echo "synthesis of the $(LEVEL) patch onto the spare cells"
 	@cp $(ECO_KEPT_OUT) $(ECO_FIT_KEPT_OUT)
 	@for attempt in 1 2 3 4; do \
-	    $(call run_spare_synth,eco_patch,$(ECO_FIT_KEPT_OUT),$@,$(ECO_LOGS)/patch_synth.log,$(ECO_CONE)) || \
+	    $(call run_spare_synth,eco_patch,$(ECO_FIT_KEPT_OUT),$@,$(ECO_LOGS)/patch_synth.log,$(ECO_CONE),$(ECO_CONE_SDC)) || \
 	        { tail -n 5 $(ECO_LOGS)/patch_synth.log; exit 1; }; \
 	    status=0; python3 eco/spare_plan.py fit --mapped $@ --def $(FINAL_DEF) $(foreach lef,$(ECO_LEFS),--lef $(lef)) \
 	        --liberty $(SLOW_LIB) --dont-use $(ECO_FIT_KEPT_OUT) || status=$$?; \

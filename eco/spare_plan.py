@@ -132,6 +132,12 @@ class Cone:
         self.rewires = []
         self.direct = []
         self.new_nets = set()
+        self.same = {}
+        for fields in plan:
+            if fields[0] == "same":
+                drivers = fields[3:]
+                self.same[(fields[1], fields[2])] = [(drivers[index], drivers[index + 1])
+                                                     for index in range(0, len(drivers), 2)]
         self.build(plan)
 
     def existing(self, kind, args):
@@ -160,7 +166,9 @@ class Cone:
         if key not in self.identifiers:
             identifier = f"i{len(self.inputs)}"
             self.identifiers[key] = identifier
-            self.inputs[identifier] = {"net": net}
+            alternatives = [self.pin_nets[driver] for driver in self.same.get(tuple(args), [])
+                            if driver in self.pin_nets]
+            self.inputs[identifier] = {"net": net, "same": sorted(set(alternatives) - {net})}
         return self.identifiers[key]
 
     def build(self, plan):
@@ -193,6 +201,8 @@ class Cone:
                     pins[owner][pin] = reference
             elif kind == "rewire":
                 self.rewires.append({"owner": fields[1], "pin": fields[2], "reference": fields[3:]})
+            elif kind == "same":
+                continue
             else:
                 raise Unreadable(f"unknown plan line {' '.join(fields)}")
 
@@ -299,6 +309,10 @@ def cone(arguments):
     spare_masters = sorted({spare.master for spare in free if spare.kind not in NOT_LOGIC})
     kept_out = sorted(name for name in cells if name.startswith(KIT_PREFIX) and name not in spare_masters)
     Path(arguments.verilog).write_text(built.module(arguments.top))
+    Path(arguments.sdc).write_text(
+        f"create_clock -name cone -period {arguments.period}\n"
+        "set_input_delay 0 -clock cone [all_inputs]\n"
+        "set_output_delay 0 -clock cone [all_outputs]\n")
     Path(arguments.dont_use).write_text("\n".join(kept_out) + "\n")
     Path(arguments.map).write_text(json.dumps({
         "top": arguments.top,
@@ -321,6 +335,9 @@ def cone(arguments):
 # with the most fixed pins first, each on the spare nearest those pins; passes
 # of moves and swaps then lower the sum of the patch nets' half-perimeters,
 # where a layout net counts from each new pin to its nearest old one.
+
+CRITICAL_WEIGHT = 4.0
+
 
 class Assignment:
     def __init__(self, mapped, cone_map, layout, cells, sizes, free):
@@ -383,6 +400,7 @@ class Assignment:
                 net["items"].add(("flop", entry["flop"]))
             else:
                 net["tap"] = entry["net"]
+                net["taps"] = [entry["net"]] + entry.get("same", [])
         for identifier, entry in self.map["outputs"].items():
             for target in entry["targets"]:
                 if "flop" in target:
@@ -390,11 +408,12 @@ class Assignment:
                 else:
                     self.nets[self.resolve(identifier)]["fixed"].append(self.place(target["owner"]))
         for net in self.nets.values():
-            net["tap_points"] = self.net_points(net["tap"]) if net["tap"] else []
+            net["tap_points"] = [(point, tap) for tap in net.get("taps", []) for point in self.net_points(tap)]
         self.item_nets = defaultdict(list)
         for name, net in self.nets.items():
             for item in net["items"]:
                 self.item_nets[item].append(name)
+        self.weights = self.criticality()
 
         self.candidates = {}
         for item in self.items:
@@ -414,6 +433,41 @@ class Assignment:
         if short:
             raise Unreadable("too few free spares: " + ", ".join(short))
 
+    def criticality(self):
+        """A weight for each patch net from the longest path of cells through
+        it, so that the nets of the deepest paths are kept shortest: 1 off
+        those paths, up to 1 + CRITICAL_WEIGHT on them."""
+        cells = self.mapped.cells
+        arrival = {}
+        required = {}
+
+        def depth_in(net):
+            if net not in arrival:
+                driver = self.mapped.drivers.get(net)
+                if driver is None or driver[0] == "port":
+                    arrival[net] = 0
+                else:
+                    instance = self.mapped.instances[driver[0]]
+                    arrival[net] = 1 + max((depth_in(instance.pins[pin]) for pin in cells[instance.master].inputs()
+                                            if pin in instance.pins), default=0)
+            return arrival[net]
+
+        def depth_out(net):
+            if net not in required:
+                levels = [0]
+                for owner, pin in self.mapped.loads.get(net, []):
+                    if owner == "port":
+                        continue
+                    instance = self.mapped.instances[owner]
+                    levels += [1 + depth_out(instance.pins[output]) for output in cells[instance.master].outputs()
+                               if output in instance.pins]
+                required[net] = max(levels)
+            return required[net]
+
+        lengths = {net: depth_in(net) + depth_out(net) for net in set(self.mapped.drivers) | set(self.mapped.loads)}
+        longest = max(lengths.values(), default=1) or 1
+        return {self.resolve(net): 1 + CRITICAL_WEIGHT * (length / longest) ** 4 for net, length in lengths.items()}
+
     def resolve(self, net):
         while net in self.feedthrough:
             net = self.feedthrough[net]
@@ -426,12 +480,15 @@ class Assignment:
         return self.mapped.instances[name].master
 
     def net_cost(self, name):
+        return self.weights.get(name, 1.0) * self.net_length(name)
+
+    def net_length(self, name):
         net = self.nets[name]
         points = [self.bound[item].place for item in net["items"] if item in self.bound] + net["fixed"]
         cost = 0.0
         if net["tap"]:
             for point in points:
-                cost += min(abs(point[0] - x) + abs(point[1] - y) for x, y in net["tap_points"])
+                cost += min(abs(point[0] - x) + abs(point[1] - y) for (x, y), tap in net["tap_points"])
             return cost
         if len(points) < 2:
             return 0.0
@@ -503,7 +560,7 @@ class Assignment:
                 return net_names[identifier]
             entry = self.map["inputs"].get(identifier)
             if entry is not None and "net" in entry:
-                name = entry["net"]
+                return entry["net"]
             elif entry is not None:
                 spare = self.bound[("flop", entry["flop"])]
                 name = self.pin_nets.get((spare.name, "Q"))
@@ -517,13 +574,20 @@ class Assignment:
             net_names[identifier] = name
             return name
 
+        def tap(identifier, place):
+            """The layout net of a cone input, or of its equals, nearest to a place."""
+            net = self.nets[self.resolve(identifier)]
+            if not net["tap"]:
+                return physical(identifier)
+            return min(net["tap_points"], key=lambda item: abs(item[0][0] - place[0]) + abs(item[0][1] - place[1]))[1]
+
         for item in self.items:
             spare = self.bound[item]
             if item[0] == "flop":
                 continue
             instance = self.mapped.instances[item[1]]
             for pin, net in sorted(instance.pins.items()):
-                lines.append(f"connect {spare.name} {pin} {physical(net)}")
+                lines.append(f"connect {spare.name} {pin} {tap(net, spare.place)}")
         for identifier, entry in self.map["outputs"].items():
             for target in entry["targets"]:
                 if "flop" in target:
@@ -650,6 +714,8 @@ def main():
     command.add_argument("--liberty", required=True)
     command.add_argument("--top", default="eco_patch")
     command.add_argument("--verilog", required=True)
+    command.add_argument("--sdc", required=True, help="constraints that time the cone from its inputs to its outputs")
+    command.add_argument("--period", type=float, required=True, help="ns from any input of the cone to any output")
     command.add_argument("--dont-use", required=True)
     command.add_argument("--map", required=True)
     command.set_defaults(run=cone)
