@@ -82,9 +82,13 @@ proc route_violations {report} {
     list [regexp -all -line {^\s*violation type} $text] [lsort -unique $nets]
 }
 
-proc route_changed {top reports} {
+# A call may be held to a time, so that the stage stays within a few minutes
+# of the test command; the router then leaves late nets as they are, so the
+# last call of the stage has no limit and routes every net.
+proc route_changed {top reports {limit 0}} {
+    set options [expr {$limit > 0 ? [list -droute_time_limit $limit] : {}}]
     detailed_route -output_drc $reports/eco_route_drc.rpt -bottom_routing_layer met1 -top_routing_layer $top \
-        -bridge_antennas -verbose 1
+        -bridge_antennas {*}$options -verbose 1
     route_violations $reports/eco_route_drc.rpt
 }
 
@@ -324,9 +328,9 @@ if {[llength $changed]} {
         hold_nets_on_layers $nets met1-$top
     }
     global_route -end_incremental
-    lassign [route_changed $top_layer $reports] violations nets
+    lassign [route_changed $top_layer $reports 60] violations nets
     if {$violations > 0} {
-        lassign [route_changed $top_layer $reports] violations nets
+        lassign [route_changed $top_layer $reports 60] violations nets
     }
     if {$violations > 0} {
         set wider [lmap name $nets {expr {[dict exists $changed_set $name] ? $name : [continue]}}]
@@ -341,6 +345,107 @@ if {[llength $changed]} {
         }
         global_route -end_incremental
         lassign [route_changed $top_layer $reports] violations nets
+    }
+}
+
+# A changed net that a held call left without wire gets one more route.
+set bare [lmap name $changed {expr {[[$block findNet $name] getWire] eq "NULL"
+    && [llength [[$block findNet $name] getITerms]] + [llength [[$block findNet $name] getBTerms]] > 1 ? $name : [continue]}}]
+if {[llength $bare]} {
+    puts "spare_route: [llength $bare] changed nets have no wire yet"
+    lassign [route_changed $top_layer $reports] violations nets
+}
+
+# ------------------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------------------
+# A gate pin over its antenna ratio gets a free spare diode of a full cluster
+# within 60 um, by metal: the diode leaves its tie net for the pin's net. The
+# pin's net keeps its wire and gains a branch; the tie net, whose wire still
+# lands on the diode, is routed again whole. At most two rounds; what is left
+# is reported.
+
+proc antenna_pins {report} {
+    set channel [open $report]
+    set lines [split [read $channel] \n]
+    close $channel
+    set found [dict create]
+    set net ""
+    set pin ""
+    foreach line $lines {
+        if {[regexp {^Net:\s+(\S+)} $line -> name]} {
+            set net [string map {\\ {}} $name]
+        } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> name]} {
+            set pin [string map {\\ {}} $name]
+        } elseif {[string match *VIOLATED* $line] && $net ne ""} {
+            dict set found $net $pin
+        }
+    }
+    return $found
+}
+
+set diode_reach 60000
+set diodes {}
+if {[llength $changed]} {
+    for {set round 1} {$round <= 2} {incr round} {
+        if {[check_antennas -report_file $reports/eco_route_antennas.rpt] == 0} {
+            break
+        }
+        set repairs {}
+        dict for {name pin} [antenna_pins $reports/eco_route_antennas.rpt] {
+            set iterm [$block findITerm $pin]
+            if {$iterm eq "NULL"} {
+                continue
+            }
+            set target [$iterm getBBox]
+            set best ""
+            set best_distance $diode_reach
+            foreach inst [$block getInsts] {
+                if {![regexp {^spare_([a-z]\d+)_diode$} [$inst getName] -> cluster]} {
+                    continue
+                }
+                set diode [$inst findITerm DIODE]
+                if {[$diode getNet] eq "NULL" || [[$diode getNet] getName] ne "spare_${cluster}_tie_lo"} {
+                    continue
+                }
+                set box [$diode getBBox]
+                set distance [expr {abs([$box xCenter] - [$target xCenter]) + abs([$box yCenter] - [$target yCenter])}]
+                if {$distance < $best_distance} {
+                    set best_distance $distance
+                    set best [list $diode $cluster]
+                }
+            }
+            if {$best ne ""} {
+                lappend repairs [list $name {*}$best]
+            }
+        }
+        if {![llength $repairs]} {
+            break
+        }
+        global_route -start_incremental
+        foreach repair $repairs {
+            lassign $repair name diode cluster
+            $diode disconnect
+            $diode connect [$block findNet $name]
+            lappend diodes [list [[$diode getInst] getName] $name]
+            set tie [$block findNet spare_${cluster}_tie_lo]
+            if {[$tie getWire] ne "NULL"} {
+                odb::dbWire_destroy [$tie getWire]
+            }
+            set kept [lsearch -all -inline -not -exact $kept [$tie getName]]
+            foreach net_name [list $name [$tie getName]] {
+                if {$net_name ni $changed} {
+                    lappend changed $net_name
+                    dict set changed_set $net_name 1
+                }
+            }
+            if {$name ni $kept} {
+                lappend kept $name
+            }
+        }
+        global_route -end_incremental
+        lassign [route_changed $top_layer $reports] violations nets
+        puts "spare_route: antenna round $round, [llength $repairs] diodes, $violations router violations"
     }
 }
 
@@ -373,5 +478,8 @@ dict for {name pins} $covering {
 }
 foreach name $kept {
     puts $notes "kept $name"
+}
+foreach item $diodes {
+    puts $notes "diode [lindex $item 0] on [lindex $item 1]"
 }
 close $notes

@@ -107,7 +107,7 @@ def splice(arguments):
     except (DefError, OSError) as error:
         fail(error)
     names = [line.strip() for line in Path(arguments.nets).read_text().splitlines() if line.strip()]
-    notes = {"wider": {}, "movable": {}, "covering": {}, "kept": {}}
+    notes = {"wider": {}, "movable": {}, "covering": {}, "kept": {}, "diode": {}}
     for line in Path(arguments.notes).read_text().splitlines():
         words = line.split(None, 2)
         if len(words) < 2 or words[0] not in notes:
@@ -147,7 +147,7 @@ def splice(arguments):
         entries[name] = routed.entries[name]
         try:
             before = base.entries.get(name, "")
-            _, _, before_layers = wiring(before, vias)
+            before_lengths, _, before_layers = wiring(before, vias)
             lengths, longest, layers = wiring(routed.entries[name], vias)
             if held_shapes(before, vias, HELD_LAYERS) != held_shapes(routed.entries[name], vias, HELD_LAYERS):
                 held_changed.append(name)
@@ -155,35 +155,49 @@ def splice(arguments):
             fail(f"net {name}: {error}")
         how = "moved aside" if name in notes["movable"] else "kept wire" if name in notes["kept"] else \
             "new" if name not in base.entries else "routed again"
-        rows.append((name, sum(lengths.values()), longest, sorted(layers), sorted(before_layers),
-                     len(routed.connections(name)), how))
+        rows.append({"name": name, "wire": sum(lengths.values()), "before": sum(before_lengths.values()),
+                     "run": longest, "layers": sorted(layers), "layers_before": sorted(before_layers),
+                     "pins": len(routed.connections(name)), "how": how})
     base.write(arguments.out, entries)
 
     units = base.units
+    eco = [row for row in rows if row["how"] != "moved aside"]
+    aside = [row for row in rows if row["how"] == "moved aside"]
+
+    def table(report, chosen):
+        report.write(f"    {'net':<48} {'how':<12} {'pins':>4} {'wire':>8} {'before':>8} {'run':>7}  "
+                     f"{'layers now':<34} layers before\n")
+        for row in sorted(chosen, key=lambda row: -row["wire"]):
+            report.write(f"    {row['name']:<48} {row['how']:<12} {row['pins']:>4} {row['wire'] / units:>8.1f} "
+                         f"{row['before'] / units:>8.1f} {row['run'] / units:>7.1f}  "
+                         f"{' '.join(row['layers']) or '-':<34} {' '.join(row['layers_before']) or '-'}\n")
+
     with open(arguments.report, "w") as report:
         report.write(f"{'cells added':<36} {len(added):>8}\n")
         report.write(f"{'cells removed':<36} {len(removed):>8}\n")
         report.write(f"{'cells resized':<36} {resized:>8}\n")
         report.write(f"{'cells moved':<36} {moved:>8}\n")
         report.write(f"{'moved and resized':<36} {moved + resized:>8}\n")
-        report.write(f"{'nets with other pins':<36} {sum(1 for row in rows if row[6] != 'moved aside'):>8}\n")
-        report.write(f"{'  of them on their kept wire':<36} {sum(1 for row in rows if row[6] == 'kept wire'):>8}\n")
-        report.write(f"{'nets moved aside, same pins':<36} {sum(1 for row in rows if row[6] == 'moved aside'):>8}\n")
-        report.write(f"{'nets as signed off':<36} {sum(1 for name in base.order if entries[name] is base.entries[name]):>8}\n")
+        report.write(f"{'ECO nets, with other pins':<36} {len(eco):>8}\n")
+        report.write(f"{'  of them on their kept wire':<36} {sum(1 for row in eco if row['how'] == 'kept wire'):>8}\n")
+        report.write(f"{'  of them new':<36} {sum(1 for row in eco if row['how'] == 'new'):>8}\n")
+        report.write(f"{'nets moved aside, same pins':<36} {len(aside):>8}\n")
+        report.write(f"{'nets as signed off':<36} "
+                     f"{sum(1 for name in base.order if entries[name] is base.entries[name]):>8}\n")
         report.write(f"{'nets with other met4, via4, met5':<36} {len(held_changed):>8}\n")
-        total = sum(row[1] for row in rows) / units
-        longest_net = max(rows, key=lambda row: row[1]) if rows else None
-        report.write(f"{'ECO wire, total (um)':<36} {total:>8.1f}\n")
-        report.write(f"{'ECO wire, longest net (um)':<36} {(longest_net[1] / units if rows else 0):>8.1f}"
-                     f"{'  ' + longest_net[0] if rows else ''}\n")
-        report.write(f"{'ECO wire, longest straight run (um)':<36} "
-                     f"{(max(row[2] for row in rows) / units if rows else 0):>8.1f}\n")
-        report.write("\nECO nets (wire in um; layers of wires and vias now and as signed off)\n")
-        report.write(f"    {'net':<48} {'how':<13} {'pins':>4} {'wire':>8} {'run':>7}  {'layers now':<34} "
-                     f"layers before\n")
-        for name, length, longest, layers, before, pins, how in sorted(rows, key=lambda row: -row[1]):
-            report.write(f"    {name:<48} {how:<13} {pins:>4} {length / units:>8.1f} {longest / units:>7.1f}  "
-                         f"{' '.join(layers) or '-':<34} {' '.join(before) or '-'}\n")
+        total = sum(row["wire"] for row in eco) / units
+        added_wire = sum(row["wire"] - row["before"] for row in eco) / units
+        longest_net = max(eco, key=lambda row: row["wire"]) if eco else None
+        report.write(f"{'ECO nets, wire (um)':<36} {total:>8.1f}\n")
+        report.write(f"{'ECO nets, wire added (um)':<36} {added_wire:>8.1f}\n")
+        report.write(f"{'ECO nets, longest (um)':<36} {(longest_net['wire'] / units if eco else 0):>8.1f}"
+                     f"{'  ' + longest_net['name'] if eco else ''}\n")
+        report.write(f"{'ECO nets, longest straight run (um)':<36} "
+                     f"{(max(row['run'] for row in eco) / units if eco else 0):>8.1f}\n")
+        report.write(f"{'nets moved aside, wire added (um)':<36} "
+                     f"{sum(row['wire'] - row['before'] for row in aside) / units:>8.1f}\n")
+        report.write("\nECO nets (wire in um, now and as signed off; layers of wires and vias)\n")
+        table(report, eco)
         if held_changed or notes["wider"] or notes["covering"]:
             report.write("\nNets on the held layers\n")
             for name in held_changed:
@@ -200,11 +214,18 @@ def splice(arguments):
                 report.write(f"    {name}: {reason}\n")
             for name, reason in sorted(notes["covering"].items()):
                 report.write(f"    {name}: held, {reason}\n")
+        if notes["diode"]:
+            report.write("\nSpare diodes taken for antennas\n")
+            for name, net in sorted(notes["diode"].items()):
+                report.write(f"    {name} {net}\n")
+        if aside:
+            report.write("\nNets moved aside by the router, with the same pins\n")
+            table(report, aside)
     if added or removed or resized or moved:
         fail(f"the routing session changed cells: {len(added)} added, {len(removed)} removed, "
              f"{resized} resized, {moved} moved")
-    print(f"splice_def: {len(rows)} nets spliced into {arguments.out}, {total:.1f} um of wire, "
-          f"{len(held_changed)} with other shapes on {', '.join(HELD_LAYERS)}")
+    print(f"splice_def: {len(eco)} ECO nets and {len(aside)} moved aside spliced into {arguments.out}, "
+          f"{total:.1f} um of ECO wire, {len(held_changed)} nets with other shapes on {', '.join(HELD_LAYERS)}")
 
 
 def main():
