@@ -350,9 +350,8 @@ signoff-slack: $(FINAL_DEF) $(SYNTH_NETLIST)
 # ECO stage run as two jobs side by side: the source checks of both levels, and
 # the layout chain of the lane, the top and the top's ECO stage
 # (scripts/check.sh). Every item counts, and any failure fails. The ECO stage
-# has no sign-off configuration of its own while the patches change nothing:
-# it is checked through its stage, its routed checks, its equivalence, its move
-# and pin check and that check's bad inputs.
+# is checked through its stage, its routed checks, its equivalence, its move,
+# pin and spare checks and those checks' bad inputs.
 empty :=
 space := $(empty) $(empty)
 comma := ,
@@ -372,7 +371,7 @@ LAYOUT_JOB  = $(subst $(space),;,$(foreach level,$(CHECK_LEVELS),$(call job_grou
 check:
 	@$(foreach level,$(filter-out $(CHECK_LEVELS),$(LEVELS)),echo "NOTE $(level) is not checked: it has no signoff/$(level).toml";) true
 	@$(foreach level,$(CHECK_LEVELS),echo "NOTE $(level) is checked through $(if $(call routes_of,$(level)),detailed routing,placement: its flow does not route yet)";) true
-	@echo "NOTE the ECO stage of $(ECO_LEVELS) is checked through its stage, its routed checks, its equivalence and its move and pin check"
+	@echo "NOTE the ECO stage of $(ECO_LEVELS) is checked through its stage, its routed checks, its equivalence and its move, pin and spare checks"
 	@scripts/check.sh "$(SOURCE_JOB)" "$(LAYOUT_JOB)"
 
 # Sign-off of the block: each level from its RTL to GDS and the sign-off

@@ -700,30 +700,77 @@ input.
 10.3 ECO method
 ---------------
 
-Release 1.0 added the floor as an ECO on the signed-off layouts of both
-levels, and its stage scripts (``eco/eco.mk``, ``eco/eco_layout.tcl``,
-``eco/cone_plan.py`` and ``eco/same_pins.py``) are kept for a later change.
-Neither ``make check`` nor ``make signoff`` runs them, and ``eco/`` holds no
-patch. The stage starts from a level's routed database, applies the RTL
-change to a copy of the sources and leaves the outline and every pin as
-they are. The following table gives the limits that an ECO is held to at
-each level.
+Release 1.0 added the floor as an ECO that placed new cells in the
+signed-off layouts of both levels. From release 1.5 on, a change of the top
+is made by metal alone, on the spare cells that the base holds (``make
+LEVEL=kcp_top eco``, in ``eco/eco.mk``). The stage starts from the top's
+signed-off routed database, applies the RTL change in ``eco/*.patch`` to a
+copy of the sources and synthesizes that copy with the frozen flow's
+script; its netlist is the one against which the ECO layout is proved. No
+cell is added, removed, moved or resized, fill, taps and ties included, and
+only metal and via layers change. The following table gives the steps.
+
+======================  ==========================  ===================================================
+Step                    Script                      Result
+======================  ==========================  ===================================================
+Plan                    ``eco/cone_plan.py``        new registers, changed endpoints and cut points,
+                                                    with the cones that carry the new logic down to
+                                                    nets that the layout already has
+Cone on spares          ``eco/spare_plan.py cone``  the copied gates as one module, synthesized again
+                                                    onto the masters of the free spares
+Assignment              ``eco/spare_plan.py``       a free spare of its function for each patch cell
+                        ``assign``                  and a spare flop for each new register, and the
+                                                    pin moves
+Stubs                   ``eco/splice_def.py trim``  the signed-off wiring of each net that loses pins,
+                                                    cut back to the pins that stay
+Routing session         ``eco/spare_route.tcl``     the pin moves, and the changed nets routed on met1
+                                                    to met3 with every net on met4 or met5 held
+Splice and checks       ``eco/splice_def.py``,      the routed nets in the signed-off DEF, the route
+                        ``eco/spare_final.tcl``     checks and the ECO database
+Patch paths             ``eco/patch_paths.tcl``     setup at ss and hold at ff through the spares on
+                                                    the extracted layout
+======================  ==========================  ===================================================
+
+A cut point is a layout net that reaches changed endpoints alone and that
+one net of the patched synthesis can replace for all of them, as the solver
+proves for each. That net then takes the cut point's loads, and the
+endpoints keep their own cones. For the overrun flag, the four response
+entries' bit 14 (``u_packet.u_output.entry_data[k][14]``) share one such
+point, the data word that every entry takes.
+
+The cone is timed from its inputs to its outputs at 2.0 ns at ss, and is
+mapped again without a kind of which it needs more cells than the base has
+free. A patch cell takes a spare of its function, whatever the spare's
+drive (``inv_2`` and ``inv_4`` both serve an inverter), and the spare keeps
+its master. A new register takes a spare flop, whose clock, scan data, scan
+enable and chain output stay as they are; a register that the patched
+synthesis puts behind a clock gate gets a spare ``mux2`` in front of D,
+selected by the gate's enable. The assignment lowers the sum of the patch
+nets' half-perimeters, each weighted by the depth of the longest path of
+cells through it, and takes each branch of a layout net from the nearest
+net of the same structure, such as a buffered copy of a register output.
+
+A changed net keeps its signed-off wiring, and the router adds the
+branches to its new pins. Nets on met1 to met3 alone may be moved aside by
+the router, and the splice takes every net whose wiring changed. A changed
+net that is left with violations after two routes gets met4, and the
+stage's report names each net whose met4, via4 or met5 shapes changed, with
+the reason. A gate pin over its antenna ratio takes a free spare diode
+within 60 um by metal. The following table gives the limits of the
+metal-only ECO.
 
 ====================================  ===========================================
-Limit                                 Value at the lane and at the top
+Limit                                 Value at the top
 ====================================  ===========================================
 Die outline and pins                  unchanged, in shape, edge and order
-Placed instances moved or resized     at most 2% of the start database's placed
-                                      instances, counted together
-Instances added                       not counted in the 2%
+Cells added, removed, moved, resized  none, fill, taps and ties included
+Layers that change                    metal and via layers alone; met4, via4 and
+                                      met5 as signed off
 Targets                               those of the start database, none relaxed
 ====================================  ===========================================
 
-The base of the 2% is every placed cell of the start database but the fill
-cells, with taps and tree cells included. In release 1.0 this was 27,393
-cells at the lane, which allowed 547, and 37,011 at the top, which allowed
-740. Every added cell that is legalized into the lane's rows at 60%
-utilization can move its neighbours, and these count, so the stage locks
-every cell of the start and places the added logic in the free area around
-it. An ECO is signed off at both levels with a sign-off configuration of its
-own for each, whose start is the signed-off routed database.
+The sign-off command's frozen check judges these limits on the ECO layout
+against its start, in the ECO top's own sign-off configuration. The stage's
+spare check holds its record to them: each patch cell on a free spare of its
+function, pin moves on spares and endpoints alone, no changed cell in its
+count, and a reason for each net with other met4, via4 or met5 shapes.
