@@ -130,6 +130,13 @@ MP5    kcp_top   2dc3da1  mutant proof  n/a       n/a         n/a       n/a     
 C14a   both      6ccd26b  test command  n/a       n/a         n/a       n/a       n/a         28 of 29 items              kcp_release_1_4.rst (eco-check-bad)
 C14b   both      2dc3da1  test command  n/a       n/a         n/a       n/a       n/a         29 of 29 items, 21.4 min    kcp_release_1_4.rst (pass)
 C14c   both      f7b10f3  test command  n/a       n/a         n/a       n/a       n/a         29 of 29 items, 21.5 min    kcp_release_1_4.rst (pass, alone)
+EM1    top ECO   1c02b66  ECO trial     n/a       n/a         n/a       0         0           20 inputs moved, 40 nets    kcp_eco_metal.rst (not landed)
+EM2    top ECO   1c02b66  ECO trial     -14.9     n/a         n/a       n/a       75 to 190   80 spares, trial grid       kcp_eco_metal.rst (not landed)
+EM3    top ECO   e8486d5  ECO trial     -17.5     n/a         n/a       n/a       1,558       85 spares, 0 cells changed  kcp_eco_metal.rst (not landed)
+EM4    top ECO   e8486d5  ECO trial     n/a       n/a         n/a       n/a       1,185       62 spares, 0 cells changed  kcp_eco_metal.rst (not landed)
+EM5    top ECO   1966f70  ECO trial     -17.52    n/a         n/a       n/a       5           62 spares, 0 cells changed  kcp_eco_metal.rst (not landed)
+EM6    top ECO   1966f70  ECO trial     -15.35    n/a         +0.69     n/a       9           66 spares, 0 cells changed  kcp_eco_metal.rst (not landed)
+EM7    top ECO   0960563  ECO trial     -12.47    n/a         +0.83     n/a       7 to 9      66 spares, 0 cells changed  kcp_eco_metal.rst (not landed)
 =====  ========  =======  ============  ========  ==========  ========  ========  ==========  ==========================  ====================================
 
 Hold is the worst hold slack at ff_n40C_1v95, placed or from sign-off. For
@@ -244,3 +251,11 @@ commit of 1.4, L16 and T16 its ``signoff run --release`` runs on the same
 build, HV4 the hand-off set of that build, MP5 ``make mutant-proofs`` and
 C14a to C14c the test command, each in a clean checkout of its own, C14c
 with nothing else running.
+
+EM1 to EM7 are trials of the metal-only ECO stage of the top, in working
+trees of the ECO branch after the commits named, on bases that are not
+signed off: EM1 on a scratch copy of T15's layout, EM2 on a rebuild of the
+top with a trial grid of spare clusters, EM3 to EM7 on the first top of the
+spare design. WNS is the worst setup slack through the patch at ss (EM2 and
+EM3 at placement, the others routed and extracted by the flow), hold the
+same at ff, and DRC the router's violations after the stage.

@@ -1,0 +1,109 @@
+.. ---------------------------------------------------------------------------
+.. kcp_eco_metal.rst : runs EM1 to EM7, the metal-only ECO stage
+.. ---------------------------------------------------------------------------
+
+===================================================
+Runs EM1 to EM7: the metal-only ECO stage on spares
+===================================================
+
+The overrun flag (interface specification, sections 2.4 and 5) is the first
+change made as a metal-only ECO of the top (specification, section 10.3).
+Runs EM1 to EM7 built and tried the stage. EM1 ran on a scratch copy of the
+release 1.4 top (run T15), EM2 on a private rebuild of that top with spare
+clusters on a 12 by 16 grid, and EM3 to EM7 on the first top with spare
+cells of the spare design's own flow, with the overrun patch of the RTL.
+None of these bases is signed off, and none landed. Timing is on the flow's
+extraction of the ECO layout; paths that touch the banks rest on their
+typical-only view and are estimates.
+
+1. Held wires
+=============
+
+The router moves neighbours to make way, so the routing session first
+turned every net other than the changed ones into a special net, its wires
+and vias copied as special shapes, and routed the changed nets on met1 to
+met3. On the 1.4 top (EM1), 20 gate inputs moved to nets 20 to 80 um away
+gave 40 changed nets, which routed clean in 2.8 s with no met4; the whole
+session with the DEF read, the hold of 37,441 nets and the splice took
+about 8 s, and the DEF round trip of the top is byte for byte. Twenty
+moved inputs inside one 120 um window, chained, left one met3 short that
+neither 94 more rounds nor met4 cleared: the held wires left one free slot
+for two changed nets.
+
+With the overrun patch on a base with spares (EM2, EM3), the same session
+left 75 to 1,861 violations, and the router stopped after 0 or 1 rounds in
+the packet interface, where the taps of the patch lie. Two further
+findings came from there. A spare's output has no net in the base, so other
+nets run over it on met1 (855 of 934 spare outputs in EM2), and a net that
+keeps only its pins' old access points can be walled in once its own wire
+is routed anew.
+
+2. Cone and cut points
+======================
+
+The cone of the first plan (EM3) mapped onto the spare kinds as 83 cells.
+The four response entries' bit 14 each had a cone of their own, although
+they share the data word in the layout (net ``_01650_``). The plan now
+looks for such cut points: a layout net that reaches changed endpoints
+alone, where a net of the patched synthesis proves right in its place for
+every one of them (EM4). That left 40 copied cells and 60 spare cells.
+Built for 2.0 ns between its ports, the cone of ``error_flags[6]`` went from
+13 levels of spare cells to 9, for 4 more cells (EM6).
+
+3. Trials
+=========
+
+The following table gives each trial of the stage with the change that led
+to the next. Held layers counts the nets whose met4, via4 or met5 shapes
+changed.
+
+=====  ==========================================  =====  ==========  ========  ===========  ============
+Run    Stage                                       Cells  Router      Antenna   Held layers  Setup at ss
+=====  ==========================================  =====  ==========  ========  ===========  ============
+EM1    1.4 top, 20 moved inputs, all held           0       0          0         0           n/a
+EM2    trial grid, all held                         80     75 to 190   n/a       n/a          -14.9 ns
+EM3    spare base, all held                         85     1,558       10        63           -17.5 ns
+EM4    as EM3, cut point                            62     1,185       10        47           n/a
+EM5    as EM4, only met4 and met5 nets held         62     5           5         13           -17.52 ns
+EM6    as EM5, timed cone, weighted assignment      66     9           4         13           -15.35 ns
+EM7    as EM6, branches from equal nets             66     7 to 9      4 to 5    15 to 17     -12.47 ns
+=====  ==========================================  =====  ==========  ========  ===========  ============
+
+Cells counts the patch cells on spares, spare flops included. EM2 and EM3
+give the placed estimate of the session for setup. Hold at ff met in every
+routed trial (+0.83 ns in EM7).
+
+Holding the met4 and met5 nets alone (EM5) let the router move 1,100 to
+1,400 nets of met1 to met3 aside and left 5 to 9 violations, all between
+patch nets at the spare clusters s010 and s011. The router still takes a
+few of the moved nets and kept tap wires onto met4, which the frozen check
+of the ECO's sign-off configuration fails (EM3: layer/met4 63 changes,
+via4 3, met5 3; base_layers, clock_tree, ports, pins, pin_order and outline
+passed, and equiv passed).
+
+4. Timing
+=========
+
+The worst path of EM7 runs from ``u_sequencer.step_end`` through nine spare
+cells to the spare flop of ``error_flags[6]``. The base's twelve full
+clusters hold one cell of each kind, 133 um apart, so the 64 cells of the
+cone spread over 20 clusters, up to 1,000 um apart, and the nets between
+them carry 0.1 to 0.2 pF with slews of 1.5 to 4.6 ns. The taps load old
+nets too: in EM5 the step_end register drove 0.46 pF (5.3 ns). Taking each
+branch from the nearest buffered copy gained 2.9 ns (EM7), and the timed
+cone with the weighted assignment 2.2 ns (EM6). One run of EM7 left a patch
+net unrouted after the met4 try, whose route was held to a time; the last
+route of the session now has no limit, and a net left without wire gets one
+more.
+
+5. What is open
+===============
+
+- Setup through the patch misses by 12.5 ns at ss on this base, and the
+  routes leave 7 to 9 violations, 4 to 5 antenna violations and 15 to 17
+  nets with other met4 shapes. The base needs more spare cells of the
+  cone's kinds within some 150 um of the packet interface.
+- The detailed routes of EM5 to EM7 took 1 to 7 minutes a call; the stage
+  now holds the first two calls to 60 s each.
+- The whole stage was not run on a base built from a clean checkout, and the
+  sign-off command's frozen and equiv checks ran on EM3 only.
