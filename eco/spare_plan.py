@@ -97,6 +97,50 @@ def spares(layout, cells, sizes):
 
 
 # ------------------------------------------------------------------------------
+# Clocks of the spare flops
+# ------------------------------------------------------------------------------
+# A spare flop keeps the clock that it has in the base, the free clock or a
+# leaf behind a clock gate. The clock is traced up through buffers and
+# inverters to the port, and the clock gates on the way are noted.
+
+def clock_of(layout, cells, pin_nets, drivers, net):
+    """(port, inversions, gates) of a clock net, or None where something
+    else drives it."""
+    gates = []
+    inversions = 0
+    port_nets = {entry["net"]: name for name, entry in layout.ports.items() if entry["net"]}
+    for _ in range(100):
+        if net in port_nets:
+            return port_nets[net], inversions % 2, tuple(gates)
+        driver = drivers.get(net)
+        if driver is None:
+            return None
+        owner, pin = driver
+        cell = cells[layout.components[owner]["master"]]
+        if cell.kind in ("buffer", "inverter"):
+            inversions += cell.kind == "inverter"
+            net = pin_nets.get((owner, cell.inputs()[0]))
+        elif cell.function in cone_plan.CLOCK_GATES:
+            gates.append(owner)
+            net = pin_nets.get((owner, "CLK"))
+        else:
+            return None
+        if net is None:
+            return None
+    return None
+
+
+def flop_clocks(layout, cells, free):
+    pin_nets = layout.pin_nets()
+    drivers = {}
+    for (owner, pin), net in pin_nets.items():
+        if owner != "PIN" and pin in cells[layout.components[owner]["master"]].outputs():
+            drivers[net] = (owner, pin)
+    return {spare.name: clock_of(layout, cells, pin_nets, drivers, pin_nets.get((spare.name, "CLK")))
+            for spare in free if spare.kind == "flop"}
+
+
+# ------------------------------------------------------------------------------
 # Cone
 # ------------------------------------------------------------------------------
 # The plan's copied gates become one module of assignments from their Liberty
@@ -119,8 +163,9 @@ def verilog(tree, names):
 
 
 class Cone:
-    def __init__(self, plan, layout, cells):
+    def __init__(self, plan, layout, cells, clocks):
         self.layout = layout
+        self.clocks = clocks
         self.cells = cells
         self.pin_nets = layout.pin_nets()
         self.identifiers = {}
@@ -183,13 +228,7 @@ class Cone:
                 masters[fields[1]] = fields[2]
             elif kind == "flop":
                 name, master, root = fields[1], fields[2], fields[3:]
-                enable = None
-                if root[0] == "gates":
-                    gate_pin, copies = root[1], root[2:]
-                    enable = self.existing("pin", (copies[0], "GATE"))
-                elif root[0] != "port":
-                    raise Unreadable(f"register {name} has clock root {' '.join(root)}")
-                self.flops[name] = {"master": master, "enable": enable, "gate_copies": root[2:] if enable else []}
+                self.flops[name] = self.flop_clock(name, master, root)
             elif kind == "connect":
                 owner, pin, reference = fields[1], fields[2], fields[3:]
                 if owner in self.flops:
@@ -246,6 +285,30 @@ class Cone:
             source = self.name(*split(rewire["reference"]))
             self.output(source, {"owner": rewire["owner"], "pin": rewire["pin"]})
 
+    # A register on the free clock takes a spare flop on it. One behind a
+    # clock gate takes a spare flop behind a copy of that gate where one is
+    # free, and otherwise one on the free clock with a multiplexer in front.
+    def flop_clock(self, name, master, root):
+        free_clock = [spare for spare, clock in self.clocks.items()
+                      if clock is not None and not clock[2] and clock[1] == 0]
+        if root[0] == "port":
+            port = root[1]
+            candidates = [spare for spare in free_clock if self.clocks[spare][0] == port]
+            if not candidates:
+                raise Unreadable(f"new register {name} needs a free spare flop on {port}, and none is")
+            return {"master": master, "enable": None, "candidates": candidates}
+        if root[0] != "gates":
+            raise Unreadable(f"register {name} has clock root {' '.join(root)}")
+        copies = set(root[2:])
+        gated = [spare for spare, clock in self.clocks.items()
+                 if clock is not None and clock[1] == 0 and len(clock[2]) == 1 and clock[2][0] in copies]
+        if gated:
+            return {"master": master, "enable": None, "candidates": gated}
+        if not free_clock:
+            raise Unreadable(f"new register {name} needs a free spare flop behind its gate or on the free clock")
+        return {"master": master, "enable": self.existing("pin", (sorted(copies)[0], "GATE")),
+                "candidates": free_clock}
+
     def enable(self, net):
         key = ("net", net)
         if key not in self.identifiers:
@@ -300,7 +363,7 @@ def cone(arguments):
         layout = Layout(arguments.defin)
         sizes = cell_sizes(arguments.lef)
         free, used = spares(layout, cells, sizes)
-        built = Cone(read_plan(arguments.plan), layout, cells)
+        built = Cone(read_plan(arguments.plan), layout, cells, flop_clocks(layout, cells, free))
     except (Unreadable, DefError, OSError) as error:
         fail(error)
 
@@ -419,15 +482,20 @@ class Assignment:
         for item in self.items:
             master = self.item_master(item)
             function = self.cells[master].function
-            self.candidates[item] = [spare for spare in self.free
-                                     if self.cells[spare.master].function == function
-                                     and (item[0] == "flop") == (spare.kind == "flop")]
+            if item[0] == "flop":
+                allowed = set(self.map["flops"][item[1]]["candidates"])
+                self.candidates[item] = [spare for spare in self.free if spare.name in allowed]
+            else:
+                self.candidates[item] = [spare for spare in self.free
+                                         if self.cells[spare.master].function == function and spare.kind != "flop"]
         need = defaultdict(int)
         have = {}
         for item in self.items:
             function = self.cells[self.item_master(item)].function
             need[function] += 1
-            have[function] = len(self.candidates[item])
+            have[function] = len({spare.name for other in self.items
+                                  if self.cells[self.item_master(other)].function == function
+                                  for spare in self.candidates[other]})
         short = [f"{function} ({count} needed, {have[function]} free)" for function, count in need.items()
                  if count > have[function]]
         if short:
