@@ -7,7 +7,8 @@ set ::clock_tree_built 1
 read_views
 read_def $::env(IN)
 read_constraints
-source flow/top/settings.tcl
+set level [string range $::env(LEVEL) 4 end]
+source flow/$level/settings.tcl
 
 set_thread_count $::env(ROUTE_THREADS)
 set reports $::env(REPORT_DIR)

@@ -11,7 +11,8 @@ set ::clock_tree_built 1
 read_views
 read_def $::env(IN)
 read_constraints
-source flow/top/settings.tcl
+set level [string range $::env(LEVEL) 4 end]
+source flow/$level/settings.tcl
 
 set_thread_count $::env(ROUTE_THREADS)
 set reports $::env(REPORT_DIR)
@@ -21,10 +22,10 @@ set block [ord::get_db_block]
 # New wire goes on met1 to met3, so that met4, via4 and met5 keep the
 # signed-off shapes. A net that cannot close there gets met4 in a second try,
 # and the route report says which and why. The router's own top layer stays
-# at met5, since it would route anew every kept net with wire above it.
+# at the level's, since it would route anew every kept net with wire above it.
 set low_layers   met1-met3
 set wider_layers met1-met4
-set top_layer    met5
+set top_layer    [dict get {lane met4 top met5} $level]
 
 # ------------------------------------------------------------------------------
 # Procedures
@@ -82,9 +83,9 @@ proc route_violations {report} {
     list [regexp -all -line {^\s*violation type} $text] [lsort -unique $nets]
 }
 
-# A call may be held to a time, so that the stage stays within a few minutes
-# of the test command; the router then leaves late nets as they are, so the
-# last call of the stage has no limit and routes every net.
+# Each call is held to a time, so that the stage stays within a few minutes
+# of the test command. The router then leaves late nets as they are, so a
+# changed net that is left without wire gets a last call of its own.
 proc route_changed {top reports {limit 0}} {
     set options [expr {$limit > 0 ? [list -droute_time_limit $limit] : {}}]
     detailed_route -output_drc $reports/eco_route_drc.rpt -bottom_routing_layer met1 -top_routing_layer $top \
@@ -344,7 +345,7 @@ if {[llength $changed]} {
             }
         }
         global_route -end_incremental
-        lassign [route_changed $top_layer $reports] violations nets
+        lassign [route_changed $top_layer $reports 120] violations nets
     }
 }
 
@@ -353,7 +354,7 @@ set bare [lmap name $changed {expr {[[$block findNet $name] getWire] eq "NULL"
     && [llength [[$block findNet $name] getITerms]] + [llength [[$block findNet $name] getBTerms]] > 1 ? $name : [continue]}}]
 if {[llength $bare]} {
     puts "spare_route: [llength $bare] changed nets have no wire yet"
-    lassign [route_changed $top_layer $reports] violations nets
+    lassign [route_changed $top_layer $reports 180] violations nets
 }
 
 # ------------------------------------------------------------------------------
@@ -444,7 +445,7 @@ if {[llength $changed]} {
             }
         }
         global_route -end_incremental
-        lassign [route_changed $top_layer $reports] violations nets
+        lassign [route_changed $top_layer $reports 60] violations nets
         puts "spare_route: antenna round $round, [llength $repairs] diodes, $violations router violations"
     }
 }
