@@ -13,7 +13,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import cone_plan
 from cone_plan import KIT_PREFIX, Netlist, Unreadable, read_functions, read_lef
-from layout_def import DefError, Layout, cell_sizes
+from layout_def import DefError, Layout, cell_sizes, lef_pins, placed_shapes
 
 SPARE_NAME = re.compile(r"^spare_([a-z]\d+)_([a-z0-9]+)$")
 MUX = KIT_PREFIX + "mux2_1"
@@ -94,6 +94,46 @@ def spares(layout, cells, sizes):
     if not found and not used:
         fail(f"{layout.path} holds no spare cell")
     return found, used
+
+
+# A net with wire on met4 or met5 stays where it is in the routing session.
+# Where its met1 runs over a spare's output, the router may find no way into
+# that pin, so such a spare costs the assignment BLOCKED_COST um more. Left
+# out altogether, they took the overrun cone's half-perimeter sum from 55 mm
+# to 92 mm.
+BLOCKED_COST = 200.0
+MET1_WIRE = re.compile(r"met1 \( (\d+) (\d+) \) \( (\S+) (\S+) \)")
+
+
+def blocked_spares(layout, free, lef_paths, sizes):
+    pins = lef_pins(lef_paths)
+    bins = defaultdict(list)
+    size = 10000
+    for name in layout.order:
+        if not {"met4", "met5"} & set(layout.layers(name)):
+            continue
+        for match in MET1_WIRE.finditer(layout.entries[name]):
+            x1, y1 = int(match.group(1)), int(match.group(2))
+            x2 = x1 if match.group(3) == "*" else int(match.group(3))
+            y2 = y1 if match.group(4) == "*" else int(match.group(4))
+            box = (min(x1, x2) - 70, min(y1, y2) - 70, max(x1, x2) + 70, max(y1, y2) + 70)
+            for i in range(box[0] // size, box[2] // size + 1):
+                for j in range(box[1] // size, box[3] // size + 1):
+                    bins[(i, j)].append(box)
+    blocked = set()
+    for spare in free:
+        if spare.kind in NOT_LOGIC:
+            continue
+        component = layout.components[spare.name]
+        for pin, shapes in pins.get(spare.master, {}).items():
+            if pin not in ("X", "Y"):
+                continue
+            for layer, x1, y1, x2, y2 in placed_shapes(shapes, component, sizes[spare.master], layout.units):
+                for i in range(x1 // size, x2 // size + 1):
+                    for j in range(y1 // size, y2 // size + 1):
+                        if any(box[0] < x2 and box[2] > x1 and box[1] < y2 and box[3] > y1 for box in bins[(i, j)]):
+                            blocked.add(spare.name)
+    return blocked
 
 
 # ------------------------------------------------------------------------------
@@ -403,7 +443,7 @@ CRITICAL_WEIGHT = 4.0
 
 
 class Assignment:
-    def __init__(self, mapped, cone_map, layout, cells, sizes, free):
+    def __init__(self, mapped, cone_map, layout, cells, sizes, free, blocked):
         self.mapped = mapped
         self.map = cone_map
         self.layout = layout
@@ -414,6 +454,7 @@ class Assignment:
             self.pins_of[net].append((owner, pin))
         self.sizes = sizes
         self.free = free
+        self.blocked = blocked
         self.items = []
         self.bound = {}
         self.collect()
@@ -488,6 +529,7 @@ class Assignment:
             else:
                 self.candidates[item] = [spare for spare in self.free
                                          if self.cells[spare.master].function == function and spare.kind != "flop"]
+
         need = defaultdict(int)
         have = {}
         for item in self.items:
@@ -565,10 +607,12 @@ class Assignment:
         return max(xs) - min(xs) + max(ys) - min(ys)
 
     def item_cost(self, item):
-        return sum(self.net_cost(name) for name in self.item_nets[item])
+        blocked = BLOCKED_COST if item in self.bound and self.bound[item].name in self.blocked else 0.0
+        return blocked + sum(self.net_cost(name) for name in self.item_nets[item])
 
     def total(self):
-        return sum(self.net_cost(name) for name in self.nets)
+        blocked = sum(BLOCKED_COST for spare in self.bound.values() if spare.name in self.blocked)
+        return blocked + sum(self.net_cost(name) for name in self.nets)
 
     def solve(self, passes=20):
         taken = set()
@@ -684,7 +728,8 @@ def assign(arguments):
         for name, instance in mapped.instances.items():
             if instance.master not in cone_map["spare_masters"]:
                 raise Unreadable(f"mapped cell {name} is a {instance.master}, which is no spare kind")
-        assignment = Assignment(mapped, cone_map, layout, cells, sizes, free)
+        blocked = blocked_spares(layout, free, arguments.lef, sizes)
+        assignment = Assignment(mapped, cone_map, layout, cells, sizes, free, blocked)
         assignment.solve()
         lines = assignment.edits()
     except (Unreadable, DefError, OSError) as error:
@@ -712,6 +757,9 @@ def assign(arguments):
         report.write(f"{'patch cells':<36} {len(assignment.items):>10}\n")
         report.write(f"{'free spares at the start':<36} {len(free):>10}\n")
         report.write(f"{'spares in use at the start':<36} {len(used):>10}\n")
+        report.write(f"{'free spares, output under held met1':<36} {len(blocked):>10}\n")
+        report.write(f"{'  of them taken':<36} "
+                     f"{sum(1 for spare in assignment.bound.values() if spare.name in blocked):>10}\n")
         report.write(f"{'patch nets':<36} {len(assignment.nets):>10}\n")
         report.write(f"{'half-perimeter sum (um)':<36} {assignment.total():>10.1f}\n")
         report.write("\nSpares used by master\n")
