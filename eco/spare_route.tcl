@@ -105,6 +105,7 @@ global_route -start_incremental
 
 set edits [open $::env(ECO_EDITS)]
 set count 0
+set open_outputs {}
 while {[gets $edits line] >= 0} {
     set fields [split [string trim $line]]
     if {![llength $fields]} {
@@ -201,7 +202,7 @@ if {[llength $patch_pins]} {
 
 set bin 10000
 set pin_bins [dict create]
-foreach iterm [expr {[info exists open_outputs] ? $open_outputs : {}}] {
+foreach iterm $open_outputs {
     set box [$iterm getBBox]
     for {set i [expr {[$box xMin] / $bin}]} {$i <= [$box xMax] / $bin} {incr i} {
         for {set j [expr {[$box yMin] / $bin}]} {$j <= [$box yMax] / $bin} {incr j} {
@@ -245,6 +246,7 @@ foreach name $changed {
 }
 set held_wires [dict create]
 set covering [dict create]
+set tapped {}
 set shape [odb::dbShape]
 foreach net [$block getNets] {
     if {[$net isSpecial]} {
@@ -258,8 +260,12 @@ foreach net [$block getNets] {
     if {[dict exists $changed_set $name]} {
         if {$name ni $kept} {
             odb::dbWire_destroy $wire
+            continue
         }
-        continue
+        if {![llength [lsearch -all -inline -regexp [wire_layers $net] {^met[45]$}]]} {
+            continue
+        }
+        lappend tapped $name
     }
 
     set over {}
@@ -306,28 +312,145 @@ foreach net [$block getNets] {
 puts "spare_route: [dict size $held_wires] nets with met4 or met5 held, [dict size $covering] of them over a\
     spare output that the patch takes"
 
+# A changed net whose kept wire reaches met4 or met5 is held like the others,
+# so that the router changes none of its wire. Each of its new pins goes on a
+# tap net of its own, which ends at a port box laid on the held wire, on met1
+# to met3 near the pin. The held shape under the box is cut back by the
+# layer's spacing on each side, so that the box is clear of it; the splice
+# then joins the tap's wiring to the net's whole signed-off wire.
+# The box sits where a track of the crossing layer meets the wire, so that a
+# via reaches it: met2's tracks for a wire along x, met1's or met3's for one
+# along y.
+set tech [ord::get_db_tech]
+proc crossing_tracks {block tech layer along_x} {
+    if {$along_x} {
+        return [[$block findTrackGrid [$tech findLayer met2]] getGridX]
+    }
+    set coordinates {}
+    foreach name {met1 met3} {
+        lappend coordinates {*}[[$block findTrackGrid [$tech findLayer $name]] getGridY]
+    }
+    lsort -integer -unique $coordinates
+}
+
+proc nearest_track {tracks value low high} {
+    set best ""
+    foreach track $tracks {
+        if {$track < $low || $track > $high} {
+            continue
+        }
+        if {$best eq "" || abs($track - $value) < abs($best - $value)} {
+            set best $track
+        }
+    }
+    return $best
+}
+
+set taps {}
+set tap_count 0
+foreach name $tapped {
+    set net [$block findNet $name]
+    set old [dict get $before $name]
+    foreach iterm [$net getITerms] {
+        set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        if {$pin in $old} {
+            continue
+        }
+        set target [$iterm getBBox]
+        set tx [expr {([$target xMin] + [$target xMax]) / 2}]
+        set ty [expr {([$target yMin] + [$target yMax]) / 2}]
+        set best ""
+        set best_distance inf
+        foreach special [$net getSWires] {
+            foreach box [$special getWires] {
+                if {[$box isVia]} {
+                    continue
+                }
+                set layer [$box getTechLayer]
+                if {[$layer getName] ni {met1 met2 met3}} {
+                    continue
+                }
+                set width [expr {min([$box getDX], [$box getDY])}]
+                set spacing [$layer getSpacing]
+                set along_x [expr {[$box getDX] >= [$box getDY]}]
+                set margin [expr {2 * $width + $spacing}]
+                set tracks [crossing_tracks $block $tech $layer $along_x]
+                if {$along_x} {
+                    set position [nearest_track $tracks $tx [expr {[$box xMin] + $margin}] [expr {[$box xMax] - $margin}]]
+                    set x $position
+                    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+                } else {
+                    set position [nearest_track $tracks $ty [expr {[$box yMin] + $margin}] [expr {[$box yMax] - $margin}]]
+                    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                    set y $position
+                }
+                if {$position eq ""} {
+                    continue
+                }
+                set distance [expr {abs($x - $tx) + abs($y - $ty)}]
+                if {$distance < $best_distance} {
+                    set best_distance $distance
+                    set best [list $special $box $layer $width $spacing $along_x $position]
+                }
+            }
+        }
+        if {$best eq ""} {
+            error "spare_route: no met1 to met3 wire of $name to tap for $pin"
+        }
+        lassign $best special box layer width spacing along_x position
+        set x1 [$box xMin]
+        set y1 [$box yMin]
+        set x2 [$box xMax]
+        set y2 [$box yMax]
+        set half $width
+        set cut [expr {$half + $spacing}]
+        if {$along_x} {
+            set anchor [list [expr {$position - $half}] $y1 [expr {$position + $half}] $y2]
+            set pieces [list [list $x1 $y1 [expr {$position - $cut}] $y2] [list [expr {$position + $cut}] $y1 $x2 $y2]]
+        } else {
+            set anchor [list $x1 [expr {$position - $half}] $x2 [expr {$position + $half}]]
+            set pieces [list [list $x1 $y1 $x2 [expr {$position - $cut}]] [list $x1 [expr {$position + $cut}] $x2 $y2]]
+        }
+        odb::dbSBox_destroy $box
+        foreach piece $pieces {
+            odb::dbSBox_create $special $layer {*}$piece NONE
+        }
+
+        set tap_name eco_tap_[incr tap_count]
+        set tap [odb::dbNet_create $block $tap_name]
+        set bterm [odb::dbBTerm_create $tap $tap_name]
+        $bterm setIoType INPUT
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $layer {*}$anchor
+        $bpin setPlacementStatus PLACED
+        $iterm disconnect
+        $iterm connect $tap
+        lappend changed $tap_name
+        dict set changed_set $tap_name 1
+        lappend taps [list $tap_name $name $pin]
+    }
+}
+puts "spare_route: [llength $tapped] changed nets with met4 or met5 held, with [llength $taps] taps"
+
 # ------------------------------------------------------------------------------
 # Route
 # ------------------------------------------------------------------------------
 # The changed nets are routed on met1 to met3. What is left after two routes
 # gives the changed nets that the violations name met4, in one more route.
 
-# Every net that the router may touch keeps to met1 to met3, but a changed net
-# whose kept wire reaches met4 or met5 keeps its own layers, so that the
-# router need not take that wire up.
+# Every net that the router may touch keeps to met1 to met3, also a changed
+# net whose kept wire reaches met4 or met5, so that new branches join its
+# wire below met4. (Held on its own layers, such nets took their branches
+# onto met4 through new vias.)
 set wider {}
 if {[llength $changed]} {
-    set layer_nets [dict create met3 {} met4 {} met5 {}]
+    set low_nets {}
     foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-            continue
+        if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+            lappend low_nets $net
         }
-        set top [lindex [lsort [lsearch -all -inline -regexp [wire_layers $net] {^met\d$}]] end]
-        dict lappend layer_nets [expr {$top in {met4 met5} ? $top : "met3"}] $net
     }
-    dict for {top nets} $layer_nets {
-        hold_nets_on_layers $nets met1-$top
-    }
+    hold_nets_on_layers $low_nets $low_layers
     global_route -end_incremental
     lassign [route_changed $top_layer $reports 60] violations nets
     if {$violations > 0} {
@@ -393,6 +516,7 @@ if {[llength $changed]} {
             break
         }
         set repairs {}
+        set taken {}
         dict for {name pin} [antenna_pins $reports/eco_route_antennas.rpt] {
             set iterm [$block findITerm $pin]
             if {$iterm eq "NULL"} {
@@ -406,7 +530,8 @@ if {[llength $changed]} {
                     continue
                 }
                 set diode [$inst findITerm DIODE]
-                if {[$diode getNet] eq "NULL" || [[$diode getNet] getName] ne "spare_${cluster}_tie_lo"} {
+                if {[$diode getNet] eq "NULL" || [[$diode getNet] getName] ne "spare_${cluster}_tie_lo"
+                    || [$inst getName] in $taken} {
                     continue
                 }
                 set box [$diode getBBox]
@@ -418,6 +543,7 @@ if {[llength $changed]} {
             }
             if {$best ne ""} {
                 lappend repairs [list $name {*}$best]
+                lappend taken [[[lindex $best 0] getInst] getName]
             }
         }
         if {![llength $repairs]} {
@@ -479,6 +605,9 @@ dict for {name pins} $covering {
 }
 foreach name $kept {
     puts $notes "kept $name"
+}
+foreach item $taps {
+    puts $notes "tap [lindex $item 0] [lindex $item 1] [lindex $item 2]"
 }
 foreach item $diodes {
     puts $notes "diode [lindex $item 0] on [lindex $item 1]"

@@ -8,8 +8,8 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from layout_def import (DefError, Layout, cell_sizes, held_shapes, lef_pins, placed_shapes, port_shape, trim_stubs,
-                        via_layers, wiring)
+from layout_def import (DefError, Layout, cell_sizes, held_shapes, lef_pins, placed_shapes, port_shape,
+                        routing_statements, trim_stubs, via_layers, wiring)
 
 HELD_LAYERS = ("met4", "via4", "met5")
 
@@ -107,7 +107,7 @@ def splice(arguments):
     except (DefError, OSError) as error:
         fail(error)
     names = [line.strip() for line in Path(arguments.nets).read_text().splitlines() if line.strip()]
-    notes = {"wider": {}, "movable": {}, "covering": {}, "kept": {}, "diode": {}}
+    notes = {"wider": {}, "movable": {}, "covering": {}, "kept": {}, "diode": {}, "tap": {}}
     for line in Path(arguments.notes).read_text().splitlines():
         words = line.split(None, 2)
         if len(words) < 2 or words[0] not in notes:
@@ -124,6 +124,36 @@ def splice(arguments):
             continue
         resized += other["master"] != entry["master"]
         moved += (other["x"], other["y"], other["orient"]) != (entry["x"], entry["y"], entry["orient"])
+
+    # A tap net of the session joins the held net that it taps: the tap's pins
+    # and wiring go into that net's entry, beside its signed-off wire.
+    session = dict(routed.entries)
+    taps = {}
+    for tap, text in notes["tap"].items():
+        held = text.split()[0]
+        taps.setdefault(held, []).append(tap)
+    for held, tap_names in taps.items():
+        entry = session[held]
+        prefix, statements, _ = routing_statements(entry)
+        added_pins = []
+        added_wiring = []
+        for tap in tap_names:
+            added_pins += [f"( {owner} {pin} )" for owner, pin in routed.connections(tap) if owner != "PIN"]
+            added_wiring += routing_statements(routed.entries[tap])[1]
+            if tap in notes["wider"]:
+                notes["wider"].setdefault(held, notes["wider"][tap])
+        head, attributes = prefix.split(" + ", 1) if " + " in prefix else (prefix.rstrip(), "")
+        lines = [head.rstrip() + " " + " ".join(added_pins) + (" + " + attributes.rstrip() if attributes else "") + "\n"]
+        wiring_lines = statements + added_wiring
+        if wiring_lines:
+            lines.append(f"      + ROUTED {wiring_lines[0]}\n")
+            lines += [f"      NEW {text}\n" for text in wiring_lines[1:]]
+        lines[-1] = lines[-1].rstrip("\n") + " ;\n"
+        session[held] = "".join(lines)
+        for tap in tap_names:
+            del session[tap]
+    names = [name for name in names if name not in notes["tap"]]
+    routed.entries = session
 
     # Nets: those of the list from the routing session, every other as it was
     entries = dict(base.entries)
@@ -198,6 +228,10 @@ def splice(arguments):
                      f"{sum(row['wire'] - row['before'] for row in aside) / units:>8.1f}\n")
         report.write("\nECO nets (wire in um, now and as signed off; layers of wires and vias)\n")
         table(report, eco)
+        if taps:
+            report.write("\nNets held with their met4 or met5 wire, and their new pins joined by tap nets\n")
+            for held, tap_names in sorted(taps.items()):
+                report.write(f"    {held}: {len(tap_names)} new pins\n")
         if held_changed or notes["wider"] or notes["covering"]:
             report.write("\nNets on the held layers\n")
             for name in held_changed:
@@ -216,8 +250,10 @@ def splice(arguments):
                 report.write(f"    {name}: held, {reason}\n")
         if notes["diode"]:
             report.write("\nSpare diodes taken for antennas\n")
-            for name, net in sorted(notes["diode"].items()):
-                report.write(f"    {name} {net}\n")
+            tap_of = {tap: held for held, tap_names in taps.items() for tap in tap_names}
+            for name, text in sorted(notes["diode"].items()):
+                net = text.split()[-1]
+                report.write(f"    {name} on {tap_of.get(net, net)}\n")
         if aside:
             report.write("\nNets moved aside by the router, with the same pins\n")
             table(report, aside)
