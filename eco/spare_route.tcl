@@ -20,12 +20,15 @@ set scratch $::env(SCRATCH)
 set block [ord::get_db_block]
 
 # New wire goes on met1 to met3, so that met4, via4 and met5 keep the
-# signed-off shapes. A net that cannot close there gets met4 in a second try,
-# and the route report says which and why. The router's own top layer stays
-# at the level's, since it would route anew every kept net with wire above it.
+# signed-off shapes. Every net with wire above met3 is held, so the router's
+# top layer can be met3 without routing any net anew; with a higher one it
+# took a few moved nets onto met4. A net that cannot close on met1 to met3
+# gets met4 in one more try, and the route report says which and why.
 set low_layers   met1-met3
 set wider_layers met1-met4
-set top_layer    [dict get {lane met4 top met5} $level]
+set low_top      met3
+set wider_top    met4
+set_routing_layers -signal $wider_layers -clock $wider_layers
 
 # ------------------------------------------------------------------------------
 # Procedures
@@ -452,13 +455,16 @@ if {[llength $changed]} {
     }
     hold_nets_on_layers $low_nets $low_layers
     global_route -end_incremental
-    lassign [route_changed $top_layer $reports 60] violations nets
+    lassign [route_changed $low_top $reports 60] violations nets
     if {$violations > 0} {
-        lassign [route_changed $top_layer $reports 60] violations nets
+        lassign [route_changed $low_top $reports 60] violations nets
     }
     if {$violations > 0} {
         set wider [lmap name $nets {expr {[dict exists $changed_set $name] ? $name : [continue]}}]
         puts "spare_route: $violations violations on $low_layers; $wider_layers for [join $wider]"
+        # The router's top layer of the last call stays set, so the range
+        # is given again before met4 is asked for.
+        set_routing_layers -signal $wider_layers -clock $wider_layers
         global_route -start_incremental
         hold_nets_on_layers [lmap name $wider {$block findNet $name}] $wider_layers
         foreach name $wider {
@@ -468,7 +474,7 @@ if {[llength $changed]} {
             }
         }
         global_route -end_incremental
-        lassign [route_changed $top_layer $reports 120] violations nets
+        lassign [route_changed $wider_top $reports 120] violations nets
     }
 }
 
@@ -477,7 +483,7 @@ set bare [lmap name $changed {expr {[[$block findNet $name] getWire] eq "NULL"
     && [llength [[$block findNet $name] getITerms]] + [llength [[$block findNet $name] getBTerms]] > 1 ? $name : [continue]}}]
 if {[llength $bare]} {
     puts "spare_route: [llength $bare] changed nets have no wire yet"
-    lassign [route_changed $top_layer $reports 180] violations nets
+    lassign [route_changed [expr {[llength $wider] ? $wider_top : $low_top}] $reports 180] violations nets
 }
 
 # ------------------------------------------------------------------------------
@@ -571,7 +577,7 @@ if {[llength $changed]} {
             }
         }
         global_route -end_incremental
-        lassign [route_changed $top_layer $reports 60] violations nets
+        lassign [route_changed [expr {[llength $wider] ? $wider_top : $low_top}] $reports 60] violations nets
         puts "spare_route: antenna round $round, [llength $repairs] diodes, $violations router violations"
     }
 }
