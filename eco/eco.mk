@@ -163,26 +163,24 @@ $(ECO_CONE) $(ECO_CONE_MAP) $(ECO_KEPT_OUT) $(ECO_CONE_SDC) &: $(ECO_STAMPS)/con
 	    --liberty $(SLOW_LIB) --verilog $(ECO_CONE) --sdc $(ECO_CONE_SDC) --period $(ECO_CONE_PERIOD) \
 	    --map $(ECO_CONE_MAP) --dont-use $(ECO_KEPT_OUT)
 
-# Cone on the spare kinds. A mapping that needs more of a kind than the
-# base has free is made again without that kind, four times at most.
-ECO_FIT_KEPT_OUT := $(ECO_BUILD)/patch_fit_kept_out.txt
-
+# Cone on the spare kinds. Where it needs more cells of a kind than the base
+# has free, the fit writes some of them out in other free kinds.
 $(ECO_MAPPED): $(ECO_CONE) $(ECO_KEPT_OUT) $(ECO_CONE_SDC)
 	@echo "synthesis of the $(LEVEL) patch onto the spare cells"
-	@cp $(ECO_KEPT_OUT) $(ECO_FIT_KEPT_OUT)
-	@for attempt in 1 2 3 4; do \
-	    $(call run_spare_synth,eco_patch,$(ECO_FIT_KEPT_OUT),$@,$(ECO_LOGS)/patch_synth.log,$(ECO_CONE),$(ECO_CONE_SDC)) || \
-	        { tail -n 5 $(ECO_LOGS)/patch_synth.log; exit 1; }; \
-	    status=0; python3 eco/spare_plan.py fit --mapped $@ --def $(FINAL_DEF) $(foreach lef,$(ECO_LEFS),--lef $(lef)) \
-	        --liberty $(SLOW_LIB) --dont-use $(ECO_FIT_KEPT_OUT) || status=$$?; \
-	    [[ $$status == 3 ]] || exit $$status; \
-	done; echo "no mapping fits the free spares"; exit 1
+	@$(call run_spare_synth,eco_patch,$(ECO_KEPT_OUT),$@,$(ECO_LOGS)/patch_synth.log,$(ECO_CONE),$(ECO_CONE_SDC)) || \
+	    { tail -n 5 $(ECO_LOGS)/patch_synth.log; rm -f $@; false; }
+	python3 eco/spare_plan.py fit --mapped $@ --def $(FINAL_DEF) $(foreach lef,$(ECO_LEFS),--lef $(lef)) \
+	    --liberty $(SLOW_LIB) || { rm -f $@; false; }
 
 # Spares for the patch cells, and the edits
+ECO_EXCLUDED := $(ECO_BUILD)/patch_excluded.txt
+ECO_ASSIGN    = python3 eco/spare_plan.py assign --mapped $(ECO_MAPPED) --map $(ECO_CONE_MAP) --def $(FINAL_DEF) \
+                $(foreach lef,$(ECO_LEFS),--lef $(lef)) --liberty $(SLOW_LIB) --edits $(ECO_EDITS) \
+                --binding $(ECO_BINDING) --exclude $(ECO_EXCLUDED) --report $(ECO_REPORTS)/eco_spares.rpt
+
 $(ECO_EDITS) $(ECO_BINDING) &: $(ECO_MAPPED) $(ECO_CONE_MAP)
-	python3 eco/spare_plan.py assign --mapped $(ECO_MAPPED) --map $(ECO_CONE_MAP) --def $(FINAL_DEF) \
-	    $(foreach lef,$(ECO_LEFS),--lef $(lef)) --liberty $(SLOW_LIB) --edits $(ECO_EDITS) --binding $(ECO_BINDING) \
-	    --report $(ECO_REPORTS)/eco_spares.rpt
+	@rm -f $(ECO_EXCLUDED)
+	$(ECO_ASSIGN)
 
 eco-spares: $(ECO_EDITS)
 
@@ -190,14 +188,27 @@ $(ECO_STAMPS)/eco.stamp: $(ECO_EDITS) $(FINAL_DB) $(KIT_VIEWS) $(ECO_LEVEL_INPUT
 	@scripts/stamp.sh $@ $(ECO_EDITS) $(FINAL_DEF) eco/spare_route.tcl eco/splice_def.py eco/layout_def.py \
 	    eco/spare_final.tcl tools/route_hooks.tcl $(FLOW_COMMON) $(SDC_FILES) $(KIT_VIEWS) $(ECO_LEVEL_INPUTS) -- $(PNR_WORDS)
 
+# Where the router finds no way into pins of some spares, those spares are
+# left out and the assignment and routing run again, three times at most.
 $(ECO_FINAL_DB): $(ECO_STAMPS)/eco.stamp
 	@mkdir -p $(ECO_REPORTS) $(ECO_LOGS) $(dir $(ECO_SCRATCH))
 	@echo "ECO of $(LEVEL)"
 	@date +%s > $(ECO_LOGS)/6_eco.start
-	python3 eco/splice_def.py trim --base $(FINAL_DEF) --edits $(ECO_EDITS) $(foreach lef,$(ECO_LEFS),--lef $(lef)) \
-	    --tech-lef $(ECO_TECH_LEF) --out $(ECO_TRIMMED) --whole $(ECO_SCRATCH).whole --report $(ECO_REPORTS)/eco_stubs.rpt
-	ECO_EDITS=$(ECO_EDITS) WHOLE_NETS=$(ECO_SCRATCH).whole SCRATCH=$(ECO_SCRATCH) REPORT_DIR=$(ECO_REPORTS) $(ECO_VIEW_ENV) \
-	    $(call run_pnr,eco/spare_route.tcl,$(ECO_TRIMMED),none,$(ECO_LOGS)/6_1_route.log)
+	@for attempt in 1 2 3; do \
+	    rm -f $(ECO_SCRATCH).no_access; \
+	    python3 eco/splice_def.py trim --base $(FINAL_DEF) --edits $(ECO_EDITS) $(foreach lef,$(ECO_LEFS),--lef $(lef)) \
+	        --tech-lef $(ECO_TECH_LEF) --out $(ECO_TRIMMED) --whole $(ECO_SCRATCH).whole \
+	        --report $(ECO_REPORTS)/eco_stubs.rpt || exit 1; \
+	    if ECO_EDITS=$(ECO_EDITS) WHOLE_NETS=$(ECO_SCRATCH).whole SCRATCH=$(ECO_SCRATCH) \
+	            ROUTE_LOG=$(ECO_LOGS)/6_1_route.log REPORT_DIR=$(ECO_REPORTS) $(ECO_VIEW_ENV) \
+	            $(call run_pnr,eco/spare_route.tcl,$(ECO_TRIMMED),none,$(ECO_LOGS)/6_1_route.log); then \
+	        break; \
+	    fi; \
+	    [[ -s $(ECO_SCRATCH).no_access && $$attempt -lt 3 ]] || { tail -n 3 $(ECO_LOGS)/6_1_route.log; exit 1; }; \
+	    echo "no way into $$(wc -l < $(ECO_SCRATCH).no_access) spares; assignment again without them"; \
+	    cat $(ECO_SCRATCH).no_access >> $(ECO_EXCLUDED); \
+	    $(ECO_ASSIGN) || exit 1; \
+	done
 	python3 eco/splice_def.py splice --base $(FINAL_DEF) --trimmed $(ECO_TRIMMED) --routed $(ECO_SCRATCH).def \
 	    --nets $(ECO_SCRATCH).nets --notes $(ECO_SCRATCH).notes --tech-lef $(ECO_TECH_LEF) --out $(ECO_SPLICED) \
 	    --report $(ECO_REPORTS)/eco_nets.rpt

@@ -4,6 +4,7 @@
 # ------------------------------------------------------------------------------
 
 import argparse
+import itertools
 import json
 import re
 import sys
@@ -97,12 +98,17 @@ def spares(layout, cells, sizes):
 
 
 # A net with wire on met4 or met5 stays where it is in the routing session.
-# Where its met1 runs over a spare's output, the router may find no way into
-# that pin, so such a spare costs the assignment BLOCKED_COST um more. Left
-# out altogether, they took the overrun cone's half-perimeter sum from 55 mm
-# to 92 mm.
+# Where its met1 covers a spare's pin so that no contact from the pin up to
+# met1 keeps its spacing to it, the router finds no way into that pin and
+# stops. Such spares are left out of the assignment, as long as enough others
+# of their function are free; where not, each costs BLOCKED_COST um more.
 BLOCKED_COST = 200.0
 MET1_WIRE = re.compile(r"met1 \( (\d+) (\d+) \) \( (\S+) (\S+) \)")
+
+# Half the met1 landing of a contact and met1 spacing, in database units,
+# and the step at which pin points are tried
+CONTACT_REACH = 85 + 140
+SAMPLE_STEP = 20
 
 
 def blocked_spares(layout, free, lef_paths, sizes):
@@ -116,23 +122,31 @@ def blocked_spares(layout, free, lef_paths, sizes):
             x1, y1 = int(match.group(1)), int(match.group(2))
             x2 = x1 if match.group(3) == "*" else int(match.group(3))
             y2 = y1 if match.group(4) == "*" else int(match.group(4))
-            box = (min(x1, x2) - 70, min(y1, y2) - 70, max(x1, x2) + 70, max(y1, y2) + 70)
+            reach = 70 + CONTACT_REACH
+            box = (min(x1, x2) - reach, min(y1, y2) - reach, max(x1, x2) + reach, max(y1, y2) + reach)
             for i in range(box[0] // size, box[2] // size + 1):
                 for j in range(box[1] // size, box[3] // size + 1):
                     bins[(i, j)].append(box)
+
+    def reachable(shape):
+        layer, x1, y1, x2, y2 = shape
+        near = [box for i in range(x1 // size, x2 // size + 1) for j in range(y1 // size, y2 // size + 1)
+                for box in bins[(i, j)]]
+        for x in range(x1 + 85, x2 - 84, SAMPLE_STEP):
+            for y in range(y1 + 85, y2 - 84, SAMPLE_STEP):
+                if not any(box[0] < x < box[2] and box[1] < y < box[3] for box in near):
+                    return True
+        return False
+
     blocked = set()
     for spare in free:
         if spare.kind in NOT_LOGIC:
             continue
         component = layout.components[spare.name]
         for pin, shapes in pins.get(spare.master, {}).items():
-            if pin not in ("X", "Y"):
-                continue
-            for layer, x1, y1, x2, y2 in placed_shapes(shapes, component, sizes[spare.master], layout.units):
-                for i in range(x1 // size, x2 // size + 1):
-                    for j in range(y1 // size, y2 // size + 1):
-                        if any(box[0] < x2 and box[2] > x1 and box[1] < y2 and box[3] > y1 for box in bins[(i, j)]):
-                            blocked.add(spare.name)
+            placed = placed_shapes(shapes, component, sizes[spare.master], layout.units)
+            if not any(reachable(shape) for shape in placed if shape[0] == "li1"):
+                blocked.add(spare.name)
     return blocked
 
 
@@ -529,6 +543,13 @@ class Assignment:
             else:
                 self.candidates[item] = [spare for spare in self.free
                                          if self.cells[spare.master].function == function and spare.kind != "flop"]
+        for function in {self.cells[self.item_master(item)].function for item in self.items if item[0] == "cell"}:
+            chosen = [item for item in self.items if item[0] == "cell"
+                      and self.cells[self.item_master(item)].function == function]
+            open_spares = [spare for spare in self.candidates[chosen[0]] if spare.name not in self.blocked]
+            if len(open_spares) >= len(chosen):
+                for item in chosen:
+                    self.candidates[item] = open_spares
 
         need = defaultdict(int)
         have = {}
@@ -724,6 +745,9 @@ def assign(arguments):
         layout = Layout(arguments.defin)
         sizes = cell_sizes(arguments.lef)
         free, used = spares(layout, cells, sizes)
+        if arguments.exclude and Path(arguments.exclude).exists():
+            left_out = set(Path(arguments.exclude).read_text().split())
+            free = [spare for spare in free if spare.name not in left_out]
         mapped = Netlist(arguments.mapped, cells)
         for name, instance in mapped.instances.items():
             if instance.master not in cone_map["spare_masters"]:
@@ -757,7 +781,7 @@ def assign(arguments):
         report.write(f"{'patch cells':<36} {len(assignment.items):>10}\n")
         report.write(f"{'free spares at the start':<36} {len(free):>10}\n")
         report.write(f"{'spares in use at the start':<36} {len(used):>10}\n")
-        report.write(f"{'free spares, output under held met1':<36} {len(blocked):>10}\n")
+        report.write(f"{'free spares, a pin under held met1':<36} {len(blocked):>10}\n")
         report.write(f"{'  of them taken':<36} "
                      f"{sum(1 for spare in assignment.bound.values() if spare.name in blocked):>10}\n")
         report.write(f"{'patch nets':<36} {len(assignment.nets):>10}\n")
@@ -779,11 +803,28 @@ def assign(arguments):
 # Fit
 # ------------------------------------------------------------------------------
 # A mapping fits when no function needs more cells than there are free
-# spares of it. One that does not keeps those masters out of the next
-# synthesis, as long as an inverter, a buffer and a two-input NAND or NOR stay
-# in, which synthesis needs.
+# spares of it. Where one needs more, cells of it are written out in the
+# plentiful kinds by the forms below, one at a time, until every function
+# fits. Leaving the short kind out of a second synthesis instead took one
+# cone from 66 cells to 123, since that drops every cell of the kind.
+# Each form gives the new cells as (function, {pin: net}), where A, B, ... are
+# the pins of the cell that it replaces, Y or X its output and t0, t1, ...
+# nets of its own.
+FORMS = {
+    "xnor2": [[("nand2", {"A": "A", "B": "B", "Y": "t0"}), ("o21ai", {"A1": "A", "A2": "B", "B1": "t0", "Y": "Y"})],
+              [("nand2", {"A": "A", "B": "B", "Y": "t0"}), ("nand2", {"A": "A", "B": "t0", "Y": "t1"}),
+               ("nand2", {"A": "B", "B": "t0", "Y": "t2"}), ("nand2", {"A": "t1", "B": "t2", "Y": "t3"}),
+               ("inv", {"A": "t3", "Y": "Y"})]],
+    "a21oi": [[("nand2", {"A": "A1", "B": "A2", "Y": "t0"}), ("inv", {"A": "t0", "Y": "t1"}),
+               ("nor2", {"A": "t1", "B": "B1", "Y": "Y"})]],
+    "o21ai": [[("nor2", {"A": "A1", "B": "A2", "Y": "t0"}), ("inv", {"A": "t0", "Y": "t1"}),
+               ("nand2", {"A": "t1", "B": "B1", "Y": "Y"})]],
+    "mux2": [[("inv", {"A": "S", "Y": "t0"}), ("nand2", {"A": "A0", "B": "t0", "Y": "t1"}),
+              ("nand2", {"A": "A1", "B": "S", "Y": "t2"}), ("nand2", {"A": "t1", "B": "t2", "Y": "X"})]],
+    "buf": [[("inv", {"A": "A", "Y": "t0"}), ("inv", {"A": "t0", "Y": "X"})]],
+}
 
-ALWAYS_IN = ("inv", "buf", "nand2", "nor2")
+ALWAYS_IN = ("inv", "nand2", "nor2")
 
 
 def fit(arguments):
@@ -794,29 +835,66 @@ def fit(arguments):
         mapped = Netlist(arguments.mapped, cells)
     except (Unreadable, DefError, OSError) as error:
         fail(error)
-    need = defaultdict(int)
-    for instance in mapped.instances.values():
-        need[cells[instance.master].function] += 1
     have = defaultdict(int)
-    masters = defaultdict(set)
+    masters = defaultdict(lambda: defaultdict(int))
     for spare in free:
         if spare.kind not in NOT_LOGIC:
-            have[cells[spare.master].function] += 1
-            masters[cells[spare.master].function].add(spare.master)
-    short = sorted(function for function in need if need[function] > have[function])
-    summary = ", ".join(f"{function} {need[function]} of {have[function]}" for function in sorted(need))
-    if not short:
-        print(f"spare_plan: the mapping fits the free spares ({summary})")
-        return
-    blocked = [function for function in short if function in ALWAYS_IN]
-    if blocked:
-        fail(f"the mapping needs more {', '.join(blocked)} spares than are free ({summary})")
-    kept_out = set(Path(arguments.dont_use).read_text().split())
-    for function in short:
-        kept_out |= masters[function]
-    Path(arguments.dont_use).write_text("\n".join(sorted(kept_out)) + "\n")
-    print(f"spare_plan: too few free {', '.join(short)} spares ({summary}); synthesis again without them")
-    sys.exit(3)
+            function = cells[spare.master].function
+            have[function] += 1
+            masters[function][spare.master] += 1
+    instances = [(name, instance.master, dict(instance.pins)) for name, instance in sorted(mapped.instances.items())]
+
+    def need():
+        counts = defaultdict(int)
+        for name, master, pins in instances:
+            counts[cells[master].function] += 1
+        return counts
+
+    counter = itertools.count()
+    rewritten = 0
+    while True:
+        counts = need()
+        short = sorted(function for function in counts if counts[function] > have[function])
+        if not short:
+            break
+        function = short[0]
+        forms = [form for form in FORMS.get(function, [])
+                 if all(counts[kind] + sum(1 for other, _ in form if other == kind) - (kind == function)
+                        <= have[kind] for kind, _ in form)]
+        if not forms:
+            fail(f"the mapping needs {counts[function]} {function} cells, {have[function]} are free, and no form "
+                 f"in other free kinds fits")
+        index = max(position for position, item in enumerate(instances) if cells[item[1]].function == function)
+        name, master, pins = instances.pop(index)
+        for kind, connections in forms[0]:
+            new_pins = {}
+            for pin, role in connections.items():
+                if role.startswith("t"):
+                    new_pins[pin] = f"fit_{name.strip('_')}_{role}"
+                else:
+                    new_pins[pin] = pins[role]
+            kind_master = max(masters[kind], key=lambda item: (masters[kind][item], item))
+            instances.append((f"fit_{next(counter)}", kind_master, new_pins))
+        rewritten += 1
+
+    counts = need()
+    summary = ", ".join(f"{function} {counts[function]} of {have[function]}" for function in sorted(counts))
+    if rewritten:
+        ports = mapped.ports
+        wires = sorted({net for _, _, pins in instances for net in pins.values() if net not in ports})
+        lines = [f"module {arguments.top} ({', '.join(ports)});"]
+        lines += [f"  {direction} {port};" for port, direction in ports.items()]
+        lines += [f"  wire {verilog_name(wire)};" for wire in wires]
+        for name, master, pins in instances:
+            connections = ", ".join(f".{pin}({verilog_name(net)})" for pin, net in sorted(pins.items()))
+            lines.append(f"  {master} {verilog_name(name)} ({connections});")
+        lines.append("endmodule")
+        Path(arguments.mapped).write_text("\n".join(lines) + "\n")
+    print(f"spare_plan: the mapping fits the free spares ({summary}), {rewritten} cells written out in other kinds")
+
+
+def verilog_name(name):
+    return name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name) else "\\" + name.replace("\\", "") + " "
 
 
 def main():
@@ -836,12 +914,12 @@ def main():
     command.add_argument("--map", required=True)
     command.set_defaults(run=cone)
 
-    command = commands.add_parser("fit", help="whether the mapped cone fits the free spares")
-    command.add_argument("--mapped", required=True)
+    command = commands.add_parser("fit", help="the mapped cone written so that it fits the free spares")
+    command.add_argument("--mapped", required=True, help="the mapped cone, rewritten in place where it does not fit")
+    command.add_argument("--top", default="eco_patch")
     command.add_argument("--def", dest="defin", required=True)
     command.add_argument("--lef", action="append", required=True)
     command.add_argument("--liberty", required=True)
-    command.add_argument("--dont-use", required=True, help="the synthesis' list of kept-out cells, extended here")
     command.set_defaults(run=fit)
 
     command = commands.add_parser("assign", help="spares for the mapped cone, and the layout's edits")
@@ -852,6 +930,7 @@ def main():
     command.add_argument("--liberty", required=True)
     command.add_argument("--edits", required=True)
     command.add_argument("--binding", required=True)
+    command.add_argument("--exclude", help="spares to leave out, one a line, such as those the router could not reach")
     command.add_argument("--report", required=True)
     command.set_defaults(run=assign)
 
