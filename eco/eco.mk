@@ -200,13 +200,16 @@ $(ECO_FINAL_DB): $(ECO_STAMPS)/eco.stamp
 	        --tech-lef $(ECO_TECH_LEF) --out $(ECO_TRIMMED) --whole $(ECO_SCRATCH).whole \
 	        --report $(ECO_REPORTS)/eco_stubs.rpt || exit 1; \
 	    if ECO_EDITS=$(ECO_EDITS) WHOLE_NETS=$(ECO_SCRATCH).whole SCRATCH=$(ECO_SCRATCH) \
-	            ROUTE_LOG=$(ECO_LOGS)/6_1_route.log REPORT_DIR=$(ECO_REPORTS) $(ECO_VIEW_ENV) \
+	            REPORT_DIR=$(ECO_REPORTS) $(ECO_VIEW_ENV) \
 	            $(call run_pnr,eco/spare_route.tcl,$(ECO_TRIMMED),none,$(ECO_LOGS)/6_1_route.log); then \
 	        break; \
 	    fi; \
-	    [[ -s $(ECO_SCRATCH).no_access && $$attempt -lt 3 ]] || { tail -n 3 $(ECO_LOGS)/6_1_route.log; exit 1; }; \
-	    echo "no way into $$(wc -l < $(ECO_SCRATCH).no_access) spares; assignment again without them"; \
-	    cat $(ECO_SCRATCH).no_access >> $(ECO_EXCLUDED); \
+	    sed -n 's/.*No access point for \(spare_[a-z][0-9]*_[a-z0-9]*\)\/.*/\1/p' $(ECO_LOGS)/6_1_route.log | \
+	        sort -u > $(ECO_SCRATCH).unreached; \
+	    [[ -e $(ECO_SCRATCH).no_access && -s $(ECO_SCRATCH).unreached && $$attempt -lt 3 ]] || \
+	        { tail -n 3 $(ECO_LOGS)/6_1_route.log; exit 1; }; \
+	    echo "no way into $$(wc -l < $(ECO_SCRATCH).unreached) spares; assignment again without them"; \
+	    cat $(ECO_SCRATCH).unreached >> $(ECO_EXCLUDED); \
 	    $(ECO_ASSIGN) || exit 1; \
 	done
 	python3 eco/splice_def.py splice --base $(FINAL_DEF) --trimmed $(ECO_TRIMMED) --routed $(ECO_SCRATCH).def \

@@ -89,28 +89,18 @@ proc route_violations {report} {
 # Each call is held to a time, so that the stage stays within a few minutes
 # of the test command. The router then leaves late nets as they are, so a
 # changed net that is left without wire gets a last call of its own.
-# The router stops where it finds no way into a pin. Each spare that it names
-# in the log then goes into the no-access list, so that the assignment can
-# leave it out in the next try.
+# The router stops where it finds no way into a pin. The session then marks
+# that in a file of its own, and the stage reads the spares that the router
+# named from the log once the session has ended, to leave them out in the
+# next try.
 proc route_changed {top reports {limit 0}} {
     set options [expr {$limit > 0 ? [list -droute_time_limit $limit] : {}}]
     if {[catch {detailed_route -output_drc $reports/eco_route_drc.rpt -bottom_routing_layer met1 \
             -top_routing_layer $top -bridge_antennas {*}$options -verbose 1} message]} {
-        if {![string match *DRT-0073* $message]} {
-            error $message
+        if {[string match *DRT-0073* $message]} {
+            close [open $::env(SCRATCH).no_access w]
         }
-        set channel [open $::env(ROUTE_LOG)]
-        set text [read $channel]
-        close $channel
-        set spares {}
-        foreach {match owner} [regexp -all -inline {No access point for (spare_[a-z]\d+_[a-z0-9]+)/} $text] {
-            lappend spares $owner
-        }
-        set spares [lsort -unique $spares]
-        set channel [open $::env(SCRATCH).no_access w]
-        puts $channel [join $spares \n]
-        close $channel
-        error "spare_route: the router finds no way into pins of [llength $spares] spares: [join $spares]"
+        error $message
     }
     route_violations $reports/eco_route_drc.rpt
 }
