@@ -469,7 +469,8 @@ if {[llength $changed]} {
         lassign [route_changed $low_top $reports 60] violations nets
     }
     if {$violations > 0} {
-        set wider [lmap name $nets {expr {[dict exists $changed_set $name] ? $name : [continue]}}]
+        set wider [lmap name $nets {expr {[dict exists $changed_set $name] && ![[$block findNet $name] isSpecial]
+            ? $name : [continue]}}]
         puts "spare_route: $violations violations on $low_layers; $wider_layers for [join $wider]"
         # The router's top layer of the last call stays set, so the range
         # is given again before met4 is asked for.
