@@ -738,26 +738,31 @@ endpoints keep their own cones. For the overrun flag, the four response
 entries' bit 14 (``u_packet.u_output.entry_data[k][14]``) share one such
 point, the data word that every entry takes.
 
-The cone is timed from its inputs to its outputs at 2.0 ns at ss, and is
-mapped again without a kind of which it needs more cells than the base has
-free. A patch cell takes a spare of its function, whatever the spare's
+The cone is timed from its inputs to its outputs at 2.0 ns at ss. Where it
+needs more cells of a kind than the base has free, some of them are written
+out in other free kinds (an ``xnor2`` as a ``nand2`` and an ``o21ai``, for
+example). A patch cell takes a spare of its function, whatever the spare's
 drive (``inv_2`` and ``inv_4`` both serve an inverter), and the spare keeps
-its master. A new register takes a spare flop, whose clock, scan data, scan
-enable and chain output stay as they are; a register that the patched
-synthesis puts behind a clock gate gets a spare ``mux2`` in front of D,
-selected by the gate's enable. The assignment lowers the sum of the patch
-nets' half-perimeters, each weighted by the depth of the longest path of
-cells through it, and takes each branch of a layout net from the nearest
-net of the same structure, such as a buffered copy of a register output.
+its master. A new register takes a spare flop on its own clock: on the free
+clock for a register on it, and behind a copy of its clock gate for a gated
+one, or else on the free clock with a spare ``mux2`` in front of D, selected
+by the gate's enable. The flop's clock, scan data, scan enable and chain
+output stay as they are. The assignment lowers the sum of the patch nets'
+half-perimeters, each weighted by the depth of the longest path of cells
+through it, and takes each branch of a layout net from the nearest net of
+the same structure, such as a buffered copy of a register output. Where the
+router finds no way into a pin of a spare, that spare is left out and the
+assignment and routing run again.
 
-A changed net keeps its signed-off wiring, and the router adds the
-branches to its new pins. Nets on met1 to met3 alone may be moved aside by
-the router, and the splice takes every net whose wiring changed. A changed
-net that is left with violations after two routes gets met4, and the
-stage's report names each net whose met4, via4 or met5 shapes changed, with
-the reason. A gate pin over its antenna ratio takes a free spare diode
-within 60 um by metal. The following table gives the limits of the
-metal-only ECO.
+A changed net keeps its signed-off wiring. The router adds the branches to
+its new pins on met1 to met3; a changed net whose wire reaches met4 or met5
+is held whole, and its new pins join it by tap nets that end on its met1 to
+met3 wire. Nets on met1 to met3 alone may be moved aside by the router, and
+the splice takes every net whose wiring changed. A changed net that is left
+with violations after two routes gets met4, and the stage's report names
+each net whose met4, via4 or met5 shapes changed, with the reason. A gate
+pin over its antenna ratio takes a free spare diode within 60 um by metal.
+The following table gives the limits of the metal-only ECO.
 
 ====================================  ===========================================
 Limit                                 Value at the top
