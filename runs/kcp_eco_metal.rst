@@ -1,17 +1,19 @@
 .. ---------------------------------------------------------------------------
-.. kcp_eco_metal.rst : runs EM1 to EM7, the metal-only ECO stage
+.. kcp_eco_metal.rst : runs EM1 to EM8, the metal-only ECO stage
 .. ---------------------------------------------------------------------------
 
 ===================================================
-Runs EM1 to EM7: the metal-only ECO stage on spares
+Runs EM1 to EM8: the metal-only ECO stage on spares
 ===================================================
 
 The overrun flag (interface specification, sections 2.4 and 5) is the first
 change made as a metal-only ECO of the top (specification, section 10.3).
-Runs EM1 to EM7 built and tried the stage. EM1 ran on a scratch copy of the
+Runs EM1 to EM8 built and tried the stage. EM1 ran on a scratch copy of the
 release 1.4 top (run T15), EM2 on a private rebuild of that top with spare
-clusters on a 12 by 16 grid, and EM3 to EM7 on the first top with spare
-cells of the spare design's own flow, with the overrun patch of the RTL.
+clusters on a 12 by 16 grid, EM3 to EM7 on the first top with spare cells
+of the spare design's own flow, and EM8 on its trial T17f, whose spare flops
+take the clock of their nearest register, all with the overrun patch of the
+RTL.
 None of these bases is signed off, and none landed. Timing is on the flow's
 extraction of the ECO layout; paths that touch the banks rest on their
 typical-only view and are estimates.
@@ -67,6 +69,7 @@ EM4    as EM3, cut point                            62     1,185       10       
 EM5    as EM4, only met4 and met5 nets held         62     5           5         13           -17.52 ns
 EM6    as EM5, timed cone, weighted assignment      66     9           4         13           -15.35 ns
 EM7    as EM6, branches from equal nets             66     7 to 9      4 to 5    15 to 17     -12.47 ns
+EM8    T17f base, held tap nets, fit, met3 top      76     0           2         1            -19.03 ns
 =====  ==========================================  =====  ==========  ========  ===========  ============
 
 Cells counts the patch cells on spares, spare flops included. EM2 and EM3
@@ -75,11 +78,22 @@ routed trial (+0.83 ns in EM7).
 
 Holding the met4 and met5 nets alone (EM5) let the router move 1,100 to
 1,400 nets of met1 to met3 aside and left 5 to 9 violations, all between
-patch nets at the spare clusters s010 and s011. The router still takes a
+patch nets at the spare clusters s010 and s011. The router still took a
 few of the moved nets and kept tap wires onto met4, which the frozen check
 of the ECO's sign-off configuration fails (EM3: layer/met4 63 changes,
-via4 3, met5 3; base_layers, clock_tree, ports, pins, pin_order and outline
-passed, and equiv passed).
+via4 3, met5 3; EM7: met4 17, via4 and met5 none; base_layers, clock_tree,
+ports, pins, pin_order and outline passed, and equiv passed).
+
+EM8 holds every changed net whose wire reaches met4 or met5 as well, and
+joins its new pins by tap nets that end on its met1 to met3 wire (14 nets,
+22 taps), routes with the router's top layer at met3, writes five of the
+cone's xnor2 cells as nand2 and o21ai where twelve were free (a second
+synthesis without xnor2 had given 123 cells), and left out one spare whose
+pins the router could not reach, assigning again. The route then closed
+with no violation; the frozen check passed but for one met4 via of the one
+net that got met4 in the last try (``_02298_``), equiv passed, and the
+project's equivalence proof was equivalent. The stage took 93 s. The
+antenna check still finds 2 violations.
 
 4. Timing
 =========
@@ -99,10 +113,12 @@ more.
 5. What is open
 ===============
 
-- Setup through the patch misses by 12.5 ns at ss on this base, and the
-  routes leave 7 to 9 violations, 4 to 5 antenna violations and 15 to 17
-  nets with other met4 shapes. The base needs more spare cells of the
-  cone's kinds within some 150 um of the packet interface.
+- Setup through the patch misses by 12.5 ns (EM7) and 19.0 ns (EM8) at ss,
+  and EM8 leaves 2 antenna violations and one net with a new met4 via. The
+  base needs more spare cells of the cone's kinds within some 150 um of the
+  packet interface, and the taps on weak gates of the old logic need their
+  branches kept short (EM8's worst path has a ``nand3_1`` of the old logic
+  driving 0.21 pF, 3.8 ns).
 - The detailed routes of EM5 to EM7 took 1 to 7 minutes a call; the stage
   now holds the first two calls to 60 s each.
 - The whole stage was not run on a base built from a clean checkout, and the

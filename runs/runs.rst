@@ -137,6 +137,7 @@ EM4    top ECO   e8486d5  ECO trial     n/a       n/a         n/a       n/a     
 EM5    top ECO   1966f70  ECO trial     -17.52    n/a         n/a       n/a       5           62 spares, 0 cells changed  kcp_eco_metal.rst (not landed)
 EM6    top ECO   1966f70  ECO trial     -15.35    n/a         +0.69     n/a       9           66 spares, 0 cells changed  kcp_eco_metal.rst (not landed)
 EM7    top ECO   0960563  ECO trial     -12.47    n/a         +0.83     n/a       7 to 9      66 spares, 0 cells changed  kcp_eco_metal.rst (not landed)
+EM8    top ECO   2c39f4a  ECO trial     -19.03    n/a         +0.51     n/a       0           76 spares, 0 cells changed  kcp_eco_metal.rst (not landed)
 =====  ========  =======  ============  ========  ==========  ========  ========  ==========  ==========================  ====================================
 
 Hold is the worst hold slack at ff_n40C_1v95, placed or from sign-off. For
@@ -252,10 +253,10 @@ build, HV4 the hand-off set of that build, MP5 ``make mutant-proofs`` and
 C14a to C14c the test command, each in a clean checkout of its own, C14c
 with nothing else running.
 
-EM1 to EM7 are trials of the metal-only ECO stage of the top, in working
+EM1 to EM8 are trials of the metal-only ECO stage of the top, in working
 trees of the ECO branch after the commits named, on bases that are not
 signed off: EM1 on a scratch copy of T15's layout, EM2 on a rebuild of the
 top with a trial grid of spare clusters, EM3 to EM7 on the first top of the
-spare design. WNS is the worst setup slack through the patch at ss (EM2 and
+spare design and EM8 on its trial T17f. WNS is the worst setup slack through the patch at ss (EM2 and
 EM3 at placement, the others routed and extracted by the flow), hold the
 same at ff, and DRC the router's violations after the stage.
