@@ -805,8 +805,8 @@ def assign(arguments):
 # A mapping fits when no function needs more cells than there are free
 # spares of it. Where one needs more, cells of it are written out in the
 # plentiful kinds by the forms below, one at a time, until every function
-# fits. Leaving the short kind out of a second synthesis instead took one
-# cone from 66 cells to 123, since that drops every cell of the kind.
+# fits. Leaving the short kind out of a second synthesis instead took the
+# overrun cone from 69 cells to 123, since that drops every cell of the kind.
 # Each form gives the new cells as (function, {pin: net}), where A, B, ... are
 # the pins of the cell that it replaces, Y or X its output and t0, t1, ...
 # nets of its own.
@@ -823,9 +823,6 @@ FORMS = {
               ("nand2", {"A": "A1", "B": "S", "Y": "t2"}), ("nand2", {"A": "t1", "B": "t2", "Y": "X"})]],
     "buf": [[("inv", {"A": "A", "Y": "t0"}), ("inv", {"A": "t0", "Y": "X"})]],
 }
-
-ALWAYS_IN = ("inv", "nand2", "nor2")
-
 
 def fit(arguments):
     cells = library(arguments.lef, arguments.liberty)
