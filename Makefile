@@ -351,9 +351,8 @@ signoff-slack: $(FINAL_DEF) $(SYNTH_NETLIST)
 # ECO stage run as two jobs side by side: the source checks of both levels, and
 # the layout chain of the lane, the top and the top's ECO stage
 # (scripts/check.sh). Every item counts, and any failure fails. The ECO stage
-# has no sign-off configuration of its own while the patches change nothing:
-# it is checked through its stage, its routed checks, its equivalence, its move
-# and pin check and that check's bad inputs.
+# is checked through its stage, its routed checks, its equivalence, its move,
+# pin and spare checks and those checks' bad inputs.
 empty :=
 space := $(empty) $(empty)
 comma := ,
@@ -361,7 +360,8 @@ routes_of       = $(wildcard flow/$(patsubst kcp_%,%,$(1))/detail_route.tcl)
 layout_items_of = $(if $(call routes_of,$(1)),flow views routed-slack route-check signoff-early floorplan-check equiv \
                       spare-check,flow views placed-slack signoff-early floorplan-check equiv)
 job_group       = $(1):$(subst $(space),$(comma),$(strip $(2)))
-ECO_CHECK_ITEMS := eco-routed-slack eco-route-check eco-equiv eco-layout-check eco-lane-check eco-check-bad
+ECO_CHECK_ITEMS := eco-routed-slack eco-route-check eco-equiv eco-layout-check eco-spare-check eco-lane-check eco-check-bad \
+                   eco-spare-check-bad
 
 SOURCE_JOB  = $(subst $(space),;,$(foreach level,$(CHECK_LEVELS),$(call job_group,$(level),signoff-source)) \
                   $(call job_group,kcp_lane,fma-proof fma-bench formal-elaborate formal-elaborate-bad) \
@@ -373,7 +373,7 @@ LAYOUT_JOB  = $(subst $(space),;,$(foreach level,$(CHECK_LEVELS),$(call job_grou
 check:
 	@$(foreach level,$(filter-out $(CHECK_LEVELS),$(LEVELS)),echo "NOTE $(level) is not checked: it has no signoff/$(level).toml";) true
 	@$(foreach level,$(CHECK_LEVELS),echo "NOTE $(level) is checked through $(if $(call routes_of,$(level)),detailed routing,placement: its flow does not route yet)";) true
-	@echo "NOTE the ECO stage of $(ECO_LEVELS) is checked through its stage, its routed checks, its equivalence and its move and pin check"
+	@echo "NOTE the ECO stage of $(ECO_LEVELS) is checked through its stage, its routed checks, its equivalence and its move, pin and spare checks"
 	@scripts/check.sh "$(SOURCE_JOB)" "$(LAYOUT_JOB)"
 
 # Sign-off of the block: each level from its RTL to GDS and the sign-off
