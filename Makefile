@@ -361,11 +361,11 @@ layout_items_of = $(if $(call routes_of,$(1)),flow views routed-slack route-chec
                       spare-check,flow views placed-slack signoff-early floorplan-check equiv)
 job_group       = $(1):$(subst $(space),$(comma),$(strip $(2)))
 ECO_CHECK_ITEMS := eco-routed-slack eco-route-check eco-equiv eco-layout-check eco-spare-check eco-lane-check eco-check-bad \
-                   eco-spare-check-bad
+                   eco-spare-check-bad overrun-gates overrun-gates-bad
 
 SOURCE_JOB  = $(subst $(space),;,$(foreach level,$(CHECK_LEVELS),$(call job_group,$(level),signoff-source)) \
                   $(call job_group,kcp_lane,fma-proof fma-bench formal-elaborate formal-elaborate-bad) \
-                  $(call job_group,kcp_top,queue-bench queue-bench-bad bank-write-equiv overrun-bench-bad))
+                  $(call job_group,kcp_top,queue-bench queue-bench-bad bank-write-equiv overrun-bench overrun-bench-bad))
 LAYOUT_JOB  = $(subst $(space),;,$(foreach level,$(CHECK_LEVELS),$(call job_group,$(level),$(call layout_items_of,$(level)))) \
                   $(call job_group,kcp_top,spare-check-bad) \
                   $(foreach level,$(ECO_LEVELS),$(call job_group,$(level),$(ECO_CHECK_ITEMS))))

@@ -358,6 +358,19 @@ proc nearest_track {tracks value low high} {
     return $best
 }
 
+# A wire piece where the router found no way into an earlier try's tap is
+# not tapped again (the stage's file of such pieces, one net and box a line).
+set tap_skip {}
+if {[file exists $::env(SCRATCH).tap_skip]} {
+    set skip_file [open $::env(SCRATCH).tap_skip]
+    foreach line [split [read $skip_file] \n] {
+        if {[llength $line] == 5} {
+            lappend tap_skip $line
+        }
+    }
+    close $skip_file
+}
+
 set taps {}
 set tap_count 0
 foreach name $tapped {
@@ -380,6 +393,9 @@ foreach name $tapped {
                 }
                 set layer [$box getTechLayer]
                 if {[$layer getName] ni {met1 met2 met3}} {
+                    continue
+                }
+                if {[list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]] in $tap_skip} {
                     continue
                 }
                 set width [expr {min([$box getDX], [$box getDY])}]
@@ -414,6 +430,7 @@ foreach name $tapped {
         set y1 [$box yMin]
         set x2 [$box xMax]
         set y2 [$box yMax]
+        set tap_box [list $x1 $y1 $x2 $y2]
         set half $width
         set cut [expr {$half + $spacing}]
         if {$along_x} {
@@ -440,6 +457,7 @@ foreach name $tapped {
         lappend changed $tap_name
         dict set changed_set $tap_name 1
         lappend taps [list $tap_name $name $pin]
+        puts "spare_route: tap $tap_name of $name on $tap_box serves $pin"
     }
 }
 puts "spare_route: [llength $tapped] changed nets with met4 or met5 held, with [llength $taps] taps"

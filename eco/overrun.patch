@@ -1,0 +1,97 @@
+Overrun flag: error flag 6, STATUS bit 14 (interface specification, sections 2.4 and 5.1).
+Made by diff -u from the base sources to the changed copy; patch -p1 applies it to a copy of the sources.
+
+--- a/rtl/kcp_packet.sv
++++ b/rtl/kcp_packet.sv
+@@ -69,6 +69,7 @@
+   localparam int FLAG_FIELD     = 3;
+   localparam int FLAG_SHORT     = 4;
+   localparam int FLAG_LONG      = 5;
++  localparam int FLAG_OVERRUN   = 6;
+ 
+   // Response queue depth, counting words in flight from port 0
+   localparam logic [2:0] RESPONSE_ROOM = 3'd4;
+@@ -160,13 +161,13 @@
+ 
+   logic [7:0]  event_count;
+   logic [7:0]  handled;
+-  logic [5:0]  error_flags;
++  logic [6:0]  error_flags;
+   logic        irq_q;
+ 
+   logic [15:0] wait_cycles;
+   logic [15:0] run_cycles;
+   logic [15:0] last_cycles;
+-  logic [24:0] status_snapshot;
++  logic [25:0] status_snapshot;
+   logic [15:0] cycles_snapshot;
+ 
+   logic        step_start_q;
+@@ -311,7 +312,7 @@
+   logic        advance_word;
+   logic        port_free;
+   logic [3:0]  command_class;
+-  logic [24:0] status_fields;
++  logic [25:0] status_fields;
+ 
+   assign command_class = command[31:28];
+   assign port_free     = ~p0_req_q | p0_grant;
+@@ -319,7 +320,8 @@
+   // READBACK and STATUS hold the input until their last word has left.
+   assign release_hold  = release_command | response_done;
+ 
+-  assign status_fields = {event_count, handled, error_flags, p_copy, running, irq_q};
++  assign status_fields = {error_flags[FLAG_OVERRUN], event_count, handled, error_flags[5:0], p_copy, running,
++                          irq_q};
+ 
+   always_comb begin
+     state_next      = state;
+@@ -501,7 +503,7 @@
+           push_reserve = 1'b1;
+           advance_word = 1'b1;
+           if (word == 4'd0) begin
+-            push_data = {status_snapshot[24:9], 2'b00, status_snapshot[8:3], 5'b00000,
++            push_data = {status_snapshot[24:9], 1'b0, status_snapshot[25], status_snapshot[8:3], 5'b00000,
+                          status_snapshot[2:0]};
+             push_last = 1'b0;
+           end else begin
+@@ -667,9 +669,13 @@
+   // Errors, events and interrupt
+   // ---------------------------------------------------------------------------
+ 
+-  logic [5:0] flags_set;
+-  logic [5:0] flags_clear;
++  logic [6:0] flags_set;
++  logic [6:0] flags_clear;
+   logic       packet_event;
++  logic       any_event;
++  logic       two_events;
++  logic [7:0] count_plus_one;
++  logic       overrun;
+   logic [7:0] event_count_next;
+   logic [7:0] handled_next;
+ 
+@@ -681,11 +687,22 @@
+     flags_set[FLAG_FIELD]     = error_field;
+     flags_set[FLAG_SHORT]     = error_short;
+     flags_set[FLAG_LONG]      = error_long;
+-    flags_clear               = clear_flags ? head_data[5:0] : 6'b000000;
++    flags_set[FLAG_OVERRUN]   = overrun;
++    flags_clear               = clear_flags ? head_data[6:0] : 7'b0000000;
++  end
+ 
++  // A count that reaches or passes the handled number leaves 256 events
++  // unhandled. It is compared with the handled number after this cycle's
++  // IRQ_CLEAR, as irq is, and two events pass it where it is one ahead.
++  always_comb begin
+     packet_event     = error_class | error_field | error_short | error_long;
++    any_event        = packet_event | step_end;
++    two_events       = packet_event & step_end;
+     event_count_next = event_count + {7'b0000000, packet_event} + {7'b0000000, step_end};
+     handled_next     = clear_irq ? head_data[7:0] : handled;
++    count_plus_one   = event_count + 8'd1;
++    overrun          = (any_event & (handled_next == event_count_next)) |
++                       (two_events & (handled_next == count_plus_one));
+   end
+ 
+   // A flag found in the cycle of its clear stays set.
