@@ -328,6 +328,43 @@ R8-5   minor     The README is 24.7k characters and carries     The release hist
                                                                                                                                                         10,489 with the
                                                                                                                                                         1.4 column and
                                                                                                                                                         the area table
+R9-1   minor     The plan writes the set term as one_event &    The RTL names the term any_event, which is      The model's random run against a        met: OB1 (meetings,
+                 (h = c_next) | two_events & (h = c + 1). Read  packet_event | step_end, so the term holds      separate copy of the rule (200,000      254 unhandled) and
+                 as exactly one event, it misses two events     for one event and for two, and two events at    cycles) and the bench's two events at   the model's self-
+                 that land on h (h = c + 2, 254 unhandled):     254 unhandled set OVERRUN                       253, 254 and 255 unhandled              tests
+                 256 of 196,608 cases in an exhaustive check
+R9-2   serious   One cell of each kind in a full cluster puts   The top's full clusters hold three nand2 and    The ECO stage on the base of release    open: setup −5.806
+                 the change's 45 to 78 mapped cells over 9 to   nor2 and two a21oi, o21ai and inverters each    1.5 with routed, extracted timing at    ns at ss (EM9), all
+                 25 clusters up to 1.4 mm apart; the estimate   (specification, section 11.1)                   ss and ff (EM9)                         twelve xnor2
+                 misses setup at ss by 1 to 3 ns                                                                                                        taken
+R9-3   moderate  The top's 1.0 to 1.5% of spares cannot hold    The specification gives the amount the layout   Spare report of both levels             met: 1.04% lane,
+                 with about 110 clusters, each with a flop      has and why (section 11.4)                                                              2.22% top (L17,
+                                                                                                                                                        T18)
+R9-4   minor     A 140 um grid leaves 1 um of margin on the     The lane's grid is 6 x 6 (90.8 um by            Spare report of both levels             met: 90.9 and 98.6
+                 100 um flop reach once a cluster is offset     geometry) and every top point's reach is        (farthest logic cell from a spare       um (L17, T18)
+                 from its point                                 checked on the routed layout                    flop)
+R9-5   moderate  The plan checks clock pin slew at tt only,     No constraint sets a clock-path slew limit, so  Sign-off's clocks check; the flat       met: 136 and 111 ps
+                 where the requirements ask for a measurement   that measurement does not apply; sign-off       check's note                            at tt (L17, T18)
+                 at every corner                                judges the clock pins at tt against 150 ps
+R9-6   minor     3% of IR drop is given to each level, where    The shares stand in the specification,          The summed drop check                   met: release 1.5
+                 the drops add                                  section 8.5 (1% lane, 2% top, 3% summed)                                                runs
+R9-7   moderate  The new registers sit in spare flops under     Spare names are kept; the equivalence checks    Sign-off's equiv and the project's      met: equiv PASS,
+                 spare names, and the snapshot is gated in      pair registers by function, and the patched     equivalence on the ECO top (EM9)        EQUIVALENT (EM9)
+                 the synthesis but a mux enable in the ECO      synthesis gives both new registers as enable
+                                                                flops with their muxes in logic
+R9-8   moderate  Rerouting whole nets that gain a branch can    A changed net with met4 or met5 wire is held    Sign-off's frozen check on the ECO top  open: 2 met4
+                 change their met4 and via4 and their delay     and joined by tap nets on its met1 to met3      (EM9)                                   changes (EM9); via4
+                 to old sinks                                   wire; other nets route on met1 to met3                                                  and met5 unchanged
+R9-9   minor     The frozen table names the base's DEF, not     The sign-off command reads the start as a DEF   Sign-off's frozen check                 no change: the
+                 its database, and holds layers under layers    (laypnr's database is not readable by it) and                                           command's keys
+                 rather than keep                               takes held layers under layers
+R9-10  moderate  After a clear at 256 unhandled, the flag       The interface specification, section 5.1,       The bench's wrap run (the count         met: OB1
+                 sets again only at the 512th event; an         states the re-arm; the bench's IRQ_CLEAR        passing the handled number again) and
+                 IRQ_CLEAR test with free values cannot tell    meeting sets 255 unhandled first, so the old    its meetings run
+                 which handled number the rule uses             and new rules differ at the ports
+R9-11  minor     The plan leaves out several items of the       They stand in the release record                Run record of release 1.5               see the record
+                 work order (record, hand-off, documents,
+                 releases kept rebuildable)
 =====  ========  =============================================  ==============================================  ======================================  ==================
 
 2. Changes after review

@@ -580,3 +580,54 @@ ERROR register before the next STEP_START whenever PIVOT is set. The part
 ``pivot_wait`` of the run ``pivot_end`` passed with this practice on the RTL
 and the routed netlist of release 1.1, with its next steps matching the
 model bit for bit.
+
+10. Overrun flag and spare cells
+================================
+
+Release 1.5 has two tops. The base top keeps release 1.4's logic and holds
+the spare cells of the specification, section 11. The ECO top adds the
+OVERRUN flag to the base by metal alone (specification, sections 10.3 and
+12). Both have the ports, pins, outline and clock tree of the base. The
+following table gives what a host sees of the flag in each (interface
+specification, sections 2.4, 4 and 5.1).
+
+======================================  =============================  ==============================
+Item                                    Base top                       ECO top
+======================================  =============================  ==============================
+STATUS word bit [14]                    0                              OVERRUN
+ERROR register (0x00), payload bit [6]  ignored                        a 1 clears OVERRUN
+OVERRUN set                             never                          when an event leaves 256 or
+                                                                       more events unhandled
+``irq``, event count, flags 0 to 5      release 1.4                    release 1.4
+======================================  =============================  ==============================
+
+A host that writes 0x7F to the ERROR register clears every flag of either
+top. A host that tests STATUS bit 14 sees 0 on the base top, so a driver
+written for the ECO top runs on the base without a false overrun.
+
+The spare cells stand in clusters on a grid, as the following maps show:
+the lane's 36 clusters (full ones red, small ones blue, 1 um a pixel) and
+the top's 162 (4 um a pixel), from the routed layouts of runs L17 and T18.
+Every logic cell of either level lies within 100 um of a spare flop. Each
+spare flop is clocked by the leaf of its nearest register, and its input is
+tied, so a fix that takes it may need a free-clock flop (the ECO stage
+picks only a flop whose clock matches the new register's). The full
+clusters of the top stand at the west end of the south band, over the
+packet interface; the ECO top's used spares are green in the third map.
+
+.. image:: ../runs/images/spares_kcp_lane.png
+   :width: 360
+   :alt: the lane's spare clusters on a 6 x 6 grid
+
+.. image:: ../runs/images/spares_kcp_top.png
+   :width: 600
+   :alt: the top's spare clusters along the bands, strips, corridors and gaps
+
+.. image:: ../runs/images/spares_kcp_top_eco.png
+   :width: 600
+   :alt: the ECO top, with the spares that the overrun flag took in green
+
+``make LEVEL=kcp_lane spare-report`` (or ``kcp_top``) writes the spare
+report of a level, with every spare's name and place in the insertion
+record (``reports/3_2_spare_cells.rpt``), so that the next fix can choose
+its spares from the hand-off set's DEF.

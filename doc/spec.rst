@@ -988,3 +988,67 @@ Placed density of the rows, with spares     67.04%          22.74%
 Placed density of the rows, without spares  66.60%          22.35%
 Workload power of the spares                0.034 mW        0.303 mW
 ==========================================  ==============  ==============
+
+12. Overrun flag ECO
+====================
+
+Release 1.5 makes the OVERRUN flag of the interface specification, section
+5.1, as a metal-only ECO of the top by the method of section 10.3. The base
+top keeps release 1.4's logic and its RTL and scripts stay as they are, so
+that make rebuilds it from the committed sources. The change to the RTL is
+the patch ``eco/overrun.patch``, which make applies to a copy of the
+sources in ``build/eco/src``. The lane does not change.
+
+12.1 Logic
+----------
+
+The patch adds two registers to the packet interface and keeps every other
+register's name and meaning. The following table lists them.
+
+=======================  ==========================================================
+Register                 Content
+=======================  ==========================================================
+error_flags[6]           OVERRUN, set and cleared as the other flags
+status_snapshot[25]      OVERRUN as a STATUS header is decoded, shown in bit [14]
+=======================  ==========================================================
+
+The set term is written as (any event) AND (h equal to the new count) OR
+(two events) AND (h equal to c + 1), where h is the handled number after
+the cycle's IRQ_CLEAR and c the count before the edge. The first equality
+is the inverse of the D input of ``irq_q``, which the layout already
+carries. The cone planner copies 40 cells, and their synthesis onto the
+free spares gives 61 patch cells: 23 nand2, 12 xnor2, 9 nor2, 6 o21ai,
+5 a21oi and 4 inverters, with two spare flops on the free clock (run EM9).
+
+12.2 Result
+-----------
+
+The following table gives the stage's result on the base of release 1.5
+(run EM9) against the limits of section 10.3.
+
+=================================  ===============================================
+Item                               Run EM9
+=================================  ===============================================
+Cells added, removed, resized,     0, fill, taps and ties included
+moved
+Nets rerouted                      114 with new pins, 517 moved aside on met1 to
+                                   met3
+met4, via4 and met5                met4 changed at two via3 positions (nets
+                                   _01576_ and _01639_); via4 and met5 unchanged
+Router violations                  1, a met1 short between u_packet.event_count[2]
+                                   and a patch net at a spare of cluster s010
+Setup at ss through the patch      −5.806 ns (spare_s009_flop, which holds
+                                   error_flags[6])
+Hold at ff through the patch       +0.411 ns
+Equivalence                        proved against the patched synthesis
+Overrun bench on the ECO netlist   passes both runs at gate level
+=================================  ===============================================
+
+The setup miss has two causes. The reused comparison already arrives 6.6 ns
+after the clock edge, and the patch then crosses the twelve full clusters,
+since the change takes all twelve xnor2 that the base holds there, on
+wires of 0.07 to 0.12 pF driven by cells of drive
+1. The ECO top therefore does not sign off, and it stays listed with this
+run as its best and these causes (runs EM1 to EM9 in the run record of the
+metal-only ECO). No cell is added to the layout while it is called
+metal-only.

@@ -32,12 +32,18 @@ SET_WORK    := $(HANDOFF_ROOT)/work/$(HANDOFF_SET)
 LANE_BUILD := $(HANDOFF_BUILD_kcp_lane)
 TOP_BUILD  := $(HANDOFF_BUILD_kcp_top)
 
-.PHONY: handoff handoff-set handoff-port-arrival port-arrival handoff-port-slacks handoff-bad
+.PHONY: handoff handoff-eco handoff-set handoff-port-arrival port-arrival handoff-port-slacks handoff-bad
 
 # Sessions run THREADS at a time on one thread each, since the timer's sessions
 # use little more than one.
 handoff:
 	$(MAKE) --no-print-directory -j $(THREADS) --output-sync=target THREADS=1 HANDOFF_SET=release handoff-set
+
+# The ECO top's set, with the base lane: the same views, written on the ECO
+# build and its whole sign-off run
+handoff-eco:
+	$(MAKE) --no-print-directory -j $(THREADS) --output-sync=target THREADS=1 HANDOFF_SET=eco \
+	    HANDOFF_BUILD_kcp_top=build/kcp_top_eco HANDOFF_SIGNOFF_kcp_top=build/signoff/kcp_top_eco handoff-set
 
 port-arrival: handoff-port-arrival
 
