@@ -333,8 +333,8 @@ R9-1   minor     The plan writes the set term as one_event &    The RTL names th
                  as exactly one event, it misses two events     for one event and for two, and two events at    cycles) and the bench's two events at   the model's self-
                  that land on h (h = c + 2, 254 unhandled):     254 unhandled set OVERRUN                       253, 254 and 255 unhandled              tests
                  256 of 196,608 cases in an exhaustive check
-R9-2   serious   One cell of each kind in a full cluster puts   The top's full clusters hold three nand2 and    The ECO stage on the base of release    open: setup −5.806
-                 the change's 45 to 78 mapped cells over 9 to   nor2 and two a21oi, o21ai and inverters each    1.5 with routed, extracted timing at    ns at ss (EM9), all
+R9-2   serious   One cell of each kind in a full cluster puts   The top's full clusters hold three nand2 and    The ECO stage on the base of release    open: setup −5.877
+                 the change's 45 to 78 mapped cells over 9 to   nor2 and two a21oi, o21ai and inverters each    1.5 with routed, extracted timing at    ns at ss (TE2), all
                  25 clusters up to 1.4 mm apart; the estimate   (specification, section 11.1)                   ss and ff (EM9)                         twelve xnor2
                  misses setup at ss by 1 to 3 ns                                                                                                        taken
 R9-3   moderate  The top's 1.0 to 1.5% of spares cannot hold    The specification gives the amount the layout   Spare report of both levels             met: 1.04% lane,
@@ -352,8 +352,8 @@ R9-7   moderate  The new registers sit in spare flops under     Spare names are 
                  spare names, and the snapshot is gated in      pair registers by function, and the patched     equivalence on the ECO top (EM9)        EQUIVALENT (EM9)
                  the synthesis but a mux enable in the ECO      synthesis gives both new registers as enable
                                                                 flops with their muxes in logic
-R9-8   moderate  Rerouting whole nets that gain a branch can    A changed net with met4 or met5 wire is held    Sign-off's frozen check on the ECO top  open: 2 met4
-                 change their met4 and via4 and their delay     and joined by tap nets on its met1 to met3      (EM9)                                   changes (EM9); via4
+R9-8   moderate  Rerouting whole nets that gain a branch can    A changed net with met4 or met5 wire is held    Sign-off's frozen check on the ECO top  open: 3 met4
+                 change their met4 and via4 and their delay     and joined by tap nets on its met1 to met3      (EM9)                                   changes (TE2); via4
                  to old sinks                                   wire; other nets route on met1 to met3                                                  and met5 unchanged
 R9-9   minor     The frozen table names the base's DEF, not     The sign-off command reads the start as a DEF   Sign-off's frozen check                 no change: the
                  its database, and holds layers under layers    (laypnr's database is not readable by it) and                                           command's keys
@@ -363,7 +363,7 @@ R9-10  moderate  After a clear at 256 unhandled, the flag       The interface sp
                  IRQ_CLEAR test with free values cannot tell    meeting sets 255 unhandled first, so the old    its meetings run
                  which handled number the rule uses             and new rules differ at the ports
 R9-11  minor     The plan leaves out several items of the       They stand in the release record                Run record of release 1.5               see the record
-                 work order (record, hand-off, documents,
+                 release (record, hand-off, documents,    
                  releases kept rebuildable)
 =====  ========  =============================================  ==============================================  ======================================  ==================
 

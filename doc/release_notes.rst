@@ -6,13 +6,55 @@
 Azores-KCP release notes
 =========================
 
-Azores-KCP has had five releases, from 1.0, the frozen design and its ECO
-build, to 1.4. Each release is rebuilt from its commit with ``make
+Azores-KCP has had six releases, from 1.0, the frozen design and its ECO
+build, to 1.5. Each release is rebuilt from its commit with ``make
 signoff``. The releases are given newest first, each with what it changed,
-the runs that signed it off and what stayed open, and section 6 gives their
+the runs that signed it off and what stayed open, and section 7 gives their
 figures against the targets.
 
-1. Release 1.4
+1. Release 1.5
+==============
+
+Release 1.5 is commit 6be1581. It designs spare cells into the base of both
+levels, so that a late fix can be made in metal alone, and makes the OVERRUN
+flag of the interface specification, section 5.1, as a metal-only ECO of
+the top on those spares. The base signs off at both levels; the ECO top
+does not. The release runs are given in the run record of release 1.5.
+
+Spares. Each level holds clusters on a grid over its placed logic, so that
+every logic cell lies within 100 um of a spare flop: 36 clusters and 288
+spare cells in the lane (1.04% of its logic cells) and 162 clusters and 816
+spare cells in the top (2.22%), whose logic lies in thin bands, strips,
+corridors and gaps. The top's twelve full clusters over the packet
+interface hold three nand2 and nor2 and two a21oi, o21ai and inverters
+each. Spare inputs are tied, outputs open, and each spare flop is on the
+scan chains and on the clock leaf of its nearest register, which kept the
+lane's clock power within 0.03 mW of release 1.4's where the free clock had
+cost 1.07 mW a lane and 4.7 mW at the top (specification, section 11; run
+record of the spare cells). The spare report checks places, connections,
+tie sites and reach on every routed level.
+
+ECO. The RTL change is ``eco/overrun.patch``. The stage maps the changed
+cones onto the free spares by synthesis, assigns each patch cell to a spare
+of its function, reconnects by metal alone and routes the changed nets on
+met1 to met3 with every net on met4 or met5 held (specification, sections
+10.3 and 12). No cell is added, removed, resized or moved, and the
+equivalence proofs and the overrun bench at gate level pass on the ECO
+netlist. Its routed patch misses setup at ss by 5.877 ns (run TE2): the reused irq
+comparison arrives 6.6 ns after the clock and the patch crosses all twelve
+full clusters on wires of up to 0.12 pF driven by cells of drive 1. It also
+keeps one met1 short, which LVS also finds, and changes met4 at three via3
+positions (runs EM1 to
+EM9, TE1, TE2). These stand in ``signoff/pending``.
+
+Base figures (sign-off runs L20 and T21 of the release call): setup lane
++1.269, top +0.212 ns; hold lane +0.064, top +0.069 ns; flat setup +0.057
+and hold +0.049 ns; flat insertion 6.530 ns and skew 0.698 ns, with
+sign-off's top skew 0.830 ns against the 0.8 ns that release 1.5 holds it to; power 17.77
+mW a lane, 198.41 mW for the block and 42.95 mW in the top's own cells;
+mutants lane 29 of 30 and 20 of 20, top 27 of 30 and 19 of 20.
+
+2. Release 1.4
 ==============
 
 Release 1.4 is commit 2dc3da1. It lands the lane's area change that release
@@ -56,14 +98,14 @@ this document holds the history of the releases.
 Figures (sign-off runs L15 and T15 of the release call): setup lane
 +1.211, top +0.361 ns; hold lane +0.058, top +0.035 ns; power 17.66 mW a
 lane, 194.13 mW for the block and 39.12 mW in the top's own cells; mutants
-lane 29 of 30 and 20 of 20, top 27 of 30 and 19 of 20 (section 6).
+lane 29 of 30 and 20 of 20, top 27 of 30 and 19 of 20 (section 7).
 
 Open: the router's overflow total at global route is above release 1.2's
 by 3% to 29% with the three sets of lane views, with no gcell edge short;
 survivor 19's assumption is checked by simulation in the extra benches, not
 proved.
 
-2. Release 1.3
+3. Release 1.3
 ==============
 
 Release 1.3 is commit 71766ed. It keeps the layouts of release 1.2: its RTL,
@@ -157,7 +199,7 @@ and 19 rest on two assumptions that were not proved; review rows R7-1, R7-3
 and R7-4 belong to the change that did not land. The test command passed 23
 items in 27.9 minutes in a clean clone of 1824d8f with nothing else running.
 
-3. Release 1.2
+4. Release 1.2
 ==============
 
 Release 1.2 is commit d33d3af. Later commits change documents and add the
@@ -227,28 +269,28 @@ its move and pin check and their bad inputs stay, for the next late change,
 and ``make check`` runs them on the unchanged sources, where the stage must
 move no cell.
 
-4. Release 1.1
+5. Release 1.1
 ==============
 
 Release 1.1 is commit 80ea2d8, and it is rebuilt from that commit with
 ``make signoff``, which gave ``SIGNOFF PASS`` in runs L8 and T9 (run record
 of release 1.1). Its RTL holds the diagonal floor and the clock gating and
 operand isolation of the specification (sections 8.3 and 8.4), and its
-second column in the tables of section 6 gives its figures. Its interface
+second column in the tables of section 7 gives its figures. Its interface
 document misstates the step end after a pivot error, which the integration
 notes give as the erratum of release 1.1 (section 9), with the practice that
 avoids its one effect at the ports.
 
-5. Release 1.0
+6. Release 1.0
 ==============
 
 Release 1.0 is the frozen design and its ECO build at commit 1a24c07, and it
 is rebuilt from that commit with ``make signoff``, which there builds and
 signs off both builds (``SIGNOFF PASS`` in runs L5, T6, E7 and ET1). Its run
-records stay in ``runs/``, and the first column of the table of section 6
+records stay in ``runs/``, and the first column of the table of section 7
 gives its figures.
 
-6. Targets and results by release
+7. Targets and results by release
 =================================
 
 The following table gives each target of the requirements against the

@@ -1023,32 +1023,34 @@ free spares gives 61 patch cells: 23 nand2, 12 xnor2, 9 nor2, 6 o21ai,
 12.2 Result
 -----------
 
-The following table gives the stage's result on the base of release 1.5
-(run EM9) against the limits of section 10.3.
+The following table gives the stage's result on the base of release 1.5 in
+the release call (run TE2) against the limits of section 10.3.
 
 =================================  ===============================================
-Item                               Run EM9
+Item                               Run TE2
 =================================  ===============================================
 Cells added, removed, resized,     0, fill, taps and ties included
 moved
-Nets rerouted                      114 with new pins, 517 moved aside on met1 to
+Nets rerouted                      114 with new pins, 589 moved aside on met1 to
                                    met3
-met4, via4 and met5                met4 changed at two via3 positions (nets
-                                   _01576_ and _01639_); via4 and met5 unchanged
+met4, via4 and met5                met4 changed at three via3 positions (nets
+                                   _01576_, _01639_ and eco_029); via4 and met5
+                                   unchanged
 Router violations                  1, a met1 short between u_packet.event_count[2]
-                                   and a patch net at a spare of cluster s010
-Setup at ss through the patch      −5.806 ns (spare_s009_flop, which holds
+                                   and the patch net eco_029 at a spare of
+                                   cluster s010, which LVS also finds
+Setup at ss through the patch      −5.877 ns (spare_s009_flop, which holds
                                    error_flags[6])
-Hold at ff through the patch       +0.411 ns
+Hold at ff through the patch       +0.388 ns
 Equivalence                        proved against the patched synthesis
 Overrun bench on the ECO netlist   passes both runs at gate level
 =================================  ===============================================
 
 The setup miss has two causes. The reused comparison already arrives 6.6 ns
 after the clock edge, and the patch then crosses the twelve full clusters,
-since the change takes all twelve xnor2 that the base holds there, on
-wires of 0.07 to 0.12 pF driven by cells of drive
-1. The ECO top therefore does not sign off, and it stays listed with this
-run as its best and these causes (runs EM1 to EM9 in the run record of the
-metal-only ECO). No cell is added to the layout while it is called
-metal-only.
+since the change takes all twelve xnor2 that the base holds there, on wires
+of 0.07 to 0.12 pF driven by cells of drive 1. The ECO top therefore does
+not sign off (SIGNOFF OPEN, with its misses in ``signoff/pending``), and it
+stays listed with this run as its best and these causes (runs EM1 to EM9,
+TE1 and TE2 in the run records of the metal-only ECO and of release 1.5).
+No cell is added to the layout while it is called metal-only.

@@ -118,6 +118,12 @@ their share.
 5. Open
 =======
 
+The items below were open at the end of these trials. The top with the
+richer full clusters of the specification, section 11.1, closed its flow
+and passed every check of a whole sign-off but the record (run T18), and
+release 1.5 was built and signed off from that commit's successor (run
+record of release 1.5).
+
 - The top is not signed off. The electrical ECO stops on one clock pin
   (0.2001 ns at ss against its 0.20 ns bound) and leaves the flow's setup
   at −0.077 ns, and no whole sign-off ran on a top with the final grid.

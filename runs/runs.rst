@@ -149,6 +149,19 @@ EM5    top ECO   1966f70  ECO trial     -17.52    n/a         n/a       n/a     
 EM6    top ECO   1966f70  ECO trial     -15.35    n/a         +0.69     n/a       9           66 spares, 0 cells changed  kcp_eco_metal.rst (not landed)
 EM7    top ECO   0960563  ECO trial     -12.47    n/a         +0.83     n/a       7 to 9      66 spares, 0 cells changed  kcp_eco_metal.rst (not landed)
 EM8    top ECO   2c39f4a  ECO trial     -19.03    n/a         +0.51     n/a       0           76 spares, 0 cells changed  kcp_eco_metal.rst (not landed)
+T18    kcp_top   678921a  sign-off      +0.212    0           +0.069    n/a       0           rich full clusters          kcp_release_1_5.rst (record only)
+EM9    top ECO   2f82d34  ECO trial     -5.806    -7.747      +0.411    n/a       1           61 spares, 0 cells changed  kcp_release_1_5.rst (open)
+TE1    top ECO   2f82d34  sign-off      -5.805    -7.745      n/a       n/a       1 short     frozen 8 of 9               kcp_release_1_5.rst (stopped)
+C15a   both      9816aee  test command  n/a       n/a         n/a       n/a       n/a         33 of 33 items, 21.8 min    kcp_release_1_5.rst (pass)
+L18    kcp_lane  6be1581  sign-off      +1.269    0           +0.064    0         0           --record, main build        kcp_release_1_5.rst (PASS)
+T19    kcp_top   6be1581  sign-off      +0.212    0           +0.069    n/a       0           --record, main build        kcp_release_1_5.rst (PASS)
+L19    kcp_lane  6be1581  sign-off      +1.269    0           +0.064    0         0           --release, main build       kcp_release_1_5.rst (PASS)
+T20    kcp_top   6be1581  sign-off      +0.212    0           +0.069    n/a       0           --release, main build       kcp_release_1_5.rst (PASS)
+MP6    both      6be1581  mutant proof  n/a       n/a         n/a       n/a       n/a         0 failed, 29 min            kcp_release_1_5.rst (pass)
+L20    kcp_lane  6be1581  sign-off      +1.269    0           +0.064    0         0           release call                kcp_release_1_5.rst (PASS)
+T21    kcp_top   6be1581  sign-off      +0.212    0           +0.069    n/a       0           release call                kcp_release_1_5.rst (PASS)
+TE2    top ECO   6be1581  sign-off      -5.877    -7.69       +0.068    n/a       1 short     release call, 61 spares     kcp_release_1_5.rst (OPEN)
+C15c   both      6be1581  test command  n/a       n/a         n/a       n/a       n/a         38 of 38 items, 25.1 min    kcp_release_1_5.rst (pass)
 =====  ========  =======  ============  ========  ==========  ========  ========  ==========  ==========================  ====================================
 
 Hold is the worst hold slack at ff_n40C_1v95, placed or from sign-off. For
