@@ -122,8 +122,12 @@ earlier tries had left out. The following lines are the call's.
    PASS ECO ir-drop
    PASS ECO toggle-coverage
    PASS ECO overrun-gates
+   PASS ECO overrun-gates-bad
+   own checks of the ECO build: 8 passed, 1 failed
+   signoff: 1 failed
 
-The ECO's own flat timing check fails on the patch's setup miss (−5.877 ns
+The call took 73 minutes and ended ``signoff: 1 failed``, the ECO build's
+flat timing check. The ECO's own flat timing check fails on the patch's setup miss (−5.877 ns
 at ss, 5 endpoints), which no row of the pending list names for that check;
 its hold (+0.048 ns), insertion (6.533 ns) and skew (0.698 ns) meet their
 limits. The goals' cell counts of the frozen check are all 0, and sign-off's
@@ -174,7 +178,22 @@ failed" in 25.1 minutes, with the metal-only ECO stage, its checks and the
 overrun bench on RTL and on the ECO netlist. HV6 is ``make handoff`` (set
 ``release``, the base lane and top) and HV7 ``make handoff-eco`` (set
 ``eco``, the ECO top with the base lane), both in the call's build.
-@HV@
+
+.. code-block:: text
+
+   HV6  RESULT PASS: 12 of 12 constraint files agree
+   HV6  RESULT PASS: 87 of 87 rows agree; largest difference among those that agree 0.470 ps (kcp_top shift tt_025C_1v80 output_setup at scan_out[10])
+   HV6  RESULT PASS: 57 of 57 rows agree, 30 not judged; largest difference among those that agree 2.676 ps (kcp_top func ff_n40C_1v95 hold at s_axis_tdata[28])
+   HV6             sign-off report build/signoff/kcp_lane/report.json: PASS, whole run, 6_final.def and 6_final.gds as judged
+   HV6             sign-off report build/signoff/kcp_top/report.json: PASS, whole run, 6_final.def and 6_final.gds as judged
+   HV7  RESULT FAIL: build/signoff/kcp_top_eco/report.json: unparsed slack item setup/func/ss_100C_1v60: -5.8765 ns (at least 0), ...
+
+The release set (HV6) took 9.6 minutes beside the ECO set. The ECO set
+(HV7) wrote its constraints and stopped at its comparison with sign-off,
+which reads a slack item only as a pass and fails on the ECO's setup miss,
+so the ECO top has no complete hand-off set; it is open with the ECO. The
+output port rows that the comparison does not judge are those whose output
+delays have a reference pin (integration notes, section 2.3).
 
 4. Not run
 ==========

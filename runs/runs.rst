@@ -162,6 +162,8 @@ L20    kcp_lane  6be1581  sign-off      +1.269    0           +0.064    0       
 T21    kcp_top   6be1581  sign-off      +0.212    0           +0.069    n/a       0           release call                kcp_release_1_5.rst (PASS)
 TE2    top ECO   6be1581  sign-off      -5.877    -7.69       +0.068    n/a       1 short     release call, 61 spares     kcp_release_1_5.rst (OPEN)
 C15c   both      6be1581  test command  n/a       n/a         n/a       n/a       n/a         38 of 38 items, 25.1 min    kcp_release_1_5.rst (pass)
+HV6    kcp_top   6be1581  hand-off      n/a       n/a         n/a       n/a       n/a         set release, 618 MB         kcp_release_1_5.rst (87 of 87 agree)
+HV7    top ECO   6be1581  hand-off      n/a       n/a         n/a       n/a       n/a         set eco                     kcp_release_1_5.rst (stopped, slack)
 =====  ========  =======  ============  ========  ==========  ========  ========  ==========  ==========================  ====================================
 
 Hold is the worst hold slack at ff_n40C_1v95, placed or from sign-off. For
