@@ -514,20 +514,21 @@ build, whose figures stand in the run record of the ECO (runs E7 and ET1).
 
 Both levels sign off in release 1.0 (runs L5 and T6), in release 1.1
 (runs L8 and T9), in release 1.2 (runs L9 and T10), in release 1.3 (runs
-L12 and T12, on the layouts of release 1.2) and in release 1.4 (runs L15
-and T15). The pending list (``signoff/pending``) is empty. The following
-table lists every open item with its figure.
+L12 and T12, on the layouts of release 1.2), in release 1.4 (runs L15 and
+T15) and in the base of release 1.5 (runs L20 and T21). The pending list
+(``signoff/pending``) holds the misses of release 1.5's ECO top (run TE2,
+section 10 and the specification, section 12.2) and nothing of the base.
+The following table lists the other open items with their figures.
 
 ================================  ==========================================================  =====================
 Item                              Figure                                                      Source
 ================================  ==========================================================  =====================
-Workload power                    release 1.4 draws 17.66 mW a lane, 194.13 mW for the block  specification 8.4,
-                                  and 39.12 mW in the top's own cells, within the goals of    runs L15 and T15
+Workload power                    release 1.5 draws 17.77 mW a lane, 198.41 mW for the block  specification 8.4,
+                                  and 42.95 mW in the top's own cells, within the goals of    runs L20 and T21
                                   19.0, 205.0 and 45.0 mW
-Global route overflow             with the north write regions the router's total of tracks   run record of the
-                                  above the adjusted capacity at global route is 3% to 29%    north bank writes,
-                                  above release 1.2's for the three sets of lane views        section 4
-                                  tried, with no gcell edge short of free tracks
+Global route overflow             the router's total of tracks above the adjusted capacity    run record of the
+                                  at the top's last global route is 90,821 against release    spare cells,
+                                  1.4's 79,559, with no gcell edge short of free tracks       section 4; run T18
 Reference register credit         the port slacks include the reconvergence credit of the     section 2.3
                                   register that the lookup names, and another choice moved
                                   the scan output slacks by up to 0.49 ns at ss (run T5) and
