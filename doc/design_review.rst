@@ -356,7 +356,7 @@ R9-8   moderate  Rerouting whole nets that gain a branch can    A changed net wi
                  change their met4 and via4 and their delay     and joined by tap nets on its met1 to met3      (EM9)                                   changes (TE2); via4
                  to old sinks                                   wire; other nets route on met1 to met3                                                  and met5 unchanged
 R9-9   minor     The frozen table names the base's DEF, not     The sign-off command reads the start as a DEF   Sign-off's frozen check                 no change: the
-                 its database, and holds layers under layers    (laypnr's database is not readable by it) and                                           command's keys
+                 its database, and holds layers under layers    (the router's database it cannot read) and                                              command's keys
                  rather than keep                               takes held layers under layers
 R9-10  moderate  After a clear at 256 unhandled, the flag       The interface specification, section 5.1,       The bench's wrap run (the count         met: OB1
                  sets again only at the 512th event; an         states the re-arm; the bench's IRQ_CLEAR        passing the handled number again) and

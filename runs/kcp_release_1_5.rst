@@ -62,8 +62,8 @@ router's overflow total at the top's last global route is 90,821 tracks
 against 79,559, with no gcell edge short of free tracks in either; the run
 record of the spare cells, section 4, splits the rise between the spares
 (about 5%) and the new lane views (about 14%), and it is left open. The
-top's sign-off skew rose from 0.791 to 0.830 ns, past the work order's 0.8
-ns for that figure, from bank 1's port 0 strip registers at 6.219 ns; the
+top's sign-off skew rose from 0.791 to 0.830 ns, past the 0.8
+ns that release 1.5 holds that figure to, from bank 1's port 0 strip registers at 6.219 ns; the
 flat check over both levels reads 0.698 ns against the limit of 0.8 ns.
 
 ================================  ======================  ======================
