@@ -15,7 +15,8 @@ stated fully enough to verify from.
 
 Each lane clamps the diagonal of the updated covariance to a floor that the
 host writes with a lane configuration packet (section 8). Release 1.5 adds
-the OVERRUN error flag to the top as an ECO (section 5).
+the OVERRUN error flag to the top as an ECO, which release 1.6 sets one
+cycle later from registered counts (section 5.1).
 
 1. Top-level ports
 ==================
@@ -173,9 +174,9 @@ The interface handles one packet at a time. While a response cannot be
 delivered because ``m_axis_tready`` is low, the interface accepts no further
 input word (``s_axis_tready`` stays low) until the response's last word has
 been transferred. A STATUS response reports every field as it is held in
-the cycle in which its header is decoded, OVERRUN included. An event, flag
-or count that the edge at the end of that cycle records shows in a later
-STATUS only.
+the cycle in which its header is decoded, and OVERRUN as section 5.1 gives.
+An event, flag or count that the edge at the end of that cycle records
+shows in a later STATUS only.
 
 2.5 Acceptance and stalls
 -------------------------
@@ -280,7 +281,7 @@ Bit  Flag       Set when
 4    SHORT      TLAST came before the last word of a packet
 5    LONG       the last word of a packet came without TLAST
 6    OVERRUN    the event count reached or passed the last event number handled, so that
-                256 or more events are unhandled (5.1), in the ECO build of release 1.5 only
+                256 or more events are unhandled (5.1), in the ECO build only
 ===  =========  ============================================================================
 
 Each step end and each packet error (flags 2 to 5) is an event. A cycle
@@ -324,35 +325,44 @@ Packet errors are handled as follows.
 5.1 Overrun
 -----------
 
-OVERRUN (flag 6) is part of the top that the ECO of release 1.5 builds. The
-frozen design of release 1.5, which is the base layout of that ECO, keeps
-the logic of release 1.4 and lacks the flag. In the frozen design status
-bit 14 reads 0 and bit 6 of an ERROR write has no effect, so a host that
-lets 256 events go unhandled is never told, and it must not let this
-happen. The rest of section 5 holds for both.
+OVERRUN (flag 6) is part of the top that the metal-only ECO builds on the
+frozen design of release 1.5. That frozen design, the base layout of the
+ECO, keeps the logic of release 1.4 and lacks the flag: there status bit 14
+reads 0 and bit 6 of an ERROR write has no effect, so a host that lets 256
+events go unhandled is never told, and it must not let this happen. The rest
+of section 5 holds for both.
 
-At each rising edge of ``clk``, let c be the event count before the edge
-and d the number of events in the cycle that the edge ends (0, 1 or 2).
-Let h be the last event number handled after that cycle's IRQ_CLEAR, which
-is the IRQ_CLEAR header's bits [7:0] if an IRQ_CLEAR header is decoded in
-the cycle and the held number otherwise. The edge sets OVERRUN when either
-of the following holds:
+Each rising edge of ``clk`` records the events of the cycle that it ends
+(0, 1 or 2) in the event count and the IRQ_CLEAR of that cycle in the last
+event number handled, as section 5 states. Let c and h be the event count
+and the last event number handled after that edge, and d the number of
+events that it recorded. In the cycle that follows, OVERRUN is found when
+either of the following holds:
 
-- d >= 1 and h = (c + 1) mod 256
-- d = 2 and h = (c + 2) mod 256
+- d >= 1 and c = h: the count has reached the handled number
+- d = 2 and c = (h + 1) mod 256: the count has passed it
 
-The count then becomes equal to h or passes it, which leaves 256 or more
-events unhandled. OVERRUN is not an event. It does not advance the event
+and the edge at the end of that cycle sets OVERRUN. The first case leaves
+256 events unhandled and ``irq`` low; the second leaves 257. In terms of
+the count c0 before the events, OVERRUN is found when h = (c0 + 1) mod 256
+and d >= 1, or h = (c0 + 2) mod 256 and d = 2, with h the number after the
+cycle's IRQ_CLEAR. OVERRUN is not an event. It does not advance the event
 count, and the event count, ``irq`` and every other flag behave as in
-release 1.4. With 256 events unhandled ``irq`` is therefore low and OVERRUN
-is set. OVERRUN is cleared by an ERROR write with bit 6 set and by reset.
+release 1.4. OVERRUN is cleared by an ERROR write with bit 6 set and by
+reset.
+
+OVERRUN is set one edge after the counts that it reports. A STATUS response
+therefore reports it as set from the cycle in which it is found: its status
+bit 14 is the flag as held, or 1 if OVERRUN is found in the cycle in which
+the STATUS header is decoded. A STATUS shows the flag with the counts that
+set it, and never the counts of 256 unhandled events without the flag.
 
 The following table gives the outcome at the limit. u is the number of
-unhandled events that the counts show before the edge, (c − h) mod 256,
-with h as above.
+unhandled events that the counts show before the events, (c0 − h) mod 256,
+with h the number after the cycle's IRQ_CLEAR.
 
 ====================================  ===  ===  ===========  =====================
-Case                                  u    d    OVERRUN      After the edge
+Case                                  u    d    OVERRUN      After the events
 ====================================  ===  ===  ===========  =====================
 255th unhandled event                 254  1    not set      u = 255, ``irq`` high
 256th unhandled event                 255  1    set          u = 0, ``irq`` low
@@ -362,17 +372,20 @@ Two events, 254 unhandled             254  2    set          u = 0
 Two events, 255 unhandled             255  2    set          u = 1
 ====================================  ===  ===  ===========  =====================
 
-In the last row the count passes h to leave 257 events unhandled. After the
-256th event OVERRUN stays set until it is cleared. Cleared with the events
-still unhandled, it is set again when the count next reaches or passes h,
-256 events after it last did.
+Set means found in the cycle after the events and set at the edge that ends
+that cycle. In the last row the count passes h to leave 257 events
+unhandled. After the 256th event OVERRUN stays set until it is cleared.
+Cleared with the events still unhandled, it is set again when the count next
+reaches or passes h, 256 events after it last did.
 
-The following table gives the outcome of the cases that meet at the flag.
+The following table gives the outcome of the cases that meet at the flag. The
+cycle of the events is the cycle whose edge records them, and the next cycle
+is the one in which OVERRUN is found.
 
 ======================================================  ==================================================
 Case                                                    Outcome
 ======================================================  ==================================================
-IRQ_CLEAR in the cycle of an event                      h is the IRQ_CLEAR's number, as for ``irq``, so
+IRQ_CLEAR in the cycle of the events                    h is the IRQ_CLEAR's number, as for ``irq``, so
                                                         an IRQ_CLEAR with the event count held in that
                                                         cycle leaves 1 event unhandled and does not set
                                                         OVERRUN
@@ -381,13 +394,25 @@ IRQ_CLEAR without TLAST                                 its LONG event falls in 
 IRQ_CLEAR with a number that the count has not reached  the counts show 256 − ((h − c) mod 256) unhandled
                                                         events, and OVERRUN is set by the event that
                                                         brings the count to h or past it
-ERROR write with bit 6 in a cycle that sets OVERRUN     OVERRUN stays set
-ERROR write with bit 6 in any other cycle               OVERRUN is cleared, also in the cycle of an event
-                                                        that does not set it
+IRQ_CLEAR or events in the next cycle                   do not change the finding, which rests on the
+                                                        counts at the start of that cycle; they are
+                                                        judged for their own cycle
+ERROR write with bit 6 in the cycle of the events       clears the flag as held; OVERRUN is still found
+                                                        in the next cycle and set at its end
+ERROR write with bit 6 in the next cycle                OVERRUN stays set, as any flag found in the cycle
+                                                        of its clear does
+ERROR write with bit 6 in any other cycle               OVERRUN is cleared
 ERROR write whose payload word lacks TLAST              its LONG event falls in the cycle of the write
 ERROR write of 0xFFFFFFC0                               clears OVERRUN alone and leaves flags 0 to 5 as
                                                         they are
-Reset                                                   clears OVERRUN with the other flags (section 3)
+STATUS decoded in the cycle of the events               reports the counts before the events and OVERRUN
+                                                        as held
+STATUS decoded in the next cycle                        reports the counts after the events and OVERRUN
+                                                        set
+Reset                                                   clears OVERRUN with the other flags (section 3);
+                                                        events of a cycle in which the internal reset is
+                                                        asserted, or followed by such a cycle, set no
+                                                        OVERRUN
 ======================================================  ==================================================
 
 The hardware cannot tell a handled number ahead of the count from many

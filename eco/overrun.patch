@@ -11,13 +11,15 @@ Made by diff -u from the base sources to the changed copy; patch -p1 applies it 
  
    // Response queue depth, counting words in flight from port 0
    localparam logic [2:0] RESPONSE_ROOM = 3'd4;
-@@ -160,13 +161,13 @@
+@@ -160,13 +161,15 @@
  
    logic [7:0]  event_count;
    logic [7:0]  handled;
 -  logic [5:0]  error_flags;
 +  logic [6:0]  error_flags;
    logic        irq_q;
++  logic        any_event_q;
++  logic        two_events_q;
  
    logic [15:0] wait_cycles;
    logic [15:0] run_cycles;
@@ -27,26 +29,28 @@ Made by diff -u from the base sources to the changed copy; patch -p1 applies it 
    logic [15:0] cycles_snapshot;
  
    logic        step_start_q;
-@@ -311,7 +312,7 @@
+@@ -311,7 +314,8 @@
    logic        advance_word;
    logic        port_free;
    logic [3:0]  command_class;
 -  logic [24:0] status_fields;
 +  logic [25:0] status_fields;
++  logic        overrun;
  
    assign command_class = command[31:28];
    assign port_free     = ~p0_req_q | p0_grant;
-@@ -319,7 +320,8 @@
+@@ -319,7 +323,9 @@
    // READBACK and STATUS hold the input until their last word has left.
    assign release_hold  = release_command | response_done;
  
 -  assign status_fields = {event_count, handled, error_flags, p_copy, running, irq_q};
-+  assign status_fields = {error_flags[FLAG_OVERRUN], event_count, handled, error_flags[5:0], p_copy, running,
-+                          irq_q};
++  // OVERRUN shows in STATUS from the cycle whose counts set it.
++  assign status_fields = {error_flags[FLAG_OVERRUN] | overrun, event_count, handled, error_flags[5:0], p_copy,
++                          running, irq_q};
  
    always_comb begin
      state_next      = state;
-@@ -501,7 +503,7 @@
+@@ -501,7 +507,7 @@
            push_reserve = 1'b1;
            advance_word = 1'b1;
            if (word == 4'd0) begin
@@ -55,7 +59,7 @@ Made by diff -u from the base sources to the changed copy; patch -p1 applies it 
                           status_snapshot[2:0]};
              push_last = 1'b0;
            end else begin
-@@ -667,9 +669,13 @@
+@@ -667,8 +673,8 @@
    // Errors, events and interrupt
    // ---------------------------------------------------------------------------
  
@@ -64,34 +68,50 @@ Made by diff -u from the base sources to the changed copy; patch -p1 applies it 
 +  logic [6:0] flags_set;
 +  logic [6:0] flags_clear;
    logic       packet_event;
-+  logic       any_event;
-+  logic       two_events;
-+  logic [7:0] count_plus_one;
-+  logic       overrun;
    logic [7:0] event_count_next;
    logic [7:0] handled_next;
- 
-@@ -681,11 +687,22 @@
+@@ -681,25 +687,35 @@
      flags_set[FLAG_FIELD]     = error_field;
      flags_set[FLAG_SHORT]     = error_short;
      flags_set[FLAG_LONG]      = error_long;
 -    flags_clear               = clear_flags ? head_data[5:0] : 6'b000000;
 +    flags_set[FLAG_OVERRUN]   = overrun;
 +    flags_clear               = clear_flags ? head_data[6:0] : 7'b0000000;
-+  end
  
-+  // A count that reaches or passes the handled number leaves 256 events
-+  // unhandled. It is compared with the handled number after this cycle's
-+  // IRQ_CLEAR, as irq is, and two events pass it where it is one ahead.
-+  always_comb begin
      packet_event     = error_class | error_field | error_short | error_long;
-+    any_event        = packet_event | step_end;
-+    two_events       = packet_event & step_end;
      event_count_next = event_count + {7'b0000000, packet_event} + {7'b0000000, step_end};
      handled_next     = clear_irq ? head_data[7:0] : handled;
-+    count_plus_one   = event_count + 8'd1;
-+    overrun          = (any_event & (handled_next == event_count_next)) |
-+                       (two_events & (handled_next == count_plus_one));
    end
  
++  // Overrun, one cycle after the events, from the counts that they left: one
++  // or more events that left the count equal to the handled number (irq_q
++  // low), or two that took it past that number, one below the count.
++  assign overrun = (any_event_q & ~irq_q) | (two_events_q & (event_count == handled + 8'd1));
++
    // A flag found in the cycle of its clear stays set.
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+-      event_count <= '0;
+-      handled     <= '0;
+-      error_flags <= '0;
+-      irq_q       <= 1'b0;
++      event_count  <= '0;
++      handled      <= '0;
++      error_flags  <= '0;
++      irq_q        <= 1'b0;
++      any_event_q  <= 1'b0;
++      two_events_q <= 1'b0;
+     end else begin
+-      event_count <= event_count_next;
+-      handled     <= handled_next;
+-      error_flags <= (error_flags & ~flags_clear) | flags_set;
+-      irq_q       <= (event_count_next != handled_next);
++      event_count  <= event_count_next;
++      handled      <= handled_next;
++      error_flags  <= (error_flags & ~flags_clear) | flags_set;
++      irq_q        <= (event_count_next != handled_next);
++      any_event_q  <= packet_event | step_end;
++      two_events_q <= packet_event & step_end;
+     end
+   end
+ 
