@@ -27,7 +27,8 @@ number repeats the line. The words of a line are:
     idle      none of these
 
 The word printed for a cycle is the status word after its edge, which a
-STATUS header decoded in the next cycle reports, with bits [2:1] as 0.
+STATUS header decoded in the next cycle reports, with bits [2:1] as 0. Its
+bit 14 is OVERRUN as held or as found in that next cycle.
 """
 
 import argparse
@@ -115,10 +116,12 @@ class Cycle:
 # ---------------------------------------------------------------------------
 
 
-def overrun_edge(count, events, handled):
-    """OVERRUN rule: the count reaches or passes the handled number."""
-    return ((events >= 1 and handled == (count + 1) % 256) or
-            (events == 2 and handled == (count + 2) % 256))
+def overrun_found(count, handled, recorded):
+    """OVERRUN rule, in the cycle after an edge that recorded `recorded`
+    events and left the counts at `count` and `handled`: the count has
+    reached or passed the handled number."""
+    return ((recorded >= 1 and count == handled) or
+            (recorded == 2 and count == (handled + 1) % 256))
 
 
 class EventLogic:
@@ -131,8 +134,13 @@ class EventLogic:
     def reset(self):
         self.count = 0
         self.handled = 0
+        self.recorded = 0
         self.flags = 0
         self.irq = 0
+
+    def found(self):
+        """OVERRUN found in this cycle, from the counts of the last edge"""
+        return int(self.overrun and overrun_found(self.count, self.handled, self.recorded))
 
     def clock(self, cycle):
         """One rising edge at the end of the cycle."""
@@ -142,21 +150,22 @@ class EventLogic:
         events = cycle.events()
         handled = self.handled if cycle.irq_clear is None else cycle.irq_clear
 
-        found = 0
+        raised = 0
         if cycle.pivot:
-            found |= 1 << PIVOT
+            raised |= 1 << PIVOT
         if cycle.nonfinite:
-            found |= 1 << NONFINITE
+            raised |= 1 << NONFINITE
         if cycle.packet_error is not None:
-            found |= 1 << cycle.packet_error
-        if self.overrun and overrun_edge(self.count, events, handled):
-            found |= 1 << OVERRUN
+            raised |= 1 << cycle.packet_error
+        if self.found():
+            raised |= 1 << OVERRUN
 
         mask = ECO_CLEAR if self.overrun else FROZEN_CLEAR
         cleared = 0 if cycle.error_write is None else cycle.error_write & mask
-        self.flags = (self.flags & ~cleared) | found
+        self.flags = (self.flags & ~cleared) | raised
         self.count = (self.count + events) % 256
         self.handled = handled
+        self.recorded = events
         self.irq = int(self.count != self.handled)
 
     def flag(self, index):
@@ -165,8 +174,12 @@ class EventLogic:
     def unhandled(self):
         return (self.count - self.handled) % 256
 
+    def reported_overrun(self):
+        """Status bit 14 of a STATUS decoded in this cycle"""
+        return self.flag(OVERRUN) | self.found()
+
     def status_word(self, copy=0, running=0):
-        return ((self.count << 24) | (self.handled << 16) | (self.flag(OVERRUN) << 14) |
+        return ((self.count << 24) | (self.handled << 16) | (self.reported_overrun() << 14) |
                 ((self.flags & 0x3F) << 8) | (copy << 2) | (running << 1) | self.irq)
 
 
@@ -254,9 +267,9 @@ def main():
         logic.clock(cycle)
         word = logic.status_word()
         if args.trace:
-            print('%08x  cycle %d  count %3d  handled %3d  flags %s  irq %d  %r'
+            print('%08x  cycle %d  count %3d  handled %3d  flags %s  found %d  irq %d  %r'
                   % (word, index, logic.count, logic.handled, format(logic.flags, '07b'),
-                     logic.irq, cycle))
+                     logic.found(), logic.irq, cycle))
         else:
             print('%08x' % word)
     return 0

@@ -864,7 +864,13 @@ def cycle_model_pivot():
 # ---------------------------------------------------------------------------
 
 OVERRUN_BIT = 1 << ke.OVERRUN
+CLASS_BIT = 1 << ke.CLASS
+SHORT_BIT = 1 << ke.SHORT
+LONG_BIT = 1 << ke.LONG
 HANDLED_STARTS = (0, 1, 100, 254, 255)
+
+# events of a cycle that reach the handled number, as (unhandled before, events)
+REACHING = ((255, 1), (254, 2), (255, 2))
 
 
 def prepared(handled, unhandled, overrun=True):
@@ -880,13 +886,23 @@ def prepared(handled, unhandled, overrun=True):
     return logic
 
 
-def expect_state(bad, name, logic, unhandled, overrun, irq=None):
+def event_cycle(events, **fields):
+    """A cycle of one step end, or of a step end and a packet error. Beside
+    an IRQ_CLEAR or ERROR write that error is the packet's own LONG."""
+    second = ke.LONG if fields else ke.SHORT
+    return ke.Cycle(step_end=True, packet_error=second if events == 2 else None, **fields)
+
+
+def expect_state(bad, name, logic, unhandled, held, found=False, irq=None):
+    """Counts after the last edge, OVERRUN as held and as found in the
+    cycle that follows it."""
     if irq is None:
         irq = int(unhandled != 0)
-    got = (logic.unhandled(), logic.flag(ke.OVERRUN), logic.irq)
-    if got != (unhandled, int(overrun), irq):
-        bad.append('%s: unhandled %d, OVERRUN %d, irq %d; expected %d, %d, %d'
-                   % ((name,) + got + (unhandled, int(overrun), irq)))
+    got = (logic.unhandled(), logic.flag(ke.OVERRUN), logic.found(), logic.irq)
+    want = (unhandled, int(held), int(found), irq)
+    if got != want:
+        bad.append('%s: unhandled %d, OVERRUN %d, found %d, irq %d; expected %d, %d, %d, %d'
+                   % ((name,) + got + want))
 
 
 @check
@@ -899,9 +915,11 @@ def overrun_single_events():
         logic.clock(ke.Cycle(packet_error=ke.CLASS))
         expect_state(bad, name + ', 255 unhandled', logic, 255, False)
         logic.clock(ke.Cycle(step_end=True))
-        expect_state(bad, name + ', 256 unhandled', logic, 0, True)
+        expect_state(bad, name + ', 256 unhandled', logic, 0, False, True)
         if logic.count != start:
             bad.append('%s: count %d after 256 events' % (name, logic.count))
+        logic.clock(ke.Cycle())
+        expect_state(bad, name + ', a cycle after the 256th', logic, 0, True)
         logic.clock(ke.Cycle(packet_error=ke.FIELD))
         expect_state(bad, name + ', 257 unhandled', logic, 1, True)
 
@@ -912,7 +930,9 @@ def overrun_single_events():
             logic.clock(ke.Cycle(packet_error=ke.CLASS))
         expect_state(bad, name + ', 511 unhandled', logic, 255, False)
         logic.clock(ke.Cycle(packet_error=ke.CLASS))
-        expect_state(bad, name + ', 512 unhandled', logic, 0, True)
+        expect_state(bad, name + ', 512 unhandled', logic, 0, False, True)
+        logic.clock(ke.Cycle())
+        expect_state(bad, name + ', a cycle after the 512th', logic, 0, True)
     return bad
 
 
@@ -922,11 +942,14 @@ def overrun_two_events():
     for start in HANDLED_STARTS:
         for unhandled, want in ((252, False), (253, False), (254, True), (255, True)):
             name = 'handled %d, two events at %d unhandled' % (start, unhandled)
+            left = (unhandled + 2) % 256
             logic = prepared(start, unhandled)
-            logic.clock(ke.Cycle(step_end=True, packet_error=ke.SHORT))
-            expect_state(bad, name, logic, (unhandled + 2) % 256, want)
+            logic.clock(event_cycle(2))
+            expect_state(bad, name, logic, left, False, want)
             if logic.count != (start + unhandled + 2) % 256:
                 bad.append('%s: count %d' % (name, logic.count))
+            logic.clock(ke.Cycle())
+            expect_state(bad, name + ', a cycle later', logic, left, want)
     return bad
 
 
@@ -940,47 +963,164 @@ def overrun_irq_clear_in_event_cycle():
             logic = prepared(start, unhandled)
             logic.clock(ke.Cycle(step_end=True, irq_clear=logic.count))
             expect_state(bad, name + ' at a step end', logic, 1, False)
+            logic.clock(ke.Cycle())
+            expect_state(bad, name + ' at a step end, a cycle later', logic, 1, False)
             logic = prepared(start, unhandled)
             logic.clock(ke.Cycle(packet_error=ke.LONG, irq_clear=logic.count))
+            logic.clock(ke.Cycle())
             expect_state(bad, name + ' and its own LONG', logic, 1, False)
             if not logic.flag(ke.LONG):
                 bad.append('%s: LONG not set' % name)
 
-        # a number one ahead, taken in the cycle of an event
-        logic = prepared(start, 3)
-        logic.clock(ke.Cycle(step_end=True, irq_clear=(logic.count + 1) % 256))
-        expect_state(bad, 'handled %d, clear one ahead at a step end' % start, logic, 0, True)
-        logic = prepared(start, 3)
-        logic.clock(ke.Cycle(step_end=True, packet_error=ke.LONG,
-                             irq_clear=(logic.count + 2) % 256))
-        expect_state(bad, 'handled %d, clear two ahead at two events' % start, logic, 0, True)
+        # a number ahead, taken in the cycle of the events
+        for ahead, events, left in ((1, 1, 0), (2, 2, 0), (1, 2, 1)):
+            name = 'handled %d, clear %d ahead at %d events' % (start, ahead, events)
+            logic = prepared(start, 3)
+            logic.clock(event_cycle(events, irq_clear=(logic.count + ahead) % 256))
+            expect_state(bad, name, logic, left, False, True)
+            logic.clock(ke.Cycle())
+            expect_state(bad, name + ', a cycle later', logic, left, True)
     return bad
 
 
 @check
-def overrun_error_write_in_set_cycle():
+def overrun_irq_clear_next_cycle():
+    bad = []
+    for start in HANDLED_STARTS:
+        for unhandled, events in REACHING:
+            for shift in (0, 1, 2, 128, 255):
+                name = ('handled %d, %d events at %d unhandled, clear of the count plus %d next'
+                        % (start, events, unhandled, shift))
+                logic = prepared(start, unhandled)
+                logic.clock(event_cycle(events))
+                left = logic.unhandled()
+                number = (logic.count + shift) % 256
+                expect_state(bad, name + ', before the clear', logic, left, False, True)
+                logic.clock(ke.Cycle(irq_clear=number))
+                expect_state(bad, name, logic, -shift % 256, True)
+
+                # its own LONG is judged against the new number, for its own cycle
+                logic = prepared(start, unhandled)
+                logic.clock(event_cycle(events))
+                logic.clock(ke.Cycle(packet_error=ke.LONG, irq_clear=number))
+                expect_state(bad, name + ' and its own LONG', logic, (1 - shift) % 256, True, shift == 1)
+
+        # a clear of the count after events that do not reach it sets nothing
+        for unhandled in (0, 10, 253):
+            name = 'handled %d, clear of the count after the event at %d unhandled' % (start, unhandled)
+            logic = prepared(start, unhandled)
+            logic.clock(ke.Cycle(step_end=True))
+            logic.clock(ke.Cycle(irq_clear=logic.count))
+            expect_state(bad, name, logic, 0, False)
+            logic.clock(ke.Cycle())
+            expect_state(bad, name + ', a cycle later', logic, 0, False)
+    return bad
+
+
+@check
+def overrun_events_next_cycle():
+    bad = []
+    for start in HANDLED_STARTS:
+        for unhandled, events in REACHING:
+            for later in (1, 2):
+                name = ('handled %d, %d events at %d unhandled, then %d'
+                        % (start, events, unhandled, later))
+                logic = prepared(start, unhandled)
+                logic.clock(event_cycle(events))
+                left = logic.unhandled()
+                logic.clock(event_cycle(later))
+                expect_state(bad, name, logic, (left + later) % 256, True)
+
+        # the events of consecutive cycles are each judged for their own cycle
+        name = 'handled %d, one event a cycle' % start
+        logic = prepared(start, 254)
+        logic.clock(ke.Cycle(packet_error=ke.CLASS))
+        expect_state(bad, name + ', 255th', logic, 255, False)
+        logic.clock(ke.Cycle(step_end=True))
+        expect_state(bad, name + ', 256th', logic, 0, False, True)
+        logic.clock(ke.Cycle(packet_error=ke.CLASS))
+        expect_state(bad, name + ', 257th', logic, 1, True)
+        logic = prepared(start, 253)
+        logic.clock(event_cycle(2))
+        expect_state(bad, name + ', two at 253', logic, 255, False)
+        logic.clock(event_cycle(2))
+        expect_state(bad, name + ', two more', logic, 1, False, True)
+    return bad
+
+
+@check
+def overrun_error_write_in_event_cycle():
     bad = []
     for start in HANDLED_STARTS:
         name = 'handled %d' % start
         logic = prepared(start, 255)
         logic.clock(ke.Cycle(step_end=True, error_write=OVERRUN_BIT))
-        expect_state(bad, name + ', clear in the cycle of the 256th event', logic, 0, True)
+        expect_state(bad, name + ', clear in the cycle of the 256th event', logic, 0, False, True)
+        logic.clock(ke.Cycle())
+        expect_state(bad, name + ', a cycle after that clear', logic, 0, True)
 
-        logic = prepared(start, 255)
-        logic.clock(ke.Cycle(packet_error=ke.LONG, error_write=0x7F))
-        expect_state(bad, name + ', full clear with its own LONG as the 256th', logic, 0, True)
-        if logic.flags != OVERRUN_BIT | (1 << ke.LONG):
-            bad.append('%s: flags %s after a full clear with its own LONG'
-                       % (name, format(logic.flags, '07b')))
-
-        # an event that does not set it leaves the clear to act
+        # the held flag is cleared, and the finding sets it again an edge later
+        for _ in range(255):
+            logic.clock(ke.Cycle(packet_error=ke.CLASS))
+        expect_state(bad, name + ', 511 unhandled', logic, 255, True)
         logic.clock(ke.Cycle(step_end=True, error_write=OVERRUN_BIT))
-        expect_state(bad, name + ', clear in the cycle of the 257th event', logic, 1, False)
-        logic.clock(ke.Cycle(packet_error=ke.LONG, error_write=0xFFFFFFFF))
-        if logic.flags != 1 << ke.LONG:
-            bad.append('%s: flags %s after a write of all ones with its own LONG'
-                       % (name, format(logic.flags, '07b')))
+        expect_state(bad, name + ', clear in the cycle of the 512th event', logic, 0, False, True)
+        if not logic.status_word() & (1 << 14):
+            bad.append('%s: status %08x after the clear in the cycle of the 512th event'
+                       % (name, logic.status_word()))
+        logic.clock(ke.Cycle())
+        expect_state(bad, name + ', a cycle after the second clear', logic, 0, True)
+
+        for unhandled, events in REACHING:
+            label = '%s, full clear with its own LONG, %d events at %d unhandled' % (name, events, unhandled)
+            logic = prepared(start, unhandled)
+            step_end = events == 2
+            logic.clock(ke.Cycle(step_end=step_end, packet_error=ke.LONG, error_write=0x7F))
+            expect_state(bad, label, logic, (unhandled + events) % 256, False, True)
+            logic.clock(ke.Cycle())
+            if logic.flags != OVERRUN_BIT | LONG_BIT:
+                bad.append('%s: flags %s a cycle later' % (label, format(logic.flags, '07b')))
+    return bad
+
+
+@check
+def overrun_error_write_next_cycle():
+    bad = []
+    for start in HANDLED_STARTS:
+        for unhandled, events in REACHING:
+            name = 'handled %d, %d events at %d unhandled' % (start, events, unhandled)
+            raised = CLASS_BIT | (SHORT_BIT if events == 2 else 0)
+            for payload, left in ((OVERRUN_BIT, OVERRUN_BIT | raised), (0x7F, OVERRUN_BIT),
+                                  (0xFFFFFFC0, OVERRUN_BIT | raised), (0xFFFFFFFF, OVERRUN_BIT)):
+                logic = prepared(start, unhandled)
+                logic.clock(event_cycle(events))
+                logic.clock(ke.Cycle(error_write=payload))
+                if logic.flags != left:
+                    bad.append('%s: ERROR write %08x in the next cycle leaves %s, expected %s'
+                               % (name, payload, format(logic.flags, '07b'), format(left, '07b')))
+
+            # with its own LONG, and with an event in that cycle
+            logic = prepared(start, unhandled)
+            logic.clock(event_cycle(events))
+            logic.clock(ke.Cycle(packet_error=ke.LONG, error_write=0x7F))
+            if logic.flags != OVERRUN_BIT | LONG_BIT:
+                bad.append('%s: full clear with its own LONG in the next cycle leaves %s'
+                           % (name, format(logic.flags, '07b')))
+            logic = prepared(start, unhandled)
+            logic.clock(event_cycle(events))
+            left = logic.unhandled()
+            logic.clock(ke.Cycle(step_end=True, error_write=OVERRUN_BIT))
+            expect_state(bad, name + ', clear with a step end in the next cycle', logic, left + 1, True)
+
+            # one cycle later the write clears it, an event beside it or not
+            logic.clock(ke.Cycle(step_end=True, error_write=OVERRUN_BIT))
+            expect_state(bad, name + ', clear with a step end a cycle later', logic, left + 2, False)
+            logic.clock(ke.Cycle(packet_error=ke.LONG, error_write=0xFFFFFFFF))
+            if logic.flags != LONG_BIT:
+                bad.append('%s: flags %s after a write of all ones with its own LONG'
+                           % (name, format(logic.flags, '07b')))
     logic = prepared(0, 256)
+    logic.clock(ke.Cycle())
     logic.clock(ke.Cycle(error_write=OVERRUN_BIT))
     expect_state(bad, 'clear without an event', logic, 0, False)
     return bad
@@ -1023,7 +1163,9 @@ def overrun_handled_ahead():
                 logic.clock(ke.Cycle(step_end=True))
             expect_state(bad, name + ', one short', logic, 255, False)
             logic.clock(ke.Cycle(step_end=True))
-            expect_state(bad, name + ', count reaches it', logic, 0, True)
+            expect_state(bad, name + ', count reaches it', logic, 0, False, True)
+            logic.clock(ke.Cycle())
+            expect_state(bad, name + ', a cycle later', logic, 0, True)
 
             # two events a cycle reach it or step over it
             logic = prepared(start, 0)
@@ -1033,8 +1175,17 @@ def overrun_handled_ahead():
             odd = ahead % 2
             expect_state(bad, name + ', pairs, one short', logic, 254 + odd, False)
             logic.clock(ke.Cycle(step_end=True, packet_error=ke.CLASS))
-            expect_state(bad, name + ', pairs, reached or passed', logic, odd, True)
+            expect_state(bad, name + ', pairs, reached or passed', logic, odd, False, True)
+            logic.clock(ke.Cycle())
+            expect_state(bad, name + ', pairs, a cycle later', logic, odd, True)
     return bad
+
+
+def zero_after_reset(bad, name, logic):
+    state = (logic.count, logic.handled, logic.flags, logic.found(), logic.irq, logic.status_word())
+    if state != (0, 0, 0, 0, 0, 0):
+        bad.append('%s: count %d, handled %d, flags %s, found %d, irq %d, status %08x'
+                   % ((name, state[0], state[1], format(state[2], '07b')) + state[3:]))
 
 
 @check
@@ -1043,21 +1194,47 @@ def overrun_reset():
     logic = all_flags()
     logic.clock(ke.Cycle(irq_clear=77))
     logic.clock(ke.Cycle(reset=True))
-    if (logic.count, logic.handled, logic.flags, logic.irq, logic.status_word()) != (0, 0, 0, 0, 0):
-        bad.append('after reset: count %d, handled %d, flags %s, irq %d, status %08x'
-                   % (logic.count, logic.handled, format(logic.flags, '07b'), logic.irq,
-                      logic.status_word()))
+    zero_after_reset(bad, 'after reset', logic)
     for _ in range(255):
         logic.clock(ke.Cycle(packet_error=ke.CLASS))
     expect_state(bad, '255 events after reset', logic, 255, False)
     logic.clock(ke.Cycle(packet_error=ke.CLASS))
-    expect_state(bad, '256 events after reset', logic, 0, True)
+    expect_state(bad, '256 events after reset', logic, 0, False, True)
+    logic.clock(ke.Cycle())
+    expect_state(bad, 'a cycle after the 256th event after reset', logic, 0, True)
+
+    # a cycle in reset carries no event, so the events of its cycle are lost
     for word in ('reset step', 'reset clear=1', 'reset error=0x40', 'reset nonfinite', 'reset long'):
         try:
             ke.parse_line(word)
             bad.append('%r taken as a cycle' % word)
         except ValueError:
             pass
+    return bad
+
+
+@check
+def overrun_reset_next_cycle():
+    bad = []
+    for start in HANDLED_STARTS:
+        for unhandled, events in REACHING:
+            name = 'handled %d, %d events at %d unhandled' % (start, events, unhandled)
+            logic = prepared(start, unhandled)
+            logic.clock(event_cycle(events))
+            expect_state(bad, name, logic, (unhandled + events) % 256, False, True)
+            logic.clock(ke.Cycle(reset=True))
+            zero_after_reset(bad, name + ', reset in the next cycle', logic)
+            for index in range(3):
+                logic.clock(ke.Cycle())
+                zero_after_reset(bad, '%s, cycle %d after reset' % (name, index + 1), logic)
+
+            # two cycles of reset, as the pulse is longer than one
+            logic = prepared(start, unhandled)
+            logic.clock(event_cycle(events))
+            logic.clock(ke.Cycle(reset=True))
+            logic.clock(ke.Cycle(reset=True))
+            logic.clock(ke.Cycle(step_end=True))
+            expect_state(bad, name + ', a step end after reset', logic, 1, False)
     return bad
 
 
@@ -1081,6 +1258,49 @@ def overrun_status_word():
 
 
 @check
+def overrun_status_event_and_next_cycle():
+    bad = []
+    for start in HANDLED_STARTS:
+        for unhandled, events in REACHING:
+            name = 'handled %d, %d events at %d unhandled' % (start, events, unhandled)
+            logic = prepared(start, unhandled)
+            count = logic.count
+            flags = CLASS_BIT | (SHORT_BIT if events == 2 else 0)
+
+            # decoded in the cycle of the events: the counts before them, the flag as held
+            word = logic.status_word()
+            want = (count << 24) | (start << 16) | (CLASS_BIT << 8) | 1
+            if word != want:
+                bad.append('%s: STATUS in the cycle of the events %08x, expected %08x' % (name, word, want))
+
+            # decoded in the next cycle: the counts after them, and OVERRUN set
+            logic.clock(event_cycle(events))
+            count = (count + events) % 256
+            word = logic.status_word()
+            want = (count << 24) | (start << 16) | (1 << 14) | (flags << 8) | int(count != start)
+            if word != want:
+                bad.append('%s: STATUS in the next cycle %08x, expected %08x' % (name, word, want))
+            if logic.flag(ke.OVERRUN):
+                bad.append('%s: OVERRUN held in the cycle in which it is found' % name)
+
+            # and held from the cycle after, the counts unchanged
+            logic.clock(ke.Cycle())
+            if logic.status_word() != want or not logic.flag(ke.OVERRUN):
+                bad.append('%s: STATUS a cycle later %08x, expected %08x with OVERRUN held'
+                           % (name, logic.status_word(), want))
+
+            # a clear in the cycle of the events leaves the found term alone in bit 14
+            logic = prepared(start, unhandled)
+            logic.clock(ke.Cycle(packet_error=ke.LONG, step_end=events == 2, error_write=0x7F))
+            word = logic.status_word()
+            want = (count << 24) | (start << 16) | (1 << 14) | (LONG_BIT << 8) | int(count != start)
+            if word != want or logic.flag(ke.OVERRUN):
+                bad.append('%s: STATUS after a full clear in the cycle of the events %08x, expected %08x'
+                           % (name, word, want))
+    return bad
+
+
+@check
 def overrun_frozen_design():
     bad = []
     logic = all_flags(overrun=False)
@@ -1090,6 +1310,11 @@ def overrun_frozen_design():
     logic.clock(ke.Cycle(error_write=0xFFFFFFC0))
     if logic.flags != 0x3F:
         bad.append('frozen design: ERROR write of ffffffc0 leaves %s' % format(logic.flags, '07b'))
+    logic = prepared(0, 255, overrun=False)
+    logic.clock(ke.Cycle(step_end=True))
+    if logic.found() or logic.status_word() & 0xC000:
+        bad.append('frozen design: found %d, status %08x after the 256th event'
+                   % (logic.found(), logic.status_word()))
 
     rng = random.Random(31)
     eco = ke.EventLogic()
@@ -1103,7 +1328,7 @@ def overrun_frozen_design():
         if ((frozen.count, frozen.handled, frozen.irq, frozen.flags)
                 != (eco.count, eco.handled, eco.irq, eco.flags & 0x3F)):
             bad.append('cycle %d: frozen %08x, ECO %08x' % (index, frozen.status_word(), eco.status_word()))
-        if frozen.status_word() & (1 << 14):
+        if frozen.status_word() & (1 << 14) or frozen.found():
             bad.append('cycle %d: frozen status bit 14 set' % index)
     if not overruns:
         bad.append('the random cycles never set OVERRUN')
@@ -1135,7 +1360,8 @@ def random_event_cycle(rng, count):
 
 class ReferenceEvents:
     """The rule as the count stepping through each number up to its new
-    value, with one flag a list entry and the status word built as text."""
+    value, with the finding kept for one edge, one flag a list entry and
+    the status word built as text."""
 
     def __init__(self, overrun=True):
         self.overrun = overrun
@@ -1145,6 +1371,7 @@ class ReferenceEvents:
         self.count = 0
         self.handled = 0
         self.flags = [False] * 7
+        self.reached = False
 
     def edge(self, cycle):
         if cycle.reset:
@@ -1161,8 +1388,9 @@ class ReferenceEvents:
             found.add(1)
         if cycle.packet_error is not None:
             found.add(cycle.packet_error)
-        if self.overrun and self.handled in steps:
+        if self.reached:
             found.add(6)
+        self.reached = self.overrun and self.handled in steps
         written = cycle.error_write if cycle.error_write is not None else 0
         for flag in range(7 if self.overrun else 6):
             if (written >> flag) & 1:
@@ -1173,7 +1401,8 @@ class ReferenceEvents:
 
     def status(self):
         flags = ''.join('1' if self.flags[flag] else '0' for flag in range(5, -1, -1))
-        text = '{:08b}{:08b}0{:d}{}00000{}{:d}'.format(self.count, self.handled, self.flags[6], flags,
+        overrun = self.flags[6] or self.reached
+        text = '{:08b}{:08b}0{:d}{}00000{}{:d}'.format(self.count, self.handled, overrun, flags,
                                                        '00', self.count != self.handled)
         return int(text, 2)
 
@@ -1192,9 +1421,10 @@ def overrun_random_against_reference(count):
             model.clock(cycle)
             reference.edge(cycle)
             sets += model.flag(ke.OVERRUN) and not before
-            if model.status_word() != reference.status():
-                bad.append('overrun %s, cycle %d %r: status %08x, reference %08x'
-                           % (overrun, index, cycle, model.status_word(), reference.status()))
+            if model.status_word() != reference.status() or model.flag(ke.OVERRUN) != reference.flags[6]:
+                bad.append('overrun %s, cycle %d %r: status %08x, reference %08x, OVERRUN held %d, reference %d'
+                           % (overrun, index, cycle, model.status_word(), reference.status(),
+                              model.flag(ke.OVERRUN), reference.flags[6]))
                 break
         if overrun and sets < count // 2000:
             bad.append('OVERRUN set only %d times in %d random cycles' % (sets, count))
@@ -1204,13 +1434,17 @@ def overrun_random_against_reference(count):
 CYCLE_FILE = """# 256 unhandled events, then the cases of one cycle
 254 class
 step long            # two events at 254 unhandled
-idle
+error=0x40           # clear in the cycle of the finding
 error=0x40
 2 step
 clear=1 step         # clear with the count held
 pivot field nonfinite
 error=0xFFFFFFC0
 reset
+clear=1
+class                # the count reaches the handled number
+reset                # in the cycle of the finding
+idle
 """
 
 
@@ -1219,11 +1453,12 @@ def overrun_cycle_file():
     bad = []
     cycles = ke.read_cycles(CYCLE_FILE.splitlines())
     want = ([ke.Cycle(packet_error=ke.CLASS)] * 254 +
-            [ke.Cycle(step_end=True, packet_error=ke.LONG), ke.Cycle(),
+            [ke.Cycle(step_end=True, packet_error=ke.LONG), ke.Cycle(error_write=0x40),
              ke.Cycle(error_write=0x40), ke.Cycle(step_end=True), ke.Cycle(step_end=True),
              ke.Cycle(irq_clear=1, step_end=True),
              ke.Cycle(step_end=True, pivot=True, packet_error=ke.FIELD, nonfinite=True),
-             ke.Cycle(error_write=0xFFFFFFC0), ke.Cycle(reset=True)])
+             ke.Cycle(error_write=0xFFFFFFC0), ke.Cycle(reset=True), ke.Cycle(irq_clear=1),
+             ke.Cycle(packet_error=ke.CLASS), ke.Cycle(reset=True), ke.Cycle()])
     read = [repr(cycle) for cycle in cycles]
     listed = [repr(cycle) for cycle in want]
     if read != listed:
@@ -1233,14 +1468,16 @@ def overrun_cycle_file():
     words = ke.status_words(cycles)
     expected = {253: 0xFE000401, 254: 0x00006400, 255: 0x00006400, 256: 0x00002400,
                 257: 0x01002401, 258: 0x02002401, 259: 0x03012401, 260: 0x05012F01,
-                261: 0x05012F01, 262: 0x00000000}
+                261: 0x05012F01, 262: 0x00000000, 263: 0x00010001, 264: 0x01014400,
+                265: 0x00000000, 266: 0x00000000}
     for index, word in expected.items():
         if index >= len(words) or words[index] != word:
             bad.append('cycle %d: status %s, expected %08x'
                        % (index, '%08x' % words[index] if index < len(words) else 'none', word))
     frozen = ke.status_words(cycles, overrun=False)
-    if frozen[254] != 0x00002400 or frozen[256] != 0x00002400 or frozen[261] != 0x05012F01:
-        bad.append('frozen design: status %08x, %08x, %08x' % (frozen[254], frozen[256], frozen[261]))
+    if (frozen[254], frozen[255], frozen[261], frozen[264]) != (0x2400, 0x2400, 0x05012F01, 0x01010400):
+        bad.append('frozen design: status %08x, %08x, %08x, %08x'
+                   % (frozen[254], frozen[255], frozen[261], frozen[264]))
 
     script = os.path.join(HERE, 'kcp_events.py')
     for flags, reference in (([], words), (['--frozen'], frozen)):
