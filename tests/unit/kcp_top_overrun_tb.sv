@@ -133,6 +133,7 @@ module kcp_top_overrun_tb;
 
   // stream and irq monitor
   longint      s_last_edge   = 0;
+  longint      status_edge   = 0;
   logic        irq_seen      = 1'b0;
   longint      irq_edges [$];
   logic        irq_levels [$];
@@ -275,6 +276,7 @@ module kcp_top_overrun_tb;
         send_single(request);
       else
         send_at(request, 1'b1, target, "STATUS header");
+      status_edge = s_last_edge;
       get_response(request, 3, response);
       status = response.size() == 3
              ? {response[1][31:24], response[1][23:16], response[1][15], response[1][14:8],
@@ -623,6 +625,7 @@ module kcp_top_overrun_tb;
 
     static task test_wrap();
       int ahead;
+      longint header_edge;
 
       host_start("after power-on reset");
 
@@ -647,10 +650,16 @@ module kcp_top_overrun_tb;
       phase = "255 events unhandled";
       class_errors(255);
       check_status("255 events unhandled");
+      // A STATUS header taken at the edge after the 256th event's header
+      // is decoded in the cycle after the event, in which OVERRUN is found
+      // and not yet held. The second read finds it held.
       phase = "256 events unhandled";
       class_error(256);
       exp_flags |= FLAG_OVERRUN;
+      header_edge = s_last_edge;
       check_status("256 events unhandled");
+      $display("%s: STATUS header taken %0d edges after the event's header", phase, status_edge - header_edge);
+      check_status("256 events unhandled, read again");
       if (irq !== 1'b0)
         fail("irq is high with 256 events unhandled");
       phase = "257 events unhandled";
@@ -689,6 +698,18 @@ module kcp_top_overrun_tb;
       check_status("count at the handled number");
       if (irq !== 1'b0)
         fail("irq is high with the count at the handled number");
+
+      // The payload of an ERROR write that follows an event's header is
+      // decoded two cycles after it at the earliest, which is after the
+      // cycle of the finding, so it clears OVERRUN.
+      phase = "ERROR write straight after the event";
+      error_write({25'h0, FLAG_OVERRUN});
+      check_status("OVERRUN cleared with the count at the handled number");
+      irq_clear(exp_count + 1);
+      class_error(4);
+      exp_flags |= FLAG_OVERRUN;
+      error_write({25'h0, FLAG_OVERRUN});
+      check_status("ERROR write straight after the count reached the handled number");
 
       // reset clears it
       phase = "reset";
@@ -789,57 +810,151 @@ module kcp_top_overrun_tb;
       clear_irq();
     endtask
 
-    // ERROR write whose clear falls in the step end's cycle. The clear's
-    // edge is not seen at the ports; the bench takes it from the LONG error
-    // of the same payload word without TLAST (write_delay).
-    //
-    // On a pivot step with the handled number one ahead, PIVOT and OVERRUN
-    // are both set at the step end edge, and a write of both bits is offered
-    // one edge early, in the cycle and one edge late. Set wins in the cycle,
-    // so both stay set there, and PIVOT is release 1.4's flag: OVERRUN must
-    // read as PIVOT at every offset, whatever the calibration.
-    static task write_at_pivot_end(input int offset);
+    // IRQ_CLEAR decoded in the cycle after a step end, with the handled
+    // number ahead of the count before the step. OVERRUN is found from the
+    // counts at the start of that cycle, so the clear does not change the
+    // finding: one ahead, the step end sets OVERRUN whatever the new number,
+    // and five ahead, a clear of the count after the step end sets nothing.
+    // irq shows the clear one edge after the step end.
+    static task clear_next(input int ahead, input int shift);
+      status_t status;
       longint accept_edge;
       longint end_edge;
+      longint setup_edge;
       int count;
-      logic [6:0] expected;
-      status_t status;
+      int number;
+      logic high_after_end;
+      logic levels [$];
+      longint edges [$];
 
-      phase = $sformatf("ERROR write %0d edges from a pivot step end", offset);
+      phase = $sformatf("IRQ_CLEAR in the cycle after a step end, handled %0d ahead, new number %0d from the count",
+                        ahead, shift);
+      count = exp_count;
+      number = count + 1 + shift;
+      start_step(accept_edge);
+      end_edge = accept_edge + longint'(step_cycles);
+      irq_clear(count + ahead);
+      setup_edge = s_last_edge;
+      send_at(irq_clear_word(number), 1'b1, end_edge - longint'(clear_delay) + 1, "IRQ_CLEAR");
+      exp_handled = number & 255;
+      count_end(1'b0);
+      if (ahead == 1)
+        exp_flags |= FLAG_OVERRUN;
+      check_end(accept_edge, step_cycles, "after the meeting", status);
+
+      levels = '{1'b1};
+      edges = '{setup_edge + longint'(clear_delay)};
+      high_after_end = ahead != 1;
+      if (!high_after_end) begin
+        levels.push_back(1'b0);
+        edges.push_back(end_edge);
+      end
+      if (high_after_end != (shift != 0)) begin
+        levels.push_back(shift != 0);
+        edges.push_back(end_edge + 1);
+      end
+      expect_changes(setup_edge - 1, levels, edges, end_edge, "after the meeting");
+      $display("%s: handled %0d, event count %0d to %0d, irq changes%s relative to the step end, OVERRUN %0d",
+               phase, status.handled, 8'(count), status.count, changes_after(setup_edge - 1, end_edge),
+               status.flags[6]);
+      error_write({25'h0, ALL_FLAGS});
+      clear_irq();
+    endtask
+
+    // A reserved class header decoded in the cycle after a step end that
+    // brings the count to the handled number. The header's event counts for
+    // its own cycle and leaves the finding alone, so OVERRUN is set, and irq
+    // falls at the step end and rises one edge later.
+    static task event_next();
+      status_t status;
+      longint accept_edge;
+      longint end_edge;
+      longint setup_edge;
+      int count;
+      logic levels [$];
+      longint edges [$];
+
+      phase = "reserved class header in the cycle after a step end that finds OVERRUN";
       count = exp_count;
       start_step(accept_edge);
-      end_edge = accept_edge + longint'(pivot_cycles);
+      end_edge = accept_edge + longint'(step_cycles);
       irq_clear(count + 1);
+      setup_edge = s_last_edge;
+      send_at(32'h8000FF01, 1'b1, end_edge - longint'(error_delay) + 1, "reserved class header");
+      exp_count++;
+      exp_flags |= FLAG_CLASS;
+      count_end(1'b0);
+      exp_flags |= FLAG_OVERRUN;
+      check_end(accept_edge, step_cycles, "after the two events", status);
+
+      levels = '{1'b1, 1'b0, 1'b1};
+      edges = '{setup_edge + longint'(clear_delay), end_edge, end_edge + 1};
+      expect_changes(setup_edge - 1, levels, edges, end_edge, "after the two events");
+      $display("%s: event count %0d to %0d, irq changes%s relative to the step end, OVERRUN %0d",
+               phase, 8'(count), status.count, changes_after(setup_edge - 1, end_edge), status.flags[6]);
+      error_write({25'h0, ALL_FLAGS});
+      clear_irq();
+    endtask
+
+    // ERROR write whose clear falls around a pivot step end, with the
+    // handled number one ahead. The clear's edge is not seen at the ports;
+    // the bench takes it from the LONG error of the same payload word
+    // without TLAST (write_delay).
+    //
+    // PIVOT is set at the step end edge, and OVERRUN is found in the next
+    // cycle and set one edge later. A write of both bits is offered from one
+    // edge before the step end's cycle to two edges after it. Set wins in a
+    // flag's own cycle, so PIVOT stays set up to the step end's cycle and
+    // OVERRUN up to the next one. PIVOT is release 1.4's flag, so OVERRUN
+    // must read as PIVOT one offset earlier, whatever the calibration.
+    // With held, OVERRUN is set before the step, and a write in the step
+    // end's cycle clears only the flag as held.
+    static task write_at_pivot_end(input int offset, input bit held, output logic [6:0] flags);
+      longint accept_edge;
+      longint end_edge;
+      status_t status;
+
+      phase = $sformatf("ERROR write %0d edges from a pivot step end%s", offset, held ? ", OVERRUN held" : "");
+      if (held) begin
+        irq_clear(exp_count + 1);
+        class_error(1);
+        exp_flags |= FLAG_OVERRUN;
+        check_status("OVERRUN set before the step");
+      end
+      start_step(accept_edge);
+      end_edge = accept_edge + longint'(pivot_cycles);
+      irq_clear(exp_count + 1);
       send_word({REG_WRITE, 20'h0, 8'h00}, 1'b0);
       send_at({25'h0, FLAG_PIVOT | FLAG_OVERRUN}, 1'b1, end_edge - longint'(write_delay) + longint'(offset),
               "ERROR payload");
       count_end(1'b1);
       exp_flags |= FLAG_OVERRUN;
       if (offset > 0)
-        exp_flags &= ~(FLAG_PIVOT | FLAG_OVERRUN);
-      expected = exp_flags;
+        exp_flags &= ~FLAG_PIVOT;
+      if (offset > 1)
+        exp_flags &= ~FLAG_OVERRUN;
 
-      wait_until(end_edge + 2);
+      wait_until(end_edge + 3);
       read_status(status);
       compare_status(status, "after the meeting", 1'b0);
       if (status.cycles !== 16'(pivot_cycles))
         fail($sformatf("after the meeting: cycle word %0d, expected %0d", status.cycles, pivot_cycles));
-      if (status.flags[6] !== status.flags[0])
-        fail($sformatf("after the meeting: OVERRUN %0d and PIVOT %0d, set at one edge and cleared by one write",
-                       status.flags[6], status.flags[0]));
-      $display("%s: PIVOT %0d, OVERRUN %0d, expected %0d", phase, status.flags[0], status.flags[6], expected[6]);
+      flags = status.flags;
+      $display("%s: PIVOT %0d, OVERRUN %0d, expected %0d and %0d", phase, status.flags[0], status.flags[6],
+               exp_flags[0], exp_flags[6]);
       error_write({25'h0, ALL_FLAGS});
       clear_irq();
     endtask
 
-    // ERROR write of OVERRUN in the cycle of a step end that does not set it
-    static task write_at_end();
+    // ERROR write of OVERRUN in the cycle of a step end that does not set
+    // it, or in the cycle after, in which nothing is found
+    static task write_at_end(input int offset);
       status_t status;
       longint accept_edge;
       longint end_edge;
       longint rise;
 
-      phase = "ERROR write in the cycle of a step end that does not set OVERRUN";
+      phase = $sformatf("ERROR write %0d edges from a step end that does not set OVERRUN", offset);
       irq_clear(exp_count + 1);
       class_error(1);
       exp_flags |= FLAG_OVERRUN;
@@ -847,7 +962,7 @@ module kcp_top_overrun_tb;
       start_step(accept_edge);
       end_edge = accept_edge + longint'(step_cycles);
       send_word({REG_WRITE, 20'h0, 8'h00}, 1'b0);
-      send_at({25'h0, FLAG_OVERRUN}, 1'b1, end_edge - longint'(write_delay), "ERROR payload");
+      send_at({25'h0, FLAG_OVERRUN}, 1'b1, end_edge - longint'(write_delay) + longint'(offset), "ERROR payload");
       exp_flags &= ~FLAG_OVERRUN;
       count_end(1'b0);
       wait_change(accept_edge, 1'b1, STEP_WAIT, rise);
@@ -859,15 +974,16 @@ module kcp_top_overrun_tb;
       clear_irq();
     endtask
 
-    // STATUS decoded around a pivot step end that sets OVERRUN, with the
-    // handled number one ahead. Each response must show the registers all
-    // from before the edge or all from after it, OVERRUN among them, and
-    // the offsets must reach both.
-    static task status_at_pivot_end(input int offset, inout int early_reads, inout int late_reads);
+    // STATUS decoded around a pivot step end, with the handled number one
+    // ahead. A response decoded up to the step end's cycle shows the counts
+    // before the step end and OVERRUN as held, which is clear. One decoded
+    // from the next cycle on shows the counts after it and OVERRUN set: in
+    // the next cycle OVERRUN is found and not yet held, so only the found
+    // term gives it. The offsets must reach both, in that order.
+    static task status_at_pivot_end(input int offset, output bit late);
       longint accept_edge;
       longint end_edge;
       int count;
-      bit late;
       status_t status;
 
       phase = $sformatf("STATUS %0d edges from a pivot step end", offset);
@@ -880,10 +996,6 @@ module kcp_top_overrun_tb;
       if (late) begin
         count_end(1'b1);
         exp_flags |= FLAG_OVERRUN;
-        late_reads++;
-      end
-      else begin
-        early_reads++;
       end
       compare_status(status, late ? "STATUS with the step end" : "STATUS before the step end", !late);
       $display("%s: event count %0d, running %0d, PIVOT %0d, OVERRUN %0d, irq %0d", phase, status.count,
@@ -898,9 +1010,61 @@ module kcp_top_overrun_tb;
       clear_irq();
     endtask
 
+    // Reset around a pivot step end that brings the count to the handled
+    // number. irq changes at the edge before the one at which the monitor
+    // records it, so the step end's edge is end_edge - 1. rst_n falls in
+    // the step end's cycle, so the internal reset is asserted at its edge
+    // and the event is lost, or in the next cycle, in which OVERRUN is
+    // found; irq read before rst_n falls shows which. Neither sets OVERRUN,
+    // and after the reset the flag is set again by the count reaching the
+    // handled number.
+    static task reset_at_end(input bit next);
+      longint accept_edge;
+      longint end_edge;
+      longint setup_edge;
+      logic levels [$];
+      longint edges [$];
+
+      phase = next ? "reset in the cycle after a pivot step end" : "reset in the cycle of a pivot step end";
+      start_step(accept_edge);
+      end_edge = accept_edge + longint'(pivot_cycles);
+      irq_clear(exp_count + 1);
+      setup_edge = s_last_edge;
+      if (cycle >= end_edge - 2)
+        fail("the step ended before the reset could be placed");
+
+      // rst_n falls 0.4 periods after the edge that reset_pulse starts from
+      wait_until(end_edge - 2 + longint'(next));
+      #(0.2 * period_ns);
+      if (irq !== !next)
+        fail($sformatf("irq %b in the cycle of the reset, expected %b", irq, !next));
+      reset_pulse();
+      levels = '{1'b1};
+      edges = '{setup_edge + longint'(clear_delay)};
+      expect_changes(setup_edge - 1, levels, edges, end_edge, "before the reset");
+
+      host_start("after the reset");
+      irq_clear(1);
+      class_error(1);
+      exp_flags |= FLAG_OVERRUN;
+      check_status("count at the handled number after the reset");
+      $display("%s: OVERRUN 0 after the reset, %0d after the count reached the handled number", phase, exp_flags[6]);
+      error_write({25'h0, ALL_FLAGS});
+      clear_irq();
+
+      // A reset leaves no matrix loaded. A STEP_START waits for the load
+      // words before it, so the next step starts after a settling time.
+      load_step();
+      load_tile(MAT_R, MINUS_TWO);
+      wait_until(s_last_edge + longint'(SETTLE));
+      check_status("step loaded again after the reset");
+    endtask
+
     static task test_meetings();
-      int early_reads;
-      int late_reads;
+      bit late [5];
+      logic [6:0] flags [4];
+      logic [6:0] held_flags;
+      int first_late;
 
       host_start("after power-on reset");
       calibrate();
@@ -910,19 +1074,48 @@ module kcp_top_overrun_tb;
       two_events(253);
       clear_at_end(1'b0);
       clear_at_end(1'b1);
-      write_at_end();
+      clear_next(1, 5);
+      clear_next(1, -1);
+      clear_next(5, 0);
+      event_next();
+      write_at_end(0);
+      write_at_end(1);
 
       load_tile(MAT_R, MINUS_TWO);
-      for (int offset = -1; offset <= 1; offset++)
-        write_at_pivot_end(offset);
+      for (int offset = -1; offset <= 2; offset++)
+        write_at_pivot_end(offset, 1'b0, flags[offset + 1]);
+      phase = "ERROR writes around a pivot step end";
+      for (int k = 1; k < 4; k++)
+        if (flags[k][6] !== flags[k - 1][0])
+          fail($sformatf("ERROR write %0d edges from the step end leaves OVERRUN %0d, and one edge earlier PIVOT %0d, so OVERRUN was not set one edge after PIVOT",
+                         k - 1, flags[k][6], flags[k - 1][0]));
+      if (flags[0][0] !== 1'b1 || flags[3][0] !== 1'b0)
+        fail("the ERROR writes did not reach both sides of the pivot step end");
+      write_at_pivot_end(0, 1'b1, held_flags);
 
-      early_reads = 0;
-      late_reads = 0;
+      // The last STATUS that sees the registers before the step end is
+      // decoded in its cycle, and the first that sees them after it in the
+      // next cycle.
+      first_late = 3;
+      for (int offset = -2; offset <= 2; offset++) begin
+        status_at_pivot_end(offset, late[offset + 2]);
+        if (late[offset + 2] && first_late > 2)
+          first_late = offset;
+      end
+      phase = "STATUS around a pivot step end";
+      if (first_late == -2 || first_late > 2)
+        fail($sformatf("%s STATUS saw the registers after the step end, so the offsets did not reach both",
+                       first_late > 2 ? "no" : "every"));
+      else
+        $display("STATUS decoded in the cycle of the pivot step end at offset %0d, in the next cycle at offset %0d",
+                 first_late - 1, first_late);
       for (int offset = -2; offset <= 2; offset++)
-        status_at_pivot_end(offset, early_reads, late_reads);
-      if (early_reads == 0 || late_reads == 0)
-        fail($sformatf("%0d STATUS requests saw the registers before the step end and %0d after it, so the offsets did not reach both",
-                       early_reads, late_reads));
+        if (offset > first_late && !late[offset + 2])
+          fail($sformatf("STATUS %0d edges from the step end saw the registers before it, after a STATUS that saw them after",
+                         offset));
+
+      reset_at_end(1'b0);
+      reset_at_end(1'b1);
     endtask
 
   endclass
