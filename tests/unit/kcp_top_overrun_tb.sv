@@ -1017,7 +1017,9 @@ module kcp_top_overrun_tb;
     // and the event is lost, or in the next cycle, in which OVERRUN is
     // found; irq read before rst_n falls shows which. Neither sets OVERRUN,
     // and after the reset the flag is set again by the count reaching the
-    // handled number.
+    // handled number. The flag cannot be read while rst_n is low, so these
+    // cases fail only on a finding that outlives the reset, and the one in
+    // the step end's cycle checks little beyond the reset values.
     static task reset_at_end(input bit next);
       longint accept_edge;
       longint end_edge;
