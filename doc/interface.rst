@@ -405,8 +405,9 @@ ERROR write with bit 6 in any other cycle               OVERRUN is cleared
 ERROR write whose payload word lacks TLAST              its LONG event falls in the cycle of the write
 ERROR write of 0xFFFFFFC0                               clears OVERRUN alone and leaves flags 0 to 5 as
                                                         they are
-STATUS decoded in the cycle of the events               reports the counts before the events and OVERRUN
-                                                        as held
+STATUS decoded in the cycle of the events               reports the counts before the events, and OVERRUN
+                                                        as held or as found for the events of the cycle
+                                                        before
 STATUS decoded in the next cycle                        reports the counts after the events and OVERRUN
                                                         set
 Reset                                                   clears OVERRUN with the other flags (section 3);

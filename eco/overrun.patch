@@ -11,15 +11,14 @@ Made by diff -u from the base sources to the changed copy; patch -p1 applies it 
  
    // Response queue depth, counting words in flight from port 0
    localparam logic [2:0] RESPONSE_ROOM = 3'd4;
-@@ -160,13 +161,15 @@
+@@ -160,13 +161,14 @@
  
    logic [7:0]  event_count;
    logic [7:0]  handled;
 -  logic [5:0]  error_flags;
 +  logic [6:0]  error_flags;
    logic        irq_q;
-+  logic        any_event_q;
-+  logic        two_events_q;
++  logic [1:0]  count_low_q;
  
    logic [15:0] wait_cycles;
    logic [15:0] run_cycles;
@@ -29,7 +28,7 @@ Made by diff -u from the base sources to the changed copy; patch -p1 applies it 
    logic [15:0] cycles_snapshot;
  
    logic        step_start_q;
-@@ -311,7 +314,8 @@
+@@ -311,7 +313,8 @@
    logic        advance_word;
    logic        port_free;
    logic [3:0]  command_class;
@@ -39,7 +38,7 @@ Made by diff -u from the base sources to the changed copy; patch -p1 applies it 
  
    assign command_class = command[31:28];
    assign port_free     = ~p0_req_q | p0_grant;
-@@ -319,7 +323,9 @@
+@@ -319,7 +322,9 @@
    // READBACK and STATUS hold the input until their last word has left.
    assign release_hold  = release_command | response_done;
  
@@ -50,7 +49,7 @@ Made by diff -u from the base sources to the changed copy; patch -p1 applies it 
  
    always_comb begin
      state_next      = state;
-@@ -501,7 +507,7 @@
+@@ -501,7 +506,7 @@
            push_reserve = 1'b1;
            advance_word = 1'b1;
            if (word == 4'd0) begin
@@ -59,7 +58,7 @@ Made by diff -u from the base sources to the changed copy; patch -p1 applies it 
                           status_snapshot[2:0]};
              push_last = 1'b0;
            end else begin
-@@ -667,8 +673,8 @@
+@@ -667,8 +672,8 @@
    // Errors, events and interrupt
    // ---------------------------------------------------------------------------
  
@@ -70,7 +69,7 @@ Made by diff -u from the base sources to the changed copy; patch -p1 applies it 
    logic       packet_event;
    logic [7:0] event_count_next;
    logic [7:0] handled_next;
-@@ -681,25 +687,35 @@
+@@ -681,13 +686,27 @@
      flags_set[FLAG_FIELD]     = error_field;
      flags_set[FLAG_SHORT]     = error_short;
      flags_set[FLAG_LONG]      = error_long;
@@ -83,35 +82,32 @@ Made by diff -u from the base sources to the changed copy; patch -p1 applies it 
      handled_next     = clear_irq ? head_data[7:0] : handled;
    end
  
-+  // Overrun, one cycle after the events, from the counts that they left: one
-+  // or more events that left the count equal to the handled number (irq_q
-+  // low), or two that took it past that number, one below the count.
-+  assign overrun = (any_event_q & ~irq_q) | (two_events_q & (event_count == handled + 8'd1));
++  // Overrun, one cycle after the events, from registers alone. The low bits
++  // of the count before the edge tell how many events it took: bit 0 changes
++  // with one, bit 1 alone with two. One or more that left the count equal to
++  // the handled number (irq_q low), or two that took it one past, set it.
++  logic [1:0] count_steps;
++  logic       any_events;
++  logic       two_events;
++
++  assign count_steps = count_low_q ^ event_count[1:0];
++  assign any_events  = |count_steps;
++  assign two_events  = count_steps == 2'b10;
++  assign overrun     = (any_events & ~irq_q) | (two_events & (event_count == handled + 8'd1));
 +
    // A flag found in the cycle of its clear stays set.
    always_ff @(posedge clk) begin
      if (!rst_n) begin
--      event_count <= '0;
--      handled     <= '0;
--      error_flags <= '0;
--      irq_q       <= 1'b0;
-+      event_count  <= '0;
-+      handled      <= '0;
-+      error_flags  <= '0;
-+      irq_q        <= 1'b0;
-+      any_event_q  <= 1'b0;
-+      two_events_q <= 1'b0;
-     end else begin
--      event_count <= event_count_next;
--      handled     <= handled_next;
--      error_flags <= (error_flags & ~flags_clear) | flags_set;
--      irq_q       <= (event_count_next != handled_next);
-+      event_count  <= event_count_next;
-+      handled      <= handled_next;
-+      error_flags  <= (error_flags & ~flags_clear) | flags_set;
-+      irq_q        <= (event_count_next != handled_next);
-+      any_event_q  <= packet_event | step_end;
-+      two_events_q <= packet_event & step_end;
+@@ -703,6 +722,12 @@
      end
    end
  
++  // Without a reset of its own, since the internal reset lasts two edges or
++  // more and holds the count at 0 over the second.
++  always_ff @(posedge clk) begin
++    count_low_q <= event_count[1:0];
++  end
++
+   assign irq = irq_q;
+ 
+   // STATUS contents at header decode
