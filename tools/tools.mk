@@ -32,10 +32,11 @@ run_synth = STAGE_DIR=$(1) REPORT_DIR=$(2) $(SYNTH) $(SYNTH_SCRIPT) > $(3) 2>&1
 
 # Synthesis of an ECO cone onto the spare cells: every cell named in the
 # list file is kept out, and the constraints time the cone from its inputs to
-# its outputs. The highest effort gave the overrun cone fewer cells than the
-# default.
+# its outputs by the base layout's times. The balanced goal keeps late inputs
+# in the last gates, where the area goal let the overrun comparison run 10
+# gates deep; the highest effort gave fewer cells than the default.
 # Usage: $(call run_spare_synth,TOP,KEPT_OUT_LIST,OUT,LOG,FILES,SDC)
-run_spare_synth = $(SYNTH) --top $(1) --lib $(SLOW_LIB) --lef $(TECH_LEF) --sdc $(6) --goal area --effort max \
+run_spare_synth = $(SYNTH) --top $(1) --lib $(SLOW_LIB) --lef $(TECH_LEF) --sdc $(6) --goal balanced --effort max \
                   $$(sed 's/^/--dont-use /' $(2)) -o $(3) $(5) > $(4) 2>&1
 
 # Reference for equivalence: the RTL as word-level cells, scan outputs removed.
