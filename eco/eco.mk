@@ -145,40 +145,67 @@ ECO_TRIMMED  := $(ECO_BUILD)/scratch/trimmed.def
 ECO_SPLICED  := $(ECO_BUILD)/scratch/spliced.def
 ECO_TECH_LEF := $(TECH_LEF)
 
-SPARE_PLAN_INPUTS := eco/spare_plan.py eco/cone_plan.py eco/layout_def.py
+SPARE_PLAN_INPUTS := eco/spare_plan.py eco/spare_timing.py eco/cone_plan.py eco/layout_def.py
 
-# Cone as a module, with the cells that its synthesis keeps out. Its paths
-# from the layout's nets to the endpoints are built for 2.0 ns at ss, which
-# took the overrun cone from 13 levels of spare cells to 9 for 4 more cells,
-# since the rest of the period goes to the wires between spares and to the
-# logic ahead of the cone.
+ECO_TIMING_REQUESTS := $(ECO_BUILD)/base_timing.req
+ECO_BASE_TIMING     := $(ECO_BUILD)/base_timing.txt
+
+# Spares within reach: the patch's logic takes spares within ECO_RADIUS of
+# the median of its pins, and its registers and repeaters spares within
+# ECO_FAR_RADIUS, since the four free-clock spare flops nearest the packet
+# interface lie 20 to 540 um from it and the others run on clock gates.
+ECO_RADIUS     ?= 290
+ECO_FAR_RADIUS ?= 560
+
+# Cone as a module, with the cells that its synthesis keeps out, and a flat
+# constraint of ECO_CONE_PERIOD between its ports for a cone without base
+# times.
 ECO_CONE_PERIOD := 2.0
 
 $(ECO_STAMPS)/cone.stamp: $(ECO_PLAN) $(FINAL_DB) $(KIT_VIEWS) $(ECO_LEVEL_INPUTS) FORCE
 	@scripts/stamp.sh $@ $(ECO_PLAN) $(FINAL_DEF) $(SPARE_PLAN_INPUTS) $(ECO_LEFS) -- $(SLOW_LIB) $(ECO_CONE_PERIOD)
 
-$(ECO_CONE) $(ECO_CONE_MAP) $(ECO_KEPT_OUT) $(ECO_CONE_SDC) &: $(ECO_STAMPS)/cone.stamp
+$(ECO_CONE) $(ECO_CONE_MAP) $(ECO_KEPT_OUT) $(ECO_CONE_SDC) $(ECO_TIMING_REQUESTS) &: $(ECO_STAMPS)/cone.stamp
 	@mkdir -p $(ECO_REPORTS) $(ECO_LOGS)
 	python3 eco/spare_plan.py cone --plan $(ECO_PLAN) --def $(FINAL_DEF) $(foreach lef,$(ECO_LEFS),--lef $(lef)) \
 	    --liberty $(SLOW_LIB) --verilog $(ECO_CONE) --sdc $(ECO_CONE_SDC) --period $(ECO_CONE_PERIOD) \
-	    --map $(ECO_CONE_MAP) --dont-use $(ECO_KEPT_OUT)
+	    --map $(ECO_CONE_MAP) --dont-use $(ECO_KEPT_OUT) --requests $(ECO_TIMING_REQUESTS)
+
+# Arrival, slack and load at ss of every base net that the cone may tap, the
+# required times of the pins that it drives and the clock pins of the spare
+# flops, from the level's final layout and its extracted parasitics.
+$(ECO_BASE_TIMING): $(ECO_TIMING_REQUESTS) eco/base_timing.tcl flow/common/load.tcl $(FINAL_DB) \
+                    $(FINAL_DB:.odb=_ss.spef) $(FINAL_DB:.odb=_ff.spef)
+	@echo "base timing of the $(LEVEL) cone"
+	@REQUESTS=$(ECO_TIMING_REQUESTS) SPEF_SS=$(FINAL_DB:.odb=_ss.spef) SPEF_FF=$(FINAL_DB:.odb=_ff.spef) \
+	    MODE=func SDC_FILES="$(call mode_sdc,func)" $(ECO_VIEW_ENV) \
+	    $(call run_pnr,eco/base_timing.tcl,$(FINAL_DB),$@,$(ECO_LOGS)/base_timing.log)
+
+# Constraints from the base's times, scaled by ECO_CONE_SCALE
+ECO_CONE_SCALE     ?= 0.25
+ECO_CONE_TIMED_SDC := $(ECO_BUILD)/patch_cone_timed.sdc
+
+$(ECO_CONE_TIMED_SDC): $(ECO_CONE_MAP) $(ECO_BASE_TIMING)
+	python3 eco/spare_plan.py constraints --map $(ECO_CONE_MAP) --timing $(ECO_BASE_TIMING) --sdc $@ \
+	    --scale $(ECO_CONE_SCALE)
 
 # Cone on the spare kinds. Where it needs more cells of a kind than the base
 # has free, the fit writes some of them out in other free kinds.
-$(ECO_MAPPED): $(ECO_CONE) $(ECO_KEPT_OUT) $(ECO_CONE_SDC)
+$(ECO_MAPPED): $(ECO_CONE) $(ECO_KEPT_OUT) $(ECO_CONE_TIMED_SDC)
 	@echo "synthesis of the $(LEVEL) patch onto the spare cells"
-	@$(call run_spare_synth,eco_patch,$(ECO_KEPT_OUT),$@,$(ECO_LOGS)/patch_synth.log,$(ECO_CONE),$(ECO_CONE_SDC)) || \
+	@$(call run_spare_synth,eco_patch,$(ECO_KEPT_OUT),$@,$(ECO_LOGS)/patch_synth.log,$(ECO_CONE),$(ECO_CONE_TIMED_SDC)) || \
 	    { tail -n 5 $(ECO_LOGS)/patch_synth.log; rm -f $@; false; }
-	python3 eco/spare_plan.py fit --mapped $@ --def $(FINAL_DEF) $(foreach lef,$(ECO_LEFS),--lef $(lef)) \
-	    --liberty $(SLOW_LIB) || { rm -f $@; false; }
+	python3 eco/spare_plan.py fit --mapped $@ --map $(ECO_CONE_MAP) --def $(FINAL_DEF) \
+	    $(foreach lef,$(ECO_LEFS),--lef $(lef)) --liberty $(SLOW_LIB) --radius $(ECO_RADIUS) || { rm -f $@; false; }
 
 # Spares for the patch cells, and the edits
 ECO_EXCLUDED := $(ECO_BUILD)/patch_excluded.txt
 ECO_ASSIGN    = python3 eco/spare_plan.py assign --mapped $(ECO_MAPPED) --map $(ECO_CONE_MAP) --def $(FINAL_DEF) \
                 $(foreach lef,$(ECO_LEFS),--lef $(lef)) --liberty $(SLOW_LIB) --edits $(ECO_EDITS) \
-                --binding $(ECO_BINDING) --exclude $(ECO_EXCLUDED) --report $(ECO_REPORTS)/eco_spares.rpt
+                --binding $(ECO_BINDING) --exclude $(ECO_EXCLUDED) --report $(ECO_REPORTS)/eco_spares.rpt \
+                --timing $(ECO_BASE_TIMING) --radius $(ECO_RADIUS) --flop-radius $(ECO_FAR_RADIUS)
 
-$(ECO_EDITS) $(ECO_BINDING) &: $(ECO_MAPPED) $(ECO_CONE_MAP)
+$(ECO_EDITS) $(ECO_BINDING) &: $(ECO_MAPPED) $(ECO_CONE_MAP) $(ECO_BASE_TIMING)
 	@rm -f $(ECO_EXCLUDED)
 	$(ECO_ASSIGN)
 
