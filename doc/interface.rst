@@ -354,8 +354,8 @@ reset.
 OVERRUN is set one edge after the counts that it reports. A STATUS response
 therefore reports it as set from the cycle in which it is found: its status
 bit 14 is the flag as held, or 1 if OVERRUN is found in the cycle in which
-the STATUS header is decoded. A STATUS shows the flag with the counts that
-set it, and never the counts of 256 unhandled events without the flag.
+the STATUS header is decoded. A STATUS therefore shows the flag with the
+counts that set it, unless an ERROR write has cleared it since.
 
 The following table gives the outcome at the limit. u is the number of
 unhandled events that the counts show before the events, (c0 − h) mod 256,
@@ -387,7 +387,7 @@ Case                                                    Outcome
 ======================================================  ==================================================
 IRQ_CLEAR in the cycle of the events                    h is the IRQ_CLEAR's number, as for ``irq``, so
                                                         an IRQ_CLEAR with the event count held in that
-                                                        cycle leaves 1 event unhandled and does not set
+                                                        cycle leaves d events unhandled and does not set
                                                         OVERRUN
 IRQ_CLEAR without TLAST                                 its LONG event falls in the cycle of the
                                                         IRQ_CLEAR and is compared with the new h
@@ -399,8 +399,10 @@ IRQ_CLEAR or events in the next cycle                   do not change the findin
                                                         judged for their own cycle
 ERROR write with bit 6 in the cycle of the events       clears the flag as held; OVERRUN is still found
                                                         in the next cycle and set at its end
-ERROR write with bit 6 in the next cycle                OVERRUN stays set, as any flag found in the cycle
-                                                        of its clear does
+ERROR write with bit 6 in the next cycle                OVERRUN is set at the end of that cycle, as any
+                                                        flag found in the cycle of its clear is; flags
+                                                        0 to 5 that the same events set one edge earlier
+                                                        are cleared by the write
 ERROR write with bit 6 in any other cycle               OVERRUN is cleared
 ERROR write whose payload word lacks TLAST              its LONG event falls in the cycle of the write
 ERROR write of 0xFFFFFFC0                               clears OVERRUN alone and leaves flags 0 to 5 as
@@ -416,8 +418,11 @@ Reset                                                   clears OVERRUN with the 
                                                         OVERRUN
 ======================================================  ==================================================
 
-The hardware cannot tell a handled number ahead of the count from many
-unhandled events, so a host must only send an event count that it has read.
+OVERRUN raises no interrupt of its own. With exactly 256 events unhandled
+``irq`` is low, so a host that waits for ``irq`` learns of the overrun from
+the next event or from a STATUS read. The hardware cannot tell a handled
+number ahead of the count from many unhandled events, so a host must only
+send an event count that it has read.
 
 6. Meeting cases
 ================

@@ -49,7 +49,7 @@ $(ECO_LANE_LEF) $(ECO_LANE_GDS) $(foreach corner,$(CORNERS),$(call eco_lane_lib,
 endif
 endif
 
-.PHONY: eco eco-source eco-synth eco-plan eco-spares eco-stage eco-layout-report eco-views eco-gds eco-report eco-equiv \
+.PHONY: eco eco-source eco-synth eco-plan eco-spares eco-base-arrivals eco-stage eco-layout-report eco-views eco-gds eco-report eco-equiv \
         eco-routed-report eco-scan-shift
 
 # ------------------------------------------------------------------------------
@@ -155,6 +155,11 @@ ECO_BASE_TIMING     := $(ECO_BUILD)/base_timing.txt
 # ECO_FAR_RADIUS, since the four free-clock spare flops nearest the packet
 # interface lie 20 to 540 um from it and the others run on clock gates.
 ECO_RADIUS     ?= 290
+
+# Starts of the timed assignment from seeds in turn, the best of which
+# stands; they run side by side on THREADS processes and give the same
+# result at any count of them.
+ECO_STARTS ?= 8
 ECO_FAR_RADIUS ?= 560
 
 # Cone as a module, with the cells that its synthesis keeps out, and a flat
@@ -182,12 +187,29 @@ $(ECO_BASE_TIMING): $(ECO_TIMING_REQUESTS) eco/base_timing.tcl flow/common/load.
 	    $(call run_pnr,eco/base_timing.tcl,$(FINAL_DB),$@,$(ECO_LOGS)/base_timing.log)
 
 # Constraints from the base's times, scaled by ECO_CONE_SCALE
-ECO_CONE_SCALE     ?= 0.25
+ECO_CONE_SCALE     ?= 0.15
 ECO_CONE_TIMED_SDC := $(ECO_BUILD)/patch_cone_timed.sdc
 
 $(ECO_CONE_TIMED_SDC): $(ECO_CONE_MAP) $(ECO_BASE_TIMING)
 	python3 eco/spare_plan.py constraints --map $(ECO_CONE_MAP) --timing $(ECO_BASE_TIMING) --sdc $@ \
 	    --scale $(ECO_CONE_SCALE)
+
+# The record's arrival times of the base nets that the overrun logic may read
+# (event count, handled number, IRQ_CLEAR number and decode, packet event,
+# step end, irq_q and the STATUS bit 14 data net), from the signed-off
+# layout's sign-off parasitics.
+ECO_ARRIVALS_REQUESTS := eco/overrun_arrivals.req
+ECO_ARRIVALS          := $(ECO_REPORTS)/base_arrivals.txt
+ECO_SIGNOFF_SPEF       = build/signoff/$(LEVEL)/parasitics/$(1).spef
+
+$(ECO_ARRIVALS): $(ECO_ARRIVALS_REQUESTS) eco/base_timing.tcl $(FINAL_DB) $(call ECO_SIGNOFF_SPEF,ss_100C_1v60)
+	@mkdir -p $(ECO_REPORTS) $(ECO_LOGS)
+	@REQUESTS=$(ECO_ARRIVALS_REQUESTS) SPEF_SS=$(call ECO_SIGNOFF_SPEF,ss_100C_1v60) \
+	    SPEF_FF=$(call ECO_SIGNOFF_SPEF,ff_n40C_1v95) MODE=func SDC_FILES="$(call mode_sdc,func)" $(ECO_VIEW_ENV) \
+	    $(call run_pnr,eco/base_timing.tcl,$(FINAL_DB),$@,$(ECO_LOGS)/base_arrivals.log)
+	@cat $@
+
+eco-base-arrivals: $(ECO_ARRIVALS)
 
 # Cone on the spare kinds. Where it needs more cells of a kind than the base
 # has free, the fit writes some of them out in other free kinds.
@@ -203,7 +225,8 @@ ECO_EXCLUDED := $(ECO_BUILD)/patch_excluded.txt
 ECO_ASSIGN    = python3 eco/spare_plan.py assign --mapped $(ECO_MAPPED) --map $(ECO_CONE_MAP) --def $(FINAL_DEF) \
                 $(foreach lef,$(ECO_LEFS),--lef $(lef)) --liberty $(SLOW_LIB) --edits $(ECO_EDITS) \
                 --binding $(ECO_BINDING) --exclude $(ECO_EXCLUDED) --report $(ECO_REPORTS)/eco_spares.rpt \
-                --timing $(ECO_BASE_TIMING) --radius $(ECO_RADIUS) --flop-radius $(ECO_FAR_RADIUS)
+                --timing $(ECO_BASE_TIMING) --radius $(ECO_RADIUS) --flop-radius $(ECO_FAR_RADIUS) \
+                --starts $(ECO_STARTS) --threads $(THREADS)
 
 $(ECO_EDITS) $(ECO_BINDING) &: $(ECO_MAPPED) $(ECO_CONE_MAP) $(ECO_BASE_TIMING)
 	@rm -f $(ECO_EXCLUDED)
