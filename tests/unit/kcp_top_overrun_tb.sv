@@ -15,6 +15,7 @@ module kcp_top_overrun_tb;
   localparam logic [3:0] REG_WRITE   = 4'h1;
   localparam logic [3:0] TILE_LOAD   = 4'h2;
   localparam logic [3:0] STEP_START  = 4'h3;
+  localparam logic [3:0] READBACK    = 4'h4;
   localparam logic [3:0] STATUS      = 4'h5;
   localparam logic [3:0] IRQ_CLEAR   = 4'h6;
 
@@ -24,6 +25,11 @@ module kcp_top_overrun_tb;
   localparam int MAT_H = 2;
   localparam int MAT_R = 3;
   localparam int MAT_P = 4;
+
+  // P tile of the READBACK checks, which a one-state step neither reads
+  // nor writes
+  localparam int READBACK_ROW    = 1;
+  localparam int READBACK_COLUMN = 2;
 
   // error flags
   localparam logic [6:0] FLAG_PIVOT   = 7'h01;
@@ -134,6 +140,7 @@ module kcp_top_overrun_tb;
   // stream and irq monitor
   longint      s_last_edge   = 0;
   longint      status_edge   = 0;
+  logic [31:0] status_words [$];
   logic        irq_seen      = 1'b0;
   longint      irq_edges [$];
   logic        irq_levels [$];
@@ -278,6 +285,7 @@ module kcp_top_overrun_tb;
         send_at(request, 1'b1, target, "STATUS header");
       status_edge = s_last_edge;
       get_response(request, 3, response);
+      status_words = response;
       status = response.size() == 3
              ? {response[1][31:24], response[1][23:16], response[1][15], response[1][14:8],
                 response[1][2:0], response[2][15:0]}
@@ -1062,6 +1070,110 @@ module kcp_top_overrun_tb;
       check_status("step loaded again after the reset");
     endtask
 
+    // -------------------------------------------------------------------------
+    // READBACK and STATUS words beside the flag
+    // -------------------------------------------------------------------------
+
+    // Bit 14 is set in half of the elements, alternating along each row and
+    // column. The other bits differ between elements, so a word read from
+    // the wrong element shows too.
+    static function logic [31:0] readback_element(input int k);
+      return 32'h41000000 | (32'(k) * 32'h00010101) | (32'(k[0] ^ k[2]) << 14);
+    endfunction
+
+    static function logic [31:0] tile_header(input logic [3:0] packet, input int matrix, input int row,
+                                             input int column);
+      return {packet, 1'b0, 3'(matrix), 13'h0, 3'(row), 5'h0, 3'(column)};
+    endfunction
+
+    static task load_readback_tile();
+      send_word(tile_header(TILE_LOAD, MAT_P, READBACK_ROW, READBACK_COLUMN), 1'b0);
+      for (int k = 0; k < 16; k++)
+        send_word(readback_element(k), k == 15);
+    endtask
+
+    // Every word of the response against the loaded tile, bit 14 on its own
+    static task check_readback(input string what);
+      logic [31:0] request;
+      logic [31:0] response [$];
+      logic [31:0] loaded;
+      logic [31:0] mask;
+      int set;
+      int wrong;
+
+      request = tile_header(READBACK, MAT_P, READBACK_ROW, READBACK_COLUMN);
+      send_single(request);
+      get_response(request, 17, response);
+      if (response.size() != 17)
+        return;
+
+      mask = ~32'h00004000;
+      if (response[0][14] !== request[14])
+        fail($sformatf("%s: READBACK header bit 14 is %b, sent %b (header %08h)", what, response[0][14],
+                       request[14], response[0]));
+      set = 0;
+      wrong = 0;
+      for (int k = 0; k < 16; k++) begin
+        loaded = readback_element(k);
+        set += int'(loaded[14]);
+        wrong += int'(response[k + 1] !== loaded);
+        if (response[k + 1][14] !== loaded[14])
+          fail($sformatf("%s: READBACK word %0d bit 14 is %b, loaded %b (read %08h, loaded %08h, OVERRUN %0d)",
+                         what, k, response[k + 1][14], loaded[14], response[k + 1], loaded, exp_flags[6]));
+        if ((response[k + 1] & mask) !== (loaded & mask))
+          fail($sformatf("%s: READBACK word %0d reads %08h, loaded %08h", what, k, response[k + 1], loaded));
+      end
+      $display("READBACK of P tile (%0d, %0d) %s: %0d of 16 elements as loaded, %0d with bit 14 set, OVERRUN %0d",
+               READBACK_ROW, READBACK_COLUMN, what, 16 - wrong, set, exp_flags[6]);
+    endtask
+
+    // The bits of the last STATUS that compare_status does not read. The
+    // cycle count stays below 16,384, so bit 14 of the cycle word must read
+    // 0 whatever the flag; a cycle word that lost its own bit 14 would not
+    // show here.
+    static function void check_status_words(input int length, input string what);
+      logic [15:0] cycles;
+
+      if (status_words.size() != 3)
+        return;
+      cycles = 16'(length);
+      if (status_words[1][7:3] !== 5'b00000)
+        fail($sformatf("%s: status word bits [7:3] read %b", what, status_words[1][7:3]));
+      if (status_words[2][14] !== cycles[14])
+        fail($sformatf("%s: STATUS cycle word bit 14 is %b, the last step took %0d cycles (cycle word %08h, OVERRUN %0d)",
+                       what, status_words[2][14], length, status_words[2], exp_flags[6]));
+      if (status_words[2][31:16] !== 16'h0000)
+        fail($sformatf("%s: STATUS cycle word bits [31:16] read %04h", what, status_words[2][31:16]));
+      if (status_words[2][15:0] !== cycles)
+        fail($sformatf("%s: STATUS cycle word %0d, expected %0d", what, status_words[2][15:0], cycles));
+    endfunction
+
+    // A READBACK after a STATUS that reported OVERRUN, with the flag in the
+    // status snapshot, and again once an ERROR write of 0x40 has cleared
+    // it. The tile's words with bit 14 clear show a flag that reaches the
+    // data, and those with it set a flag that replaces the data's own bit.
+    // length is the cycle count of the last step.
+    static task readback_with_overrun(input int length);
+      phase = "READBACK and STATUS words with OVERRUN set";
+      load_readback_tile();
+      irq_clear(exp_count + 1);
+      class_error(1);
+      exp_flags |= FLAG_OVERRUN;
+      check_status("OVERRUN set before the READBACK");
+      check_status_words(length, "OVERRUN set before the READBACK");
+      check_readback("after a STATUS with OVERRUN");
+      check_status("STATUS after the READBACK");
+      check_status_words(length, "STATUS after the READBACK");
+
+      phase = "READBACK and STATUS words after an ERROR write of 0x40";
+      error_write(32'h00000040);
+      check_status("OVERRUN cleared by an ERROR write of 0x40");
+      check_status_words(length, "OVERRUN cleared by an ERROR write of 0x40");
+      check_readback("after a STATUS with OVERRUN cleared");
+      error_write({25'h0, ALL_FLAGS});
+      clear_irq();
+    endtask
+
     static task test_meetings();
       bit late [5];
       logic [6:0] flags [4];
@@ -1115,6 +1227,9 @@ module kcp_top_overrun_tb;
         if (offset > first_late && !late[offset + 2])
           fail($sformatf("STATUS %0d edges from the step end saw the registers before it, after a STATUS that saw them after",
                          offset));
+
+      // the last step is the pivot step of the final offset
+      readback_with_overrun(pivot_cycles);
 
       reset_at_end(1'b0);
       reset_at_end(1'b1);

@@ -33,7 +33,7 @@ for run in $(OVERRUN_RUNS); do \
     if tools/sim_run.sh $(OVERRUN_TOP) $(1)/sources.f $(OVERRUN_DIR)/libraries.f $$log +test=$$run \
        && grep -q '^BENCH PASS$$' $$log && ! grep -q 'BENCH FAIL' $$log; then verdict=pass; else verdict=fail; fi; \
     seconds=$$($(call overrun_seconds,$$start)); \
-    grep -E "^(step|two events|IRQ_CLEAR|ERROR payload|ERROR write|STATUS|reserved|reset|$$run:)" $$log || true; \
+    grep -E "^(step|two events|IRQ_CLEAR|ERROR payload|ERROR write|STATUS|READBACK|reserved|reset|$$run:)" $$log || true; \
     if [ $(2) = pass ] && [ $$verdict = pass ]; then \
         echo "PASS overrun bench $$run on $(3), $$seconds s"; \
     elif [ $(2) = pass ]; then \
