@@ -157,8 +157,8 @@ ECO_BASE_TIMING     := $(ECO_BUILD)/base_timing.txt
 ECO_RADIUS     ?= 290
 
 # Starts of the timed assignment from seeds in turn, the best of which
-# stands; they run side by side on THREADS processes and give the same
-# result at any count of them.
+# stands. They run side by side, a process each, and give the same result
+# at any count of processes.
 ECO_STARTS ?= 8
 ECO_FAR_RADIUS ?= 560
 
@@ -226,7 +226,7 @@ ECO_ASSIGN    = python3 eco/spare_plan.py assign --mapped $(ECO_MAPPED) --map $(
                 $(foreach lef,$(ECO_LEFS),--lef $(lef)) --liberty $(SLOW_LIB) --edits $(ECO_EDITS) \
                 --binding $(ECO_BINDING) --exclude $(ECO_EXCLUDED) --report $(ECO_REPORTS)/eco_spares.rpt \
                 --timing $(ECO_BASE_TIMING) --radius $(ECO_RADIUS) --flop-radius $(ECO_FAR_RADIUS) \
-                --starts $(ECO_STARTS) --threads $(THREADS)
+                --starts $(ECO_STARTS) --threads $(ECO_STARTS)
 
 $(ECO_EDITS) $(ECO_BINDING) &: $(ECO_MAPPED) $(ECO_CONE_MAP) $(ECO_BASE_TIMING)
 	@rm -f $(ECO_EXCLUDED)
@@ -240,41 +240,57 @@ $(ECO_STAMPS)/eco.stamp: $(ECO_EDITS) $(FINAL_DB) $(KIT_VIEWS) $(ECO_LEVEL_INPUT
 
 # Where the router finds no way into pins of some spares, those spares are
 # left out and the assignment and routing run again, three times at most.
+# Where the final route keeps violations at the pins of taken spares, those
+# spares are left out in the same way, in up to two more rounds.
+ECO_NEAR = python3 eco/spare_plan.py near --def $(FINAL_DEF) $(foreach lef,$(ECO_LEFS),--lef $(lef)) \
+           --binding $(ECO_BINDING) --drc $(ECO_REPORTS)/eco_final_route_drc.rpt
+
 $(ECO_FINAL_DB): $(ECO_STAMPS)/eco.stamp
 	@mkdir -p $(ECO_REPORTS) $(ECO_LOGS) $(dir $(ECO_SCRATCH))
 	@echo "ECO of $(LEVEL)"
 	@date +%s > $(ECO_LOGS)/6_eco.start
 	@rm -f $(ECO_SCRATCH).tap_skip
-	@for attempt in 1 2 3 4 5; do \
-	    rm -f $(ECO_SCRATCH).no_access; \
-	    python3 eco/splice_def.py trim --base $(FINAL_DEF) --edits $(ECO_EDITS) $(foreach lef,$(ECO_LEFS),--lef $(lef)) \
-	        --tech-lef $(ECO_TECH_LEF) --out $(ECO_TRIMMED) --whole $(ECO_SCRATCH).whole \
-	        --report $(ECO_REPORTS)/eco_stubs.rpt || exit 1; \
-	    if ECO_EDITS=$(ECO_EDITS) WHOLE_NETS=$(ECO_SCRATCH).whole SCRATCH=$(ECO_SCRATCH) \
-	            REPORT_DIR=$(ECO_REPORTS) $(ECO_VIEW_ENV) \
-	            $(call run_pnr,eco/spare_route.tcl,$(ECO_TRIMMED),none,$(ECO_LOGS)/6_1_route.log); then \
-	        break; \
-	    fi; \
-	    sed -n 's/.*No access point for \(spare_[a-z][0-9]*_[a-z0-9]*\)\/.*/\1/p' $(ECO_LOGS)/6_1_route.log | \
-	        sort -u > $(ECO_SCRATCH).unreached; \
-	    taps=$$(sed -n 's/.*No access point for PIN\/\(eco_tap_[0-9]*\)[^0-9].*/\1/p' $(ECO_LOGS)/6_1_route.log); \
-	    for tap in $$taps; do \
-	        sed -n "s/^spare_route: tap $$tap of \([^ ]*\) on \([0-9 ]*\) serves .*/\1 \2/p" $(ECO_LOGS)/6_1_route.log; \
-	    done >> $(ECO_SCRATCH).tap_skip; \
-	    [[ -e $(ECO_SCRATCH).no_access && ( -s $(ECO_SCRATCH).unreached || -n "$$taps" ) && $$attempt -lt 5 ]] || \
-	        { tail -n 3 $(ECO_LOGS)/6_1_route.log; exit 1; }; \
-	    if [[ -n "$$taps" ]]; then echo "no way into taps $$taps; their wire pieces are left out in the next try"; fi; \
-	    if [[ -s $(ECO_SCRATCH).unreached ]]; then \
-	        echo "no way into $$(wc -l < $(ECO_SCRATCH).unreached) spares; assignment again without them"; \
-	        cat $(ECO_SCRATCH).unreached >> $(ECO_EXCLUDED); \
-	        $(ECO_ASSIGN) || exit 1; \
-	    fi; \
+	@for round in 1 2 3; do \
+	    for attempt in 1 2 3 4 5; do \
+	        rm -f $(ECO_SCRATCH).no_access; \
+	        python3 eco/splice_def.py trim --base $(FINAL_DEF) --edits $(ECO_EDITS) $(foreach lef,$(ECO_LEFS),--lef $(lef)) \
+	            --tech-lef $(ECO_TECH_LEF) --out $(ECO_TRIMMED) --whole $(ECO_SCRATCH).whole \
+	            --report $(ECO_REPORTS)/eco_stubs.rpt || exit 1; \
+	        if ECO_EDITS=$(ECO_EDITS) WHOLE_NETS=$(ECO_SCRATCH).whole SCRATCH=$(ECO_SCRATCH) \
+	                REPORT_DIR=$(ECO_REPORTS) $(ECO_VIEW_ENV) \
+	                $(call run_pnr,eco/spare_route.tcl,$(ECO_TRIMMED),none,$(ECO_LOGS)/6_1_route.log); then \
+	            break; \
+	        fi; \
+	        sed -n 's/.*No access point for \(spare_[a-z][0-9]*_[a-z0-9]*\)\/.*/\1/p' $(ECO_LOGS)/6_1_route.log | \
+	            sort -u > $(ECO_SCRATCH).unreached; \
+	        taps=$$(sed -n 's/.*No access point for PIN\/\(eco_tap_[0-9]*\)[^0-9].*/\1/p' $(ECO_LOGS)/6_1_route.log); \
+	        for tap in $$taps; do \
+	            sed -n "s/^spare_route: tap $$tap of \([^ ]*\) on \([0-9 ]*\) serves .*/\1 \2/p" $(ECO_LOGS)/6_1_route.log; \
+	        done >> $(ECO_SCRATCH).tap_skip; \
+	        [[ -e $(ECO_SCRATCH).no_access && ( -s $(ECO_SCRATCH).unreached || -n "$$taps" ) && $$attempt -lt 5 ]] || \
+	            { tail -n 3 $(ECO_LOGS)/6_1_route.log; exit 1; }; \
+	        if [[ -n "$$taps" ]]; then echo "no way into taps $$taps; their wire pieces are left out in the next try"; fi; \
+	        if [[ -s $(ECO_SCRATCH).unreached ]]; then \
+	            echo "no way into $$(wc -l < $(ECO_SCRATCH).unreached) spares; assignment again without them"; \
+	            cat $(ECO_SCRATCH).unreached >> $(ECO_EXCLUDED); \
+	            $(ECO_ASSIGN) || exit 1; \
+	        fi; \
+	    done; \
+	    python3 eco/splice_def.py splice --base $(FINAL_DEF) --trimmed $(ECO_TRIMMED) --routed $(ECO_SCRATCH).def \
+	        --nets $(ECO_SCRATCH).nets --notes $(ECO_SCRATCH).notes --tech-lef $(ECO_TECH_LEF) --out $(ECO_SPLICED) \
+	        --report $(ECO_REPORTS)/eco_nets.rpt || exit 1; \
+	    REPORT_DIR=$(ECO_REPORTS) $(ECO_VIEW_ENV) \
+	        $(call run_pnr,eco/spare_final.tcl,$(ECO_SPLICED),$@,$(ECO_LOGS)/6_2_final.log) || exit 1; \
+	    violations=$$(awk '/^router violations/ { print $$3 }' $(ECO_REPORTS)/eco_route_check.rpt); \
+	    [[ -n "$$violations" ]] || { echo "no router violation count in the route check"; exit 1; }; \
+	    [[ $$violations -gt 0 && $$round -lt 3 ]] || break; \
+	    $(ECO_NEAR) > $(ECO_SCRATCH).near || exit 1; \
+	    [[ -s $(ECO_SCRATCH).near ]] || break; \
+	    echo "$$violations router violations at $$(wc -l < $(ECO_SCRATCH).near) taken spares; assignment again without them"; \
+	    cat $(ECO_SCRATCH).near >> $(ECO_EXCLUDED); \
+	    rm -f $(ECO_SCRATCH).tap_skip; \
+	    $(ECO_ASSIGN) || exit 1; \
 	done
-	python3 eco/splice_def.py splice --base $(FINAL_DEF) --trimmed $(ECO_TRIMMED) --routed $(ECO_SCRATCH).def \
-	    --nets $(ECO_SCRATCH).nets --notes $(ECO_SCRATCH).notes --tech-lef $(ECO_TECH_LEF) --out $(ECO_SPLICED) \
-	    --report $(ECO_REPORTS)/eco_nets.rpt
-	REPORT_DIR=$(ECO_REPORTS) $(ECO_VIEW_ENV) \
-	    $(call run_pnr,eco/spare_final.tcl,$(ECO_SPLICED),$@,$(ECO_LOGS)/6_2_final.log)
 	@echo "$$(( $$(date +%s) - $$(cat $(ECO_LOGS)/6_eco.start) )) s" > $(ECO_LOGS)/6_eco.time
 	@cat $(ECO_REPORTS)/eco_route_check.rpt
 	@touch $@

@@ -115,13 +115,23 @@ class Arc:
         self.related = group.attrs.get("related_pin", "")
         self.kind = group.attrs.get("timing_type", "combinational")
         self.tables = tables
+        self.memo = {}
 
+    # Lookups at slews rounded to 1 ps and loads to 0.1 fF, kept for reuse,
+    # since the assignment times the same nets over and over.
     def delay(self, slew, load):
-        return max(self.tables[name](slew, load) for name in ("cell_rise", "cell_fall") if name in self.tables)
+        key = ("delay", round(slew, 3), round(load, 4))
+        if key not in self.memo:
+            self.memo[key] = max(self.tables[name](key[1], key[2]) for name in ("cell_rise", "cell_fall")
+                                 if name in self.tables)
+        return self.memo[key]
 
     def slew(self, slew, load):
-        return max(self.tables[name](slew, load) for name in ("rise_transition", "fall_transition")
-                   if name in self.tables)
+        key = ("slew", round(slew, 3), round(load, 4))
+        if key not in self.memo:
+            self.memo[key] = max(self.tables[name](key[1], key[2]) for name in ("rise_transition", "fall_transition")
+                                 if name in self.tables)
+        return self.memo[key]
 
     def constraint(self, data_slew, clock_slew):
         return max(self.tables[name](data_slew, clock_slew) for name in ("rise_constraint", "fall_constraint")
