@@ -7,7 +7,8 @@
 Draws the die from a routed DEF: placed logic cells as grey dots, blocks and
 banks as outlines, the cells of full spare clusters in red and of small ones
 in blue, and spares that a fix has taken (an input off its cluster's tie) in
-green, each as a 5 x 5 pixel mark."""
+green, each as a 5 x 5 pixel mark. A spare flop counts as taken when its D
+is off the tie, whatever its scan pins hold."""
 
 import argparse
 import re
@@ -84,7 +85,10 @@ def main():
             continue
         for inst, pin in pins:
             match = SPARE.match(inst)
-            if match and match.group(2) not in ("tie", "flop") and pin not in ("X", "Y"):
+            if not match or match.group(2) == "tie":
+                continue
+            # A flop's scan pins are never on the tie; its D is, until taken
+            if pin == "D" if match.group(2) == "flop" else pin not in ("X", "Y"):
                 used.add(inst)
 
     pixels = bytearray([255]) * (width * height * 3)
