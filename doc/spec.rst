@@ -992,65 +992,119 @@ Workload power of the spares                0.034 mW        0.303 mW
 12. Overrun flag ECO
 ====================
 
-Release 1.5 makes the OVERRUN flag of the interface specification, section
-5.1, as a metal-only ECO of the top by the method of section 10.3. The base
-top keeps release 1.4's logic and its RTL and scripts stay as they are, so
-that make rebuilds it from the committed sources. The change to the RTL is
-the patch ``eco/overrun.patch``, which make applies to a copy of the
-sources in ``build/eco/src``. The lane does not change.
+The OVERRUN flag of the interface specification, section 5.1, is made as a
+metal-only ECO of the top by the method of section 10.3, on the base top of
+release 1.5, whose RTL, constraints and scripts stay as they are. The change
+to the RTL is the patch ``eco/overrun.patch``, which make applies to a copy
+of the sources in ``build/eco/src``. The lane does not change. Release 1.5
+set the flag at the edge of its events, through the base's irq comparison;
+release 1.6 finds it one cycle later from registers alone (section 12.1).
 
 12.1 Logic
 ----------
 
-The patch adds two registers to the packet interface and keeps every other
+The patch adds four registers to the packet interface and keeps every other
 register's name and meaning. The following table lists them.
 
 =======================  ==========================================================
 Register                 Content
 =======================  ==========================================================
+count_low_q[1:0]         the event count's bits [1:0] before the last edge
 error_flags[6]           OVERRUN, set and cleared as the other flags
-status_snapshot[25]      OVERRUN as a STATUS header is decoded, shown in bit [14]
+status_snapshot[25]      error_flags[6] or the overrun found, as a STATUS header is
+                         decoded, shown in bit [14]
 =======================  ==========================================================
 
-The set term is written as (any event) AND (h equal to the new count) OR
-(two events) AND (h equal to c + 1), where h is the handled number after
-the cycle's IRQ_CLEAR and c the count before the edge. The first equality
-is the inverse of the D input of ``irq_q``, which the layout already
-carries. The cone planner copies 40 cells, and their synthesis onto the
-free spares gives 61 patch cells: 23 nand2, 12 xnor2, 9 nor2, 6 o21ai,
-5 a21oi and 4 inverters, with two spare flops on the free clock (run EM9).
+In the cycle after an edge, bit 0 of the count differs from its copy after
+one event, and bit 1 alone after two. OVERRUN is found when one or two
+events left the count equal to the handled number (``irq_q`` low), or two
+left it one above (the count equal to the handled number plus one). Every
+input of this logic is a register output, which arrives 0.9 to 1.2 ns after
+the clock at ss, where the packet event decode arrives 6.4 ns after it with
+0.48 ns to spare on the ``irq_q`` path (arrival table in the run record of
+the metal-only ECO, section 7). The copies have no reset, since the
+internal reset lasts two edges or more and holds the count at 0 over the
+second.
 
-12.2 Result
+12.2 Stage
+----------
+
+The stage of section 10.3 runs with the following additions for timing.
+
+- The base layout's arrival, slew, slack and load at ss of every net that the
+  cone may tap, the required time of each pin that it drives and the clock
+  arrival of every spare flop come from the final layout and its extracted
+  parasitics (``eco/base_timing.tcl``).
+- The cone is synthesized on constraints from those times, scaled by 0.15
+  for the wires that synthesis cannot see, with new registers' outputs
+  counted 3.0 ns after the clock.
+- A changed pin whose new logic is its old net ANDed or ORed with a term of
+  a few inputs keeps the old net and takes the term behind it, proved by
+  the solver on the base's logic: STATUS bit 14's data net ``_01639_`` keeps
+  its one gate to ``_20603_``.
+- The mapping is fitted to the spares within 290 um of the patch's pins.
+  New registers take the free-clock spare flops, of which only
+  ``spare_s009_flop`` lies within 430 um; the others stand 430 to 540 um away.
+- The assignment estimates setup at ss, slew and load from the kit's
+  tables, with 0.25 fF a micron of route, and places each cell by forces,
+  then annealing, then moves and swaps, from eight seeds side by side, of
+  which the best stands. Nets over 150 um, or over their slew or load,
+  get a buf_4, or a pair of inverters where a new register drives them or
+  no buf_4 is left.
+- Where the final route keeps violations at taken spares, those spares are
+  left out and the assignment and route run again, twice at most.
+
+12.3 Result
 -----------
 
 The following table gives the stage's result on the base of release 1.5 in
-the release call (run TE2) against the limits of section 10.3.
+the release call of release 1.6 (run TE3) against the limits of section
+10.3. Slack through the patch is the flow's, on its extraction of the ECO
+layout; the whole top's is sign-off's.
 
 =================================  ===============================================
-Item                               Run TE2
+Item                               Run TE3
 =================================  ===============================================
 Cells added, removed, resized,     0, fill, taps and ties included
 moved
-Nets rerouted                      114 with new pins, 589 moved aside on met1 to
+Spares taken                       92 in 13 clusters: 22 nand2, 12 buf_4, 11
+                                   inv_2, 10 nor2, 10 o21ai, 9 inv_4, 9 xnor2, 5
+                                   a21oi and 4 flops, 16 of them repeaters; and
+                                   3 spare diodes for antennas
+Nets rerouted                      132 with new pins, 687 moved aside on met1 to
                                    met3
-met4, via4 and met5                met4 changed at three via3 positions (nets
-                                   _01576_, _01639_ and eco_029); via4 and met5
-                                   unchanged
-Router violations                  1, a met1 short between u_packet.event_count[2]
-                                   and the patch net eco_029 at a spare of
-                                   cluster s010, which LVS also finds
-Setup at ss through the patch      −5.877 ns (spare_s009_flop, which holds
-                                   error_flags[6])
-Hold at ff through the patch       +0.388 ns
-Equivalence                        proved against the patched synthesis
-Overrun bench on the ECO netlist   passes both runs at gate level
+met4, via4 and met5                met4 changed at two via3 positions (nets
+                                   _01576_ and _01639_); via4 and met5 unchanged
+Router violations                  0; 3 nets over their antenna ratio
+Setup at ss                        +0.269 ns through the patch; +0.206 ns for the
+                                   whole top
+Hold at ff                         +0.584 ns through the patch; +0.066 ns for the
+                                   whole top
+Slew and load at ss                4 pins over the slew limit (worst
+                                   spare_s003_xnor2/Y, 2.658 ns) and 2 outputs
+                                   over their load limit (worst 76.96 fF against
+                                   40.29 fF)
+Equivalence                        proved against the patched synthesis and the
+                                   patched RTL
+Overrun bench on the ECO netlist   passes both runs at gate level, and fails on
+                                   the base netlist
 =================================  ===============================================
 
-The setup miss has two causes. The reused comparison already arrives 6.6 ns
-after the clock edge, and the patch then crosses the twelve full clusters,
-since the change takes all twelve xnor2 that the base holds there, on wires
-of 0.07 to 0.12 pF driven by cells of drive 1. The ECO top therefore does
-not sign off (SIGNOFF OPEN, with its misses in ``signoff/pending``), and it
-stays listed with this run as its best and these causes (runs EM1 to EM9,
-TE1 and TE2 in the run records of the metal-only ECO and of release 1.5).
+Timing now meets at both corners. The ECO top still does not sign off
+(SIGNOFF OPEN, with its misses in ``signoff/pending``) on three items:
+
+- Antenna: the wire of 552 um to the free-clock flop of cluster g001 breaks
+  the met2 ratio at its D pin (1,576 against 400), since that cluster holds
+  no diode; the patch net to the buf_4 of cluster s000 and one base net that
+  the router moved aside exceed the met3 ratio by 5% and 6%, each with a
+  diode.
+- Slew and load: two xnor2 of drive 1 (clusters s003 and s010) drive routed
+  wires of 317 and 184 um to their loads in clusters s001 and s011 with no
+  repeater (77 and 50 fF), and all 12 buf_4 within reach are taken.
+- met4: the tap on ``_01576_`` takes met4 after two routes on met1 to met3
+  left violations, and ``_01639_``, whose signed-off wire used met4, is
+  routed again whole on met1 to met3.
+
+It stays listed with this run as its best and these causes (runs EM10 to
+EM15 and TE3 in the run records of the metal-only ECO and of release 1.6).
 No cell is added to the layout while it is called metal-only.
