@@ -123,3 +123,107 @@ more.
   now holds the first two calls to 60 s each.
 - The whole stage was not run on a base built from a clean checkout, and the
   sign-off command's frozen and equiv checks ran on EM3 only.
+
+6. Runs EM10 to EM15: the patch for the base's timing
+======================================================
+
+Release 1.6 makes the flag again on the unchanged base of release 1.5
+(runs L20 and T21), with logic and an assignment built for the base's
+timing. Each run below is a full ECO stage on that base in the main build,
+timed on the flow's extraction of the ECO layout.
+
+6.1 Arrival times
+-----------------
+
+The following table gives the arrival at ss of the base nets that the
+overrun logic may read, from the signed-off top's final layout and its
+sign-off parasitics (``make LEVEL=kcp_top eco-base-arrivals``). The
+registers' clock pins are at 5.88 to 5.90 ns and the capture edge about
+15.3 ns.
+
+=====================================  =================  ============  ==========
+Net                                    Driver             Arrival (ns)  Slack (ns)
+=====================================  =================  ============  ==========
+event_count[7:0] (register outputs)    sdfxtp_1 and _2    6.77 to 7.10  5.6 to 7.3
+handled[7:0] (register outputs)        sdfxtp_1 and _2    6.75 to 7.05  5.3 to 6.7
+head_data[7:0] (input queue entry 0)   sdfxtp_1 and _2    6.79 to 7.28  1.6 to 4.8
+irq_q (net94)                          sdfxtp_1           6.88          1.24
+IRQ_CLEAR decode (_02295_)             and2_1             9.75          2.33
+IRQ_CLEAR decode, inverse (_02296_)    inv_4, fan-out 15  10.02         2.33
+packet event sum (net11047, net11048)  nand2_2, inv_1     12.44, 12.41  0.48, 0.62
+step_end (u_sequencer.step_end)        sdfxtp_1           6.99          2.53
+STATUS bit 14 data (_01639_)           a2bb2oi_1          11.08         2.40
+irq_q D                                pin                14.23         0.48
+=====================================  =================  ============  ==========
+
+The packet event is late and lies on the irq comparison, whose D has 0.48 ns
+to spare, so the patch reads no such net. Its inputs are register outputs,
+a reset copy, the ERROR-write and STATUS decodes and the old STATUS bit 14
+data net.
+
+6.2 Trials
+----------
+
+The following table gives each trial with the change that led to it. Cells
+counts the patch's spares, flops and repeaters included; slack is the worst
+through the patch, routed and extracted, at ss (setup) and ff (hold).
+
+====  ========================================================================================  =====  ==============  ==============  ======
+Run   Change                                                                                    Cells  Setup (ns)      Hold (ns)       Router
+====  ========================================================================================  =====  ==============  ==============  ======
+EM10  registers of the last cycle's events; spares from the whole top                           64     −5.14 (placed)  +0.34 (placed)  2
+EM11  the count's two low bits copied; spares within 290 um; timed assignment, buf_4 repeaters  79     −2.364          +0.504          2
+EM12  timed cone constraints, balanced goal; branch loads summed; annealing                     79     −2.394          +0.643          2
+EM13  bit 14 gated after its old net; buffered copy data; start by forces; eight starts         80     −0.793          +0.608          2
+EM14  inverter pairs beside distant flops; worst endpoint weighted                              88     +0.519          +0.572          2
+EM15  tapped registers' loads against their limits; spares at violations left out               92     +0.269          +0.584          0
+====  ========================================================================================  =====  ==============  ==============  ======
+
+EM10 took its spare flops from the whole top, as far as 900 um away, and
+tapped the packet event's inv_1 (0.62 ns of slack). Taking the event count
+from registers (EM11) and the spares within 290 um of the patch cut the
+miss to 2.4 ns. The worst paths of EM11 and EM12 began at the tapped
+registers, which drove 0.10 to 0.33 pF once the patch hung on them (1.7 and
+4.1 ns), and crossed six clusters on drive-1 cells at 0.7 to 1.4 ns a hop.
+Gating the bit 14 data net after its old driver (EM13) took that endpoint
+from −0.90 to +0.56 ns, and the copies' buffered data and the starts by
+forces took the worst to −0.79 ns. In EM13 the distant copy flop's output
+drove 382 um to the nearest buf_4 (1.74 ns); an inverter beside it (EM14)
+and the weight on the worst endpoint met setup. EM14 kept one met1 short and
+one spacing violation at the pins of cluster s010, where the event count's
+registers crowd the spares, and its sign-off (run TE3a) failed antenna and
+drc and left the electrical limits open; EM15 left those two spares out
+in a second round, which routed clean. The release call rebuilt EM15's
+layout byte for byte as its ECO top and signed it off (run TE3, SIGNOFF
+OPEN on antenna, electrical and frozen; run record of release 1.6).
+
+6.3 What limits the patch
+-------------------------
+
+Only one free-clock spare flop, ``spare_s009_flop``, lies within 430 um of
+the packet interface; the others near it run on clock gates of the Cholesky
+registers and the input queue. The other three registers therefore stand
+432 to 535 um away, in clusters of the south band's west end (s000) and of
+the gaps (g001, g002), and their wires are the patch's longest. The
+comparison of the count with the handled number plus one needs some 40
+cells, and the full clusters hold one xnor2 and three nand2 each, so its
+chains cross four to six clusters 133 to 320 um apart.
+
+TE3 shows what limits the patch now that timing meets:
+
+- Antenna: the copy flop of cluster g001 takes its D on 552 um of met2 and
+  met3 from the event count's buffer in cluster s011, and g001 holds no
+  diode, so the met2 ratio at the D pin reaches 1,576 against 400. The
+  other two nets carry a diode and are 5% and 6% over on met3.
+- Slew and load: the xnor2 of clusters s003 and s010 drive 317 and 184 um
+  to xnor2 inputs in clusters s001 and s011 with no repeater, since all
+  twelve buf_4 within reach serve other nets.
+- met4: the tap on ``_01576_`` left violations on met1 to met3 after two
+  routes and was then routed on met1 to met4, and ``_01639_``, whose
+  signed-off wire used met4, is routed again whole on met1 to met3 to reach
+  the gate that now follows it.
+
+A further try could give the two xnor2 nets inverter pairs from the 10
+inv_2 and 3 inv_4 still free within reach, take the copy flop in a cluster
+with a diode or split its wire on met3, and keep ``_01576_``'s tap on met1
+to met3. None of these was tried in this release.

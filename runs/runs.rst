@@ -164,6 +164,19 @@ TE2    top ECO   6be1581  sign-off      -5.877    -7.69       +0.068    n/a     
 C15c   both      6be1581  test command  n/a       n/a         n/a       n/a       n/a         38 of 38 items, 25.1 min    kcp_release_1_5.rst (pass)
 HV6    kcp_top   6be1581  hand-off      n/a       n/a         n/a       n/a       n/a         set release, 618 MB         kcp_release_1_5.rst (87 of 87 agree)
 HV7    top ECO   6be1581  hand-off      n/a       n/a         n/a       n/a       n/a         set eco                     kcp_release_1_5.rst (stopped, slack)
+EM10   top ECO   982f73f  ECO trial     -5.14     n/a         +0.34     n/a       2           64 spares, placed           kcp_eco_metal.rst (not landed)
+EM11   top ECO   8001f67  ECO trial     -2.364    n/a         +0.504    n/a       2           79 spares, 0 cells changed  kcp_eco_metal.rst (not landed)
+EM12   top ECO   8001f67  ECO trial     -2.394    n/a         +0.643    n/a       2           79 spares, 0 cells changed  kcp_eco_metal.rst (not landed)
+EM13   top ECO   008b085  ECO trial     -0.793    n/a         +0.608    n/a       2           80 spares, 0 cells changed  kcp_eco_metal.rst (not landed)
+EM14   top ECO   36fb373  ECO trial     +0.519    0           +0.572    n/a       2           88 spares, 0 cells changed  kcp_eco_metal.rst (not landed)
+TE3a   top ECO   36fb373  sign-off      +0.207    0           +0.068    n/a       1           EM14's layout               kcp_eco_metal.rst (FAIL)
+EM15   top ECO   36fb373  ECO trial     +0.269    0           +0.584    n/a       0           92 spares, 0 cells changed  kcp_eco_metal.rst (TE3's layout)
+C16a   both      36fb373  test command  n/a       n/a         n/a       n/a       n/a         38 of 38 items, 39 min      kcp_release_1_6.rst (pass, shared)
+MP7    both      36fb373  mutant proof  n/a       n/a         n/a       n/a       n/a         0 failed, 41 min            kcp_release_1_6.rst (pass)
+L21    kcp_lane  36fb373  sign-off      +1.269    0           +0.064    0         0           release call                kcp_release_1_6.rst (PASS)
+T22    kcp_top   36fb373  sign-off      +0.212    0           +0.069    n/a       0           release call                kcp_release_1_6.rst (PASS)
+TE3    top ECO   36fb373  sign-off      +0.206    0           +0.066    n/a       0           release call, 92 spares     kcp_release_1_6.rst (OPEN)
+C16b   both      36fb373  test command  n/a       n/a         n/a       n/a       n/a         38 of 38 items, 42 min      kcp_release_1_6.rst (pass, alone)
 =====  ========  =======  ============  ========  ==========  ========  ========  ==========  ==========================  ====================================
 
 Hold is the worst hold slack at ff_n40C_1v95, placed or from sign-off. For
@@ -286,3 +299,15 @@ top with a trial grid of spare clusters, EM3 to EM7 on the first top of the
 spare design and EM8 on its trial T17f. WNS is the worst setup slack through the patch at ss (EM2 and
 EM3 at placement, the others routed and extracted by the flow), hold the
 same at ff, and DRC the router's violations after the stage.
+
+EM10 to EM15 are trials of the stage for release 1.6 on the base of
+release 1.5 in the main build, in working trees whose scripts the commit
+named landed (EM15 is 36fb373 as committed); their WNS and hold are the
+worst through the patch, routed and extracted by the flow (EM10 placed),
+and DRC the router's violations. TE3a is the whole sign-off run of EM14's
+layout, with the kit deck's DRC count. L21, T22 and TE3 are the whole
+sign-off runs of ``make signoff`` from a clean checkout of the release
+commit of 1.6, which rebuilt both base levels byte for byte equal to
+release 1.5's and the ECO top on them, and MP7 and C16a ran beside that
+call in clean checkouts of their own. C16b is the test command in a clean
+checkout with nothing else running.
