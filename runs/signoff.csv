@@ -33,12 +33,12 @@ kcp_top_eco,core_area_um2,6.80974e+06
 kcp_top_eco,die_area_um2,6.92248e+06
 kcp_top_eco,excepted_endpoints,8
 kcp_top_eco,exceptions,4
-kcp_top_eco,hold_slack_ns,0.067811
+kcp_top_eco,hold_slack_ns,0.066174
 kcp_top_eco,max_delays_ns,5
-kcp_top_eco,own_cells_power_mw,42.9699
+kcp_top_eco,own_cells_power_mw,42.9807
 kcp_top_eco,period_ns,10
-kcp_top_eco,power_mw,198.431
-kcp_top_eco,setup_slack_ns,-5.87647
-kcp_top_eco,synth_cells,24741
-kcp_top_eco,timed_endpoints,28852
-kcp_top_eco,wire_length_um,4.60805e+06
+kcp_top_eco,power_mw,198.441
+kcp_top_eco,setup_slack_ns,0.206106
+kcp_top_eco,synth_cells,24802
+kcp_top_eco,timed_endpoints,28856
+kcp_top_eco,wire_length_um,4.61285e+06
