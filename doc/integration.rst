@@ -515,15 +515,17 @@ build, whose figures stand in the run record of the ECO (runs E7 and ET1).
 Both levels sign off in release 1.0 (runs L5 and T6), in release 1.1
 (runs L8 and T9), in release 1.2 (runs L9 and T10), in release 1.3 (runs
 L12 and T12, on the layouts of release 1.2), in release 1.4 (runs L15 and
-T15) and in the base of release 1.5 (runs L20 and T21). The pending list
-(``signoff/pending``) holds the misses of release 1.5's ECO top (run TE2,
-section 10 and the specification, section 12.2) and nothing of the base.
+T15) and in the base of releases 1.5 and 1.6 (runs L20 and T21, L21 and
+T22). The pending list
+(``signoff/pending``) holds the misses of release 1.6's ECO top (run TE3,
+section 10 and the specification, section 12.3) and nothing of the base,
+which release 1.6 keeps byte for byte (runs L21 and T22).
 The following table lists the other open items with their figures.
 
 ================================  ==========================================================  =====================
 Item                              Figure                                                      Source
 ================================  ==========================================================  =====================
-Workload power                    release 1.5 draws 17.77 mW a lane, 198.41 mW for the block  specification 8.4,
+Workload power                    the base draws 17.77 mW a lane, 198.41 mW for the block     specification 8.4,
                                   and 42.95 mW in the top's own cells, within the goals of    runs L20 and T21
                                   19.0, 205.0 and 45.0 mW
 Global route overflow             the router's total of tracks above the adjusted capacity    run record of the
@@ -585,26 +587,41 @@ model bit for bit.
 10. Overrun flag and spare cells
 ================================
 
-Release 1.5 has two tops. The base top keeps release 1.4's logic and holds
-the spare cells of the specification, section 11. The ECO top adds the
-OVERRUN flag to the base by metal alone (specification, sections 10.3 and
-12). Both have the ports, pins, outline and clock tree of the base. The
+Release 1.6 has two tops, as release 1.5 had. The base top keeps release
+1.4's logic and holds the spare cells of the specification, section 11; it
+is release 1.5's layout, byte for byte. The ECO top adds the OVERRUN flag
+to the base by metal alone (specification, sections 10.3 and 12), with
+release 1.6's logic, which finds the flag in the cycle after its events.
+Both have the ports, pins, outline and clock tree of the base. The
 following table gives what a host sees of the flag in each (interface
 specification, sections 2.4, 4 and 5.1).
 
 ======================================  =============================  ==============================
 Item                                    Base top                       ECO top
 ======================================  =============================  ==============================
-STATUS word bit [14]                    0                              OVERRUN
+STATUS word bit [14]                    0                              OVERRUN, or 1 where the flag
+                                                                       is found in the cycle in which
+                                                                       the header is decoded
 ERROR register (0x00), payload bit [6]  ignored                        a 1 clears OVERRUN
-OVERRUN set                             never                          when an event leaves 256 or
-                                                                       more events unhandled
+OVERRUN set                             never                          one edge after events that
+                                                                       leave 256 or more events
+                                                                       unhandled
 ``irq``, event count, flags 0 to 5      release 1.4                    release 1.4
 ======================================  =============================  ==============================
 
 A host that writes 0x7F to the ERROR register clears every flag of either
 top. A host that tests STATUS bit 14 sees 0 on the base top, so a driver
 written for the ECO top runs on the base without a false overrun.
+
+The set to integrate is the base of both levels (``make handoff``), which
+signs off. The ECO top of release 1.6 meets setup and hold but does not sign
+off: three antenna ratios, two outputs over the slew and load limits and
+met4 changes at two via3 positions stay open (run TE3; specification,
+section 12.3), and ``make handoff-eco`` stops at the check of the router's
+timer against that run, whose design setup WNS the output ``scan_out[10]``
+sets, though the set's figures from sign-off's timer agree on 87 of 87 rows
+(run HV8). It becomes the top to integrate, with the base lane, once it
+signs off.
 
 The spare cells stand in clusters on a grid, as the following maps show:
 the lane's 36 clusters (full ones red, small ones blue, 1 um a pixel) and
@@ -614,7 +631,9 @@ spare flop is clocked by the leaf of its nearest register, and its input is
 tied, so a fix that takes it may need a free-clock flop (the ECO stage
 picks only a flop whose clock matches the new register's). The full
 clusters of the top stand at the west end of the south band, over the
-packet interface; the ECO top's used spares are green in the third map.
+packet interface; the spares that release 1.6's ECO top takes, its four
+flops and three diodes included, are green in the third map (run TE3's
+layout).
 
 .. image:: ../runs/images/spares_kcp_lane.png
    :width: 360

@@ -6,13 +6,73 @@
 Azores-KCP release notes
 =========================
 
-Azores-KCP has had six releases, from 1.0, the frozen design and its ECO
-build, to 1.5. Each release is rebuilt from its commit with ``make
+Azores-KCP has had seven releases, from 1.0, the frozen design and its ECO
+build, to 1.6. Each release is rebuilt from its commit with ``make
 signoff``. The releases are given newest first, each with what it changed,
-the runs that signed it off and what stayed open, and section 7 gives their
+the runs that signed it off and what stayed open, and section 8 gives their
 figures against the targets.
 
-1. Release 1.5
+1. Release 1.6
+==============
+
+Release 1.6 is commit 36fb373. Its base is release 1.5's: the RTL,
+constraints, flow and settings of both levels are unchanged, and the
+release call rebuilt each level's DEF and GDS byte for byte equal to
+release 1.5's. It makes the OVERRUN flag of the interface specification,
+section 5.1, again as a metal-only ECO of the top on that base, with new
+logic and an assignment of spares driven by the base's timing. The base
+signs off at both levels; the ECO top meets timing but does not sign off.
+The release runs are given in the run record of release 1.6.
+
+Logic. The interface specification, section 5.1, now finds OVERRUN in the
+cycle after its events and sets it one edge later. The patch finds it from
+registers alone: a copy of the event count's two low bits gives one or two
+events of the cycle before, ``irq_q`` gives the count against the handled
+number, and the count is compared with the handled number plus one. Every
+input of the logic is a register output or a decode with 1.4 ns or more of
+slack at ss, where release 1.5's patch built on the base's irq comparison,
+6.6 ns after the clock (specification, section 12.1). Review rows R10-1 to
+R10-14 give the plan's review against section 5.1.
+
+Stage. The base's arrival, slew, slack and load at ss of every net that
+the patch may tap are read from the signed-off layout; the cone is
+synthesized on constraints made from them; STATUS bit 14 keeps its old data
+net and takes the new term behind it; the spares are assigned by estimated
+setup, slew and load, with buf_4 and inverter pairs as repeaters; and
+spares at routed violations are left out in a second round (specification,
+section 12.2; run record of the metal-only ECO, section 6).
+
+ECO result (run TE3): 92 spares in 13 clusters and 3 spare diodes, 0 cells
+added, removed, resized or moved, 0 router violations, setup +0.269 ns and
+hold +0.584 ns through the patch, +0.206 ns and +0.066 ns over the whole
+top, flat setup +0.140 ns and hold +0.046 ns over both levels. Equivalence
+and the overrun bench at gate level pass, and the bench fails on the base
+netlist. Three items stay open, and stand in ``signoff/pending``: three
+nets over their antenna ratio, among them the 552 um wire to the free-clock
+flop of cluster g001, which holds no diode; two xnor2 of drive 1 over the
+slew and load limits on wires of 184 and 317 um with no buf_4 left; and
+met4 changed at two via3 positions. After six trials (EM10 to EM15) the ECO
+top stays listed with TE3 as its best run; no cell is added while it is
+called metal-only.
+
+Base figures (sign-off runs L21 and T22 of the release call), equal to
+release 1.5's: setup lane +1.269, top +0.212 ns; hold lane +0.064, top
++0.069 ns; flat setup +0.057 and hold +0.049 ns; flat insertion 6.530 ns
+and skew 0.698 ns, with sign-off's top skew 0.830 ns; power 17.77 mW a lane,
+198.41 mW for the block and 42.95 mW in the top's own cells; mutants lane 29
+of 30 and 20 of 20, top 27 of 30 and 19 of 20. The base passes the
+release bars (runs L22 and T23), and ``make mutant-proofs`` passes (run
+MP7).
+
+Still open besides the ECO top's three items: the test command takes 42
+minutes with nothing else running (run C16b) against the 30 that this
+release asks, since the ECO stage's spare assignment runs twice; and ``make
+handoff-eco`` stops at the check of the router's timer, whose design setup
+WNS the output ``scan_out[10]`` sets, while the set's figures from
+sign-off's timer agree with TE3 on 87 of 87 rows (run HV8). The set to
+integrate stays the base's (``make handoff``).
+
+2. Release 1.5
 ==============
 
 Release 1.5 is commit 6be1581. It designs spare cells into the base of both
@@ -54,7 +114,7 @@ sign-off's top skew 0.830 ns against the 0.8 ns that release 1.5 holds it to; po
 mW a lane, 198.41 mW for the block and 42.95 mW in the top's own cells;
 mutants lane 29 of 30 and 20 of 20, top 27 of 30 and 19 of 20.
 
-2. Release 1.4
+3. Release 1.4
 ==============
 
 Release 1.4 is commit 2dc3da1. It lands the lane's area change that release
@@ -105,7 +165,7 @@ by 3% to 29% with the three sets of lane views, with no gcell edge short;
 survivor 19's assumption is checked by simulation in the extra benches, not
 proved.
 
-3. Release 1.3
+4. Release 1.3
 ==============
 
 Release 1.3 is commit 71766ed. It keeps the layouts of release 1.2: its RTL,
@@ -199,7 +259,7 @@ and 19 rest on two assumptions that were not proved; review rows R7-1, R7-3
 and R7-4 belong to the change that did not land. The test command passed 23
 items in 27.9 minutes in a clean clone of 1824d8f with nothing else running.
 
-4. Release 1.2
+5. Release 1.2
 ==============
 
 Release 1.2 is commit d33d3af. Later commits change documents and add the
@@ -269,7 +329,7 @@ its move and pin check and their bad inputs stay, for the next late change,
 and ``make check`` runs them on the unchanged sources, where the stage must
 move no cell.
 
-5. Release 1.1
+6. Release 1.1
 ==============
 
 Release 1.1 is commit 80ea2d8, and it is rebuilt from that commit with
@@ -281,7 +341,7 @@ document misstates the step end after a pivot error, which the integration
 notes give as the erratum of release 1.1 (section 9), with the practice that
 avoids its one effect at the ports.
 
-6. Release 1.0
+7. Release 1.0
 ==============
 
 Release 1.0 is the frozen design and its ECO build at commit 1a24c07, and it
@@ -290,7 +350,7 @@ signs off both builds (``SIGNOFF PASS`` in runs L5, T6, E7 and ET1). Its run
 records stay in ``runs/``, and the first column of the table of section 7
 gives its figures.
 
-7. Targets and results by release
+8. Targets and results by release
 =================================
 
 The following table gives each target of the requirements against the
