@@ -158,7 +158,7 @@ this document holds the history of the releases.
 Figures (sign-off runs L15 and T15 of the release call): setup lane
 +1.211, top +0.361 ns; hold lane +0.058, top +0.035 ns; power 17.66 mW a
 lane, 194.13 mW for the block and 39.12 mW in the top's own cells; mutants
-lane 29 of 30 and 20 of 20, top 27 of 30 and 19 of 20 (section 7).
+lane 29 of 30 and 20 of 20, top 27 of 30 and 19 of 20 (section 8).
 
 Open: the router's overflow total at global route is above release 1.2's
 by 3% to 29% with the three sets of lane views, with no gcell edge short;
@@ -336,7 +336,7 @@ Release 1.1 is commit 80ea2d8, and it is rebuilt from that commit with
 ``make signoff``, which gave ``SIGNOFF PASS`` in runs L8 and T9 (run record
 of release 1.1). Its RTL holds the diagonal floor and the clock gating and
 operand isolation of the specification (sections 8.3 and 8.4), and its
-second column in the tables of section 7 gives its figures. Its interface
+second column in the tables of section 8 gives its figures. Its interface
 document misstates the step end after a pivot error, which the integration
 notes give as the erratum of release 1.1 (section 9), with the practice that
 avoids its one effect at the ports.

@@ -1022,7 +1022,7 @@ left it one above (the count equal to the handled number plus one). Every
 input of this logic is a register output, which arrives 0.9 to 1.2 ns after
 the clock at ss, where the packet event decode arrives 6.4 ns after it with
 0.48 ns to spare on the ``irq_q`` path (arrival table in the run record of
-the metal-only ECO, section 7). The copies have no reset, since the
+the metal-only ECO, section 6.1). The copies have no reset, since the
 internal reset lasts two edges or more and holds the count at 0 over the
 second.
 
