@@ -240,6 +240,7 @@ expected, ending ``mutant proofs: 0 failed``.
 
 C16a ran ``.ci/run`` in a clean clone with an empty HOME beside the call
 and MP7, and C16b alone: both passed 38 of 38 items, in 39 and 42 minutes.
+C16c, alone at 93b6d86, which declares the release, passed 38 of 38 in 43.
 The release asks for 30. In C16b the base layout of both levels and its
 checks took 23 minutes (lane flow 104 s, top flow 1,042 s), the ECO stage
 with its routed timing 16 minutes (938 s) and the ECO's further checks 4.

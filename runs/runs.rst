@@ -180,6 +180,7 @@ C16b   both      36fb373  test command  n/a       n/a         n/a       n/a     
 L22    kcp_lane  36fb373  sign-off      +1.269    0           +0.064    0         0           --release, call's build     kcp_release_1_6.rst (PASS)
 T23    kcp_top   36fb373  sign-off      +0.212    0           +0.069    n/a       0           --release, call's build     kcp_release_1_6.rst (PASS)
 HV8    top ECO   36fb373  hand-off      n/a       n/a         n/a       n/a       n/a         set eco, 56 of 57 views     kcp_release_1_6.rst (stopped)
+C16c   both      93b6d86  test command  n/a       n/a         n/a       n/a       n/a         38 of 38 items, 43 min      kcp_release_1_6.rst (pass, alone)
 =====  ========  =======  ============  ========  ==========  ========  ========  ==========  ==========================  ====================================
 
 Hold is the worst hold slack at ff_n40C_1v95, placed or from sign-off. For
@@ -313,5 +314,6 @@ sign-off runs of ``make signoff`` from a clean checkout of the release
 commit of 1.6, which rebuilt both base levels byte for byte equal to
 release 1.5's and the ECO top on them, and MP7 and C16a ran beside that
 call in clean checkouts of their own. C16b is the test command in a clean
-checkout with nothing else running. L22 and T23 are the ``--release`` runs
+checkout with nothing else running, and C16c the same at the commit that
+declares the release. L22 and T23 are the ``--release`` runs
 and HV8 the ECO top's hand-off set, on a copy of the call's build.
