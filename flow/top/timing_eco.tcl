@@ -79,20 +79,22 @@ set hold_margin -0.001
 set electrical_margin 20
 
 # Each whole route moves slack by a few tenths of a ns either way, so the
-# stage keeps the best round. A round that meets setup beats one that misses
-# it, since the electrical ECO that follows repairs slew and load misses but
-# not setup: in run T14e the routed layout, 0.167 ns short with no slew
-# miss, was kept over rounds with 0.18 to 0.25 ns to spare and one to nine
-# slew or load misses. Among rounds that meet setup, fewer electrical misses
-# come first, then the better slack. A round whose route leaves a router
-# violation ends the rounds.
+# stage keeps the best round. A round that meets setup at ss and hold at ff
+# beats one that misses either, since the electrical ECO that follows
+# repairs slew and load misses but not timing: in run T14e the routed
+# layout, 0.167 ns short with no slew miss, was kept over rounds with 0.18
+# to 0.25 ns to spare and one to nine slew or load misses. Rounds that miss
+# are ranked by the worse of the two slacks. Among rounds that meet both,
+# fewer electrical misses come first, then the better setup slack. A round
+# whose route leaves a router violation ends the rounds.
 proc round_score {} {
-    set slack [worst_slack -max -scene ss]
+    set setup [worst_slack -max -scene ss]
+    set hold [worst_slack -min -scene ff]
     set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-    if {$slack < 0.0} {
-        return [expr {$slack - 1000.0}]
+    if {$setup < 0.0 || $hold < 0.0} {
+        return [expr {min($setup, $hold) - 1000.0}]
     }
-    expr {min($slack, 0.999) - $electrical}
+    expr {min($setup, 0.999) - $electrical}
 }
 
 set eco_rounds 5
