@@ -17,7 +17,8 @@ GROUPS = {
         ("m_axis_tready", ["m_axis_tready"]),
         ("m_axis_tdata, tvalid, tlast", ["m_axis_tdata[*]", "m_axis_tvalid", "m_axis_tlast"]),
         ("irq", ["irq"]),
-        ("scan_en, scan_in", ["scan_en", "scan_in[*]"]),
+        ("scan_en", ["scan_en"]),
+        ("scan_in", ["scan_in[*]"]),
         ("scan_out", ["scan_out[*]"]),
         ("rst_n", ["rst_n"]),
     ],
@@ -25,7 +26,8 @@ GROUPS = {
         ("slot, cmd_valid, cmd_code, cmd_data", ["slot[*]", "cmd_valid", "cmd_code[*]", "cmd_data[*]"]),
         ("opd_s_*", ["opd_s_*"]),
         ("opd_n_*", ["opd_n_*"]),
-        ("scan_en, scan_in", ["scan_en", "scan_in[*]"]),
+        ("scan_en", ["scan_en"]),
+        ("scan_in", ["scan_in[*]"]),
         ("rst_n", ["rst_n"]),
         ("cmd_ready", ["cmd_ready"]),
         ("sts_*", ["sts_*"]),
@@ -37,11 +39,6 @@ GROUPS = {
 
 SETUP_CORNER = "ss_100C_1v60"
 HOLD_CORNER = "ff_n40C_1v95"
-
-
-def worst(values):
-    values = [value for value in values if value is not None]
-    return f"{min(values):.3f}" if values else "-"
 
 
 def level_table(level, sessions, modes):
@@ -67,14 +64,27 @@ def level_table(level, sessions, modes):
             columns.append((f"{mode} {check}", corner[:2], sessions[key], index))
 
     header = f"{'ports':<36} {'count':>5}" + "".join(f" {name + ' ' + corner:>15}" for name, corner, _, _ in columns)
-    lines = [f"{level} (worst slack in ns; '-' where no constrained path starts or ends at the ports)", "", header]
+    lines = [f"{level} (worst slack in ns; 'none' where no timed path starts or ends at the ports)", "", header]
+    untimed_lines = []
     for label, _ in groups:
         if not members[label]:
             raise Unreadable(f"{level}: no port in group {label}")
         row = f"{label:<36} {len(members[label]):>5}"
-        for _, _, session, index in columns:
-            row += f" {worst(session['ports'][port][index] for port in members[label]):>15}"
+        for name, corner, session, index in columns:
+            slacks = {}
+            for port in members[label]:
+                if port not in session["ports"]:
+                    raise Unreadable(f"{level}: port {port} is missing from the {name} session at {corner}")
+                slacks[port] = session["ports"][port][index]
+            timed = [slack for slack in slacks.values() if slack is not None]
+            untimed = [port for port, slack in slacks.items() if slack is None]
+            row += f" {f'{min(timed):.3f}' if timed else 'none':>15}"
+            # A port with no timed path is named on its own, not folded into
+            # the figure of the rest of its group.
+            if timed and untimed:
+                untimed_lines.append(f"no timed path in {name} {corner}: {', '.join(untimed)} (group {label})")
         lines.append(row)
+    lines += [""] + untimed_lines if untimed_lines else []
     return lines
 
 
