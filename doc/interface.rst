@@ -162,9 +162,9 @@ status  [13:8]   error flags 5 to 0 (section 5)
 status  [2]      copy of P that is current (0 or 1)
 status  [1]      a step is running
 status  [0]      irq
-cycles  [15:0]   cycles of the last step that ended, from the cycle its
-                 STEP_START header was accepted to the cycle irq was raised,
-                 saturating at 65,535
+cycles  [15:0]   cycles of the last step that ended, E − A + 1, where A is
+                 the edge that accepted its STEP_START header and E the edge
+                 that raised irq at its end, saturating at 65,535
 ======  =======  ===============================================================
 
 Bits [15] and [7:3] of the status word and bits [31:16] of the cycle word
@@ -181,13 +181,23 @@ shows in a later STATUS only.
 2.5 Acceptance and stalls
 -------------------------
 
-``s_axis_tready`` is a register output. The interface may accept a header
-before it can act on it. A packet class marked as stalled in section 2.1
+``s_axis_tready`` is a register output. A word is decoded in the cycle that
+follows the edge that accepts it, or later while earlier words still wait in
+the four-word input queue. The interface may accept a header before it can
+act on it. A packet class marked as stalled in section 2.1
 (TILE_LOAD of P, STEP_START, READBACK and LANE_CONFIG) waits while a step
 runs: its header is accepted, and ``s_axis_tready`` then stays low until the
-step has ended, after which the command is carried out. Input words may also
-wait briefly for a free bank cycle during a TILE_LOAD, and behind a response
-that is held by ``m_axis_tready``. No word is lost or reordered by a stall.
+step has ended, after which the command is carried out. A header of these
+classes with a packet error (a READBACK with a bad field, a TILE_LOAD of P
+or a LANE_CONFIG header with TLAST, a STEP_START with a bad n or m) has its
+error recorded in the cycle in which it is decoded, also while a step runs,
+and the input waits for it no longer than that cycle. Input words also wait behind a response that
+is held by ``m_axis_tready``, and a TILE_LOAD word waits for a cycle in
+which its bank takes no lane result and the Cholesky unit does not use port
+0. That wait is at most 80 cycles: a lane writes one bank in at most 4
+cycles of a job's result beats and starts its beats at most once in 64
+cycles, and the Cholesky unit uses port 0 for at most 48 cycles in that
+time. No word is lost or reordered by a stall.
 
 A STEP_START takes effect two cycles after its header is accepted if no step
 runs, once every earlier load word has been written and at least five cycles
@@ -216,11 +226,12 @@ in flight when ``rst_n`` falls.
 clock running. This covers the synchronizer (2), the reset register of the
 top's units and the lanes' reset registers, which load together (1), each
 lane's own reset register (1), the clock-gate latch (1) and one clearing
-edge (1), with one edge of margin. A shorter pulse leaves the state
-undefined.
+edge (1), which is 6 edges, and 2 edges of margin. A shorter pulse leaves the
+state undefined.
 
 Reset returns every register to its reset value: no step runs, the event
-count, the handled event number and the error flags are zero, copy 0 of P is
+count, the handled event number and the error flags are zero, the cycle word
+of STATUS reads 0 until the first step after reset ends, copy 0 of P is
 current, every matrix is marked as not loaded, buffer 0 of each is selected,
 CHECK is zero, FLOOR is 0xFF800000, which clamps nothing, and
 ``irq`` is low. The SRAM contents are kept but are undefined from the host's
@@ -478,10 +489,13 @@ payload's acceptance to the write of FLOOR      reset whether or not the write w
 7. Lane interface
 =================
 
-Each ``kcp_lane`` instance holds ``COLUMNS`` FP32 multiply-add columns
-(parameter, 1 to 3, set to 2) and computes tile jobs given by the tile
-sequencer. Its ports are registered on both sides: the lane samples every
-input in a register at its pins and drives every output from a register.
+Each ``kcp_lane`` instance holds ``COLUMNS`` FP32 multiply-add columns and
+computes tile jobs given by the tile sequencer. ``COLUMNS`` is a parameter
+of the lane, 1 to 3, with a default of 2 that the top does not override.
+The tile sequencer holds a constant of its own for the tiles of a job, which
+must equal the lane's default, so both are set together. Its ports are
+registered on both sides: the lane samples every input in a register at its
+pins and drives every output from a register.
 
 7.1 Ports
 ---------
@@ -523,11 +537,22 @@ scan_in           in     4      south   scan chain inputs
 scan_out          out    4      south   scan chain outputs
 ================  =====  =====  ======  =============================================
 
+``rst_n`` of a lane is sampled by a register at the pin. It must be low at
+8 or more rising edges of ``clk``, as the block's reset (section 3), of which
+the lane needs two: the first that samples it low loads the register, and
+the second clears the lane. From the second edge at which ``rst_n`` is low,
+``cmd_ready``, ``sts_*``, ``res_s_valid``, ``res_n_valid`` and ``res_s_last``
+are low, and a job held or in flight is dropped. ``res_*_addr`` and
+``res_*_data`` have no reset value. After ``rst_n`` rises, ``cmd_ready`` is
+high from the second edge at which ``rst_n`` is high, and a command can be
+sent at the edge after it, the third.
+
 7.2 Commands
 ------------
 
 ``cmd_valid`` is high for one cycle per command, and the lane takes every
-command that reaches its input register. ``cmd_ready`` is low from the second
+command that reaches its input register. ``cmd_code`` and ``cmd_data`` are
+ignored while ``cmd_valid`` is low. ``cmd_ready`` is low from the second
 edge after the lane takes a JOB until the queued job starts its first k step.
 The top sends a command only while the ``cmd_ready`` value that it has
 captured is high, and at least five cycles after its previous command to
@@ -591,7 +616,11 @@ been sent. The lane has two operand buffers and loads them alternately, one
 k step each, starting with buffer 0 after reset. ``sts_free`` pulses once
 when the lane has issued the last multiply-add of a k step, since its buffer
 can then be loaded again. The top must not send beats for more than two k
-steps ahead of the k step being computed.
+steps ahead of the k step being computed. The lane loads its buffers
+independently of commands, so a job's operand beats may come before, with
+or after its JOB command, within that rule. ``opd_s_dest``, ``opd_s_pos``,
+``opd_s_last``, ``opd_n_dest`` and ``opd_n_pos`` are ignored while their
+valid is low.
 
 ``opd_s_data`` and ``opd_n_data`` of a lane change only at an edge after
 which that lane's ``opd_s_valid`` and ``opd_n_valid`` are high, and hold
@@ -611,7 +640,10 @@ For a job with K k steps, each column c computes its 16 result elements as
 where s is -1 with ``negate`` and +1 otherwise, and fma rounds once as stated
 in the specification's numerics section. A negated operand has its sign bit
 inverted. Within a k step the lane issues the 64 multiply-adds of a column in
-the order t = 0 .. 3, and within each t the elements in the order 4r + col.
+the order t = 0 .. 3, and within each t the elements in the order 4r + col,
+one a cycle, so a k step issues in 64 cycles. The next k step, of the same
+job or of the queued one, starts in the cycle after the last issue once its
+operands are in.
 
 When every element of a job is complete, the lane writes each used column's
 tile as eight result beats, columns in order. A beat carries two elements of
@@ -625,8 +657,10 @@ other without gaps. For a diagonal tile, element (r, col) with r > col takes
 the value of element (col, r).
 
 The result beat formed from the ``slot`` value sampled at edge e is driven at
-the lane's result outputs after edge e + 1. ``sts_done`` pulses in the cycle
-after the job's last beat leaves the output register. ``res_s_data`` and
+the lane's result outputs after edge e + 1. ``sts_error`` is high in the
+cycle in which its beat is at the result outputs, and ``sts_done`` is high in
+the cycle after the one in which the job's last beat is at the result
+outputs. ``res_s_data`` and
 ``res_s_addr`` change only at an edge after which ``res_s_valid`` is high,
 and ``res_n_data`` and ``res_n_addr`` only at an edge after which
 ``res_n_valid`` is high. Between beats they hold their last value. The rule
@@ -649,8 +683,9 @@ read back.
 Register  Name     Reset       Description
 ========  =======  ==========  ====================================================
 0         CHECK    0           bit 0: pulse ``sts_error`` for each result beat in
-                               which an element, as computed and before any floor,
-                               is infinite or NaN
+                               which an element, as the beat carries it and before
+                               any floor, is infinite or NaN; the lower elements of
+                               a diagonal tile are tested as mirrored
 1         FLOOR    0xFF800000  the diagonal floor, an IEEE 754 binary32 word
                                (section 8)
 ========  =======  ==========  ====================================================

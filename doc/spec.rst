@@ -40,7 +40,10 @@ Eight banks, ``sky130_sram_2kbyte_1rw1r_32x512_8``                     kcp_top  
 =====================================================================  ========  =============
 
 The sizing parameter is ``COLUMNS``, the FMA columns per lane, from 1 to 3.
-It is 2.
+It is 2. It is the lane's parameter, whose default the top does not
+override, and the tile sequencer holds a constant of its own for the tiles
+of a job, which must equal it. The top has no parameter, so the two are set
+together.
 
 Each lane clamps the diagonal of the updated covariance to a floor that the
 host sets (sections 2.2 and 10). The floor is part of the RTL, and both
@@ -290,7 +293,9 @@ Phase  Result tiles  Jobs  k steps  Lane cycles
 The four lanes need 14,592 / 4 = 3,648 cycles before the inverse and
 2,304 / 4 = 576 after it. The inverse is allowed 700 cycles from the last S
 word written to the last S⁻¹ word written. The specification bounds a step
-at 5,500 cycles, from the accepted STEP_START header to the raised ``irq``.
+at 5,500 cycles, from its STEP_START header, accepted while no step runs, to
+the raised ``irq``. A STEP_START accepted while a step runs waits for that
+step's end, and its cycle word of STATUS counts the wait too.
 The reference model schedules the whole step with the dispatch rule of
 section 4.4 and the Cholesky unit's fixed order. Its count is 5,063 cycles
 at ``COLUMNS`` = 2 (8,711 at 1 and 4,239 at 3), with 493 cycles for the
