@@ -68,6 +68,7 @@ GROUTE_INPUTS ?=
 ECO_INPUTS    ?=
 ELECTRICAL_INPUTS ?=
 ROUTE_INPUTS  ?=
+ROUTED_INPUTS ?=
 
 FLOW_COMMON := flow/common/load.tcl $(FLOW_DIR)/settings.tcl
 PNR_WORDS   := "$(PNR_VERSION)" "$(PNR_DONT_USE)" $(TECH_LEF) $(CELL_LEF) $(SLOW_LIB) $(FAST_LIB) $(RCX_MAX)
@@ -209,9 +210,10 @@ $(FINAL_SPEF) &: $(STAMPS)/6_2_extract.stamp
 	@$(call run_extract,$(FINAL_DEF),$(LOGS)/6_2_extract.log)
 
 # Routed timing in each sign-off mode
-$(STAMPS)/6_3_routed_timing.stamp: $(FINAL_SPEF) $(KIT_VIEWS) $(LEVEL_INPUTS) FORCE
+$(STAMPS)/6_3_routed_timing.stamp: $(FINAL_SPEF) $(KIT_VIEWS) $(LEVEL_INPUTS) $(ROUTED_INPUTS) FORCE
 	@scripts/stamp.sh $@ $(FINAL_DB) $(FINAL_SPEF) flow/common/report_timing.tcl flow/common/load.tcl \
-	    flow/common/clock_report.tcl $(foreach mode,$(MODES),$(call mode_sdc,$(mode))) $(KIT_VIEWS) $(LEVEL_INPUTS) -- $(PNR_WORDS)
+	    flow/common/clock_report.tcl $(foreach mode,$(MODES),$(call mode_sdc,$(mode))) $(KIT_VIEWS) $(LEVEL_INPUTS) \
+	    $(ROUTED_INPUTS) -- $(PNR_WORDS)
 
 $(ROUTED_REPORT): $(STAMPS)/6_3_routed_timing.stamp
 	@echo "routed timing of $(LEVEL)"

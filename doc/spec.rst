@@ -401,8 +401,10 @@ falling edge, so the bank read register sits at the pins.
 8.1 Clock and reset
 -------------------
 
-The block has one clock, ``clk``, and two modes: ``func`` at 10 ns and
-``shift`` at 40 ns, with ``scan_en`` high in shift. ``rst_n`` is asynchronous
+The block has one clock, ``clk``, and two modes: ``func`` at 10 ns, with
+``scan_en`` low, and ``shift`` at 40 ns, in which ``scan_en`` is timed from
+its port to every scan flop and clock gate, since it switches between shift
+and capture there. ``rst_n`` is asynchronous
 and active low. A two-stage synchronizer in the top asserts the internal
 reset at once and releases it on ``clk``. Every other register resets
 synchronously. The packet interface takes the synchronizer output, every

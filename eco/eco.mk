@@ -29,10 +29,13 @@ ECO_VIEW_ENV     :=
 ECO_LANE_BUILD ?= $(if $(filter kcp_lane,$(ECO_LEVELS)),build/kcp_lane_eco,build/kcp_lane)
 ECO_LANE_RUN   := $(if $(filter kcp_lane,$(ECO_LEVELS)),build/signoff/kcp_lane_eco,build/signoff/kcp_lane)
 
+# The stage reads the lane views of the top's flow, and its routed timing in
+# the sign-off modes those of sign-off (flow/lane/lane.mk).
 ifeq ($(LEVEL),kcp_top)
-ECO_LANE_VIEWS := $(ECO_LANE_BUILD)/views
+ECO_LANE_VIEWS := $(ECO_LANE_BUILD)/flow_views
 eco_lane_lib    = $(ECO_LANE_VIEWS)/kcp_lane_$(1).lib
-ECO_LANE_LEF   := $(ECO_LANE_VIEWS)/kcp_lane.lef
+eco_signoff_lib = $(ECO_LANE_BUILD)/views/kcp_lane_$(1).lib
+ECO_LANE_LEF   := $(ECO_LANE_BUILD)/views/kcp_lane.lef
 ECO_LANE_GDS   := $(ECO_LANE_BUILD)/6_final.gds
 
 ECO_EXTRA_LIBS   := $(SRAM_LIB) $(call eco_lane_lib,ss_100C_1v60)
@@ -41,6 +44,10 @@ ECO_VIEW_ENV     := EXTRA_LIBS="$(ECO_EXTRA_LIBS)" EXTRA_LEFS="$(SRAM_LEF) $(ECO
                     EXTRA_LIBS_SS="$(SRAM_LIB) $(call eco_lane_lib,ss_100C_1v60)" \
                     EXTRA_LIBS_FF="$(SRAM_LIB) $(call eco_lane_lib,ff_n40C_1v95)" \
                     EXTRA_LIBS_TT="$(SRAM_LIB) $(call eco_lane_lib,tt_025C_1v80)"
+ECO_ROUTED_INPUTS := $(foreach corner,$(CORNERS),$(call eco_signoff_lib,$(corner)))
+ECO_ROUTED_ENV    := EXTRA_LIBS_SS="$(SRAM_LIB) $(call eco_signoff_lib,ss_100C_1v60)" \
+                     EXTRA_LIBS_FF="$(SRAM_LIB) $(call eco_signoff_lib,ff_n40C_1v95)" \
+                     EXTRA_LIBS_TT="$(SRAM_LIB) $(call eco_signoff_lib,tt_025C_1v80)"
 
 ifneq ($(filter kcp_lane,$(ECO_LEVELS)),)
 $(ECO_LANE_LEF) $(ECO_LANE_GDS) $(foreach corner,$(CORNERS),$(call eco_lane_lib,$(corner))):
@@ -311,15 +318,15 @@ $(ECO_SPEF) &: $(ECO_STAMPS)/extract.stamp
 	@echo "extraction of the $(LEVEL) ECO"
 	@$(ECO_VIEW_ENV) $(call run_extract,$(ECO_FINAL_DEF),$(ECO_LOGS)/6_2_extract.log)
 
-$(ECO_STAMPS)/routed_timing.stamp: $(ECO_SPEF) $(KIT_VIEWS) $(ECO_LEVEL_INPUTS) FORCE
+$(ECO_STAMPS)/routed_timing.stamp: $(ECO_SPEF) $(KIT_VIEWS) $(ECO_LEVEL_INPUTS) $(ECO_ROUTED_INPUTS) FORCE
 	@scripts/stamp.sh $@ $(ECO_FINAL_DB) $(ECO_SPEF) flow/common/report_timing.tcl flow/common/load.tcl \
 	    flow/common/clock_report.tcl $(foreach mode,$(MODES),$(call mode_sdc,$(mode))) $(KIT_VIEWS) \
-	    $(ECO_LEVEL_INPUTS) -- $(PNR_WORDS)
+	    $(ECO_LEVEL_INPUTS) $(ECO_ROUTED_INPUTS) -- $(PNR_WORDS)
 
 $(ECO_ROUTED_REPORT): $(ECO_STAMPS)/routed_timing.stamp
 	@echo "routed timing of the $(LEVEL) ECO"
 	@$(foreach mode,$(MODES),STAGE=routed MODE=$(mode) SDC_FILES="$(call mode_sdc,$(mode))" \
-	    REPORT_DIR=$(ECO_REPORTS) $(ECO_VIEW_ENV) \
+	    REPORT_DIR=$(ECO_REPORTS) $(ECO_VIEW_ENV) $(ECO_ROUTED_ENV) \
 	    $(call run_pnr,flow/common/report_timing.tcl,$(ECO_FINAL_DB),none,$(ECO_LOGS)/6_3_timing_$(mode).log) &&) true
 	@cat $(foreach mode,$(MODES),$(ECO_REPORTS)/routed_timing_$(mode).rpt) > $@
 	@cat $@
@@ -365,29 +372,21 @@ eco-gds: $(ECO_FINAL_GDS)
 # ------------------------------------------------------------------------------
 # Lane views
 # ------------------------------------------------------------------------------
-# As for the frozen lane: the abstract and one Liberty view a corner, each
-# corner in a session of its own, from the extracted ECO lane.
+# As for the frozen lane: the abstract and both sets of Liberty views, one
+# corner a session, from the extracted ECO lane.
 
 ifeq ($(LEVEL),kcp_lane)
-ECO_VIEW_DIR := $(ECO_BUILD)/views
-ECO_VIEW_SDC := $(ECO_VIEW_DIR)/kcp_lane_views.sdc
-ECO_VIEW_LEF := $(ECO_VIEW_DIR)/kcp_lane.lef
-eco_view_lib  = $(ECO_VIEW_DIR)/kcp_lane_$(1).lib
-ECO_VIEWS    := $(ECO_VIEW_LEF) $(foreach corner,$(VIEW_CORNERS),$(call eco_view_lib,$(corner)))
+ECO_VIEW_DIR      := $(ECO_BUILD)/views
+ECO_FLOW_VIEW_DIR := $(ECO_BUILD)/flow_views
+ECO_VIEW_LEF      := $(ECO_VIEW_DIR)/kcp_lane.lef
+eco_view_lib       = $(ECO_VIEW_DIR)/kcp_lane_$(1).lib
+ECO_VIEWS         := $(ECO_VIEW_LEF) $(foreach corner,$(VIEW_CORNERS),$(call eco_view_lib,$(corner)) \
+                         $(ECO_FLOW_VIEW_DIR)/kcp_lane_$(corner).lib)
 
-$(ECO_VIEW_SDC): constraints/kcp_lane_func.sdc constraints/kcp_lane_ports.sdc
-	@mkdir -p $(@D)
-	grep -hv '^ *set_driving_cell' $^ > $@
-
-$(ECO_STAMPS)/views.stamp: $(ECO_SPEF) $(ECO_VIEW_SDC) FORCE
-	@scripts/stamp.sh $@ $(ECO_FINAL_DB) $(ECO_SPEF) $(ECO_VIEW_SDC) flow/lane/views.tcl flow/common/load.tcl \
-	    flow/common/clock_report.tcl $(KIT_VIEWS) -- $(PNR_WORDS)
-
-$(ECO_VIEW_DIR)/kcp_lane_%.lib: $(ECO_STAMPS)/views.stamp
-	@echo "$* view of the $(LEVEL) ECO"
-	@CORNER=$* SDC_FILES=$(ECO_VIEW_SDC) REPORT_DIR=$(ECO_REPORTS) \
-	    $(if $(filter ss_100C_1v60,$*),LEF_OUT=$(ECO_VIEW_LEF)) \
-	    $(call run_pnr,flow/lane/views.tcl,$(ECO_FINAL_DB),$@,$(ECO_LOGS)/views_$*.log)
+$(eval $(call view_constraints,$(ECO_VIEW_DIR)/kcp_lane_views.sdc,$(VIEW_SDC_FILES)))
+$(eval $(call view_constraints,$(ECO_FLOW_VIEW_DIR)/kcp_lane_views.sdc,$(FLOW_VIEW_SDC_FILES)))
+$(eval $(call view_set,$(ECO_VIEW_DIR),$(ECO_STAMPS)/views.stamp,$(ECO_FINAL_DB),$(ECO_SPEF),$(ECO_VIEW_LEF),$(ECO_LOGS)/views,$(ECO_REPORTS)))
+$(eval $(call view_set,$(ECO_FLOW_VIEW_DIR),$(ECO_STAMPS)/flow_views.stamp,$(ECO_FINAL_DB),$(ECO_SPEF),,$(ECO_LOGS)/flow_views,$(ECO_REPORTS)/flow_views))
 
 $(ECO_VIEW_LEF): $(call eco_view_lib,ss_100C_1v60)
 

@@ -33,10 +33,11 @@ $(SRAM_LEF): $(SRAM_KIT)/lef/$(SRAM).lef
 # ------------------------------------------------------------------------------
 # Lane
 # ------------------------------------------------------------------------------
-# The lane's flow writes its abstract and one timing view a corner.
+# The lane's flow writes its abstract and one timing view a corner. The top's
+# flow reads the set written with scan_en held low (flow/lane/lane.mk).
 
-LANE_VIEWS := build/kcp_lane/views
-LANE_LEF   := $(LANE_VIEWS)/kcp_lane.lef
+LANE_VIEWS := build/kcp_lane/flow_views
+LANE_LEF   := build/kcp_lane/views/kcp_lane.lef
 lane_lib    = $(LANE_VIEWS)/kcp_lane_$(1).lib
 
 $(LANE_LEF) $(foreach corner,$(CORNERS),$(call lane_lib,$(corner))):
@@ -62,6 +63,15 @@ export EXTRA_LIBS_FF := $(SRAM_LIB) $(call lane_lib,ff_n40C_1v95)
 export EXTRA_LIBS_TT := $(SRAM_LIB) $(call lane_lib,tt_025C_1v80)
 
 LEVEL_INPUTS := $(TOP_VIEWS)
+
+# The routed timing in the sign-off modes reads the lane views that sign-off
+# reads, in which shift mode times scan_en into each lane.
+SIGNOFF_LANE_VIEWS := build/kcp_lane/views
+ROUTED_INPUTS      := $(foreach corner,$(CORNERS),$(SIGNOFF_LANE_VIEWS)/kcp_lane_$(corner).lib)
+
+$(REPORTS)/6_3_routed_timing.rpt: export EXTRA_LIBS_SS := $(SRAM_LIB) $(SIGNOFF_LANE_VIEWS)/kcp_lane_ss_100C_1v60.lib
+$(REPORTS)/6_3_routed_timing.rpt: export EXTRA_LIBS_FF := $(SRAM_LIB) $(SIGNOFF_LANE_VIEWS)/kcp_lane_ff_n40C_1v95.lib
+$(REPORTS)/6_3_routed_timing.rpt: export EXTRA_LIBS_TT := $(SRAM_LIB) $(SIGNOFF_LANE_VIEWS)/kcp_lane_tt_025C_1v80.lib
 SPARE_INPUTS  := flow/top/spare_places.tcl
 CTS_INPUTS    := flow/top/clock_levels.tcl flow/top/legalize.tcl
 GROUTE_INPUTS := flow/common/clock_report.tcl flow/top/clock_levels.tcl flow/top/legalize.tcl \
