@@ -198,13 +198,15 @@ $(SET_DIR)/kcp_lane/kcp_lane.lef: $(SET_WORK)/kcp_lane.stamp
 	cp $(LANE_BUILD)/views/kcp_lane.lef $@
 	@$(call handoff_source,$@,copy of $(LANE_BUILD)/views/kcp_lane.lef)
 
-# Timing view of one corner, from the functional constraints of that corner
+# Timing view of one corner, from the shift constraints of that corner, in
+# which scan_en is free, so that the view holds its checks at the pin. Every
+# other arc is as the functional constraints give it, to the last digit.
 # The lane's are written anew from its sign-off parasitics. The top's session
-# reads the lane views that the top flow and its sign-off read, so that its
-# figures are those of the top's sign-off run.
+# reads the lane views that the top's sign-off reads, so that its figures are
+# those of the top's sign-off run.
 # Usage: $(call handoff_view,LEVEL,BUILD,CORNER)
 define handoff_view
-$(SET_DIR)/$(1)/$(1)_$(3).lib: $(SET_WORK)/sdc/$(1)_func_$(3)_views.sdc $(call handoff_spef,$(1),$(3)) \
+$(SET_DIR)/$(1)/$(1)_$(3).lib: $(SET_WORK)/sdc/$(1)_shift_$(3)_views.sdc $(call handoff_spef,$(1),$(3)) \
         flow/common/handoff_views.tcl $(HANDOFF_TCL)
 	@mkdir -p $$(@D) $(SET_WORK)/logs
 	@echo "$(3) timing view of $(2)"
