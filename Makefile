@@ -69,6 +69,7 @@ ECO_INPUTS    ?=
 ELECTRICAL_INPUTS ?=
 ROUTE_INPUTS  ?=
 ROUTED_INPUTS ?=
+ROUTED_ENV    ?=
 
 FLOW_COMMON := flow/common/load.tcl $(FLOW_DIR)/settings.tcl
 PNR_WORDS   := "$(PNR_VERSION)" "$(PNR_DONT_USE)" $(TECH_LEF) $(CELL_LEF) $(SLOW_LIB) $(FAST_LIB) $(RCX_MAX)
@@ -217,7 +218,7 @@ $(STAMPS)/6_3_routed_timing.stamp: $(FINAL_SPEF) $(KIT_VIEWS) $(LEVEL_INPUTS) $(
 
 $(ROUTED_REPORT): $(STAMPS)/6_3_routed_timing.stamp
 	@echo "routed timing of $(LEVEL)"
-	@$(foreach mode,$(MODES),STAGE=routed MODE=$(mode) SDC_FILES="$(call mode_sdc,$(mode))" \
+	@$(foreach mode,$(MODES),STAGE=routed MODE=$(mode) SDC_FILES="$(call mode_sdc,$(mode))" $(ROUTED_ENV) \
 	    $(call run_pnr,flow/common/report_timing.tcl,$(FINAL_DB),none,$(LOGS)/6_3_timing_$(mode).log) &&) true
 	@cat $(foreach mode,$(MODES),$(REPORTS)/routed_timing_$(mode).rpt) > $@
 	@cat $@

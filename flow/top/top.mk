@@ -69,9 +69,10 @@ LEVEL_INPUTS := $(TOP_VIEWS)
 SIGNOFF_LANE_VIEWS := build/kcp_lane/views
 ROUTED_INPUTS      := $(foreach corner,$(CORNERS),$(SIGNOFF_LANE_VIEWS)/kcp_lane_$(corner).lib)
 
-$(REPORTS)/6_3_routed_timing.rpt: export EXTRA_LIBS_SS := $(SRAM_LIB) $(SIGNOFF_LANE_VIEWS)/kcp_lane_ss_100C_1v60.lib
-$(REPORTS)/6_3_routed_timing.rpt: export EXTRA_LIBS_FF := $(SRAM_LIB) $(SIGNOFF_LANE_VIEWS)/kcp_lane_ff_n40C_1v95.lib
-$(REPORTS)/6_3_routed_timing.rpt: export EXTRA_LIBS_TT := $(SRAM_LIB) $(SIGNOFF_LANE_VIEWS)/kcp_lane_tt_025C_1v80.lib
+ROUTED_ENV         := EXTRA_LIBS_SS="$(SRAM_LIB) $(SIGNOFF_LANE_VIEWS)/kcp_lane_ss_100C_1v60.lib" \
+                      EXTRA_LIBS_FF="$(SRAM_LIB) $(SIGNOFF_LANE_VIEWS)/kcp_lane_ff_n40C_1v95.lib" \
+                      EXTRA_LIBS_TT="$(SRAM_LIB) $(SIGNOFF_LANE_VIEWS)/kcp_lane_tt_025C_1v80.lib"
+
 SPARE_INPUTS  := flow/top/spare_places.tcl
 CTS_INPUTS    := flow/top/clock_levels.tcl flow/top/legalize.tcl
 GROUTE_INPUTS := flow/common/clock_report.tcl flow/top/clock_levels.tcl flow/top/legalize.tcl \
