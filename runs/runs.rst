@@ -181,6 +181,17 @@ L22    kcp_lane  36fb373  sign-off      +1.269    0           +0.064    0       
 T23    kcp_top   36fb373  sign-off      +0.212    0           +0.069    n/a       0           --release, call's build     kcp_release_1_6.rst (PASS)
 HV8    top ECO   36fb373  hand-off      n/a       n/a         n/a       n/a       n/a         set eco, 56 of 57 views     kcp_release_1_6.rst (stopped)
 C16c   both      93b6d86  test command  n/a       n/a         n/a       n/a       n/a         38 of 38 items, 43 min      kcp_release_1_6.rst (pass, alone)
+T24a   kcp_top   2efd717  GR trial      −2.722    −64.768     +0.103    n/a       n/a         OVERRUN in RTL, views       kcp_release_1_7.rst (stopped)
+T24b   kcp_top   2efd717  GR trial      −1.209    −8.645      −25.827   n/a       n/a         scan_en at −26 ns           kcp_release_1_7.rst (stopped)
+T24c   kcp_top   2efd717  GR trial      n/a       n/a         n/a       failed    n/a         OVERRUN in RTL, flow views  kcp_release_1_7.rst (not kept)
+L23    kcp_lane  24a294f  sign-off      +1.269    0           +0.064    0         0           release call                kcp_release_1_7.rst (PASS)
+T24    kcp_top   24a294f  sign-off      +0.212    0           +0.069    n/a       0           release call                kcp_release_1_7.rst (PASS)
+C17a   both      24a294f  test command  n/a       n/a         n/a       n/a       n/a         27 passed, 6 failed         kcp_release_1_7.rst (FAIL)
+HV9    both      24a294f  hand-off      n/a       n/a         n/a       n/a       n/a         set release, 88 of 88 rows  kcp_release_1_7.rst (pass)
+TE4    top ECO   24a294f  sign-off      +0.206    0           +0.066    n/a       0           release call, TE3's DEF     kcp_release_1_7.rst (OPEN)
+L24    kcp_lane  24a294f  sign-off      +1.269    0           +0.064    0         0           --release, call's build     kcp_release_1_7.rst (PASS)
+T25ROW
+C17b   both      d77f1f3  test command  n/a       n/a         n/a       n/a       n/a         38 of 38 items, 78 min      kcp_release_1_7.rst (pass, shared)
 =====  ========  =======  ============  ========  ==========  ========  ========  ==========  ==========================  ====================================
 
 Hold is the worst hold slack at ff_n40C_1v95, placed or from sign-off. For
@@ -317,3 +328,14 @@ call in clean checkouts of their own. C16b is the test command in a clean
 checkout with nothing else running, and C16c the same at the commit that
 declares the release. L22 and T23 are the ``--release`` runs
 and HV8 the ECO top's hand-off set, on a copy of the call's build.
+
+T24a to T24c are trials of the top for release 1.7 with the OVERRUN patch
+in its RTL, in working trees on 2efd717; their WNS, TNS and hold are the
+global route stage's, with the lane views that their record names. L23,
+T24 and TE4 are the whole sign-off runs of ``make signoff`` from a clean
+checkout of the release call's commit 24a294f, which rebuilt both base
+levels and the ECO top byte for byte equal to release 1.6's, and C17a ran
+beside that call in a clean checkout of its own; it failed on a fault of
+that commit, which d77f1f3 mends. HV9 is ``make handoff`` on the call's
+build, L24 and T25 the ``--release`` runs on a copy of it, and C17b the test
+command at d77f1f3 in a clean checkout.
