@@ -415,6 +415,26 @@ R10-13  minor     OVERRUN raises no interrupt, and at exactly    5.1 says how a 
 R10-14  minor     The packet unit samples its synchronous reset  No change: the second reset edge clears it,     The bench's reset cases; the review's   no change
                   at the first edge of a reset that may be       and the reset row of 5.1 holds                  proof of the reset term
                   partial
+R11-1   serious   Both sign-off modes hold scan_en constant (0   The shift mode leaves scan_en free at 40 ns     Sign-off's setup and hold in shift at   met: setup and hold in shift pass at ss and ff at
+                  in func, 1 in shift) at both levels, so no     with its port budget (top 0 to 4.0 ns, lane     ss and ff at both levels; flat timing   both levels (L23, T24)
+                  sign-off path starts at it: its trees to       −0.05 to 3.00 ns), so its own paths are timed   in shift
+                  about 8,900 SCE pins a lane and every TE pin   with the shift and capture paths
+                  are timed by the flow alone, the lane's on
+                  placement estimates
+R11-2   serious   The lane's views were written in the           Sign-off, the routed timing and the hand-off    The top's sign-off in shift; the        met: T24 times scan_en at every lane pin, and HV9's
+                  functional mode, scan_en at 0, so the top's    read views written with scan_en free; the       hand-off views and their timer check    views hold its checks
+                  sign-off had no check at a lane's scan_en      top's flow keeps views with it held low, since
+                  pin, and the hand-off views, written           it times scan_en at 10 ns, where a lane's own
+                  likewise, gave an SoC timer none at the        tree (about 3 ns at ss) does not fit (T24a:
+                  block's                                        −2.722 ns at u_lane3/scan_en)
+R11-3   moderate  The port group tables dropped a port with no   scan_en has a row of its own, a group with no   The port slack tables of the hand-off   met: HV9's tables
+                  timed path from its group's worst slack, so    timed path reads 'none', and a port without     set
+                  the row 'scan_en, scan_in' gave scan_in's      one beside timed ones is named
+                  slack
+R11-4   moderate  The top's timing ECO kept the round with the   A round that misses setup at ss or hold at ff   The stage's report of every top build   met: every round of T24's stage meets hold, and it
+                  best score, which left hold out: a round that  scores below every round that meets both                                                keeps round 3
+                  repairs a hold miss of 0.02 ns and moves
+                  setup from +0.30 to +0.25 ns is not kept
 ======  ========  =============================================  ==============================================  ======================================  ==================
 
 2. Changes after review
@@ -604,3 +624,8 @@ Its findings on the registers of the last cycle's events (R10-2) led to the
 copy of the count's low bits, and those on the distant free-clock spare
 flops (R10-1) and the reset copies (R10-3) to the assignment of section 12.2
 of the specification.
+
+A reading of the sign-off constraints and of the top's timing ECO stage
+after release 1.6 gave findings R11-1, R11-3 and R11-4, and their fix gave
+R11-2. Nothing in the design changed for them: release 1.7 signs off the
+same layouts in the new shift mode (run record of release 1.7).

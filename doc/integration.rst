@@ -20,15 +20,17 @@ diagonal floor into the RTL and adds clock gating and operand isolation
 (specification, section 8.3), and runs L8 and T9 sign both levels off.
 Release 1.2 changes the documents and the benches and not the layouts, and
 runs L9 and T10 sign the same layouts off again. The clock table of section
-1 gives figures of release 1.1. The clock arrival at the port registers
-(section 1.1), the port slacks (sections 2.1 and 2.2), the check of the
-stand-alone constraints (section 2.3), the hand-off set (section 6) and the
-open items on the hand-off give figures of the set that ``make handoff``
-writes on the layouts of release 1.4 with the parasitics of runs L15 and
-T15 (run HV4), unless they name run HV3 on the layouts of release 1.2.
-Release 1.4 narrows the multiply-add of both levels and places the north
-bank writes of the top anew (runs L15 and T15). Section 9 gives the erratum
-of release 1.1.
+1 gives figures of release 1.1. The port slacks (sections 2.1 and 2.2) and
+the check of the stand-alone constraints (section 2.3) give figures of the
+set that ``make handoff`` writes on the layouts of release 1.7, which are
+release 1.5's, with the parasitics of its sign-off runs L23 and T24 (run
+HV9). The clock arrival at the port registers (section 1.1), the hand-off
+set (section 6) and the open items on the hand-off give figures of the set
+on the layouts of release 1.4 with the parasitics of runs L15 and T15 (run
+HV4), unless they name run HV3 on the layouts of release 1.2. Release 1.4
+narrows the multiply-add of both levels and places the north bank writes of
+the top anew (runs L15 and T15). Section 9 gives the erratum of release
+1.1.
 
 1. Clock
 ========
@@ -166,28 +168,34 @@ A minimum of 0 ns lets the SoC's input data change at the origin edge and
 no sooner, and asks the SoC's capture registers for no hold time beyond that
 edge. Every stream port is registered inside the block, and no path runs
 from an input port to an output port. The following table gives the worst
-port slack in ``func`` mode on the routed top with the set's stand-alone
+port slack in each mode on the routed top with the set's stand-alone
 constraints and sign-off parasitics, as ``make handoff`` times it and
 ``make handoff-port-slacks`` prints it (``reports/port_slacks.rpt`` of the
-set, run HV4 on the layout of run T15).
+set, run HV9 on the layout and parasitics of run T24). "None" stands where
+no timed path starts or ends at the ports.
 
-================================  =================  ===============
-Ports                             Setup at ss (ns)   Hold at ff (ns)
-================================  =================  ===============
-s_axis_tdata, tvalid, tlast       0.717              0.160
-s_axis_tready                     2.116              0.454
-m_axis_tready                     0.689              0.208
-m_axis_tdata, tvalid, tlast       1.907              0.419
-irq                               1.841              0.590
-scan_en, scan_in                  0.606              0.352
-scan_out                          1.253              0.482
-rst_n                             4.795
-================================  =================  ===============
+================================  ==========  ==========  ==========  ==========
+Ports                             func        func        shift       shift
+                                  setup, ss   hold, ff    setup, ss   hold, ff
+                                  (ns)        (ns)        (ns)        (ns)
+================================  ==========  ==========  ==========  ==========
+s_axis_tdata, tvalid, tlast       0.668       0.069       30.668      0.069
+s_axis_tready                     1.048       0.564       31.048      0.564
+m_axis_tready                     0.522       0.135       30.522      0.135
+m_axis_tdata, tvalid, tlast       2.076       0.430       32.076      0.430
+irq                               1.681       0.640       31.681      0.640
+scan_en                           none        none        24.975      0.165
+scan_in                           0.630       0.345       30.630      0.345
+scan_out                          0.531       0.555       30.531      0.555
+rst_n                             4.679       none        4.679       none
+================================  ==========  ==========  ==========  ==========
 
-In ``shift`` mode the hold slacks are the same, and every setup slack but
-that of the ``rst_n`` bound is 30 ns larger. The worst port setup slack of
-the top, 0.606 ns at ss, is that of the scan inputs. The top's worst setup
-path of run T15, 0.361 ns, lies inside the Cholesky unit.
+``scan_en`` is held low in ``func`` mode, so no path of that mode starts at
+it. In ``shift`` mode it reaches every scan flop and clock gate of the top
+and the ``scan_en`` pin of each lane, whose own figures stand in section
+2.2. ``rst_n`` has a bound and no hold check (section 3.1). These figures
+agree with the sign-off run's reports on every row that they share, within
+0.470 ps (section 2.3).
 
 2.2 Lane
 --------
@@ -229,25 +237,28 @@ within the same 3.0 ns (specification, section 8.5). One abstract and one set
 of budgets serve all four lane positions. The following table gives the
 worst port slack of the lane in ``func`` mode on its own layout with the
 set's stand-alone constraints and sign-off parasitics (``reports/port_slacks.rpt``
-of the set, run HV4 on the layout of run L15).
+of the set, run HV9 on the layout and parasitics of run L23).
 
-===================================  =================  ===============
-Ports                                Setup at ss (ns)   Hold at ff (ns)
-===================================  =================  ===============
-slot, cmd_valid, cmd_code, cmd_data  4.038              0.119
-opd_s_*                              4.203              0.079
-opd_n_*                              3.657              0.079
-scan_en, scan_in                     4.808              0.058
-rst_n                                5.227              0.097
-cmd_ready                            5.217              0.189
-sts_*                                4.655              0.178
-res_s_*                              4.669              0.165
-res_n_*                              3.092              0.316
-scan_out                             4.636              0.146
-===================================  =================  ===============
+===================================  ==========  ==========  ==========  ==========
+Ports                                func        func        shift       shift
+                                     setup, ss   hold, ff    setup, ss   hold, ff
+                                     (ns)        (ns)        (ns)        (ns)
+===================================  ==========  ==========  ==========  ==========
+slot, cmd_valid, cmd_code, cmd_data  4.060       0.110       34.060      0.110
+opd_s_*                              4.157       0.106       34.157      0.106
+opd_n_*                              3.776       0.064       33.776      0.064
+scan_en                              none        none        31.172      0.552
+scan_in                              4.810       0.072       34.810      0.072
+rst_n                                5.072       0.111       35.072      0.111
+cmd_ready                            4.726       0.322       34.726      0.322
+sts_*                                4.851       0.117       34.851      0.117
+res_s_*                              4.879       0.154       34.879      0.154
+res_n_*                              3.270       0.307       33.270      0.307
+scan_out                             4.643       0.155       34.643      0.155
+===================================  ==========  ==========  ==========  ==========
 
-In ``shift`` mode the hold slacks are the same and every setup slack is 30 ns
-larger.
+The ``scan_en`` row covers the lane's enable tree from its pin to every
+scan flop and clock gate of the lane.
 
 2.3 Stand-alone constraints
 ---------------------------
@@ -284,14 +295,14 @@ stand-alone session to its sign-off run's report (``reports/signoff_check.rpt``)
 the worst setup and hold slack, the mean clock arrival, and every port path
 that the report names as the worst of its check, within 0.1 ps plus half the
 last digit that the report prints. The following table gives the result of
-run HV4 on the layouts and parasitics of runs L15 and T15.
+run HV9 on the layouts and parasitics of runs L23 and T24.
 
 ==========================  ===========  =======================================
 Comparison                  Rows         Largest difference
 ==========================  ===========  =======================================
 Stand-alone against source  12 files     0.000 ps
-Set against sign-off        89 of 89     0.475 ps (the top's output setup at
-                                         ``m_axis_tvalid`` in shift at ff)
+Set against sign-off        88 of 88     0.470 ps (the top's output setup at
+                                         ``scan_out[10]`` in shift at tt)
 Figures to 1 fs             36 of 36     0.001 ps
 ==========================  ===========  =======================================
 
@@ -336,7 +347,10 @@ padding and starts steps.
 --------
 
 ``scan_en`` high shifts all sixteen chains and opens every clock gate, and
-it must be held low in functional mode. Shift runs at 25 MHz. Chain i runs
+it must be held low in functional mode. Shift runs at 25 MHz. Sign-off times
+``scan_en`` in shift mode, from the port to every scan flop and clock gate of
+the top and of each lane, against its budget of 0 to 4.0 ns, so that the
+switch between shift and capture is timed at 40 ns (section 2.1). Chain i runs
 from ``scan_in[i]`` through chain i mod 4 of lane i div 4 (``u_lane0`` for
 chains 0 to 3), then through a lockup latch (``sky130_fd_sc_hd__dlxtn``) and
 part of the top's registers, to ``scan_out[i]``. The following table gives
@@ -443,9 +457,11 @@ reports/port_arrival.rpt       table of section 1.1                            `
 MANIFEST                       every file with its checksum, size and source   ``make handoff``
 =============================  ==============================================  ============================================
 
-The timing views are written from the stand-alone functional constraints of
+The timing views are written from the stand-alone shift constraints of
 their corner without input drivers, which would fold the driver of the clock
-port into every arc. The router writes them, since its views keep an early
+port into every arc. In shift mode ``scan_en`` is free, so the views hold its
+setup and hold checks, and every other arc is as the functional constraints
+give it. The router writes them, since its views keep an early
 and a late clock-to-output arc at each output and the pulse-width and period
 checks. They give each port's window against the ``clk`` pin, so the top's
 insertion appears in them (at ss, ``s_axis_tlast`` has a setup of about
@@ -459,8 +475,12 @@ and its output slacks stand apart for the reason given in section 2.3. No
 view holds a port delay.
 
 The lane's views of the set are written from the lane's sign-off parasitics.
-The top's flow, its sign-off and its own views read the lane views of the
-lane flow instead, so that the top's figures are those of its sign-off run.
+The top's sign-off and its own views read the lane views of the lane flow
+instead, so that the top's figures are those of its sign-off run. The lane
+flow writes these with ``scan_en`` free, and a second set with ``scan_en``
+held low for the top's flow, which times every path at the functional
+period, where a lane's enable tree, about 3 ns at ss behind its pin, does
+not fit.
 The flow extracts each routed level in OpenROAD on its DEF with sign-off's
 extractor and settings, so on the same layout its SPEF files have sign-off's
 values on every net and its lane views equal the set's (run VP1). The top
@@ -515,11 +535,11 @@ build, whose figures stand in the run record of the ECO (runs E7 and ET1).
 Both levels sign off in release 1.0 (runs L5 and T6), in release 1.1
 (runs L8 and T9), in release 1.2 (runs L9 and T10), in release 1.3 (runs
 L12 and T12, on the layouts of release 1.2), in release 1.4 (runs L15 and
-T15) and in the base of releases 1.5 and 1.6 (runs L20 and T21, L21 and
-T22). The pending list
-(``signoff/pending``) holds the misses of release 1.6's ECO top (run TE3,
-section 10 and the specification, section 12.3) and nothing of the base,
-which release 1.6 keeps byte for byte (runs L21 and T22).
+T15) and in the base of releases 1.5 to 1.7 (runs L20 and T21, L21 and
+T22, L23 and T24, the last in the shift mode that times ``scan_en``). The
+pending list (``signoff/pending``) holds the misses of the ECO top (run
+TE4, section 10 and the specification, section 12.3) and nothing of the
+base, which releases 1.6 and 1.7 keep byte for byte.
 The following table lists the other open items with their figures.
 
 ================================  ==========================================================  =====================
@@ -587,9 +607,9 @@ model bit for bit.
 10. Overrun flag and spare cells
 ================================
 
-Release 1.6 has two tops, as release 1.5 had. The base top keeps release
-1.4's logic and holds the spare cells of the specification, section 11; it
-is release 1.5's layout, byte for byte. The ECO top adds the OVERRUN flag
+Release 1.7 has two tops, as releases 1.5 and 1.6 had. The base top keeps
+release 1.4's logic and holds the spare cells of the specification, section
+11; it is release 1.5's layout, byte for byte. The ECO top adds the OVERRUN flag
 to the base by metal alone (specification, sections 10.3 and 12), with
 release 1.6's logic, which finds the flag in the cycle after its events.
 Both have the ports, pins, outline and clock tree of the base. The
@@ -614,14 +634,15 @@ top. A host that tests STATUS bit 14 sees 0 on the base top, so a driver
 written for the ECO top runs on the base without a false overrun.
 
 The set to integrate is the base of both levels (``make handoff``), which
-signs off. The ECO top of release 1.6 meets setup and hold but does not sign
-off: three antenna ratios, two outputs over the slew and load limits and
-met4 changes at two via3 positions stay open (run TE3; specification,
-section 12.3), and ``make handoff-eco`` stops at the check of the router's
-timer against that run, whose design setup WNS the output ``scan_out[10]``
-sets, though the set's figures from sign-off's timer agree on 87 of 87 rows
-(run HV8). It becomes the top to integrate, with the base lane, once it
-signs off.
+signs off. The ECO top, release 1.6's layout rebuilt byte for byte, meets
+setup and hold but does not sign off: three antenna ratios, two outputs
+over the slew and load limits and met4 changes at two via3 positions stay
+open (runs TE3 and TE4; specification, section 12.3). In release 1.6 ``make
+handoff-eco`` stopped at the check of the router's timer against TE3, whose
+design setup WNS the output ``scan_out[10]`` sets, though the set's figures
+from sign-off's timer agreed on 87 of 87 rows (run HV8); it was not run for
+release 1.7. The ECO top becomes the top to integrate, with the base lane,
+once it signs off.
 
 The spare cells stand in clusters on a grid, as the following maps show:
 the lane's 36 clusters (full ones red, small ones blue, 1 um a pixel) and

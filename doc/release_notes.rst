@@ -6,13 +6,79 @@
 Azores-KCP release notes
 =========================
 
-Azores-KCP has had seven releases, from 1.0, the frozen design and its ECO
-build, to 1.6. Each release is rebuilt from its commit with ``make
+Azores-KCP has had eight releases, from 1.0, the frozen design and its ECO
+build, to 1.7. Each release is rebuilt from its commit with ``make
 signoff``. The releases are given newest first, each with what it changed,
-the runs that signed it off and what stayed open, and section 8 gives their
+the runs that signed it off and what stayed open, and section 9 gives their
 figures against the targets.
 
-1. Release 1.6
+1. Release 1.7
+==============
+
+Release 1.7 is commit d77f1f3. It times ``scan_en`` at sign-off at both
+levels and lets the top's timing ECO stage keep a round that repairs hold.
+The RTL and the layouts are release 1.5's: the release call rebuilt each
+level's DEF and GDS byte for byte, and the metal-only ECO top of release
+1.6 on them. The base signs off at both levels in the new shift
+mode; the ECO top stays open on release 1.6's three items. The release
+runs are given in the run record of release 1.7.
+
+Scan enable. Both sign-off modes held ``scan_en`` constant, at 0 in
+``func`` and 1 in ``shift``, so no sign-off path started at it, and its
+trees to every scan flop and clock gate were timed by the flow alone. The
+shift mode now leaves it free at 40 ns with its port budget, 0 to 4.0 ns
+at the top and −0.05 to 3.00 ns at the lane, so that setup and hold at ss
+and ff cover it with the shift and capture paths. The lane writes two sets
+of views: sign-off, the routed timing and the hand-off read views with
+``scan_en`` free, which hold its checks at the lane's pin, and the top's
+flow keeps views with it held low, since the flow times every path at the
+functional period, where a lane's own enable tree of about 3 ns does not
+fit (trial T24a, −2.722 ns). The hand-off views are written from the shift
+constraints, so that an SoC timer has the checks at ``scan_en`` too, and
+the port slack tables give ``scan_en`` a row of its own (review rows R11-1
+to R11-3). In run HV9 ``scan_en`` has +24.975 ns of setup at ss and
++0.165 ns of hold at ff at the top, and +31.172 and +0.552 ns at the lane.
+
+Timing ECO. The stage scored a round by setup alone, so a round that
+repaired a hold miss could lose to the layout that kept it. A round that
+misses hold now scores like one that misses setup (review row R11-4). On
+the base every round meets hold, and the stage keeps the same round.
+
+A new top with the OVERRUN patch in its RTL was tried first, so that the
+metal-only ECO could leave the build; its global route failed with
+congestion (trials T24a to T24c), and the base keeps release 1.5's RTL.
+
+Base figures (sign-off runs L23 and T24 of the release call): setup lane
++1.269, top +0.212 ns at ss; hold lane +0.064, top +0.069 ns at ff; shift
+setup lane +31.17, top +4.68 ns at ss, and hold as in ``func``; flat setup
++0.057 and hold +0.049 ns in both modes; flat insertion 6.530 ns and skew
+0.698 ns, with sign-off's top skew 0.830 ns; power 17.77 mW a lane, 198.41
+mW for the block and 42.95 mW in the top's own cells; mutants lane 29 of
+30 and 20 of 20, top 27 of 30 and 19 of 20. The base passes the release
+bars (runs L24 and T25), and ``make handoff`` writes the set to integrate
+(run HV9).
+
+ECO top (run TE4): the same DEF as run TE3 (SHA-256 327fed85d8d6cd99) and
+the same figures, now with ``scan_en`` timed in shift: setup +0.206 ns and
+hold +0.066 ns over the whole top, flat setup +0.140 ns and hold +0.046 ns,
+0 cells added, removed, resized or moved. It stays open on the three items
+of release 1.6 in ``signoff/pending``: three nets over their antenna
+ratio, two xnor2 of drive 1 over the slew and load limits, and met4 changed
+at two via3 positions.
+
+The release call ran at 24a294f, and d77f1f3 changes only how the routed
+timing report of the sign-off modes reads the lane's views, a report that
+``make signoff`` does not make. At 24a294f that report passed the views to
+every stage it depends on, so the test command rebuilt the top with them
+and failed (run C17a); at d77f1f3 it passes 38 of 38 items, with the base
+top byte for byte equal to the call's (run C17b).
+
+Still open: the test command took 78 minutes beside the release call (run
+C17b) and was not timed alone, against the 30 that release 1.6 asked and
+the 42 that it took alone then (run C16b); ``make handoff-eco`` was not run
+for this release.
+
+2. Release 1.6
 ==============
 
 Release 1.6 is commit 36fb373. Its base is release 1.5's: the RTL,
@@ -72,7 +138,7 @@ WNS the output ``scan_out[10]`` sets, while the set's figures from
 sign-off's timer agree with TE3 on 87 of 87 rows (run HV8). The set to
 integrate stays the base's (``make handoff``).
 
-2. Release 1.5
+3. Release 1.5
 ==============
 
 Release 1.5 is commit 6be1581. It designs spare cells into the base of both
@@ -114,7 +180,7 @@ sign-off's top skew 0.830 ns against the 0.8 ns that release 1.5 holds it to; po
 mW a lane, 198.41 mW for the block and 42.95 mW in the top's own cells;
 mutants lane 29 of 30 and 20 of 20, top 27 of 30 and 19 of 20.
 
-3. Release 1.4
+4. Release 1.4
 ==============
 
 Release 1.4 is commit 2dc3da1. It lands the lane's area change that release
@@ -158,14 +224,14 @@ this document holds the history of the releases.
 Figures (sign-off runs L15 and T15 of the release call): setup lane
 +1.211, top +0.361 ns; hold lane +0.058, top +0.035 ns; power 17.66 mW a
 lane, 194.13 mW for the block and 39.12 mW in the top's own cells; mutants
-lane 29 of 30 and 20 of 20, top 27 of 30 and 19 of 20 (section 8).
+lane 29 of 30 and 20 of 20, top 27 of 30 and 19 of 20 (section 9).
 
 Open: the router's overflow total at global route is above release 1.2's
 by 3% to 29% with the three sets of lane views, with no gcell edge short;
 survivor 19's assumption is checked by simulation in the extra benches, not
 proved.
 
-4. Release 1.3
+5. Release 1.3
 ==============
 
 Release 1.3 is commit 71766ed. It keeps the layouts of release 1.2: its RTL,
@@ -259,7 +325,7 @@ and 19 rest on two assumptions that were not proved; review rows R7-1, R7-3
 and R7-4 belong to the change that did not land. The test command passed 23
 items in 27.9 minutes in a clean clone of 1824d8f with nothing else running.
 
-5. Release 1.2
+6. Release 1.2
 ==============
 
 Release 1.2 is commit d33d3af. Later commits change documents and add the
@@ -329,7 +395,7 @@ its move and pin check and their bad inputs stay, for the next late change,
 and ``make check`` runs them on the unchanged sources, where the stage must
 move no cell.
 
-6. Release 1.1
+7. Release 1.1
 ==============
 
 Release 1.1 is commit 80ea2d8, and it is rebuilt from that commit with
@@ -341,7 +407,7 @@ document misstates the step end after a pivot error, which the integration
 notes give as the erratum of release 1.1 (section 9), with the practice that
 avoids its one effect at the ports.
 
-7. Release 1.0
+8. Release 1.0
 ==============
 
 Release 1.0 is the frozen design and its ECO build at commit 1a24c07, and it
@@ -350,7 +416,7 @@ signs off both builds (``SIGNOFF PASS`` in runs L5, T6, E7 and ET1). Its run
 records stay in ``runs/``, and the first column of the table of section 7
 gives its figures.
 
-8. Targets and results by release
+9. Targets and results by release
 =================================
 
 The following table gives each target of the requirements against the
@@ -399,6 +465,41 @@ their figures are 1.1's. The mutant counts are those of each level's
 testbenches together; by the top-level testbench alone the lane's are 27 of
 30 and 15 of 20, and the top's 25 of 30 and 18 of 20 in release 1.1 and 26
 of 30 and 18 of 20 in release 1.2.
+
+The following table gives the same targets for the base of releases 1.5
+and 1.6, which is one layout, and for the ECO top of each, from runs L21
+and T22 (equal to release 1.5's L20 and T21), TE2 and TE3, and the own checks
+of the same ``make signoff`` calls.
+
+=================================  =======================  ================================  ================================  ================================
+Target                             Limit                    Base, 1.5 and 1.6 (L21, T22)      1.5 ECO top (TE2)                 1.6 ECO top (TE3)
+=================================  =======================  ================================  ================================  ================================
+Setup, func, ss_100C_1v60, 5% OCV  slack >= 0 at 10 ns      lane +1.269, top +0.212 ns        top −5.877 ns (missed)            top +0.206 ns
+Hold, ff_n40C_1v95                 slack >= 0               lane +0.064, top +0.069 ns        top +0.068 ns                     top +0.066 ns
+Flat setup, ss, and hold, ff       slack >= 0               +0.057, +0.049 ns                 −5.877, +0.048 ns (missed)        +0.140, +0.046 ns
+Scan shift at 25 MHz               slack >= 0 at 40 ns      lane +31.27, top +4.68 ns         top +4.68 ns                      top +4.68 ns
+Clock insertion, both levels, ss   at most 6.8 ns           6.530 ns, late derate             6.533 ns, late derate             6.532 ns, late derate
+Clock skew, both levels, ss        at most 0.8 ns           0.698 ns (top by sign-off 0.830)  0.698 ns (top by sign-off 0.831)  0.698 ns (top by sign-off 0.831)
+Clock pin slew at tt (sign-off)    at most 150 ps           lane 136, top 111 ps              top 111 ps                        top 111 ps
+Workload power, one lane           at most 19.0 mW          17.77 mW                          17.77 mW (base lane)              17.77 mW (base lane)
+Workload power, block              at most 205.0 mW         198.41 mW                         198.43 mW                         198.44 mW
+Workload power, top's own cells    at most 45.0 mW          42.95 mW                          42.97 mW                          42.98 mW
+Step of 24 states, 8 measurements  at most 5,500 cycles     5,091 cycles                      5,091 cycles                      5,091 cycles
+Die                                under 7 mm², about 3:2   3,169.4 x 2,184.16 um, 1.451:1    as the base                       as the base
+Lane utilization                   60%                      59.98%                            as the base                       as the base
+Channels between lanes             at most 40 um            39.56 um, no cells                as the base                       as the base
+Bank read to lane operand          at most 4 cycles         4                                 4                                 4
+Lane result to bank write          at most 4 cycles         3                                 3                                 3
+Static IR drop, lane plus top      3% per rail              0.085% VPWR, 0.075% VGND          0.085% VPWR, 0.075% VGND          0.085% VPWR, 0.075% VGND
+Lane size, after synthesis         about 21,000 cells       24,665                            24,665                            24,665
+Top size, after synthesis          about 25,000 cells       24,743                            24,741                            24,802
+Layers                             lane met1-4, top met1-5  as the limit                      met4 changed at 3 vias            met4 changed at 2 vias
+Line and branch coverage           90% each                 lane 100, 97.3%; top 99.8, 99.5%  top 99.8, 99.5%                   top 99.8, 99.5%
+Toggle coverage (own check)        85%                      98.4%                             98.3%                             98.4%
+Mutants caught                     26 of 30, 14 of 20       lane 29, 20; top 27, 19           top 27, 19                        top 27, 19
+Spare cells (release 1.5)          about 1% of logic cells  lane 1.04%, top 2.22%             61 taken (top)                    92 taken, 3 diodes (top)
+Metal-only change (ECO)            0 cells changed          n/a                               0 added, removed, resized, moved  0 added, removed, resized, moved
+=================================  =======================  ================================  ================================  ================================
 
 The size rows give the requirements' cell figures, which are estimates,
 against the project's own count after synthesis. The sign-off limits hold

@@ -1066,7 +1066,8 @@ The stage of section 10.3 runs with the following additions for timing.
 
 The following table gives the stage's result on the base of release 1.5 in
 the release call of release 1.6 (run TE3) against the limits of section
-10.3. Slack through the patch is the flow's, on its extraction of the ECO
+10.3. The release call of release 1.7 rebuilt the same layout byte for byte
+and signed it off with the same figures and items (run TE4). Slack through the patch is the flow's, on its extraction of the ECO
 layout; the whole top's is sign-off's.
 
 =================================  ===============================================
@@ -1113,5 +1114,6 @@ Timing now meets at both corners. The ECO top still does not sign off
   routed again whole on met1 to met3.
 
 It stays listed with this run as its best and these causes (runs EM10 to
-EM15 and TE3 in the run records of the metal-only ECO and of release 1.6).
+EM15 and TE3 in the run records of the metal-only ECO and of release 1.6,
+and TE4 in that of release 1.7).
 No cell is added to the layout while it is called metal-only.
