@@ -16,10 +16,10 @@ build machine. It built both base levels from their RTL to GDS and signed
 them off (runs L23 and T24), ran the project's own checks, built the
 metal-only ECO top of release 1.6 on the base top and signed it off (run
 TE4), and ran the own checks on the ECO build; it ended with ``signoff: 0 failed``.
-The test command ran beside it in a clean clone of its own (run C17a). The
-base levels were then signed off with ``--release`` on a copy of the call's
-build (runs L24 and T25), and ``make handoff`` ran on the call's build
-(run HV9).
+The test command ran beside it in a clean clone of its own (runs C17a and
+C17b, section 5). The base levels were signed off with ``--release`` on a
+copy of the call's build and clone once their own sign-off runs had ended
+(runs L24 and T25), and ``make handoff`` ran on the call's build (run HV9).
 
 1. Faults and fixes
 ===================
@@ -188,7 +188,12 @@ The release bars on a copy of the call's build and clone:
    signoff run -j 6 signoff/kcp_lane.toml --release --out build/signoff/kcp_lane_release   (05:15:01 to 05:36:37)
    PASS  record       15 of 15 items passed, 0 s
    SIGNOFF PASS kcp_lane: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
-   T25LINES
+   signoff run -j 6 signoff/kcp_top.toml --release --out build/signoff/kcp_top_release     (06:02:04 to 06:42:23)
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS kcp_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The lane's bar ran beside the start of TE4, and the top's after the call's
+sign-off runs had ended.
 
 4. The ECO top
 ==============

@@ -190,7 +190,7 @@ C17a   both      24a294f  test command  n/a       n/a         n/a       n/a     
 HV9    both      24a294f  hand-off      n/a       n/a         n/a       n/a       n/a         set release, 88 of 88 rows  kcp_release_1_7.rst (pass)
 TE4    top ECO   24a294f  sign-off      +0.206    0           +0.066    n/a       0           release call, TE3's DEF     kcp_release_1_7.rst (OPEN)
 L24    kcp_lane  24a294f  sign-off      +1.269    0           +0.064    0         0           --release, call's build     kcp_release_1_7.rst (PASS)
-T25ROW
+T25    kcp_top   24a294f  sign-off      +0.212    0           +0.069    n/a       0           --release, call's build     kcp_release_1_7.rst (PASS)
 C17b   both      d77f1f3  test command  n/a       n/a         n/a       n/a       n/a         38 of 38 items, 78 min      kcp_release_1_7.rst (pass, shared)
 =====  ========  =======  ============  ========  ==========  ========  ========  ==========  ==========================  ====================================
 
