@@ -183,21 +183,47 @@ shows in a later STATUS only.
 
 ``s_axis_tready`` is a register output. A word is decoded in the cycle that
 follows the edge that accepts it, or later while earlier words still wait in
-the four-word input queue. The interface may accept a header before it can
-act on it. A packet class marked as stalled in section 2.1
-(TILE_LOAD of P, STEP_START, READBACK and LANE_CONFIG) waits while a step
-runs: its header is accepted, and ``s_axis_tready`` then stays low until the
-step has ended, after which the command is carried out. A header of these
-classes with a packet error (a READBACK with a bad field, a TILE_LOAD of P
-or a LANE_CONFIG header with TLAST, a STEP_START with a bad n or m) has its
-error recorded in the cycle in which it is decoded, also while a step runs,
-and the input waits for it no longer than that cycle. Input words also wait behind a response that
-is held by ``m_axis_tready``, and a TILE_LOAD word waits for a cycle in
-which its bank takes no lane result and the Cholesky unit does not use port
-0. That wait is at most 80 cycles: a lane writes one bank in at most 4
-cycles of a job's result beats and starts its beats at most once in 64
-cycles, and the Cholesky unit uses port 0 for at most 48 cycles in that
-time. No word is lost or reordered by a stall.
+the four-word input queue, or later in the three cases below, in which the
+word at the head of the queue waits, and every word behind it with it.
+
+- A TILE_LOAD of P holds the decoder for one cycle after its header is
+  decoded, also when no step runs, so the words behind it are decoded a
+  cycle later. While a step runs, it holds the decoder until the step has
+  ended, and no word is accepted behind its header in that time.
+- A TILE_LOAD payload word is decoded no earlier than the cycle in which
+  the write of the load word decoded before it, of the same packet or of an
+  earlier one, is granted. A load word's write waits for a cycle in which
+  its bank takes no lane result and the Cholesky unit does not use port 0,
+  which occurs only while a step runs. That wait is at most 80 cycles: a
+  lane writes one bank in at most 4 cycles of a job's result beats and
+  starts its beats at most once in 64 cycles, and the Cholesky unit uses
+  port 0 for at most 48 cycles in that time.
+- A LANE_CONFIG payload word is decoded at least five cycles after the
+  payload word of the previous LANE_CONFIG packet, the spacing of a lane's
+  commands (section 7.2). Of two LANE_CONFIG packets sent back to back, the
+  second payload word is thus decoded one cycle later than the rule gives.
+
+Such a wait carries over to the words behind, cycle for cycle, until
+edges at which no word is accepted (``s_axis_tvalid`` or ``s_axis_tready``
+low) absorb it, so P tiles sent back to back fall one more cycle behind
+with each tile. No other word waits at the head of the queue: every other
+word is decoded in the cycle that the rule gives.
+
+The interface may accept a header before it can act on it. A packet class
+marked as stalled in section 2.1 (TILE_LOAD of P, STEP_START, READBACK and
+LANE_CONFIG) waits while a step runs: its header is accepted, and
+``s_axis_tready`` then stays low until the step has ended, after which the
+command is carried out. A header of these classes with a packet error (a
+READBACK with a bad field, a TILE_LOAD of P or a LANE_CONFIG header with
+TLAST, a STEP_START with a bad n or m) has its error recorded in the cycle
+in which it is decoded, also while a step runs, and the input waits for it
+no longer than that cycle. The headers of STEP_START, READBACK, STATUS and
+LANE_CONFIG, and of a TILE_LOAD of P that arrives while a step runs, hold
+``s_axis_tready`` low from their acceptance until they release the input
+(a STEP_START launched, the last word of a READBACK or STATUS response
+transferred, a LANE_CONFIG or TILE_LOAD of P ready for its payload), so no
+word queues behind them. Input words also wait behind a response that is
+held by ``m_axis_tready``. No word is lost or reordered by a stall.
 
 A STEP_START takes effect two cycles after its header is accepted if no step
 runs, once every earlier load word has been written and at least five cycles
